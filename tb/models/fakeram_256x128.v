@@ -1,0 +1,25 @@
+// Behavioural model of the kit's fakeram_256x128 macro: read data one cycle after the
+// access, unknown after a write or an idle cycle, so that no design can lean on it.
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input      [7:0] addr_in,
+  input            we_in,
+  input      [127:0] wd_in,
+  input            clk,
+  input            ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {128{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule

@@ -21,6 +21,9 @@ package pru_pkg;
   localparam int HEADER_WORDS = 64;
   localparam int CREDITS = 64;
 
+  // Cell queue in front of the merge
+  localparam int MERGE_CELL_DEPTH = 8;
+
   // Crossing FIFO depth per cluster, set from the first synthesis
   localparam int CROSS_DEPTH = 4;
 

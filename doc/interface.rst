@@ -1,0 +1,492 @@
+Interface of the packet rebuild unit
+====================================
+
+The packet rebuild unit (``pru``) takes the payload of every packet from the splitter, parks it in a cell memory and hands
+the splitter a packet handle. The header crosses the die-to-die link to be rewritten and comes back on four forwarded-clock
+clusters with its handle. We then look the packet up, join the rewritten header to its payload and send the packet to the
+MAC. This document gives everything that is seen at the ports and registers. A testbench written from it needs nothing else.
+
+Byte 0 of every 512-bit bus is bits [7:0] and is first on the wire. A beat carries 64 bytes.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ing_valid``, ``ing_ready``
+     - in, out
+     - 1, 1
+     - core
+     - ingress handshake
+   * - ``ing_data``
+     - in
+     - 512
+     - core
+     - ingress payload beat
+   * - ``ing_sop``, ``ing_eop``
+     - in
+     - 1, 1
+     - core
+     - first and last beat of a payload
+   * - ``ing_empty``
+     - in
+     - 6
+     - core
+     - unused bytes at the top of an EOP beat
+   * - ``hnd_valid``
+     - out
+     - 1
+     - core
+     - a handle is returned
+   * - ``hnd_handle``
+     - out
+     - 9
+     - core
+     - the returned handle
+   * - ``hnd_credit``
+     - out
+     - 1
+     - core
+     - one header credit for each cycle high
+   * - ``hnd_restart``
+     - out
+     - 1
+     - core
+     - link restart request
+   * - ``rx_fclkN``
+     - in
+     - 1
+     -
+     - forwarded clock of cluster N (N = 0 to 3)
+   * - ``rx_rst_nN``
+     - in
+     - 1
+     - async
+     - reset of cluster N, active low
+   * - ``hdrN_data``
+     - in
+     - 128
+     - ``rx_fclkN``
+     - header slice of cluster N
+   * - ``hdrN_frame``
+     - in
+     - 1
+     - ``rx_fclkN``
+     - the slice of this cycle is valid
+   * - ``egr_valid``, ``egr_ready``
+     - out, in
+     - 1, 1
+     - core
+     - egress handshake
+   * - ``egr_data``
+     - out
+     - 512
+     - core
+     - egress packet beat
+   * - ``egr_sop``, ``egr_eop``
+     - out
+     - 1, 1
+     - core
+     - first and last beat of a packet
+   * - ``egr_empty``
+     - out
+     - 6
+     - core
+     - unused bytes at the top of an EOP beat
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 250 MHz, asynchronous to the rest
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1, 1
+     - ``reg_clk``
+     - four-phase request and acknowledge
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - the request is a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - byte address
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32, 32
+     - ``reg_clk``
+     - write and read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable and test mode, both low in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     -
+     - scan chains
+
+Inputs are sampled on the rising edge of their clock, outputs change after it. The header link is the exception and is
+described below.
+
+Ingress
+-------
+
+A beat moves when ``ing_valid`` and ``ing_ready`` are both high at a rising edge of ``core_clk``. While ``ing_valid`` is high
+and ``ing_ready`` low the splitter holds the beat. ``ing_ready`` does not depend on ``ing_valid``.
+
+A payload is one or more beats, the first with ``ing_sop`` and the last with ``ing_eop`` (one beat may carry both). Every
+beat but the last carries 64 bytes. The EOP beat carries 64 minus ``ing_empty`` bytes in its low bytes. A payload is 1 to
+9,216 bytes, which is 1 to 144 beats. Each beat is stored as one 64-byte cell.
+
+For every accepted SOP beat the block returns a packet handle: ``hnd_valid`` is high for one cycle with ``hnd_handle``,
+one to four cycles after the SOP beat moved. Handles come back in the order of their SOP beats. A returned handle is one
+that is not in use, and handles are taken round-robin from the last one issued, so a freed handle is reused as late as
+possible. After core reset the first handle is 0.
+
+``ing_ready`` is low while the core is in reset, during the quarantine after a core reset, and whenever the block cannot
+take a beat (no free cell, or no free handle for a possible SOP). The splitter must not rely on any upper bound for how long
+it stays low.
+
+Ingress errors are counted in ``ING_ERRORS`` and set ``ERRORS.ingress``:
+
+- A beat without ``ing_sop`` outside a payload is discarded.
+- An SOP beat inside a payload ends the open payload as errored and starts a new one.
+- A payload longer than 144 beats keeps its first 144 beats, and the rest up to its EOP is discarded. It is errored.
+
+An errored payload keeps its handle. When its header arrives the packet is dropped as if the header carried the drop flag,
+or the aging scrub reclaims it.
+
+Header link
+-----------
+
+Each cluster carries one slice of 128 bits and a frame bit per cycle of its forwarded clock. The PHY launches
+``hdrN_data`` and ``hdrN_frame`` on the rising edge of ``rx_fclkN``. They are valid from 450 ps after that edge until 120 ps
+after the next one, and the block samples them on the falling edge. ``hdrN_frame`` high marks a valid slice. A header word
+is the four slices that the partner sends in one cycle, cluster N carrying bits [128N+127:128N].
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [447:0]
+     - header bytes, byte 0 in [7:0]
+   * - [453:448]
+     - header length in bytes, 0 to 56
+   * - [462:454]
+     - handle
+   * - [463]
+     - drop
+   * - [511:464]
+     - reserved, sent as zero and ignored
+
+The partner frames header words at least two ``rx_fclkN`` cycles apart on every cluster. The forwarded clocks run at the
+``core_clk`` frequency with any phase, and the phase may drift. A frame bit may only mark a header word in all four clusters
+in the same partner cycle.
+
+Credits
+~~~~~~~
+
+Header words are sent against credits. After each link restart the partner holds 64, one for each word of the header
+buffer, and may frame a word only while it holds a credit. For every framed word that the block receives outside a restart
+it returns exactly one credit, except for a word that found the buffer full. A credit is one cycle of ``hnd_credit`` high,
+so the block may return one per cycle, and returns it once the word has left the header buffer toward egress or has been
+discarded.
+
+The splitter carries ``hnd_credit`` and ``hnd_restart`` back to the partner on a path that needs no header traffic. The
+credit loop, from ``hnd_credit`` to the first header word that the credit lets through at the ``hdrN`` pins, is at most
+128 core cycles. With 64 credits that sustains one header every two cycles, which is the header rate of 128-byte packets
+at one beat per cycle.
+
+Link restart
+~~~~~~~~~~~~
+
+While ``hnd_restart`` is high the partner stops framing words, discards every rewritten header still waiting for a credit,
+and on the falling edge of ``hnd_restart`` sets its credits to 64. The block holds ``hnd_restart`` high for at least 256
+cycles, which is twice the loop, so every word framed before the partner saw the request has arrived before it ends. Words
+that arrive while ``hnd_restart`` is high are discarded and counted in ``HDR_LOST``, no credit is returned for them, and
+credits still owed are dropped. Their handles go to the aging scrub.
+
+The block raises ``hnd_restart``:
+
+- during a core reset and for the quarantine that follows it (below),
+- for a realignment of the clusters.
+
+A realignment starts on a reset of any cluster, on a slice written into a full crossing FIFO, or when one cluster holds
+slices while another has received none for 16 cycles (a stopped forwarded clock). The block raises ``hnd_restart``,
+discards arriving slices, clears each crossing FIFO on both sides, and then waits until all four FIFOs have stayed empty
+together for 16 cycles and the header buffer has drained. Only then does ``hnd_restart`` fall. Each realignment counts in
+``REALIGNS`` and sets ``ERRORS.realign``. A cluster whose forwarded clock has stopped keeps the link in restart until its
+clock runs again.
+
+Three rules hold through every reset and realignment: slices of different words are never joined into one word, every word
+that the partner frames returns exactly one credit unless a restart intervenes, and no header is joined to a packet of a
+handle issued after the header's own packet.
+
+Header checks
+~~~~~~~~~~~~~
+
+Each joined word is checked in this order, and the first failure discards it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+     - counter
+     - credit
+   * - ``hnd_restart`` is high
+     - discarded
+     - ``HDR_LOST``
+     - none
+   * - header length over 56
+     - discarded, handle left to the aging scrub
+     - ``HDR_BAD``
+     - returned
+   * - handle not waiting for a header (free, or its header already taken)
+     - discarded
+     - ``HDR_BAD``
+     - returned
+   * - the header buffer already holds 64 words
+     - discarded, handle left to the aging scrub, ``ERRORS.overflow`` set
+     - ``HDR_OVERFLOW``
+     - none
+   * - none of these
+     - accepted, counted in ``HDR_WORDS``
+     -
+     - returned when it leaves the buffer
+
+A handle waits for its header from its SOP until its header is accepted or it is reclaimed. A duplicate header that
+arrives after its handle has been reissued cannot be told from the real one and is joined to the new packet.
+
+Egress
+------
+
+A beat moves when ``egr_valid`` and ``egr_ready`` are both high at a rising edge of ``core_clk``. While ``egr_valid`` is
+high the beat and its flags stay unchanged until it moves. ``egr_ready`` may stay low for any time.
+
+Each packet on egress is its header bytes (``hlen`` of them, 0 to 56) followed by its payload bytes. It takes
+ceil((hlen + payload length) / 64) beats, with ``egr_sop`` on the first, ``egr_eop`` on the last, and ``egr_empty`` the
+unused bytes at the top of the EOP beat. Unused bytes are zero, and ``egr_empty`` is zero on other beats.
+
+Packets leave in the order in which their headers were accepted. A packet whose header is accepted before its EOP beat
+has been written waits at the head of the line, and later packets wait behind it. A packet whose header carries the drop
+flag, or whose payload is errored, is not sent. Its cells and handle are freed and it is counted in ``DROPS``.
+
+With packets of 128 bytes and longer, headers at the minimum spacing and ``egr_ready`` high, egress carries one beat in
+every cycle. In an idle block whose payload EOP has been written, the first beat of a packet is on ``egr_data`` at most 24
+``core_clk`` cycles after the ``rx_fclk`` edge that launches the last of its header slices.
+
+Aging scrub
+-----------
+
+A handle whose header is lost would hold its cells for ever. The scrub visits every handle once per aging period
+(register ``AGING_PERIOD``, in core cycles). A pass marks each parked handle (EOP written, header not yet accepted) and
+reclaims each handle that was already marked: its cells and handle are freed exactly as for a dropped packet, and it is
+counted in ``RECLAIMS``. A handle loses its mark when its header is accepted.
+
+The partner may hold many rewritten headers while it is out of credits, for example through a long MAC hold-off. Such
+headers are late but not lost. The block therefore clears every mark, and starts the period again, in each cycle in which
+the partner may be out of credits, that is when the credits owed plus those returned in the last 128 cycles reach 64.
+A handle is reclaimed only after a whole period without such a cycle. ``AGING_PERIOD`` must exceed the longest round trip
+plus the 1,024 cycles that a backlog of 512 headers takes to arrive. Its reset value is 32,768 and a smaller value than
+4,096 is taken as 4,096.
+
+Writing handles (SOP accepted, EOP not yet written) are not aged.
+
+Register port
+-------------
+
+Accesses follow a four-phase handshake on ``reg_clk``:
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
+2. The block completes the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``, and the host may then start the next access.
+
+``reg_addr[1:0]`` is ignored. A read of an address not listed returns zero and a write to it, or to a read-only register,
+does nothing. Either is still acknowledged. ``reg_rdata`` is zero while ``reg_ack`` is low.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x70727531
+     - block identifier
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - [0] aging enable
+   * - 0x0008
+     - ``AGING_PERIOD``
+     - RW
+     - 32768
+     - aging period in core cycles, at least 4,096
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     -
+     - [0] ``hnd_restart``, [1] quarantine, [2] ingress ready
+   * - 0x0010
+     - ``ERRORS``
+     - W1C
+     - 0
+     - sticky: [0] overflow, [1] realign, [2] ingress, [3] header check, [4] reclaim
+   * - 0x0014
+     - ``FREE_CELLS``
+     - RO
+     - 1024
+     - cells not held by any packet
+   * - 0x0018
+     - ``FREE_HANDLES``
+     - RO
+     - 512
+     - handles not in use
+   * - 0x001C
+     - ``CREDITS_OWED``
+     - RO
+     - 0
+     - credits not yet returned for received words
+   * - 0x0020
+     - ``DROP_STATUS``
+     - RO
+     - 0
+     - last packet dropped or reclaimed: [8:0] handle, [10:9] reason (1 drop flag, 2 errored payload, 3 reclaim), [31] valid
+   * - 0x0040
+     - ``ING_PACKETS``
+     - RO
+     - 0
+     - SOP beats accepted
+   * - 0x0044
+     - ``EGR_PACKETS``
+     - RO
+     - 0
+     - packets sent on egress (counted at their EOP beat)
+   * - 0x0048
+     - ``HDR_WORDS``
+     - RO
+     - 0
+     - header words accepted
+   * - 0x004C
+     - ``HDR_BAD``
+     - RO
+     - 0
+     - header words that failed the length or handle check
+   * - 0x0050
+     - ``HDR_OVERFLOW``
+     - RO
+     - 0
+     - header words that found the buffer full
+   * - 0x0054
+     - ``HDR_LOST``
+     - RO
+     - 0
+     - header words discarded during a restart
+   * - 0x0058
+     - ``DROPS``
+     - RO
+     - 0
+     - packets dropped by their header's flag or an errored payload
+   * - 0x005C
+     - ``RECLAIMS``
+     - RO
+     - 0
+     - handles reclaimed by the aging scrub
+   * - 0x0060
+     - ``ING_ERRORS``
+     - RO
+     - 0
+     - ingress errors
+   * - 0x0064
+     - ``REALIGNS``
+     - RO
+     - 0
+     - realignments of the clusters
+
+Counters are 32 bits, wrap, and are cleared only by a core reset. Registers and counters belong to the core domain and keep
+their values through a register reset.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released in step with its own clock, whose clock must run while the reset is
+low. Every input port behind a reset is ignored, and every ready and valid output is low, while that logic is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what a reset of this domain alone does
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - Clears every packet, cell, handle, header, counter and register. ``ing_ready``, ``egr_valid`` and ``hnd_valid``
+       are low and ``hnd_restart`` is high. After release the block keeps ``hnd_restart`` high for at least 256 cycles
+       while it realigns the clusters, then keeps ``ing_ready`` low for a quarantine of 4,096 cycles, which is longer than
+       the longest round trip. Headers for handles issued before the reset arrive in that time, find their handles free
+       and are discarded. A register access in flight completes after the reset.
+   * - ``rx_rst_nN``
+     - 16 ``rx_fclkN`` cycles
+     - Cluster N ignores its inputs. The block realigns the clusters, so words in flight are lost and their handles go to
+       the aging scrub. Ingress, egress and the register port go on.
+   * - ``reg_rst_n``
+     - 16 ``reg_clk`` cycles
+     - ``reg_ack`` goes low. An access in flight either completes in the core domain or does not, and no side waits for
+       ever. A new access may start in the first ``reg_clk`` cycle after the release. Register contents are kept.
+
+Resets may also be applied together and in any order. ``test_mode`` high holds every synchronized reset inactive for
+scan.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests in one cycle
+     - outcome
+   * - a header accepted for a handle that the scrub would reclaim in the same cycle
+     - the header wins and the handle is not reclaimed
+   * - a write of 1 to an ``ERRORS`` bit and a new error of that kind
+     - the bit stays set
+   * - a write to ``AGING_PERIOD`` during a pass
+     - the new period applies from the next pass
+   * - a counter read and its increment
+     - the read returns the value before or after the increment, either may occur
+   * - a header for a packet whose EOP beat is written in the same cycle
+     - the packet is sent, with the payload complete
+   * - a register access and a core reset
+     - the access completes after the reset, and a read returns the reset value

@@ -214,3 +214,463 @@ Register block
 The register port runs on ``reg_clk``. Each access crosses into the core by a four-phase handshake: the request and its
 address and data are held stable, the request bit passes through a synchronizer, the core side performs the access, holds the
 read data, and returns an acknowledge through a synchronizer. Registers and counters are in the core domain.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, short edges west and east, sized for 52% utilization of macros and standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - data
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 16
+     - 22,471.7
+   * - link memory and packet table
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 6
+     - 2,106.7
+   * - header buffer
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112.2
+   * - total
+     -
+     -
+     - 24
+     - 27,690.6
+
+Until the first synthesis gives the real figure we plan 8,500 um2 of standard cells. The core then needs
+(27,690 + 8,500) / 0.52 = 69,600 um2, and a 2:1 rectangle of that area is sqrt(69,600 / 2) = 186.5 um high, so the core
+is about 373 by 187 um. The floorplan script repeats this arithmetic with the synthesized cell area and snaps the result
+to the 0.27 um rows and 0.054 um sites, and the region widths below scale with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - width (um)
+     - contents
+   * - west band
+     - 55
+     - cluster receivers, cluster 0 in the north quarter to cluster 3 in the south, capture flops beside their pins, then
+       the aligner and link control
+   * - centre
+     - 75
+     - the two header buffer macros stacked north to south (93.6 um) with their pins facing west across a 16 um escape
+       channel toward the aligner, link memory and packet table macros in two columns of three around the scheduler,
+       ingress writer control at the north and the register block at the south
+   * - data array
+     - 198
+     - four slice groups, each with two columns of two data macros whose pins face a 16 um channel holding the slice's
+       write data, 4:1 read mux and registers
+   * - east band
+     - 45
+     - merge, rotator and egress skid buffer beside the egress pins
+
+The data array is 4 x (16.72 + 16 + 16.72) = 198 um wide. The centre is 33.25 + 16 + 2 x 8.36 + 9 = 75 um, the last
+9 um being the scheduler between the two small-macro columns. The merge gets 45 um, and the west band takes the rest,
+373 - 198 - 75 - 45 = 55 um. In each slice group one macro row is flush with the north edge and one with the south, which
+leaves 187 - 2 x 84 = 19 um between the rows as a routing channel. If a smaller outline ever takes that gap under 14 um it
+gets a placement blockage, since rows that short get no tap cells. The slice read buses and the header bus cross the
+array on M6 over the macros, with repeaters and pipeline registers in the channels.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - ports
+     - count
+   * - west
+     - M4, M6
+     - ``hdrN_data``, ``hdrN_frame``, ``rx_fclkN``, ``rx_rst_nN`` for N = 0 to 3
+     - 524
+   * - north
+     - M5
+     - ``ing_*``, ``hnd_*``
+     - 534
+   * - east
+     - M4, M6
+     - ``egr_*``
+     - 522
+   * - south
+     - M5
+     - ``reg_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 121
+
+Slice S of ``ing_data`` (bits 128S to 128S+127, bit 128S furthest west) enters the north edge at 0.096 um pitch, 12.3 um
+in all, centred over the channel of slice group S, so write data needs no horizontal run. The ingress control pins and
+``hnd_*`` sit over the centre band above the ingress writer control. On the east edge ``egr_data`` runs from bit 0 at the
+north to bit 511 at the south, with the control pins between bits 255 and 256, at 0.288 um pitch alternating between M4
+and M6 (0.576 um on each layer), 150 um in all and centred on the edge. On the south edge ``core_clk`` is at the middle,
+which falls over a data macro of slice group 1, so its first buffer sits in that group's channel. The register port is
+below the register block, and each chain's ``scan_in`` and ``scan_out`` are below the region that holds its flops.
+
+The header link's pin order is part of the hand-off. Each cluster has 131 pins at 0.192 um pitch (25.2 um), alternating
+between M4 at even positions and M6 at odd ones, so each layer has a pin every 0.384 um. The group is centred on its
+quarter of the west edge, which puts ``rx_fclkN`` at (7 - 2N) / 8 of the edge height from the south (163.6, 116.9, 70.1
+and 23.4 um at 187 um).
+
+.. list-table:: Header link pins of cluster N, north to south
+   :header-rows: 1
+
+   * - position
+     - pin
+   * - 0 to 63
+     - ``hdrN_data[0]`` to ``hdrN_data[63]``
+   * - 64
+     - ``hdrN_frame``
+   * - 65
+     - ``rx_fclkN``
+   * - 66
+     - ``rx_rst_nN``
+   * - 67 to 130
+     - ``hdrN_data[64]`` to ``hdrN_data[127]``
+
+Signals use M1 to M7. M7 runs north to south, and a third of its tracks are kept free for the I/O die's feedthroughs over
+the slice row. The floorplan script places 12 evenly spaced stripes of M7 routing blockage, each a third of its 31.1 um
+period (10.4 um, 162 tracks at 0.064 um), which reserves 1,944 of the 5,830 tracks across 373 um. With twelve stripes
+every free gap is about 21 um wide, so no M7 route has far to go around one.
+
+The power grid has M1 and M2 rails on every row, M9 straps running north to south and M8 straps running east to west as
+the block's supply pins, and via stacks from M9 down to the rails. Over the SRAMs, M5 straps pick up the macros' M4 supply
+pins and connect up to M8. No grid via lands on M7 inside a reserved stripe. The M9 straps come in VDD and VSS pairs
+every 10.4 um, three to a stripe period, and the pair over each stripe carries no via stack, so a rail is fed every 10.4
+or 20.7 um. M8 straps are every 10.8 um (40 rows). The limit is 3% of the supply on each of VDD and VSS, about 20 mV. The
+macros draw 16 x 1.4 + 6 x 0.4 + 2 x 0.9 = 26.6 mW. If the cells draw as much again, the VDD rails carry about 38 mA
+over 42,000 um2 / 0.54 um = 78,000 um of rail, 0.49 uA per um. With M1 and M2 in parallel at about 28 ohm per um, a
+20.7 um span fed at both ends drops 0.49 uA x 28 ohm x 20.7 x 20.7 / 8 = 0.7 mV, so the rails take little of the budget
+and the straps and stacks have the rest. The IR check at sign-off uses the cell power of the workload run.
+
+Clocking
+--------
+
+Header link capture
+~~~~~~~~~~~~~~~~~~~
+
+The PHY changes ``hdrN_data`` and ``hdrN_frame`` between 120 and 450 ps after the rising edge of ``rx_fclkN`` at the pin,
+so they are stable from 450 ps to 941 + 120 = 1,061 ps. A capture flop on the falling edge with insertion L from the pin
+samples at 470.5 + L. Before the flop's own setup and hold times and the short wire from the pin to its D input, with the
+28 ps and 8 ps of uncertainty:
+
+- setup slack = 470.5 + L - 28 - 450 = L - 7.5 ps
+- hold slack = 1,061 - (470.5 + L) - 8 = 582.5 - L ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - insertion L (ps)
+     - worst setup slack (ps)
+     - worst hold slack (ps)
+   * - requirement
+     - 120 to 200
+     - 112.5
+     - 382.5
+   * - SS, planned
+     - 165 to 190
+     - 157.5
+     - 392.5
+   * - FF, planned
+     - 130 to 138
+     - 122.5
+     - 444.5
+
+The kit's falling-edge flops need under 10 ps of setup and a few tens of ps of hold, and the capture flops sit beside
+their pins, so both margins stay large. A rising-edge capture would sample at 941 + L, on top of the next change, and
+miss hold by 8 to 88 ps plus the flop's hold time on each of the 516 inputs. From the capture flops the FIFO write on the
+next rising edge has half a cycle, 470.5 - 28 = 442.5 ps, for clock-to-Q and the write select.
+
+Forwarded-clock trees
+~~~~~~~~~~~~~~~~~~~~~
+
+Every capture flop of a cluster must see an insertion of 120 to 200 ps at both SS and FF, and the flops must lie within
+25 ps of each other. Cell delay at SS is 1.7 to 1.9 times that at FF, while wire delay is the same at both corners. With
+W the wire part, C the cell part at FF and s the spread over the cluster's flops at SS, the earliest flop at FF and the
+latest at SS give W + C >= 120 and W + 1.9 C + s <= 200, so 0.9 C <= 80 - s. A tree of cells alone (W = 0) would need
+C >= 120 ps at FF, which is 204 to 228 ps at SS. We plan s = 15 ps and keep 10 ps from each end of the window, so
+C = (80 - 15 - 20) / 0.9 = 50 ps and W = 130 - 50 = 80 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - wire (ps)
+     - cells (ps)
+     - spread (ps)
+     - insertion (ps)
+   * - FF
+     - 80
+     - 50
+     - 8
+     - 130 to 138
+   * - SS
+     - 80
+     - 85 to 95
+     - 15
+     - 165 to 190
+
+Each tree is a scripted trunk from the ``rx_fclkN`` pin with three LVT buffer levels (at the pin, mid-trunk and the
+leaf drivers of the capture flops) of about 17 ps each at FF, and two wire segments of fixed length between them. By
+Elmore's estimate with the kit's M4 figures (20.3 ohm and 0.19 fF per um) a segment of length l adds
+0.5 x r x c x l x l, about 0.0019 ps per um2, so 40 ps takes about 145 um, folded within the cluster's quarter of the west
+band. The clock script sets the segment length from the extracted delay at both corners, and the clock report checks
+insertion and spread for every cluster. The cluster's other flops (FIFO entries, write pointer, read-pointer
+synchronizer) hang on the end of the trunk, so the half-cycle path from the capture flops into the FIFO sees little
+skew.
+
+core_clk
+~~~~~~~~
+
+``core_clk`` enters at the middle of the south edge and reaches about 6,800 flops and the 24 SRAM clock pins. Its skew
+must stay within 80 ps over all of them, and its insertion within 350 ps, at both corners. The macros need 50 ps of hold
+at every corner, since their views are typical-only, and their 218 ps access time starts the longest paths, so their clock
+pins hang on taps one buffer level ahead of the flops' leaf drivers. That lead is cell delay and shrinks at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - SS (ps)
+     - FF (ps)
+   * - spread over the flops
+     - 35
+     - 20
+   * - SRAM clock lead ahead of the earliest flop
+     - 45
+     - 25
+   * - skew over all sinks (limit 80)
+     - 80
+     - 45
+   * - insertion (limit 350)
+     - 260
+     - 150
+
+The farthest sinks are about 375 um from the pin (half the width plus the height). A buffered trunk covers that in about
+160 ps at SS, and two or three levels of distribution including a clock gate add about 100 ps.
+
+At FF a flop launching into an SRAM input has a clock-to-Q of about 30 ps (LVT) to 38 ps (RVT). With the 25 ps lead that
+is 55 to 63 ps against the macro's 50 ps of hold plus 8 ps of uncertainty, and 5% OCV on the clock branches below their
+common point takes the rest of the margin. Hold buffers make up 10 to 20 ps on each input, and at 13 to 15 ps for a
+``BUFx2`` at FF we carry two per input, about 6,000 buffers for the 2,988 SRAM inputs. At SS the same paths have
+70 + 45 - 58 = 57 ps to spare, and the two buffers (about 50 ps there) come out of the 941 - 45 - 50 - 28 = 818 ps that a
+flop-to-macro path has for clock-to-Q and logic. The lead also gives every macro read path 45 ps at SS, leaving
+941 + 45 - 218 - 28 = 740 ps before the capturing flop's setup time.
+
+reg_clk
+~~~~~~~
+
+``reg_clk`` has a tree of one or two buffer levels beside the register port for its roughly 40 flops. At 4 ns with 2.0 ns
+of port budget each way it has no tight path, and it meets the core only through the four-phase handshake and its
+synchronizers.
+
+Crossing FIFO depth
+-------------------
+
+Each framed slice takes one FIFO entry, and the entry is free again only once the write side has seen the read pointer
+pass it. The link cannot be stalled, so ``CROSS_DEPTH`` must cover every entry that can be in use while words arrive at
+their minimum spacing of two cycles. All these clocks have the same period, so we count in cycles. Let p (0 to 1 cycle)
+be the time from the ``rx_fclkN`` edge that writes an entry to the next ``core_clk`` edge. We take the skew between the
+clusters, from the first to the last slice of one word reaching its FIFO, as under one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles, at most
+   * - the write pointer of the latest of the four clusters is first sampled by ``core_clk``
+     - p + 1
+   * - its first synchronizer stage resolves late
+     - 1
+   * - second stage, then the aligner pops all four heads at the next edge
+     - 2
+   * - the read pointer is first sampled by ``rx_fclkN``
+     - 1 - p
+   * - its first stage resolves late
+     - 1
+   * - second stage, then the write that sees the entry free
+     - 2
+   * - total
+     - 8
+
+The phase terms of the two crossings add up to one cycle for any p. A drifting phase only matters where an edge of one
+clock passes an edge of the other, and there it acts like a late first stage, which the table already counts. An entry is
+therefore free at most 8 cycles after its write, and with writes at least 2 cycles apart at most 8 / 2 = 4 entries are in
+use, so ``CROSS_DEPTH`` must be at least 4. Of the accepted range 3 to 6, depth 3 fails and 4, 5 and 6 meet it, and the
+first synthesis chooses among those. Each further entry costs 129 flops per cluster, 516 for the block, and widens the
+read select.
+
+The count assumes that the aligner pops as soon as its synchronized pointers show all four slices, and that the write
+side compares against its second synchronizer stage directly. One more register on either side makes the total 9 cycles
+and the minimum 5. The aligner keeps each word for two cycles, so a word that reaches it one cycle after the previous one
+is popped a cycle late. That pop still meets the bound, because the previous pop came at most p + 4 cycles after a write
+at least two cycles earlier. Each further two cycles of skew between the clusters needs one more entry, so depth 6
+covers up to 5 cycles. The FIFO never fills in operation, so throughput does not depend on the depth.
+
+Memory access plan
+------------------
+
+Every macro is single-port. At full rate, one beat in at ingress and one out at egress in every cycle with 128-byte
+packets, the stores see these accesses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - accesses per cycle at full rate
+     - when two meet
+   * - data, 16 macros in 4 banks
+     - one cell write and one cell read, each on the four macros of one bank
+     - They never meet. The allocator gives the write a bank other than the one read in that cycle, which the address
+       queue makes known a cycle ahead.
+   * - link memory, one macro per bank
+     - one walk read and one entry write, one of each per cell
+     - The write waits in its bank's queue and the walk read goes first. A walk read whose address matches a queued
+       write takes the queued entry.
+   * - packet table, 2 macros split by handle bit 8
+     - one write at each EOP and one lookup per packet, each every second cycle
+     - The write goes first and the lookup follows in the next cycle.
+   * - header buffer, 2 macros as one 512-bit word
+     - one write per header, at most every second cycle, and one read per packet, only while words wait in it
+     - The read goes first and the write waits in the two-entry queue, unless the queue is full, in which case the write
+       goes first.
+
+At full rate in both directions the recycle queues supply the allocator, so the free lists are not touched. Free-list
+pops and pushes use link cycles that neither the walk nor a queued write needs. A handle becomes parked in the cycle in
+which its packet-table entry is written, and the scheduler looks up only parked handles, so a lookup never reads an entry
+before its write. At 128-byte packets the header buffer's port would be full with one write and one read every two
+cycles, but in steady traffic each header goes straight to the merge and the buffer is not accessed. After a MAC hold-off
+the merge's reads drain it at one word per packet. Phase drift or a late synchronizer can bring two words one cycle apart
+while the merge refills its two prefetch slots, which is why the write queue holds two.
+
+Latency
+-------
+
+The scheduler takes each descriptor ahead of its header, so the packet-table read and the start of the walk are done by
+the time the header buffer is read, and that read is timed to meet the first cell at the merge. Without contention the
+first egress beat then leaves within 7 cycles of the header-buffer read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - header
+     - first cell
+   * - 1
+     - header-buffer read
+     - data-bank read
+   * - 2
+     - registered at the header buffer macros
+     - registered at its bank's macros
+   * - 3
+     - header bus across the data array
+     - slice buses across the data array
+   * - 4
+     - rotator, first stage
+     -
+   * - 5
+     - rotator, second stage
+     -
+   * - 6
+     - egress register, first beat on ``egr_data``
+     -
+
+The seventh cycle is in hand. In an idle block the header does not pass through the buffer at all. It goes straight to
+the merge and waits there for its first cell, and the interface bounds the whole path at 24 cycles from the
+``rx_fclkN`` edge that launches the last slice to the first beat on ``egr_data``. We share those cycles out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - steps, in cycles
+     - planned
+     - budget
+   * - crossing
+     - falling-edge capture and FIFO write (1), first synchronizer stage with a late resolution (up to 2), second stage
+       (1), pop of the four heads (1)
+     - 5
+     - 6
+   * - aligner
+     - handle query (1), answer and decision (1), header word to the merge and descriptor into the queue (1)
+     - 3
+     - 4
+   * - cell core
+     - descriptor taken and packet table read (1), head cell registered (1), data-bank read (1), cell registered at its
+       macros (1), slice buses across the array (1)
+     - 5
+     - 9
+   * - merge
+     - two rotator stages (2), egress register (1)
+     - 3
+     - 5
+   * - total
+     -
+     - 16
+     - 24
+
+Throughput
+----------
+
+One 64-byte beat per cycle at 1.0625 GHz is 64 x 8 x 1.0625 = 544 Gb/s, against the port's 400 Gb/s. The margin pays for
+the partly filled last beat of each packet. From 128 bytes up the worst case is a 129-byte packet, which takes 3 beats
+while the line gives it the time of 129 + 20 bytes (preamble and minimum gap). At 400 Gb/s that is
+3 x 400 / (149 x 8) = 1.007 beats per ns, within the 1.0625 available. Shorter packets are not promised full rate.
+
+At one beat per cycle, back-to-back 128-byte packets need a header every two cycles, which is the link's minimum
+spacing. Each word spends a credit, and 64 credits last 128 cycles at that rate, so every credit must be back within
+128 cycles of the word that spent it. That loop has two parts. The block's part, from the last slice at the pins to the
+credit on ``hnd_credit``, is about 10 cycles when the block is waiting for headers: the crossing (5), the aligner (3), the
+scheduler taking the descriptor (1) and the credit register (1). The partner's part, from ``hnd_credit`` to the word that
+the credit lets through, is at most 128 cycles by the interface. At that bound 64 words take about 138 cycles, 0.46
+headers per cycle, and back-to-back 128-byte packets reach about 0.93 beats per cycle. Packets of 129 bytes and longer
+need a header at most every third cycle and are not affected. Full rate at 128 bytes needs the partner's part within
+128 - 10 = 118 cycles.
+
+Scan
+----
+
+The flow builds 16 chains, one set per clock domain and edge, so no chain crosses a clock or an edge and none needs a
+lockup latch. The flop counts are estimates until the first scan insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - flops
+     - chains
+     - flops per chain
+   * - ``core_clk``, rising
+     - about 6,800
+     - 7
+     - about 970
+   * - ``rx_fclkN``, rising (FIFO entries, pointers, synchronizers), per cluster
+     - about 530
+     - 4
+     - about 530
+   * - ``rx_fclkN``, falling (capture flops), per cluster
+     - 129
+     - 4
+     - 129
+   * - ``reg_clk``, rising
+     - about 40
+     - 1
+     - about 40
+   * - total
+     - about 9,500
+     - 16
+     -
+
+The longest chain sets the shift time, about 970 cycles at 5 ns or 4.9 us per load. The reset synchronizers' flops keep
+their own reset pins and stay out of the chains, and no chain ends on a synchronizer's first stage. In ``test_mode`` the
+synchronized resets are held inactive, and ``scan_en`` enables every clock gate through its test enable.

@@ -1,0 +1,158 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed by engineers who had no part in it and worked only from the
+requirements and the plan, tracing concrete cases through it and recomputing its budgets. Every finding below is backed
+by a case that fails, and R2-1 to R2-6 come from a second review of the revised plan and the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - At 128-byte packets one header write and one read every two cycles fill the single port of the header buffer.
+       Headers arriving in bursts of 16 every 32 cycles take the port for 16 cycles, and egress falls to about 20 beats
+       in 32 cycles while the buffer fills past 64 words.
+     - serious
+     - The link spaces header words at least two cycles apart. A header goes straight to the merge when the buffer is
+       empty, and the merge keeps two words prefetched.
+     - ``test=workload`` at the minimum header spacing, with the goal ``bench_egress_beats_per_kcycle`` of at least
+       1,000
+   * - DR-2
+     - The handle was only in the header word. The header read, packet-table read, bank read, cell register, array
+       crossing, two rotator stages and egress register then took 8 cycles against the 7 allowed.
+     - serious
+     - The aligner writes handle, length and drop flag into a 64-entry descriptor queue, so the lookup and the walk
+       start before the header-buffer read. The plan's Latency section gives the count.
+     - An assertion from the header-buffer read to ``egr_valid`` in ``test=workload``, and the latency script
+   * - DR-3
+     - With 128-byte packets at 400 Gb/s (0.32 per cycle) and ``egr_ready`` low for 250 cycles, about 80 headers
+       arrive while the buffer and prefetch hold 66, so 14 packets are lost. A longer hold-off brings up to 512 headers,
+       overflows the 8-entry reclaim queue and leaks over 400 handles and 800 cells.
+     - serious
+     - Header words are sent against 64 credits returned on ``hnd_credit``. A word that still finds the buffer full is a
+       protocol error, counted in ``HDR_OVERFLOW``, and its handle goes to the aging scrub. The reclaim queue is gone.
+     - ``test=errors``, long MAC hold-offs after which free cells, free handles and credits are back at their full
+       counts, and a partner that ignores credits
+   * - DR-4
+     - Packet C in bank 1 is walked in cycles 500 to 503 while the link write for cell n0 of the next packet, also in
+       bank 1, waits behind those reads. At 504 the walk reads the stale entry of n0, sends the wrong payload and
+       corrupts a free list.
+     - serious
+     - A walk read whose address matches a queued link write takes the queued entry.
+     - The Murphi model of the scheduler and writer pipeline (``make model``), and ``test=workload`` with a header that
+       arrives before its EOP on cells of one bank
+   * - DR-5
+     - ``rx_rst_n2`` falls in mid-traffic and clears cluster 2's write pointer, which is not a single Gray step, so stale
+       slices can be popped. Slices of the other clusters still in their synchronizers survive the flush, and after the
+       release every word joins slices of two headers. A stopped forwarded clock overflows the other three FIFOs
+       unnoticed.
+     - serious
+     - The write side detects a full FIFO. A realignment silences the partner, clears each FIFO on both sides through a
+       request and acknowledge, and then resumes.
+     - ``test=resets`` with a reset of each cluster at each cycle of a header sequence, ``test=errors`` with one
+       forwarded clock stopped, and the Murphi message model
+   * - DR-6
+     - Headers lost in a cluster reset are counted, but nothing frees their packets. Seven lost 9 KB packets hold 1,008
+       of the 1,024 cells, and ingress stalls until a core reset.
+     - serious
+     - The aging scrub marks each handle still waiting for its header once per aging period and reclaims it at the next
+       pass, freeing its chain through the drop path.
+     - ``test=errors`` with the headers of some handles withheld, checking ``RECLAIMS``, ``FREE_CELLS`` and
+       ``FREE_HANDLES``
+   * - DR-7
+     - After a core reset alone the link still delivers headers for handles issued before it. The first new packet gets
+       handle 0 and the stale header for handle 0 is joined to it.
+     - serious
+     - After a core reset the block discards arriving headers and keeps ``ing_ready`` low for a quarantine of 4,096
+       cycles, longer than the round trip. Credits restart through ``hnd_restart`` (R2-4).
+     - ``test=resets``, a core reset alone in mid-traffic with headers in flight
+   * - DR-8
+     - Packet P with handle h leaves and h is freed. A second header for h then waits for an EOP that has gone, which
+       stops egress, or, once h belongs to packet Q, sends Q's payload behind P's header.
+     - serious
+     - Two state bits per handle are checked at the aligner, and a header whose handle is not waiting for one is
+       discarded and counted in ``HDR_BAD``. Handles are allocated round-robin, so a freed one is reused as late as
+       possible. A duplicate that arrives after reuse cannot be detected, and the interface says so.
+     - ``test=errors`` with a header for a free handle and a duplicate header
+   * - DR-9
+     - The SRAM clock lead is cell delay. At 60 ps at FF it is 101 to 119 ps at SS and breaks the 80 ps core_clk skew.
+       Held to 60 ps at SS it is 30 to 36 ps at FF, and the macros' 50 ps hold fails by 6 to 26 ps on each of the 2,988
+       SRAM inputs.
+     - serious
+     - The SRAM clock pins count in the 80 ps skew. The lead is what the skew leaves after the flops' own spread (about
+       45 ps at SS and 25 ps at FF), and hold buffers make up the rest at FF, about two per SRAM input. The plan's
+       Clocking section derives it.
+     - The clock report of skew and insertion over all core_clk sinks at SS and FF, and hold at FF in sign-off
+   * - DR-10
+     - The registers of the plan come to about 9,500 scan flops (3,480 um2) and the selects to about 800 um2, before
+       control, repeaters, clock trees and hold buffers, against an estimate of 6,000 um2 in all.
+     - minor
+     - The plan assumes 8,500 um2 of standard cells and a core of about 373 by 187 um, and the floorplan recomputes the
+       outline from the first synthesis.
+     - Cell area of the first synthesis and utilization at the floorplan
+   * - DR-11
+     - Side by side, the two header buffer macros are 66.5 um wide in a 70 um centre, and each has 521 signal pins on
+       one 46.8 um edge that need an escape channel of 15 to 18 um.
+     - minor
+     - The macros are stacked north to south with their pins facing west across a channel of at least 16 um.
+     - The first placement run and its layout picture, and macro legality in the CI flow
+   * - R2-1
+     - A MAC pause of 84 us (the longest 802.1Qbb pause at 400 Gb/s, about 89,000 cycles) leaves the partner out of
+       credits and holding the headers of parked packets. With ``AGING_PERIOD`` at 32,768 one pass marks those handles
+       and the next reclaims them, and their late headers are then discarded as ``HDR_BAD``.
+     - serious
+     - Aging hold. Every mark is cleared and the period restarts in each cycle in which the partner may be out of
+       credits, that is when the credits owed plus those returned in the last 128 cycles reach 64.
+     - ``test=errors``, a MAC hold-off longer than two aging periods with ``AGING_PERIOD`` at 4,096, after which
+       ``RECLAIMS`` is still zero
+   * - R2-2
+     - At 128-byte packets the partner needs a header every two cycles, and 64 credits last 128 cycles at that rate. The
+       splitter carried credits back with its own headers, so the loop had no bound. A loop of 200 cycles carries 0.32
+       headers and 0.64 beats per cycle, and without ingress traffic no credit returns at all.
+     - serious
+     - Interface rule. The partner's side of the loop, from ``hnd_credit`` to the word it lets through, is at most 128
+       cycles on a path that needs no header traffic. The block's own part of about 10 cycles comes on top, which at
+       that bound leaves 0.46 headers per cycle (plan, Throughput), so full rate at 128 bytes needs the partner's side
+       within 118 cycles.
+     - ``test=workload`` with the partner's credit delay at the interface bound, and the goal
+       ``bench_egress_beats_per_kcycle``
+   * - R2-3
+     - Phase drift across a core_clk edge, or a first synchronizer stage that resolves late for one word and not the
+       next, brings two header words to the aligner in consecutive cycles. If the merge is refilling its two prefetch
+       slots in those cycles, the first word waits in the single holding register and the second finds it still full.
+     - serious
+     - A two-entry write queue in front of the header buffer, whose writes take the port ahead of reads when the queue
+       is full.
+     - ``test=phase +phase=0`` to ``7``, with the phase drifting across a core_clk edge while the buffer drains
+   * - R2-4
+     - During a MAC hold-off the partner is out of credits and holds up to 448 rewritten headers. A core reset clears the
+       block's count of credits owed, so those headers wait past the 4,096-cycle quarantine, and once credits flow again
+       the stale header for handle 0 meets the reissued handle 0.
+     - serious
+     - ``hnd_restart``, a new output. While it is high, during a core reset and for at least 256 cycles after it, the
+       partner drops every header waiting for a credit, and on its fall it reloads 64 credits. The quarantine counts
+       from the fall.
+     - ``test=resets``, a core reset during a MAC hold-off with the partner holding headers
+   * - R2-5
+     - Cluster 2 is reset, and the clear of the FIFOs reaches cluster 0 a few cycles before cluster 2. A word framed in
+       between is dropped by cluster 0 but kept by cluster 2, so every later word joins cluster 2's slice of the word
+       before.
+     - serious
+     - ``hnd_restart`` silences the partner for the realignment, arriving slices are discarded, and joining resumes only
+       after all four FIFOs have stayed empty together for 16 cycles.
+     - ``test=resets`` with a reset of each cluster at each cycle of a header sequence, and the Murphi message model
+   * - R2-6
+     - A long MAC hold-off fills the cell memory while packet P has written 60 of its 144 cells, and P's header returns
+       and reaches the head of the line. Headers of complete packets that hold the other 964 cells return after it and
+       queue behind it, so P waits for cells that only they can free, and egress and ingress stop until a core reset.
+     - serious
+     - Fixed in part. The scheduler serves reclaims while the head waits, so cells of packets whose headers were lost
+       come back. Open: complete packets queued behind the head keep their cells while it waits.
+     - ``test=errors``, a hold-off that fills the cell memory with a 144-beat payload open and its header returned
+       early. It is expected to fail while the case is open and stays in as a listed miss.

@@ -207,7 +207,7 @@ is the four slices that the partner sends in one cycle, cluster N carrying bits 
 
 The partner frames header words at least two ``rx_fclkN`` cycles apart on every cluster. The forwarded clocks run at the
 ``core_clk`` frequency with any phase, and the phase may drift. A frame bit may only mark a header word in all four clusters
-in the same partner cycle.
+in the same partner cycle. The four slices of one word reach the block's pins within one ``core_clk`` cycle of each other.
 
 Credits
 ~~~~~~~
@@ -219,9 +219,10 @@ so the block may return one per cycle, and returns it once the word has left the
 discarded.
 
 The splitter carries ``hnd_credit`` and ``hnd_restart`` back to the partner on a path that needs no header traffic. The
-credit loop, from ``hnd_credit`` to the first header word that the credit lets through at the ``hdrN`` pins, is at most
-128 core cycles. With 64 credits that sustains one header every two cycles, which is the header rate of 128-byte packets
-at one beat per cycle.
+partner's part of the credit loop, from a cycle of ``hnd_credit`` to the first header word that this credit lets through
+at the ``hdrN`` pins, is at most 112 core cycles. The block's own part, from a word at the pins to its credit, is at most
+16 cycles while egress keeps up, so the whole loop stays within 128 cycles. With 64 credits that sustains one header every
+two cycles, which is the header rate of 128-byte packets at one beat per cycle.
 
 Link restart
 ~~~~~~~~~~~~
@@ -234,7 +235,7 @@ credits still owed are dropped. Their handles go to the aging scrub.
 
 The block raises ``hnd_restart``:
 
-- during a core reset and for the quarantine that follows it (below),
+- during a core reset and for at least 256 cycles after it, before the quarantine starts (below),
 - for a realignment of the clusters.
 
 A realignment starts on a reset of any cluster, on a slice written into a full crossing FIFO, or when one cluster holds
@@ -455,7 +456,7 @@ low. Every input port behind a reset is ignored, and every ready and valid outpu
      - 16 ``core_clk`` cycles
      - Clears every packet, cell, handle, header, counter and register. ``ing_ready``, ``egr_valid`` and ``hnd_valid``
        are low and ``hnd_restart`` is high. After release the block keeps ``hnd_restart`` high for at least 256 cycles
-       while it realigns the clusters, then keeps ``ing_ready`` low for a quarantine of 4,096 cycles, which is longer than
+       while it realigns the clusters, and from its fall keeps ``ing_ready`` low for a quarantine of 4,096 cycles, longer than
        the longest round trip. Headers for handles issued before the reset arrive in that time, find their handles free
        and are discarded. A register access in flight completes after the reset.
    * - ``rx_rst_nN``

@@ -1,7 +1,7 @@
-// Cell queue of the merge. The head entry sits in its own register so that the rotator starts
-// from a flop, and the other entries wait in a small circular store with one clock gate each.
-// An entry that arrives at an empty queue goes straight to the head. The cell core sends no
-// more entries than it holds credits for, so the queue cannot overflow.
+// Cell queue of the merge, shown first-word-fall-through. The oldest entry waits in its own
+// register and the others in a small circular store with one clock gate per entry. While the queue
+// is empty the arriving entry is shown at the head at once and can be taken in the same cycle, so an
+// idle merge loses no cycle here. The cell core sends no more entries than it holds credits for.
 module pru_cell_queue
   import pru_pkg::*;
 (
@@ -22,42 +22,49 @@ module pru_cell_queue
   output logic         head_sop,
   output logic         head_eop,
   output logic [6:0]   head_bytes,
-  output logic [511:0] head_data,
-  output logic         next_sop
+  output logic [511:0] head_data
 );
 
   localparam int STORE_DEPTH = MERGE_CELL_DEPTH - 1;
   localparam int ENTRY_BITS = 522;
+  localparam int COPIES = 8;
 
   // Entry layout: skip, sop, eop, bytes, data
   logic [ENTRY_BITS-1:0] push_entry;
-  logic [ENTRY_BITS-1:0] head_entry;
+  logic [ENTRY_BITS-1:0] held_entry;
   logic [ENTRY_BITS-1:0] store_head;
   logic [ENTRY_BITS-1:0] store_selected [STORE_DEPTH];
 
+  logic                   held_valid;
+  logic                   held_valid_next;
+  logic [COPIES-1:0]      held_copy;
   logic [STORE_DEPTH-1:0] write_slot;
   logic [STORE_DEPTH-1:0] read_slot;
   logic [2:0]             stored;
   logic                   store_empty;
-  logic                   head_load;
-  logic                   head_fill;
+  logic                   held_fill;
   logic                   from_store;
   logic                   store_write;
 
   assign push_entry = {push_skip, push_sop, push_eop, push_bytes, push_data};
 
-  assign head_skip = head_entry[521];
-  assign head_sop = head_entry[520];
-  assign head_eop = head_entry[519];
-  assign head_bytes = head_entry[518:512];
-  assign head_data = head_entry[511:0];
+  // Head as shown
+  assign head_valid = held_valid || push;
+  assign head_skip = held_valid ? held_entry[521] : push_skip;
+  assign head_sop = held_valid ? held_entry[520] : push_sop;
+  assign head_eop = held_valid ? held_entry[519] : push_eop;
+  assign head_bytes = held_valid ? held_entry[518:512] : push_bytes;
 
-  // Moves between input, store and head
+  for (genvar g = 0; g < COPIES; g++) begin : g_head_data
+    assign head_data[64*g +: 64] = held_copy[g] ? held_entry[64*g +: 64] : push_data[64*g +: 64];
+  end
+
+  // Moves between input, store and held entry
   assign store_empty = stored == 3'd0;
-  assign head_load = !head_valid || pop;
-  assign from_store = head_load && !store_empty;
-  assign head_fill = head_load && (!store_empty || push);
-  assign store_write = push && !(head_load && store_empty);
+  assign from_store = held_valid && pop && !store_empty;
+  assign store_write = push && held_valid && !(pop && store_empty);
+  assign held_fill = held_valid ? pop && (!store_empty || push) : push && !pop;
+  assign held_valid_next = held_valid ? !pop || !store_empty || push : push && !pop;
 
   always_comb begin
     store_head = '0;
@@ -66,19 +73,15 @@ module pru_cell_queue
     end
   end
 
-  assign next_sop = head_load ? (store_empty ? push_sop : store_head[520]) : head_sop;
-
   // Control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
+      held_valid <= 1'b0;
       stored <= 3'd0;
       write_slot <= STORE_DEPTH'(1);
       read_slot <= STORE_DEPTH'(1);
     end else begin
-      if (head_load) begin
-        head_valid <= !store_empty || push;
-      end
+      held_valid <= held_valid_next;
       stored <= stored + 3'(store_write) - 3'(from_store);
       if (store_write) begin
         write_slot <= {write_slot[STORE_DEPTH-2:0], write_slot[STORE_DEPTH-1]};
@@ -89,18 +92,28 @@ module pru_cell_queue
     end
   end
 
-  // Head register
-  logic head_clk;
+  // Copies of held_valid steer the head data, 64 bits each, and synthesis must not merge them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_copy <= '0;
+    end else begin
+      held_copy <= {COPIES{held_valid_next}};
+    end
+  end
 
-  pru_clock_gate u_head_gate (
+  // Held entry
+  logic held_clk;
+
+  pru_clock_gate u_held_gate (
     .clk       (clk),
-    .enable    (head_fill),
+    .enable    (held_fill),
     .scan_en   (scan_en),
-    .gated_clk (head_clk)
+    .gated_clk (held_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_entry <= store_empty ? push_entry : store_head;
+  always_ff @(posedge held_clk) begin
+    held_entry <= store_empty ? push_entry : store_head;
   end
 
   // Stored entries
@@ -122,7 +135,9 @@ module pru_cell_queue
     assign store_selected[i] = entry & {ENTRY_BITS{read_slot[i]}};
   end
 
-  // A write into a full store would overwrite the oldest entry.
+  // Checks
+  assert property (@(posedge clk) !rst_n || !(pop && !head_valid));
+  assert property (@(posedge clk) !rst_n || held_copy == {COPIES{held_valid}});
   assert property (@(posedge clk) !rst_n || !(store_write && !from_store && stored == 3'(STORE_DEPTH)));
 
 endmodule

@@ -46,7 +46,6 @@ module pru_merge
   logic         head_eop;
   logic [6:0]   head_bytes;
   logic [511:0] head_data;
-  logic         next_sop;
   logic         take_cell;
 
   pru_cell_queue u_cell_queue (
@@ -65,8 +64,7 @@ module pru_merge
     .head_sop   (head_sop),
     .head_eop   (head_eop),
     .head_bytes (head_bytes),
-    .head_data  (head_data),
-    .next_sop   (next_sop)
+    .head_data  (head_data)
   );
 
   // Header prefetch
@@ -99,10 +97,10 @@ module pru_merge
   logic                          issue_first;
   logic                          issue_extra;
   logic                          extra_pending;
+  logic                          in_packet;
+  logic                          in_packet_next;
   logic [6:0]                    fill;
   logic                          needs_extra;
-  logic [5:0]                    packet_length;
-  logic [5:0]                    packet_length_next;
   logic [5:0]                    rotate_amount;
   logic [5:0]                    rotate_amount_next;
   logic [SELECT_COPIES-1:0][2:0] coarse_select;
@@ -117,21 +115,24 @@ module pru_merge
   assign fill = 7'(rotate_amount) + head_bytes;
   assign needs_extra = head_eop && fill > 7'd64;
 
-  // The rotation amount of the next head is worked out a cycle early, so that the coarse rotator's
-  // selects come straight from flops and each copy drives only its own lanes.
-  assign packet_length_next = issue_first ? rotate_amount : packet_length;
-  assign rotate_amount_next = next_sop ? header_next_length : packet_length_next;
+  // The next cell continues the packet or starts one with the next header word. Its rotation amount
+  // is therefore known a cycle early, so that the coarse rotator's selects come straight from flops.
+  assign in_packet_next = issue_cell ? !head_eop : in_packet;
+  assign rotate_amount_next = in_packet_next ? rotate_amount : header_next_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       extra_pending <= 1'b0;
-    end else if (advance) begin
-      extra_pending <= issue_cell && needs_extra;
+      in_packet <= 1'b0;
+    end else begin
+      if (advance) begin
+        extra_pending <= issue_cell && needs_extra;
+      end
+      in_packet <= in_packet_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    packet_length <= packet_length_next;
     rotate_amount <= rotate_amount_next;
   end
 
@@ -358,8 +359,8 @@ module pru_merge
   // Checks
   assert property (@(posedge clk) !rst_n || !(cell_valid && !cell_skip && !cell_eop && cell_bytes != 7'd64));
   assert property (@(posedge clk) !rst_n || !(cell_valid && !cell_skip && (cell_bytes == 7'd0 || cell_bytes > 7'd64)));
+  assert property (@(posedge clk) !rst_n || !(take_cell && in_packet == need_header));
   assert property (@(posedge clk) !rst_n || !(issue_first && header_drop));
-  assert property (@(posedge clk) !rst_n || !(head_valid && head_sop && header_valid && rotate_amount != header_length));
-  assert property (@(posedge clk) !rst_n || !(head_valid && !head_sop && !head_skip && rotate_amount != packet_length));
+  assert property (@(posedge clk) !rst_n || !(issue_first && rotate_amount != header_length));
 
 endmodule

@@ -38,12 +38,8 @@ module pru_cluster_read
   // Head entry
   logic [DEPTH-1:0] entry_select;
 
-  always_comb begin
-    entry_select[0] = read_pointer[0] == read_pointer[DEPTH-1];
-    for (int i = 1; i < DEPTH; i++) begin
-      entry_select[i] = read_pointer[i] != read_pointer[i-1];
-    end
-  end
+  // A Johnson state has its single 0-to-1 boundary at the entry it points to
+  assign entry_select = {read_pointer[DEPTH-1:1] ^ read_pointer[DEPTH-2:0], read_pointer[0] ~^ read_pointer[DEPTH-1]};
 
   always_comb begin
     head = '0;

@@ -62,12 +62,8 @@ module pru_cluster_write
   assign full = write_pointer == ~read_pointer_sync;
   assign write = capture_frame && !fault && !clearing && !full;
 
-  always_comb begin
-    entry_select[0] = write_pointer[0] == write_pointer[DEPTH-1];
-    for (int i = 1; i < DEPTH; i++) begin
-      entry_select[i] = write_pointer[i] != write_pointer[i-1];
-    end
-  end
+  // A Johnson state has its single 0-to-1 boundary at the entry it points to
+  assign entry_select = {write_pointer[DEPTH-1:1] ^ write_pointer[DEPTH-2:0], write_pointer[0] ~^ write_pointer[DEPTH-1]};
 
   // Entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

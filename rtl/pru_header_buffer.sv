@@ -61,12 +61,16 @@ module pru_header_buffer
 
   // Macros
   logic [ADDRESS_BITS-1:0] address;
+  logic [1:0][255:0]       write_data;
+  logic [1:0][255:0]       read_data;
   // The top 48 bits of the second macro only hold the zeros written for the reserved field
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [511:0]            read_data;
+  logic [511:0]            read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign address = write_now ? write_address : read_address;
+  assign write_data = {48'd0, queue_head};
+  assign read_word = read_data;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     pru_sram_64x256 u_ram (
@@ -74,8 +78,8 @@ module pru_header_buffer
       .enable     (write_now || read_now),
       .write      (write_now),
       .address    (address),
-      .write_data (h == 0 ? queue_head[255:0] : {48'd0, queue_head[463:256]}),
-      .read_data  (read_data[256*h +: 256])
+      .write_data (write_data[h]),
+      .read_data  (read_data[h])
     );
   end
 
@@ -115,7 +119,7 @@ module pru_header_buffer
 
   assign out_load = read_pending || bypass;
   assign out_pop = hdr_valid && hdr_ready;
-  assign out_word = read_pending ? read_data[463:0] : write_word;
+  assign out_word = read_pending ? read_word[463:0] : write_word;
   assign head_load = (out_load && (!hdr_valid || (out_pop && !second_valid))) || (out_pop && second_valid);
   assign second_load = out_load && ((second_valid && out_pop) || (hdr_valid && !second_valid && !out_pop));
 

@@ -61,11 +61,13 @@ module pru_link_control
   logic       partial;
   logic       quiet;
   logic       interval_reached;
+  logic       restart_long;
 
   assign trigger = |fault;
   assign partial = (|nonempty) && !(&nonempty);
   assign quiet = nonempty == '0;
   assign interval_reached = interval[4];
+  assign restart_long = restart_cycles[8];
 
   assign clear_pointer = state == CLEAR_HOLD;
   assign join_enable = state == JOIN;
@@ -74,7 +76,7 @@ module pru_link_control
   // Realignment sequence
   always_comb begin
     state_next = state;
-    unique case (state)
+    case (state)
       CLEAR_REQUEST: begin
         if (&clear_ack) begin
           state_next = CLEAR_HOLD;
@@ -93,7 +95,7 @@ module pru_link_control
       DRAIN: begin
         if (trigger) begin
           state_next = CLEAR_REQUEST;
-        end else if (interval_reached && restart_cycles[8] && buffer_empty && desc_empty) begin
+        end else if (interval_reached && restart_long && buffer_empty && desc_empty) begin
           state_next = JOIN;
         end
       end
@@ -113,7 +115,7 @@ module pru_link_control
   logic counting;
 
   always_comb begin
-    unique case (state)
+    case (state)
       JOIN: counting = partial;
       DRAIN: counting = quiet;
       CLEAR_HOLD: counting = 1'b1;
@@ -138,7 +140,7 @@ module pru_link_control
       end
       if (state == JOIN) begin
         restart_cycles <= '0;
-      end else if (!restart_cycles[8]) begin
+      end else if (!restart_long) begin
         restart_cycles <= restart_cycles + 1'b1;
       end
       hnd_restart <= state_next != JOIN;
@@ -147,14 +149,14 @@ module pru_link_control
     end
   end
 
-  // Quarantine after core reset, counted in cycles out of restart
+  // Quarantine after core reset, counted from the end of the first restart
   logic [$clog2(QUARANTINE_CYCLES)-1:0] quarantine_cycles;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quarantine <= 1'b1;
       quarantine_cycles <= '0;
-    end else if (quarantine && !hnd_restart) begin
+    end else if (quarantine && (!hnd_restart || quarantine_cycles != '0)) begin
       quarantine_cycles <= quarantine_cycles + 1'b1;
       if (quarantine_cycles == '1) begin
         quarantine <= 1'b0;

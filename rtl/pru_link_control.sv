@@ -39,9 +39,16 @@ module pru_link_control
   // Twice the credit loop of 128 cycles, so that every word framed before the partner saw
   // the restart has arrived before it ends.
   localparam int RESTART_MIN_CYCLES = 256;
-  localparam int QUIET_CYCLES = 16;
-  localparam int STALL_CYCLES = 16;
+  localparam int RESTART_BITS = $clog2(RESTART_MIN_CYCLES) + 1;
+
+  // Quiet time that ends a drain, and the stall of a partial FIFO set that starts a realignment
+  localparam int SETTLE_CYCLES = 16;
+  localparam int INTERVAL_BITS = $clog2(SETTLE_CYCLES) + 1;
+
+  // The cleared read pointer must have passed both synchronizer stages of every cluster,
+  // late resolution included, before the clear request falls.
   localparam int HOLD_CYCLES = 4;
+
   localparam int WINDOW_CYCLES = 128;
 
   typedef enum logic [2:0] {
@@ -55,19 +62,19 @@ module pru_link_control
   link_state_t state;
   link_state_t state_next;
 
-  logic [4:0] interval;
-  logic [8:0] restart_cycles;
-  logic       trigger;
-  logic       partial;
-  logic       quiet;
-  logic       interval_reached;
-  logic       restart_long;
+  logic [INTERVAL_BITS-1:0] interval;
+  logic [RESTART_BITS-1:0]  restart_cycles;
+  logic                     trigger;
+  logic                     partial;
+  logic                     quiet;
+  logic                     interval_reached;
+  logic                     restart_long;
 
   assign trigger = |fault;
   assign partial = (|nonempty) && !(&nonempty);
   assign quiet = nonempty == '0;
-  assign interval_reached = interval[4];
-  assign restart_long = restart_cycles[8];
+  assign interval_reached = interval == INTERVAL_BITS'(SETTLE_CYCLES);
+  assign restart_long = restart_cycles == RESTART_BITS'(RESTART_MIN_CYCLES);
 
   assign clear_pointer = state == CLEAR_HOLD;
   assign join_enable = state == JOIN;
@@ -83,7 +90,7 @@ module pru_link_control
         end
       end
       CLEAR_HOLD: begin
-        if (interval == 5'(HOLD_CYCLES - 1)) begin
+        if (interval == INTERVAL_BITS'(HOLD_CYCLES - 1)) begin
           state_next = CLEAR_RELEASE;
         end
       end
@@ -164,8 +171,8 @@ module pru_link_control
     end
   end
 
-  // Credit events. The balance is words that left the buffer minus descriptors taken; a credit
-  // is due when the later of the two events of a word happens.
+  // Credit events. The balance counts words that left the buffer less descriptors taken, and a
+  // credit is due when the later of a word's two events happens.
   logic              left_event;
   logic              take_event;
   logic signed [7:0] balance;

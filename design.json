@@ -19,9 +19,11 @@
     {"port": "rx_rst_n3", "active": "low", "sync": false},
     {"port": "reg_rst_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "pru_tb", "files": ["tb/pru_tb.sv"], "inc": [], "data": [], "seconds": 40,
+  "bench": {"top": "pru_tb", "files": ["tb/pru_tb_pkg.sv", "tb/pru_tb.sv"], "inc": [], "data": [], "seconds": 40,
             "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload"]},
+            "plusargs": ["+test=workload", "+test=phase +phase=0", "+test=phase +phase=1", "+test=phase +phase=2",
+                         "+test=phase +phase=3", "+test=phase +phase=4", "+test=phase +phase=5", "+test=phase +phase=6",
+                         "+test=phase +phase=7", "+test=resets", "+test=errors", "+test=errors +case=full_memory"]},
   "spec": "doc/interface.rst",
   "model": "model/pru_model.py",
   "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"],

@@ -1,0 +1,2384 @@
+// Self-checking top-level testbench of the packet rebuild unit. A splitter drives payloads and takes handles, a link
+// partner returns rewritten headers on the four clusters against credits, and a scoreboard checks every egress packet,
+// handle, credit and counter. Every core-domain action happens on the falling edge of core_clk, and each event is
+// printed as one transcript line for scripts/check_transcript.py.
+module pru_tb;
+  import pru_tb_pkg::*;
+
+  // Run options
+  string test_name = "workload";
+  int phase_run = 0;
+  real period_ns = 0.941;
+  longint period_ps = 941;
+
+  localparam longint START_PS = 2000;
+  localparam longint REG_PERIOD_PS = 4000;
+  localparam int LEAD = 3;
+  localparam int LINE = 256;
+  localparam int CREDITS = 64;
+  localparam int HANDLES = 512;
+  localparam int CELLS = 1024;
+  localparam int QUARANTINE = 4096;
+  localparam int LATENCY_LIMIT = 24;
+
+  // Register map
+  localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CONTROL = 16'h0004;
+  localparam logic [15:0] A_AGING_PERIOD = 16'h0008;
+  localparam logic [15:0] A_STATUS = 16'h000C;
+  localparam logic [15:0] A_ERRORS = 16'h0010;
+  localparam logic [15:0] A_FREE_CELLS = 16'h0014;
+  localparam logic [15:0] A_FREE_HANDLES = 16'h0018;
+  localparam logic [15:0] A_CREDITS_OWED = 16'h001C;
+  localparam logic [15:0] A_DROP_STATUS = 16'h0020;
+  localparam logic [15:0] A_ING_PACKETS = 16'h0040;
+  localparam logic [15:0] A_EGR_PACKETS = 16'h0044;
+  localparam logic [15:0] A_HDR_WORDS = 16'h0048;
+  localparam logic [15:0] A_HDR_BAD = 16'h004C;
+  localparam logic [15:0] A_HDR_OVERFLOW = 16'h0050;
+  localparam logic [15:0] A_HDR_LOST = 16'h0054;
+  localparam logic [15:0] A_DROPS = 16'h0058;
+  localparam logic [15:0] A_RECLAIMS = 16'h005C;
+  localparam logic [15:0] A_ING_ERRORS = 16'h0060;
+  localparam logic [15:0] A_REALIGNS = 16'h0064;
+  localparam logic [31:0] ID_VALUE = 32'h70727531;
+  localparam logic [31:0] AGING_DEFAULT = 32'd32768;
+
+  // Ports
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         ing_valid = 1'b0;
+  logic         ing_ready;
+  logic [511:0] ing_data = '0;
+  logic         ing_sop = 1'b0;
+  logic         ing_eop = 1'b0;
+  logic [5:0]   ing_empty = '0;
+  logic         hnd_valid;
+  logic [8:0]   hnd_handle;
+  logic         hnd_credit;
+  logic         hnd_restart;
+  logic [3:0]   rx_fclk = '0;
+  logic [3:0]   rx_rst_n = '0;
+  logic [127:0] hdr_data [4] = '{default: '0};
+  logic [3:0]   hdr_frame = '0;
+  logic         egr_valid;
+  logic         egr_ready = 1'b0;
+  logic [511:0] egr_data;
+  logic         egr_sop;
+  logic         egr_eop;
+  logic [5:0]   egr_empty;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_ack;
+  logic         reg_write = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic [31:0]  reg_rdata;
+
+  pru dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .ing_valid   (ing_valid),
+    .ing_ready   (ing_ready),
+    .ing_data    (ing_data),
+    .ing_sop     (ing_sop),
+    .ing_eop     (ing_eop),
+    .ing_empty   (ing_empty),
+    .hnd_valid   (hnd_valid),
+    .hnd_handle  (hnd_handle),
+    .hnd_credit  (hnd_credit),
+    .hnd_restart (hnd_restart),
+    .rx_fclk0    (rx_fclk[0]),
+    .rx_rst_n0   (rx_rst_n[0]),
+    .hdr0_data   (hdr_data[0]),
+    .hdr0_frame  (hdr_frame[0]),
+    .rx_fclk1    (rx_fclk[1]),
+    .rx_rst_n1   (rx_rst_n[1]),
+    .hdr1_data   (hdr_data[1]),
+    .hdr1_frame  (hdr_frame[1]),
+    .rx_fclk2    (rx_fclk[2]),
+    .rx_rst_n2   (rx_rst_n[2]),
+    .hdr2_data   (hdr_data[2]),
+    .hdr2_frame  (hdr_frame[2]),
+    .rx_fclk3    (rx_fclk[3]),
+    .rx_rst_n3   (rx_rst_n[3]),
+    .hdr3_data   (hdr_data[3]),
+    .hdr3_frame  (hdr_frame[3]),
+    .egr_valid   (egr_valid),
+    .egr_ready   (egr_ready),
+    .egr_data    (egr_data),
+    .egr_sop     (egr_sop),
+    .egr_eop     (egr_eop),
+    .egr_empty   (egr_empty),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .reg_req     (reg_req),
+    .reg_ack     (reg_ack),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_rdata   (reg_rdata)
+  );
+
+  // Reporting
+  longint cycle = 0;
+  int errors = 0;
+  bit started = 1'b0;
+
+  function automatic void note(input string text);
+    $display("@%0d %s", cycle, text);
+  endfunction
+
+  function automatic void fail(input string text);
+    errors++;
+    $display("@%0d ERROR %s", cycle, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fail_now(input string text);
+    errors++;
+    $display("@%0d ERROR %s", cycle, text);
+    $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic bit roll(input int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  // Time in picoseconds
+  // The time goes through a variable: Verilator 5.046 truncates $realtime to whole units inside an expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'($rtoi(now * 1000.0 + 0.5));
+  endfunction
+
+  task automatic wait_until_ps(input longint target);
+    longint delta;
+    delta = target - now_ps();
+    if (delta > 0) begin
+      #(real'(delta) / 1000.0);
+    end
+  endtask
+
+  // Clocks
+  longint reg_offset_ps = 1300;
+  longint phase_offset_ps [4] = '{default: 0};
+  bit drift_on = 1'b0;
+  longint drift_amplitude_ps = 400;
+  int drift_divider = 4;
+  int jitter_ps = 0;
+  bit clock_stopped [4] = '{default: 1'b0};
+  bit idle_random = 1'b1;
+  longint cluster_cycle [4] = '{default: -1};
+  longint launch_ps [4][LINE];
+
+  // Partner slots, one per partner cycle
+  logic [511:0] slot_word [LINE];
+  bit slot_frame [LINE];
+  longint slot_cycle [LINE];
+
+  task automatic run_core_clock();
+    longint index;
+    index = 0;
+    forever begin
+      wait_until_ps(START_PS + index * period_ps);
+      core_clk = 1'b1;
+      wait_until_ps(START_PS + index * period_ps + period_ps / 2);
+      core_clk = 1'b0;
+      index++;
+    end
+  endtask
+
+  task automatic run_reg_clock();
+    longint index;
+    index = 0;
+    forever begin
+      wait_until_ps(START_PS + reg_offset_ps + index * REG_PERIOD_PS);
+      reg_clk = 1'b1;
+      wait_until_ps(START_PS + reg_offset_ps + index * REG_PERIOD_PS + REG_PERIOD_PS / 2);
+      reg_clk = 1'b0;
+      index++;
+    end
+  endtask
+
+  // Slow triangular phase drift, one picosecond every drift_divider cycles
+  function automatic longint drift_at(input longint n);
+    longint quarter;
+    longint position;
+    if (!drift_on) begin
+      return 0;
+    end
+    quarter = drift_amplitude_ps * drift_divider;
+    position = n % (4 * quarter);
+    if (position < quarter) begin
+      return position / drift_divider;
+    end
+    if (position < 3 * quarter) begin
+      return drift_amplitude_ps - (position - quarter) / drift_divider;
+    end
+    return (position - 3 * quarter) / drift_divider - drift_amplitude_ps;
+  endfunction
+
+  function automatic longint jitter_now();
+    if (jitter_ps == 0) begin
+      return 0;
+    end
+    return longint'($urandom_range(2 * jitter_ps, 0)) - jitter_ps;
+  endfunction
+
+  // Forwarded clock and slice of cluster c: edge n carries partner slot n, launched 300 ps after the edge
+  task automatic run_cluster(input int c);
+    longint n;
+    longint rise;
+    int slot;
+    n = 0;
+    forever begin
+      rise = START_PS + n * period_ps + phase_offset_ps[c] + drift_at(n) + jitter_now();
+      if (clock_stopped[c]) begin
+        wait_until_ps(rise);
+        n++;
+        continue;
+      end
+      wait_until_ps(rise);
+      rx_fclk[c] = 1'b1;
+      slot = int'(n % LINE);
+      launch_ps[c][slot] = rise;
+      cluster_cycle[c] = n;
+      wait_until_ps(rise + 300);
+      if (slot_frame[slot] && slot_cycle[slot] == n) begin
+        hdr_data[c] = slot_word[slot][128 * c +: 128];
+        hdr_frame[c] = 1'b1;
+      end else begin
+        hdr_frame[c] = 1'b0;
+        if (idle_random) begin
+          hdr_data[c] = {$urandom, $urandom, $urandom, $urandom};
+        end
+      end
+      wait_until_ps(rise + period_ps / 2 + jitter_now() / 2);
+      rx_fclk[c] = 1'b0;
+      n++;
+    end
+  endtask
+
+  // Traffic and partner settings
+  bit traffic_on = 1'b0;
+  int send_count = 0;
+  int length_min = 1;
+  int length_max = 1024;
+  int long_percent = 0;
+  int valid_percent = 100;
+  bit garbage_fields = 1'b1;
+  int inject_nosop = 0;
+  int inject_cut = 0;
+  int inject_long = 0;
+  bit offer_in_reset = 1'b0;
+  int header_min = 0;
+  int header_max = 56;
+  int rtt_min = 100;
+  int rtt_max = 400;
+  int late_percent = 0;
+  int late_min = 2500;
+  int late_max = 3500;
+  int withhold_count = 0;
+  int egress_mode = 0;
+  int ready_percent = 80;
+  int partner_delay = 40;
+  bit partner_enable = 1'b1;
+  int spacing_extra = 0;
+  bit ignore_credits = 1'b0;
+  int risk_mode = RISK_NONE;
+  int drop_permille = 0;
+  int bad_permille = 0;
+  int duplicate_permille = 0;
+  bit reserved_random = 1'b0;
+  longint force_slot = -1;
+
+  // Core reset and quarantine tracking
+  int epoch = 0;
+  bit judged = 1'b0;
+  int core_low = 0;
+  bit core_up = 1'b0;
+  longint reset_assert_cycle = -1;
+  longint release_cycle = -1;
+  bit awaiting_restart_fall = 1'b0;
+  bit awaiting_quarantine = 1'b0;
+  longint restart_fall_cycle = -1;
+  bit restart_prev = 1'b1;
+  int restart_rises = 0;
+  longint restart_rise_cycle = -1;
+  longint credits_since_edge = 0;
+  longint credit_pulses = 0;
+
+  // Splitter state
+  bit pay_active = 1'b0;
+  int pay_length = 0;
+  int pay_beats = 0;
+  int pay_beat = 0;
+  int pay_error = ERROR_NONE;
+  int pay_cut_at = 0;
+  logic [31:0] pay_seed = '0;
+  longint pay_serial = 0;
+  bit need_sop = 1'b0;
+  bit ing_pending = 1'b0;
+  bit nosop_beat = 1'b0;
+  longint sop_serial = 0;
+  sop_t sop_q [$];
+  longint eop_cycle [longint];
+  int handle_state [HANDLES];
+  longint handle_done [HANDLES];
+  int last_handle = HANDLES - 1;
+  bit probe_armed = 1'b0;
+  packet_t probe_q [$];
+  int probe_pending = 0;
+  int probe_count = 0;
+  real latency_max = 0.0;
+  int probe_length = 256;
+
+  // Partner state
+  bit restart_line [LINE];
+  bit credit_line [LINE];
+  bit partner_restart = 1'b1;
+  bit partner_synced = 1'b0;
+  bit sync_pending = 1'b1;
+  int partner_credits = 0;
+  longint next_frame_slot = 0;
+  longint last_frame_cycle = -1000;
+  longint last_reload_cycle = -1;
+  longint frames_total = 0;
+  longint frames_since_reload = 0;
+  longint frame_history [64];
+  int overflow_lost_since_reload = 0;
+  int overflow_framed = 0;
+  packet_t rtt_q [$];
+  packet_t wait_q [$];
+  packet_t inject_q [$];
+
+  // Scoreboard
+  packet_t expect_q [$];
+  bit egr_in_packet = 1'b0;
+  bit egr_junk = 1'b0;
+  packet_t egr_packet;
+  int egr_beat = 0;
+  int egr_total = 0;
+  logic [31:0] egr_hash = '0;
+  bit egr_held = 1'b0;
+  logic [511:0] held_data = '0;
+  logic [8:0] held_flags = '0;
+  longint egress_beats = 0;
+  longint last_egress_cycle = 0;
+  longint last_ingress_cycle = 0;
+
+  // Expected counters since the last core reset
+  int n_sop = 0;
+  int n_issued = 0;
+  int n_accepted = 0;
+  int n_egress = 0;
+  int expect_bad = 0;
+  int expect_drops = 0;
+  int expect_overflow = 0;
+  int lost_realign = 0;
+  int lost_bound = 0;
+  int n_ingress_errors = 0;
+  int realign_events = 0;
+  int drop_handle = -1;
+  int drop_reason = 0;
+  logic [31:0] errors_base [5] = '{default: '0};
+  logic [31:0] aging_value = AGING_DEFAULT;
+  longint aging_written = 0;
+
+  // Scenario helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic int pick_length();
+    if (long_percent > 0 && roll(long_percent)) begin
+      return $urandom_range(9216, length_max);
+    end
+    return $urandom_range(length_max, length_min);
+  endfunction
+
+  function automatic bit plain(input packet_t packet);
+    return packet.kind == WORD_NORMAL && packet.error == ERROR_NONE && !packet.drop && packet.epoch == epoch;
+  endfunction
+
+  function automatic bit definitely_free(input int handle);
+    if (handle_state[handle] == HANDLE_FREE) begin
+      return 1'b1;
+    end
+    return handle_state[handle] == HANDLE_DONE && cycle - handle_done[handle] > 64;
+  endfunction
+
+  function automatic int free_handle_far();
+    int h;
+    for (int i = 0; i < 256; i++) begin
+      h = (last_handle + 128 + i) % HANDLES;
+      if (definitely_free(h)) begin
+        return h;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Core reset seen by the bench
+  function automatic void core_reset_asserted();
+    int recent;
+    note("RESET core 0");
+    epoch++;
+    reset_assert_cycle = cycle;
+    core_up = 1'b0;
+    pay_active = 1'b0;
+    need_sop = 1'b0;
+    ing_pending = 1'b0;
+    sop_q.delete();
+    expect_q.delete();
+    inject_q.delete();
+    probe_q.delete();
+    probe_pending = 0;
+    probe_armed = 1'b0;
+    egr_in_packet = 1'b0;
+    egr_junk = 1'b0;
+    egr_held = 1'b0;
+    partner_synced = 1'b0;
+    sync_pending = 1'b1;
+    awaiting_restart_fall = 1'b0;
+    awaiting_quarantine = 1'b0;
+    for (int h = 0; h < HANDLES; h++) begin
+      handle_state[h] = HANDLE_FREE;
+    end
+    last_handle = HANDLES - 1;
+    recent = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (frame_history[i] > cycle - 40) begin
+        recent++;
+      end
+    end
+    lost_bound = recent;
+  endfunction
+
+  function automatic void core_reset_released();
+    note("RESET core 1");
+    release_cycle = cycle;
+    core_up = 1'b1;
+    awaiting_restart_fall = 1'b1;
+    n_sop = 0;
+    n_issued = 0;
+    n_accepted = 0;
+    n_egress = 0;
+    expect_bad = 0;
+    expect_drops = 0;
+    expect_overflow = 0;
+    lost_realign = 0;
+    n_ingress_errors = 0;
+    realign_events = 0;
+    drop_handle = -1;
+    drop_reason = 0;
+    overflow_lost_since_reload = 0;
+    for (int i = 0; i < 5; i++) begin
+      errors_base[i] = '0;
+    end
+    aging_value = AGING_DEFAULT;
+  endfunction
+
+  function automatic void track_reset();
+    if (!core_rst_n) begin
+      if (core_low == 0) begin
+        core_reset_asserted();
+      end
+      core_low++;
+      if (core_low >= 3) begin
+        judged = 1'b1;
+        if (ing_ready !== 1'b0) fail("ing_ready high during core reset");
+        if (egr_valid !== 1'b0) fail("egr_valid high during core reset");
+        if (hnd_valid !== 1'b0) fail("hnd_valid high during core reset");
+        if (hnd_credit !== 1'b0) fail("hnd_credit high during core reset");
+        if (hnd_restart !== 1'b1) fail("hnd_restart low during core reset");
+      end
+    end else if (core_low > 0) begin
+      core_low = 0;
+      if (judged) begin
+        core_reset_released();
+      end
+    end
+  endfunction
+
+  // Credits and restart as the block drives them
+  function automatic void watch_link();
+    int line;
+    line = int'((cycle + partner_delay) % LINE);
+    if (!judged) begin
+      restart_line[line] = 1'b1;
+      credit_line[line] = 1'b0;
+      return;
+    end
+    restart_line[line] = hnd_restart;
+    credit_line[line] = core_rst_n && hnd_credit;
+    if (!core_up) begin
+      restart_prev = hnd_restart;
+      return;
+    end
+    if (hnd_credit) begin
+      credit_pulses++;
+      credits_since_edge++;
+    end
+    if (hnd_restart && !restart_prev) begin
+      $display("@%0d RESTART 1 credits=%0d", cycle, credits_since_edge);
+      credits_since_edge = 0;
+      restart_rises++;
+      restart_rise_cycle = cycle;
+    end
+    if (!hnd_restart && restart_prev) begin
+      $display("@%0d RESTART 0 credits=%0d", cycle, credits_since_edge);
+      credits_since_edge = 0;
+      if (awaiting_restart_fall) begin
+        if (cycle - release_cycle < 256) begin
+          fail($sformatf("hnd_restart fell %0d cycles after core reset, under 256", cycle - release_cycle));
+        end
+        awaiting_restart_fall = 1'b0;
+        awaiting_quarantine = 1'b1;
+        restart_fall_cycle = cycle;
+      end
+    end
+    restart_prev = hnd_restart;
+    if (awaiting_restart_fall && ing_ready) begin
+      fail("ing_ready high before the restart after core reset ended");
+      awaiting_restart_fall = 1'b0;
+    end
+    if (awaiting_quarantine && ing_ready) begin
+      if (cycle - restart_fall_cycle < QUARANTINE - 1) begin
+        fail($sformatf("quarantine ended %0d cycles after the restart, under %0d", cycle - restart_fall_cycle,
+                       QUARANTINE));
+      end
+      if (cycle - restart_fall_cycle > QUARANTINE + 64) begin
+        fail($sformatf("quarantine lasted %0d cycles", cycle - restart_fall_cycle));
+      end
+      awaiting_quarantine = 1'b0;
+      note($sformatf("QUARANTINE %0d", cycle - restart_fall_cycle));
+    end
+  endfunction
+
+  // Handle return
+  function automatic void check_allocation(input int handle);
+    int g;
+    if (handle_state[handle] == HANDLE_LIVE) begin
+      fail($sformatf("handle %0d returned while its packet is still in the block", handle));
+    end
+    g = (last_handle + 1) % HANDLES;
+    while (g != handle) begin
+      if (definitely_free(g)) begin
+        fail($sformatf("handle %0d returned after %0d, skipping free handle %0d", handle, last_handle, g));
+        break;
+      end
+      g = (g + 1) % HANDLES;
+    end
+    last_handle = handle;
+  endfunction
+
+  function automatic void insert_rtt(input packet_t packet);
+    int i;
+    i = rtt_q.size();
+    while (i > 0 && rtt_q[i - 1].ready > packet.ready) begin
+      i--;
+    end
+    rtt_q.insert(i, packet);
+  endfunction
+
+  function automatic void take_handle();
+    sop_t sop;
+    packet_t packet;
+    longint delay;
+    int handle;
+    if (!core_up) begin
+      return;
+    end
+    if (sop_q.size() > 0 && cycle - sop_q[0].cycle > 4) begin
+      fail($sformatf("no handle returned within 4 cycles of SOP %0d", sop_q[0].serial));
+      void'(sop_q.pop_front());
+    end
+    if (!hnd_valid) begin
+      return;
+    end
+    if (sop_q.size() == 0) begin
+      fail($sformatf("hnd_valid with handle %0d and no SOP beat waiting for one", hnd_handle));
+      return;
+    end
+    sop = sop_q.pop_front();
+    delay = cycle - sop.cycle;
+    if (delay < 1) begin
+      fail($sformatf("handle returned %0d cycles after its SOP beat", delay));
+    end
+    handle = int'(hnd_handle);
+    check_allocation(handle);
+    n_issued++;
+    packet.serial = sop.serial;
+    packet.handle = handle;
+    packet.epoch = epoch;
+    packet.length = sop.length;
+    packet.payload_seed = sop.seed;
+    packet.error = sop.error;
+    packet.kind = WORD_NORMAL;
+    packet.header_length = $urandom_range(header_max, header_min);
+    packet.header_seed = $urandom;
+    packet.drop = 1'b0;
+    packet.risk = RISK_NONE;
+    packet.probe = 1'b0;
+    packet.framed = -1;
+    packet.slot = -1;
+    handle_state[handle] = HANDLE_LIVE;
+    $display("@%0d ING h=%0d len=%0d seed=%08x err=%0d", cycle, handle, sop.length, sop.seed, sop.error);
+    if (probe_armed) begin
+      probe_armed = 1'b0;
+      packet.probe = 1'b1;
+      probe_q.push_back(packet);
+    end else if (withhold_count > 0) begin
+      withhold_count--;
+      handle_state[handle] = HANDLE_UNSURE;
+      stall_limit = 4 * int'(AGING_DEFAULT);
+    end else begin
+      if (late_percent > 0 && roll(late_percent)) begin
+        packet.ready = cycle + $urandom_range(late_max, late_min);
+      end else begin
+        packet.ready = cycle + $urandom_range(rtt_max, rtt_min);
+      end
+      insert_rtt(packet);
+    end
+  endfunction
+
+  // Splitter
+  function automatic void start_payload();
+    pay_seed = $urandom;
+    pay_error = ERROR_NONE;
+    if (inject_long > 0) begin
+      inject_long--;
+      pay_error = ERROR_LONG;
+      pay_length = $urandom_range(153, 145) * 64 - $urandom_range(63, 0);
+    end else if (inject_cut > 0 && !need_sop) begin
+      inject_cut--;
+      pay_error = ERROR_CUT;
+      pay_length = $urandom_range(12, 3) * 64;
+    end else begin
+      pay_length = pick_length();
+    end
+    pay_beats = (pay_length + 63) / 64;
+    pay_cut_at = pay_error == ERROR_CUT ? $urandom_range(pay_beats - 1, 1) : 0;
+    pay_beat = 0;
+    pay_active = 1'b1;
+    need_sop = 1'b0;
+  endfunction
+
+  function automatic void drive_payload_beat();
+    bit last;
+    last = pay_error != ERROR_CUT && pay_beat == pay_beats - 1;
+    ing_valid = 1'b1;
+    ing_data = payload_beat(pay_seed, pay_length, pay_beat);
+    ing_sop = pay_beat == 0;
+    ing_eop = last;
+    if (last) begin
+      ing_empty = 6'(pay_beats * 64 - pay_length);
+    end else begin
+      ing_empty = garbage_fields ? 6'($urandom) : 6'd0;
+    end
+    nosop_beat = 1'b0;
+  endfunction
+
+  function automatic void beat_moved();
+    last_ingress_cycle = cycle;
+    if (nosop_beat) begin
+      n_ingress_errors++;
+      note("INGERR");
+      return;
+    end
+    if (ing_sop) begin
+      sop_serial++;
+      pay_serial = sop_serial;
+      n_sop++;
+      sop_q.push_back('{cycle, sop_serial, pay_length, pay_seed, pay_error});
+      if (pay_error != ERROR_NONE) begin
+        n_ingress_errors++;
+      end
+    end
+    pay_beat++;
+    if (pay_error == ERROR_CUT && pay_beat == pay_cut_at) begin
+      pay_active = 1'b0;
+      need_sop = 1'b1;
+      eop_cycle[pay_serial] = cycle;
+    end else if (pay_beat == pay_beats) begin
+      pay_active = 1'b0;
+      eop_cycle[pay_serial] = cycle;
+    end
+  endfunction
+
+  function automatic void drive_ingress();
+    bit moved;
+    if (!core_rst_n || !judged) begin
+      ing_pending = 1'b0;
+      if (offer_in_reset && roll(50)) begin
+        ing_valid = 1'b1;
+        ing_data = {16{$urandom}};
+        ing_sop = 1'b1;
+        ing_eop = $urandom_range(1, 0);
+        ing_empty = 6'($urandom);
+      end else begin
+        ing_valid = 1'b0;
+      end
+      return;
+    end
+    if (!ing_pending) begin
+      ing_valid = 1'b0;
+      if (!pay_active) begin
+        if (need_sop) begin
+          start_payload();
+        end else if (inject_nosop > 0 && roll(20)) begin
+          inject_nosop--;
+          ing_valid = 1'b1;
+          ing_data = {16{$urandom}};
+          ing_sop = 1'b0;
+          ing_eop = $urandom_range(1, 0);
+          ing_empty = 6'($urandom);
+          nosop_beat = 1'b1;
+        end else if ((traffic_on || send_count > 0) && roll(valid_percent)) begin
+          if (send_count > 0) begin
+            send_count--;
+          end
+          start_payload();
+        end
+      end
+      if (pay_active && (pay_beat == 0 || roll(valid_percent))) begin
+        drive_payload_beat();
+      end
+    end
+    moved = ing_valid && ing_ready;
+    if (moved) begin
+      beat_moved();
+    end
+    ing_pending = ing_valid && !moved;
+  endfunction
+
+  // Egress scoreboard
+  function automatic bit first_beat_matches(input packet_t packet, input logic [511:0] data);
+    logic [511:0] expected;
+    int total;
+    expected = packet_beat(packet, 0);
+    total = packet.header_length + packet.length;
+    for (int i = 0; i < 64 && i < total; i++) begin
+      if (data[8 * i +: 8] !== expected[8 * i +: 8]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void resolve_lost(input packet_t packet);
+    if (packet.risk == RISK_OVERFLOW) begin
+      expect_overflow++;
+      if (packet.framed >= last_reload_cycle) begin
+        overflow_lost_since_reload++;
+      end
+    end else begin
+      lost_realign++;
+    end
+  endfunction
+
+  function automatic void egress_start();
+    int found;
+    found = -1;
+    for (int i = 0; i < expect_q.size(); i++) begin
+      if (first_beat_matches(expect_q[i], egr_data)) begin
+        found = i;
+        break;
+      end
+      if (expect_q[i].risk == RISK_NONE) begin
+        break;
+      end
+    end
+    egr_in_packet = 1'b1;
+    egr_beat = 0;
+    egr_hash = FNV_START;
+    if (found < 0) begin
+      if (expect_q.size() > 0) begin
+        logic [511:0] expected;
+        int first_byte;
+        expected = packet_beat(expect_q[0], 0);
+        first_byte = 0;
+        while (first_byte < 63 && egr_data[8 * first_byte +: 8] === expected[8 * first_byte +: 8]) begin
+          first_byte++;
+        end
+        fail($sformatf("egress packet is not the expected handle %0d (%0d header and %0d payload bytes): byte %0d is %02x, expected %02x",
+                       expect_q[0].handle, expect_q[0].header_length, expect_q[0].length, first_byte,
+                       egr_data[8 * first_byte +: 8], expected[8 * first_byte +: 8]));
+      end else begin
+        fail("egress packet while no packet is expected");
+      end
+      egr_junk = 1'b1;
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      resolve_lost(expect_q[0]);
+      void'(expect_q.pop_front());
+    end
+    egr_packet = expect_q.pop_front();
+    egr_junk = 1'b0;
+    egr_total = egr_packet.header_length + egr_packet.length;
+    if (egr_packet.risk != RISK_NONE) begin
+      n_accepted++;
+    end
+    if (egr_packet.probe) begin
+      real latency;
+      longint launch;
+      launch = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (launch_ps[c][egr_packet.slot % LINE] > launch) begin
+          launch = launch_ps[c][egr_packet.slot % LINE];
+        end
+      end
+      latency = real'(now_ps() - period_ps / 2 - launch) / real'(period_ps);
+      note($sformatf("PROBE h=%0d latency=%0.2f", egr_packet.handle, latency));
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("first beat %0.2f cycles after the last header slice, over %0d", latency, LATENCY_LIMIT));
+      end
+      probe_pending--;
+    end
+  endfunction
+
+  function automatic void egress_beat();
+    int valid_bytes;
+    int beats;
+    bit last;
+    logic [511:0] expected;
+    egress_beats++;
+    last_egress_cycle = cycle;
+    if (!egr_in_packet) begin
+      if (!egr_sop) begin
+        fail("egress beat without egr_sop outside a packet");
+        egr_in_packet = 1'b1;
+        egr_junk = 1'b1;
+        egr_hash = FNV_START;
+      end else begin
+        egress_start();
+      end
+    end
+    valid_bytes = egr_eop ? 64 - int'(egr_empty) : 64;
+    for (int i = 0; i < valid_bytes; i++) begin
+      egr_hash = fnv_byte(egr_hash, egr_data[8 * i +: 8]);
+    end
+    if (!egr_junk) begin
+      beats = (egr_total + 63) / 64;
+      last = egr_beat == beats - 1;
+      expected = packet_beat(egr_packet, egr_beat);
+      if (egr_sop !== (egr_beat == 0)) begin
+        fail($sformatf("egr_sop is %0d on beat %0d of handle %0d", egr_sop, egr_beat, egr_packet.handle));
+      end
+      if (egr_eop !== last) begin
+        fail($sformatf("egr_eop is %0d on beat %0d of %0d of handle %0d", egr_eop, egr_beat, beats,
+                       egr_packet.handle));
+        egr_junk = 1'b1;
+      end else if (egr_empty !== (last ? 6'(beats * 64 - egr_total) : 6'd0)) begin
+        fail($sformatf("egr_empty is %0d on beat %0d of handle %0d (%0d bytes)", egr_empty, egr_beat,
+                       egr_packet.handle, egr_total));
+      end
+      if (egr_data !== expected) begin
+        for (int i = 0; i < 64; i++) begin
+          if (egr_data[8 * i +: 8] !== expected[8 * i +: 8]) begin
+            fail($sformatf("egress byte %0d of handle %0d is %02x, expected %02x (beat %0d, %0d header bytes)",
+                           egr_beat * 64 + i, egr_packet.handle, egr_data[8 * i +: 8], expected[8 * i +: 8],
+                           egr_beat, egr_packet.header_length));
+            break;
+          end
+        end
+      end
+    end
+    egr_beat++;
+    if (egr_eop) begin
+      n_egress++;
+      $display("@%0d EGR len=%0d hash=%08x", cycle, egr_beat * 64 - int'(egr_empty), egr_hash);
+      if (!egr_junk) begin
+        handle_state[egr_packet.handle] = HANDLE_DONE;
+        handle_done[egr_packet.handle] = cycle;
+      end
+      egr_in_packet = 1'b0;
+      egr_junk = 1'b0;
+    end
+  endfunction
+
+  function automatic void drive_egress();
+    bit ready;
+    bit moved;
+    case (egress_mode)
+      0: ready = 1'b1;
+      1: ready = roll(ready_percent);
+      default: ready = 1'b0;
+    endcase
+    if (!core_up) begin
+      egr_held = 1'b0;
+      egr_ready = ready;
+      return;
+    end
+    if (egr_held) begin
+      if (egr_valid !== 1'b1) begin
+        fail("egr_valid fell before its beat moved");
+      end else if (egr_data !== held_data || {egr_sop, egr_eop, egr_empty} !== held_flags[7:0]) begin
+        fail("egress beat changed while egr_ready was low");
+      end
+    end
+    moved = egr_valid && ready;
+    if (moved) begin
+      egress_beat();
+    end
+    egr_held = egr_valid && !moved;
+    held_data = egr_data;
+    held_flags = {1'b0, egr_sop, egr_eop, egr_empty};
+    egr_ready = ready;
+  endfunction
+
+  // Link partner
+  function automatic void account_frame(inout packet_t packet);
+    if (packet.epoch != epoch) begin
+      packet.kind = WORD_STALE;
+      if (partner_synced && core_up) begin
+        expect_bad++;
+      end else begin
+        packet.risk = RISK_REALIGN;
+        lost_bound++;
+      end
+      return;
+    end
+    case (packet.kind)
+      WORD_FREE_HANDLE, WORD_DUPLICATE: begin
+        expect_bad++;
+      end
+      WORD_BAD_LENGTH: begin
+        stall_limit = 4 * int'(AGING_DEFAULT);
+        expect_bad++;
+        handle_state[packet.handle] = HANDLE_UNSURE;
+      end
+      default: begin
+        if (packet.risk != RISK_NONE) begin
+          stall_limit = 4 * int'(AGING_DEFAULT);
+          expect_q.push_back(packet);
+          handle_state[packet.handle] = HANDLE_UNSURE;
+          if (packet.risk == RISK_REALIGN) begin
+            lost_bound++;
+          end
+        end else begin
+          n_accepted++;
+          if (packet.drop || packet.error != ERROR_NONE) begin
+            expect_drops++;
+            drop_handle = packet.handle;
+            drop_reason = packet.drop ? 1 : 2;
+            handle_state[packet.handle] = HANDLE_UNSURE;
+          end else begin
+            expect_q.push_back(packet);
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void decorate(inout packet_t packet);
+    packet_t copy;
+    if (drop_permille > 0 && $urandom_range(999, 0) < drop_permille) begin
+      packet.drop = 1'b1;
+    end else if (bad_permille > 0 && $urandom_range(999, 0) < bad_permille) begin
+      packet.kind = WORD_BAD_LENGTH;
+      packet.header_length = $urandom_range(63, 57);
+    end
+    if (packet.kind == WORD_NORMAL && duplicate_permille > 0 && $urandom_range(999, 0) < duplicate_permille) begin
+      copy = packet;
+      copy.kind = WORD_DUPLICATE;
+      copy.header_seed = $urandom;
+      inject_q.push_back(copy);
+    end
+  endfunction
+
+  function automatic int pick_word(input bit need_plain, ref packet_t queue [$]);
+    for (int i = 0; i < queue.size(); i++) begin
+      if (!need_plain || plain(queue[i])) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void run_partner();
+    int line;
+    int slot;
+    longint target;
+    bit seen_restart;
+    bit seen_credit;
+    bit need_plain;
+    bit forced;
+    int index;
+    packet_t packet;
+    line = int'(cycle % LINE);
+    seen_restart = restart_line[line];
+    seen_credit = credit_line[line];
+    credit_line[line] = 1'b0;
+
+    // Restart and credits through the loop delay
+    if (seen_restart && !partner_restart) begin
+      partner_restart = 1'b1;
+      for (int i = 0; i < wait_q.size(); i++) begin
+        if (wait_q[i].epoch == epoch) begin
+          handle_state[wait_q[i].handle] = HANDLE_UNSURE;
+        end
+      end
+      wait_q.delete();
+    end
+    if (!seen_restart && partner_restart) begin
+      partner_restart = 1'b0;
+      partner_credits = CREDITS;
+      last_reload_cycle = cycle;
+      frames_since_reload = 0;
+      overflow_lost_since_reload = 0;
+      if (sync_pending && core_up && cycle - partner_delay > release_cycle) begin
+        sync_pending = 1'b0;
+        partner_synced = 1'b1;
+      end
+      note("RELOAD");
+    end
+    if (!partner_restart && seen_credit) begin
+      partner_credits++;
+      if (partner_credits > CREDITS) begin
+        fail("more credits returned than header words framed");
+        partner_credits = CREDITS;
+      end
+    end
+
+    // Rewritten headers
+    while (rtt_q.size() > 0 && rtt_q[0].ready <= cycle) begin
+      packet = rtt_q.pop_front();
+      if (partner_restart) begin
+        if (packet.epoch == epoch) begin
+          handle_state[packet.handle] = HANDLE_UNSURE;
+        end
+      end else begin
+        wait_q.push_back(packet);
+      end
+    end
+
+    // Frame one word
+    target = cycle + LEAD;
+    slot = int'(target % LINE);
+    slot_cycle[slot] = target;
+    slot_frame[slot] = 1'b0;
+    if (partner_restart || !partner_enable) begin
+      return;
+    end
+    forced = target == force_slot;
+    if (!forced && (target < next_frame_slot || (force_slot >= 0 && target > force_slot - 2 &&
+                                                 target < force_slot + 2))) begin
+      return;
+    end
+    if (partner_credits <= 0 && !ignore_credits) begin
+      return;
+    end
+    need_plain = risk_mode != RISK_NONE || partner_credits <= 0;
+    index = pick_word(need_plain, inject_q);
+    if (index >= 0) begin
+      packet = inject_q[index];
+      if (packet.kind == WORD_FREE_HANDLE) begin
+        packet.handle = free_handle_far();
+        if (packet.handle < 0) begin
+          return;
+        end
+      end
+      inject_q.delete(index);
+    end else begin
+      index = pick_word(need_plain, wait_q);
+      if (index < 0) begin
+        return;
+      end
+      packet = wait_q[index];
+      wait_q.delete(index);
+      if (!need_plain && packet.kind == WORD_NORMAL && packet.epoch == epoch) begin
+        decorate(packet);
+      end
+    end
+    if (need_plain) begin
+      packet.risk = risk_mode != RISK_NONE ? risk_mode : RISK_OVERFLOW;
+    end else begin
+      packet.risk = RISK_NONE;
+    end
+    packet.framed = cycle;
+    packet.slot = target;
+    if (packet.risk == RISK_OVERFLOW) begin
+      overflow_framed++;
+    end
+    account_frame(packet);
+    slot_word[slot] = header_word(packet, reserved_random ? 48'({$urandom, $urandom}) : 48'd0);
+    slot_frame[slot] = 1'b1;
+    partner_credits--;
+    frames_total++;
+    frames_since_reload++;
+    frame_history[frames_total % 64] = cycle;
+    last_frame_cycle = cycle;
+    next_frame_slot = target + 2 + (spacing_extra > 0 ? $urandom_range(spacing_extra, 0) : 0);
+    $display("@%0d HDR h=%0d hlen=%0d drop=%0d seed=%08x risk=%0d", cycle, packet.handle, packet.header_length,
+             packet.drop, packet.header_seed, packet.risk);
+  endfunction
+
+  // Egress progress
+  int stall_limit = 8000;
+
+  function automatic void watch_progress();
+    // Cells of lost headers may hold ingress until the aging scrub frees them
+    if (core_up && pay_active && egress_mode != 2 && cycle - last_ingress_cycle > stall_limit &&
+        cycle - last_egress_cycle > stall_limit) begin
+      fail_now($sformatf("ingress and egress stalled with payload %0d open at beat %0d of %0d", pay_serial, pay_beat,
+                         pay_beats));
+    end
+    if (!core_up || egress_mode == 2 || expect_q.size() == 0 || expect_q[0].risk != RISK_NONE) begin
+      return;
+    end
+    if (!eop_cycle.exists(expect_q[0].serial)) begin
+      return;
+    end
+    if (cycle - expect_q[0].framed > 6000 && cycle - last_egress_cycle > 6000 &&
+        cycle - eop_cycle[expect_q[0].serial] > 6000) begin
+      fail_now($sformatf("egress stalled: handle %0d framed at %0d has not left", expect_q[0].handle,
+                         expect_q[0].framed));
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (started) begin
+      cycle++;
+      track_reset();
+      watch_link();
+      take_handle();
+      drive_ingress();
+      drive_egress();
+      run_partner();
+      watch_progress();
+    end
+  end
+
+  // Register port, driven and judged on the falling edge of reg_clk
+  bit reg_busy = 1'b0;
+  int reg_low = 0;
+  bit reg_judged = 1'b0;
+  longint reg_request_cycle = 0;
+
+  always @(negedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_low++;
+      if (reg_low >= 3) begin
+        reg_judged = 1'b1;
+        if (reg_ack !== 1'b0) fail("reg_ack high during register reset");
+      end
+    end else begin
+      reg_low = 0;
+    end
+    if (reg_judged && !reg_ack && reg_rdata !== 32'd0) begin
+      fail($sformatf("reg_rdata is %08x while reg_ack is low", reg_rdata));
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit done);
+    int waited;
+    done = 1'b0;
+    rdata = '0;
+    while (reg_busy) begin
+      @(negedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    @(negedge reg_clk);
+    if (reg_rst_n && reg_ack) begin
+      fail("reg_ack high before a request");
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : $urandom;
+    reg_req = 1'b1;
+    reg_request_cycle = cycle;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n || reg_ack) begin
+        break;
+      end
+      waited++;
+      if (waited > 1000) begin
+        fail_now($sformatf("register access to %04x not acknowledged", address));
+      end
+    end
+    if (!reg_rst_n) begin
+      reg_req = 1'b0;
+      reg_busy = 1'b0;
+      $display("@%0d REG X a=%04x w=%0d d=%08x", cycle, address, write, data);
+      return;
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n || !reg_ack) begin
+        break;
+      end
+      waited++;
+      if (waited > 1000) begin
+        fail_now($sformatf("reg_ack stuck high after access to %04x", address));
+      end
+    end
+    done = 1'b1;
+    reg_busy = 1'b0;
+    if (write) begin
+      $display("@%0d REG W a=%04x d=%08x q=%0d", cycle, address, data, reg_request_cycle);
+    end else begin
+      $display("@%0d REG R a=%04x d=%08x q=%0d", cycle, address, rdata, reg_request_cycle);
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    bit done;
+    reg_access(1'b0, address, '0, value, done);
+    if (!done) begin
+      fail($sformatf("read of %04x abandoned", address));
+    end
+  endtask
+
+  task automatic reg_write_word(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1'b1, address, value, unused, done);
+    if (!done) begin
+      fail($sformatf("write of %04x abandoned", address));
+    end
+    if (address == A_AGING_PERIOD) begin
+      aging_value = value;
+      aging_written = cycle;
+    end
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s reads %08x, expected %08x", name, value, expected));
+    end
+  endtask
+
+  // Reset pulses at a stated number of edges
+  task automatic core_reset_pulse(input int edges);
+    core_rst_n = 1'b0;
+    repeat (edges) @(posedge core_clk);
+    #(0.05 + $urandom_range(200, 0) / 1000.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic rx_reset_pulse(input int c, input int edges);
+    rx_rst_n[c] = 1'b0;
+    note($sformatf("RESET rx%0d 0", c));
+    repeat (edges) @(posedge rx_fclk[c]);
+    #(0.05 + $urandom_range(200, 0) / 1000.0);
+    rx_rst_n[c] = 1'b1;
+    note($sformatf("RESET rx%0d 1", c));
+  endtask
+
+  task automatic reg_reset_pulse(input int edges);
+    reg_rst_n = 1'b0;
+    note("RESET reg 0");
+    repeat (edges) @(posedge reg_clk);
+    #(0.05 + $urandom_range(500, 0) / 1000.0);
+    reg_rst_n = 1'b1;
+    note("RESET reg 1");
+  endtask
+
+  // Waits
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!(core_up && ing_ready === 1'b1 && !awaiting_restart_fall && !awaiting_quarantine)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 3 * QUARANTINE) begin
+        fail_now("ing_ready did not rise after core reset");
+      end
+    end
+  endtask
+
+  task automatic wait_link_steady();
+    int waited;
+    waited = 0;
+    while (partner_restart || hnd_restart !== 1'b0 || !core_up) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 20000) begin
+        fail_now("link did not leave restart");
+      end
+    end
+  endtask
+
+  function automatic bit expect_sure();
+    foreach (expect_q[i]) begin
+      if (expect_q[i].risk == RISK_NONE) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit drained();
+    return !pay_active && !ing_pending && !need_sop && send_count == 0 && sop_q.size() == 0 && rtt_q.size() == 0 &&
+           wait_q.size() == 0 && inject_q.size() == 0 && !expect_sure() && !egr_in_packet && !egr_held &&
+           cycle - last_egress_cycle > 200 && cycle - last_frame_cycle > 200 && !partner_restart &&
+           hnd_restart === 1'b0 && core_up;
+  endfunction
+
+  task automatic quiesce();
+    int waited;
+    traffic_on = 1'b0;
+    risk_mode = RISK_NONE;
+    ignore_credits = 1'b0;
+    if (egress_mode == 2) begin
+      egress_mode = 1;
+    end
+    waited = 0;
+    while (!drained()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 60000) begin
+        if (expect_q.size() > 0) begin
+          fail($sformatf("expected handle %0d framed at %0d never left", expect_q[0].handle, expect_q[0].framed));
+        end
+        fail_now($sformatf("block did not drain: %0d waiting, %0d expected, %0d partner credits, restart %0d",
+                           wait_q.size(), expect_q.size(), partner_credits, hnd_restart));
+      end
+    end
+  endtask
+
+  // Counters against the bench's own count, with the block idle
+  task automatic check_idle();
+    logic [31:0] value [20];
+    logic [15:0] addresses [20];
+    int reclaims;
+    int waited;
+    logic [31:0] handles;
+    logic [31:0] cells;
+
+    // Words still unmatched were lost
+    quiesce();
+    while (expect_q.size() > 0) begin
+      resolve_lost(expect_q.pop_front());
+    end
+    reclaims = n_issued - n_accepted;
+
+    // Reclaims come from the aging scrub
+    waited = 0;
+    forever begin
+      reg_read(A_FREE_HANDLES, handles);
+      reg_read(A_FREE_CELLS, cells);
+      if (handles == HANDLES && cells == CELLS) begin
+        break;
+      end
+      if (reclaims == 0 || waited > 3 * int'(AGING_DEFAULT) + 16384) begin
+        fail($sformatf("idle block holds %0d handles and %0d cells", HANDLES - handles, CELLS - cells));
+        break;
+      end
+      wait_cycles(500);
+      waited += 560;
+    end
+    wait_cycles(20);
+    $display("@%0d IDLE credits=%0d", cycle, credits_since_edge);
+    if (partner_credits != CREDITS - overflow_lost_since_reload) begin
+      fail($sformatf("partner holds %0d credits when idle, expected %0d", partner_credits,
+                     CREDITS - overflow_lost_since_reload));
+    end
+
+    // Every register
+    addresses = '{A_ID, A_CONTROL, A_AGING_PERIOD, A_STATUS, A_ERRORS, A_FREE_CELLS, A_FREE_HANDLES, A_CREDITS_OWED,
+                  A_DROP_STATUS, A_ING_PACKETS, A_EGR_PACKETS, A_HDR_WORDS, A_HDR_BAD, A_HDR_OVERFLOW, A_HDR_LOST,
+                  A_DROPS, A_RECLAIMS, A_ING_ERRORS, A_REALIGNS, 16'h0068};
+    for (int i = 0; i < 20; i++) begin
+      reg_read(addresses[i], value[i]);
+    end
+    if (value[0] !== ID_VALUE) fail($sformatf("ID reads %08x", value[0]));
+    if (value[3] !== 32'h4) fail($sformatf("STATUS reads %08x when idle, expected 4", value[3]));
+    if (value[5] !== CELLS) fail($sformatf("FREE_CELLS reads %0d when idle", value[5]));
+    if (value[6] !== HANDLES) fail($sformatf("FREE_HANDLES reads %0d when idle", value[6]));
+    if (value[7] !== 0) fail($sformatf("CREDITS_OWED reads %0d when idle", value[7]));
+    if (value[9] !== n_issued) fail($sformatf("ING_PACKETS reads %0d, expected %0d", value[9], n_issued));
+    if (value[10] !== n_egress) fail($sformatf("EGR_PACKETS reads %0d, expected %0d", value[10], n_egress));
+    if (value[11] !== n_accepted) fail($sformatf("HDR_WORDS reads %0d, expected %0d", value[11], n_accepted));
+    if (value[12] !== expect_bad) fail($sformatf("HDR_BAD reads %0d, expected %0d", value[12], expect_bad));
+    if (value[13] !== expect_overflow) begin
+      fail($sformatf("HDR_OVERFLOW reads %0d, expected %0d", value[13], expect_overflow));
+    end
+    if (value[14] > lost_bound) fail($sformatf("HDR_LOST reads %0d, at most %0d words were lost", value[14], lost_bound));
+    if (value[15] !== expect_drops) fail($sformatf("DROPS reads %0d, expected %0d", value[15], expect_drops));
+    if (value[16] !== reclaims) fail($sformatf("RECLAIMS reads %0d, expected %0d", value[16], reclaims));
+    if (value[17] !== n_ingress_errors) begin
+      fail($sformatf("ING_ERRORS reads %0d, expected %0d", value[17], n_ingress_errors));
+    end
+    if (value[18] < realign_events || value[18] > realign_events + 1) begin
+      fail($sformatf("REALIGNS reads %0d after %0d realignments", value[18], realign_events));
+    end
+    if (value[19] !== 0) fail($sformatf("unmapped address 0068 reads %08x", value[19]));
+    if (value[2] !== aging_value && !(aging_value < 4096 && value[2] == 4096)) begin
+      fail($sformatf("AGING_PERIOD reads %0d, written %0d", value[2], aging_value));
+    end
+    if (value[4] !== {27'd0, value[16] > errors_base[4], value[12] > errors_base[3], value[17] > errors_base[2],
+                      value[18] > errors_base[1], value[13] > errors_base[0]}) begin
+      fail($sformatf("ERRORS reads %02x against counters overflow %0d realign %0d ingress %0d header %0d reclaim %0d",
+                     value[4], value[13], value[18], value[17], value[12], value[16]));
+    end
+    if (value[8][31] !== (expect_drops + reclaims > 0)) begin
+      fail($sformatf("DROP_STATUS reads %08x after %0d drops and %0d reclaims", value[8], expect_drops, reclaims));
+    end
+    if (value[8][31] && (value[8][10:9] == 2'd0 || value[8][30:11] != 0)) begin
+      fail($sformatf("DROP_STATUS reads %08x", value[8]));
+    end
+    note($sformatf("CHECKED packets=%0d egress=%0d words=%0d bad=%0d drops=%0d reclaims=%0d overflow=%0d lost=%0d",
+                   n_issued, n_egress, n_accepted, expect_bad, expect_drops, reclaims, expect_overflow, value[14]));
+  endtask
+
+  // Latency of lone packets in an idle block
+  task automatic probe_latency(input int count);
+    int waited;
+    quiesce();
+    egress_mode = 0;
+    for (int i = 0; i < count; i++) begin
+      probe_armed = 1'b1;
+      send_count = 1;
+      waited = 0;
+      while (probe_q.size() == 0 || !eop_cycle.exists(probe_q[0].serial) ||
+             cycle - eop_cycle[probe_q[0].serial] < 100) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 4000) begin
+          fail_now("probe packet was not written");
+        end
+      end
+      probe_pending++;
+      inject_q.push_back(probe_q.pop_front());
+      waited = 0;
+      while (probe_pending > 0) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 2000) begin
+          fail_now("probe packet did not leave");
+        end
+      end
+      wait_cycles(50);
+    end
+  endtask
+
+  // Register values after core reset, read during the restart and quarantine that follow it
+  task automatic check_reset_values(input bit stale_words = 1'b0);
+    logic [31:0] value;
+    reg_expect(A_ID, ID_VALUE, "ID");
+    reg_expect(A_CONTROL, 32'h1, "CONTROL");
+    reg_expect(A_AGING_PERIOD, AGING_DEFAULT, "AGING_PERIOD");
+    reg_read(A_STATUS, value);
+    if (value[2] !== 1'b0 || value[31:3] !== 0) begin
+      fail($sformatf("STATUS reads %08x during quarantine", value));
+    end
+    if (value[1:0] == 2'b00) begin
+      fail("STATUS shows neither restart nor quarantine after core reset");
+    end
+    reg_expect(A_ERRORS, 32'h0, "ERRORS");
+    reg_expect(A_FREE_CELLS, CELLS, "FREE_CELLS");
+    reg_expect(A_FREE_HANDLES, HANDLES, "FREE_HANDLES");
+    reg_expect(A_CREDITS_OWED, 32'h0, "CREDITS_OWED");
+    reg_expect(A_DROP_STATUS, 32'h0, "DROP_STATUS");
+    // Stale header words of a busy link may be counted as bad or lost
+    for (logic [15:0] a = A_ING_PACKETS; a < A_REALIGNS; a += 4) begin
+      if (!(stale_words && (a == A_HDR_BAD || a == A_HDR_LOST))) begin
+        reg_expect(a, 32'h0, $sformatf("counter %04x", a));
+      end
+    end
+    reg_read(A_REALIGNS, value);
+    if (value > 1) begin
+      fail($sformatf("REALIGNS reads %0d after core reset", value));
+    end
+  endtask
+
+  // Clocks, with cluster c at phase offset (k + 2c)/8
+  task automatic set_phases(input int k);
+    for (int c = 0; c < 4; c++) begin
+      phase_offset_ps[c] = ((k + 2 * c) % 8) * period_ps / 8;
+    end
+    note($sformatf("PHASES %0d %0d %0d %0d", phase_offset_ps[0], phase_offset_ps[1], phase_offset_ps[2],
+                   phase_offset_ps[3]));
+  endtask
+
+  // Every reset low together from time zero, each for its minimum length
+  task automatic start_run();
+    fork
+      begin
+        repeat (17) @(posedge core_clk);
+        #(0.1);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (17) @(posedge rx_fclk[0]);
+        #(0.1);
+        rx_rst_n[0] = 1'b1;
+      end
+      begin
+        repeat (17) @(posedge rx_fclk[1]);
+        #(0.1);
+        rx_rst_n[1] = 1'b1;
+      end
+      begin
+        repeat (17) @(posedge rx_fclk[2]);
+        #(0.1);
+        rx_rst_n[2] = 1'b1;
+      end
+      begin
+        repeat (17) @(posedge rx_fclk[3]);
+        #(0.1);
+        rx_rst_n[3] = 1'b1;
+      end
+      begin
+        repeat (17) @(posedge reg_clk);
+        #(0.1);
+        reg_rst_n = 1'b1;
+        note("RESET reg 1");
+      end
+    join
+  endtask
+
+  // Everything the block holds must leave or be counted
+  task automatic finish_run();
+    check_idle();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Tests
+
+  string case_name = "";
+  bit reader_on = 1'b0;
+
+  task automatic traffic_for(input int count);
+    traffic_on = 1'b1;
+    wait_cycles(count);
+  endtask
+
+  task automatic mixed_traffic();
+    length_min = 1;
+    length_max = 1500;
+    long_percent = 2;
+    valid_percent = 85;
+    header_min = 0;
+    header_max = 56;
+    rtt_min = 30;
+    rtt_max = 500;
+    late_percent = 0;
+    egress_mode = 1;
+    ready_percent = 85;
+  endtask
+
+  task automatic set_aging(input logic [31:0] period);
+    reg_write_word(A_AGING_PERIOD, period);
+  endtask
+
+  task automatic inject_free_handle_word();
+    packet_t packet;
+    packet.serial = 0;
+    packet.handle = 0;
+    packet.epoch = epoch;
+    packet.length = 0;
+    packet.payload_seed = '0;
+    packet.error = ERROR_NONE;
+    packet.kind = WORD_FREE_HANDLE;
+    packet.header_length = $urandom_range(56, 0);
+    packet.header_seed = $urandom;
+    packet.drop = 1'b0;
+    packet.risk = RISK_NONE;
+    packet.probe = 1'b0;
+    packet.ready = cycle;
+    packet.framed = -1;
+    packet.slot = -1;
+    inject_q.push_back(packet);
+  endtask
+
+  // Counter reads while traffic runs, each between the bench's counts before and after the access
+  task automatic read_during_traffic();
+    logic [31:0] value;
+    int low;
+    int high;
+    int turn;
+    turn = 0;
+    while (reader_on) begin
+      case (turn % 6)
+        0: begin
+          low = n_sop;
+          reg_read(A_ING_PACKETS, value);
+          high = n_sop;
+          if (value < low || value > high) begin
+            fail($sformatf("ING_PACKETS reads %0d between %0d and %0d SOP beats", value, low, high));
+          end
+        end
+        1: begin
+          low = n_egress;
+          reg_read(A_EGR_PACKETS, value);
+          high = n_egress;
+          if (value < low || value > high) begin
+            fail($sformatf("EGR_PACKETS reads %0d between %0d and %0d packets", value, low, high));
+          end
+        end
+        2: begin
+          reg_read(A_FREE_CELLS, value);
+          if (value > CELLS) fail($sformatf("FREE_CELLS reads %0d", value));
+        end
+        3: begin
+          reg_read(A_FREE_HANDLES, value);
+          if (value > HANDLES) fail($sformatf("FREE_HANDLES reads %0d", value));
+        end
+        4: begin
+          reg_read(A_CREDITS_OWED, value);
+          if (value > CREDITS) fail($sformatf("CREDITS_OWED reads %0d", value));
+        end
+        default: begin
+          reg_read(A_STATUS, value);
+          if (value[31:3] != 0 || value[1]) fail($sformatf("STATUS reads %08x in traffic", value));
+        end
+      endcase
+      turn++;
+    end
+  endtask
+
+  // Counters that the ERRORS bits compare against after a clear
+  task automatic rebase_errors();
+    reg_read(A_HDR_OVERFLOW, errors_base[0]);
+    reg_read(A_REALIGNS, errors_base[1]);
+    reg_read(A_ING_ERRORS, errors_base[2]);
+    reg_read(A_HDR_BAD, errors_base[3]);
+    reg_read(A_RECLAIMS, errors_base[4]);
+  endtask
+
+  // Address decode, access kinds, W1C and reads in traffic
+  task automatic scenario_registers();
+    logic [31:0] value;
+    logic [15:0] unmapped [9];
+
+    // The two low address bits are ignored
+    reg_expect(16'h0001, ID_VALUE, "ID at 0001");
+    reg_expect(16'h0002, ID_VALUE, "ID at 0002");
+    reg_expect(16'h0003, ID_VALUE, "ID at 0003");
+    reg_expect(16'h0006, 32'h1, "CONTROL at 0006");
+
+    // Unmapped addresses read zero and ignore writes
+    unmapped = '{16'h0024, 16'h0030, 16'h003C, 16'h0068, 16'h0080, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_write_word(unmapped[i], $urandom);
+      reg_expect(unmapped[i], 32'h0, $sformatf("unmapped %04x", unmapped[i]));
+    end
+
+    // Read-only registers ignore writes
+    reg_write_word(A_ID, 32'h0);
+    reg_expect(A_ID, ID_VALUE, "ID after a write");
+    reg_write_word(A_STATUS, 32'hFFFF_FFFF);
+    reg_write_word(A_FREE_CELLS, 32'h5);
+    reg_write_word(A_FREE_HANDLES, 32'h5);
+    reg_write_word(A_CREDITS_OWED, 32'h5);
+    reg_write_word(A_DROP_STATUS, 32'hFFFF_FFFF);
+    for (logic [15:0] a = A_ING_PACKETS; a <= A_REALIGNS; a += 4) begin
+      reg_write_word(a, 32'h0);
+    end
+
+    // Read-write registers
+    reg_write_word(A_CONTROL, 32'h0);
+    reg_expect(A_CONTROL, 32'h0, "CONTROL after writing 0");
+    reg_write_word(A_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(A_CONTROL, 32'h1, "CONTROL after writing all ones");
+    set_aging(32'h0001_2345);
+    reg_expect(A_AGING_PERIOD, 32'h0001_2345, "AGING_PERIOD");
+    set_aging(32'd100);
+    reg_read(A_AGING_PERIOD, value);
+    if (value != 100 && value != 4096) fail($sformatf("AGING_PERIOD reads %0d after writing 100", value));
+    set_aging(AGING_DEFAULT);
+
+    // Reads while traffic runs
+    reader_on = 1'b1;
+    fork
+      read_during_traffic();
+    join_none
+    traffic_for(3000);
+
+    // Sticky errors of two kinds, cleared one at a time
+    inject_nosop = 2;
+    inject_free_handle_word();
+    wait_cycles(600);
+    reader_on = 1'b0;
+    reg_read(A_ERRORS, value);
+    if (value[3:2] !== 2'b11) fail($sformatf("ERRORS reads %02x after an ingress and a header error", value));
+    reg_write_word(A_ERRORS, 32'h0);
+    reg_read(A_ERRORS, value);
+    if (value[3:2] !== 2'b11) fail($sformatf("ERRORS reads %02x after writing 0", value));
+    reg_write_word(A_ERRORS, 32'h4);
+    reg_read(A_ERRORS, value);
+    if (value[3:2] !== 2'b10) fail($sformatf("ERRORS reads %02x after clearing bit 2", value));
+    reg_write_word(A_ERRORS, 32'h8);
+    reg_read(A_ERRORS, value);
+    if (value[3:2] !== 2'b00) fail($sformatf("ERRORS reads %02x after clearing bit 3", value));
+    reg_write_word(A_ERRORS, 32'h1F);
+    reg_expect(A_ERRORS, 32'h0, "ERRORS after clearing all");
+    rebase_errors();
+
+    // DROP_STATUS of one packet dropped by its header
+    quiesce();
+    drop_permille = 1000;
+    send_count = 1;
+    wait_cycles(30);
+    quiesce();
+    drop_permille = 0;
+    reg_expect(A_DROP_STATUS, {1'b1, 20'd0, 2'd1, 9'(drop_handle)}, "DROP_STATUS after a drop");
+  endtask
+
+  // Register reset swept over a handshake, then core reset swept over a handshake
+  task automatic scenario_register_resets();
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit done;
+    for (int step = 0; step < 12; step++) begin
+      old_value = aging_value;
+      new_value = 32'd5000 + step * 16;
+      fork
+        reg_access(1'b1, A_AGING_PERIOD, new_value, unused, done);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (step) @(posedge reg_clk);
+          #(real'($urandom_range(3500, 200)) / 1000.0);
+          fork
+            reg_reset_pulse(16);
+            begin
+              // The host is reset too and then tries a write that the block must ignore
+              wait (reg_req === 1'b0);
+              @(negedge reg_clk);
+              reg_write = 1'b1;
+              reg_addr = A_AGING_PERIOD;
+              reg_wdata = 32'h0000_BEEF;
+              reg_req = 1'b1;
+              repeat (3) @(negedge reg_clk);
+              reg_req = 1'b0;
+            end
+          join
+        end
+      join
+      reg_read(A_AGING_PERIOD, value);
+      if (value !== old_value && value !== new_value) begin
+        fail($sformatf("AGING_PERIOD reads %08x after a register reset, written %08x over %08x", value, new_value,
+                       old_value));
+      end
+      aging_value = value;
+      traffic_for(200);
+    end
+    set_aging(32'd20000);
+
+    // Core reset over a handshake: the access completes and sees the register before or after the reset
+    quiesce();
+    for (int step = 0; step < 12; step++) begin
+      fork
+        begin
+          if (step % 2 == 0) begin
+            reg_access(1'b0, A_AGING_PERIOD, '0, value, done);
+            if (!done || (value !== aging_value && value !== AGING_DEFAULT)) begin
+              fail($sformatf("read over a core reset returns %08x", value));
+            end
+          end else begin
+            reg_access(1'b1, A_AGING_PERIOD, 32'd6000 + step, unused, done);
+            if (!done) fail("write over a core reset not acknowledged");
+          end
+        end
+        begin
+          wait (reg_req === 1'b1);
+          repeat (step * 3) @(posedge core_clk);
+          #(0.1);
+          core_reset_pulse(16);
+        end
+      join
+      reg_read(A_AGING_PERIOD, value);
+      if (value !== AGING_DEFAULT && !(step % 2 == 1 && value == 32'd6000 + step)) begin
+        fail($sformatf("AGING_PERIOD reads %08x after a core reset over an access", value));
+      end
+      aging_value = value;
+      if (value !== AGING_DEFAULT) begin
+        set_aging(AGING_DEFAULT);
+      end
+      wait_cycles(40);
+    end
+    wait_ready();
+    mixed_traffic();
+  endtask
+
+  // Header checks and ingress errors; bad lengths leave their handles to the aging scrub
+  task automatic scenario_header_errors(input bit bad_lengths);
+    logic [31:0] value;
+    reserved_random = 1'b1;
+    drop_permille = 40;
+    bad_permille = bad_lengths ? 30 : 0;
+    duplicate_permille = 40;
+    inject_nosop = 3;
+    inject_cut = 3;
+    inject_long = 2;
+    for (int i = 0; i < 6; i++) begin
+      inject_free_handle_word();
+      traffic_for(800);
+    end
+    drop_permille = 0;
+    bad_permille = 0;
+    duplicate_permille = 0;
+    traffic_for(1000);
+
+    // An errored payload dropped alone
+    quiesce();
+    inject_cut = 1;
+    send_count = 2;
+    wait_cycles(40);
+    quiesce();
+    reg_read(A_DROP_STATUS, value);
+    if (value !== {1'b1, 20'd0, 2'd2, 9'(drop_handle)}) begin
+      fail($sformatf("DROP_STATUS reads %08x after an errored payload with handle %0d", value, drop_handle));
+    end
+    reserved_random = 1'b0;
+    mixed_traffic();
+  endtask
+
+  // Headers returned before their payload's EOP while other packets hold most cells
+  task automatic scenario_early_headers();
+    quiesce();
+    late_percent = 100;
+    late_min = 2500;
+    late_max = 2600;
+    length_min = 4096;
+    length_max = 4096;
+    long_percent = 0;
+    valid_percent = 100;
+    send_count = 12;
+    wait_cycles(900);
+    late_percent = 0;
+    rtt_min = 5;
+    rtt_max = 30;
+    length_min = 1280;
+    length_max = 6400;
+    valid_percent = 90;
+    traffic_for(5000);
+    mixed_traffic();
+  endtask
+
+  // Core reset alone in mid-traffic, with headers in flight, and during a hold-off also waiting at the partner
+  task automatic scenario_core_reset(input bit during_holdoff);
+    logic [31:0] value;
+    rtt_min = 200;
+    rtt_max = 1500;
+    if (during_holdoff) begin
+      length_min = 64;
+      length_max = 256;
+      long_percent = 0;
+      egress_mode = 2;
+      traffic_for(2500);
+      if (wait_q.size() == 0 || partner_credits > 0) fail("no headers waiting at the partner before core reset");
+    end else begin
+      traffic_for(1500);
+    end
+    while (!(pay_active && pay_beat > 0)) begin
+      @(negedge core_clk);
+    end
+    offer_in_reset = 1'b1;
+    @(posedge core_clk);
+    #(0.05);
+    fork
+      core_reset_pulse(16);
+      begin
+        wait (core_rst_n === 1'b1);
+        reg_read(A_FREE_CELLS, value);
+        if (value !== CELLS) fail($sformatf("FREE_CELLS reads %0d in the first access after core reset", value));
+        reg_expect(A_ING_PACKETS, 32'h0, "ING_PACKETS after core reset");
+      end
+    join
+    offer_in_reset = 1'b0;
+    egress_mode = 1;
+    traffic_on = 1'b1;
+    check_reset_values(1'b1);
+    wait_ready();
+    mixed_traffic();
+  endtask
+
+  // Heavy back-pressure with drops and duplicates
+  task automatic scenario_backpressure();
+    ready_percent = 30;
+    drop_permille = 20;
+    duplicate_permille = 20;
+    traffic_for(4000);
+    drop_permille = 0;
+    duplicate_permille = 0;
+    mixed_traffic();
+  endtask
+
+  // Late headers and a hold-off
+  task automatic scenario_late_headers();
+    late_percent = 10;
+    late_min = 1500;
+    late_max = 2500;
+    traffic_for(2000);
+    egress_mode = 2;
+    traffic_for(3000);
+    egress_mode = 1;
+    traffic_for(3000);
+    mixed_traffic();
+  endtask
+
+  // Headers held back, then released at the minimum spacing
+  task automatic scenario_bursts();
+    length_min = 64;
+    length_max = 256;
+    long_percent = 0;
+    for (int i = 0; i < 6; i++) begin
+      partner_enable = 1'b0;
+      traffic_for(300);
+      partner_enable = 1'b1;
+      traffic_for(500);
+    end
+    mixed_traffic();
+  endtask
+
+  // Reset of cluster c over the crossing of a word framed at a known slot, and a word in the first cycle after it
+  task automatic rx_reset_point(input int c, input int step);
+    longint first;
+    longint edge_at_reset;
+    int rises;
+    int waited;
+    logic [31:0] realigns_before;
+    logic [31:0] realigns_after;
+    wait_link_steady();
+    reg_read(A_REALIGNS, realigns_before);
+    risk_mode = RISK_REALIGN;
+    wait_cycles(40);
+    first = cycle + LEAD + 6;
+    force_slot = first;
+    while (cluster_cycle[c] < first - 1 + step / 4) begin
+      @(posedge rx_fclk[c]);
+    end
+    #(real'((step % 4) * period_ps / 4 + 20) / 1000.0);
+    rises = restart_rises;
+    fork
+      rx_reset_pulse(c, 16);
+      begin
+        wait_cycles(2);
+        edge_at_reset = cluster_cycle[c];
+        force_slot = edge_at_reset + 17;
+      end
+    join
+    waited = 0;
+    while (restart_rises == rises) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        fail_now($sformatf("no restart after a reset of cluster %0d", c));
+      end
+    end
+    wait_link_steady();
+    wait_cycles(partner_delay + 20);
+    force_slot = -1;
+    risk_mode = RISK_NONE;
+    realign_events++;
+    reg_read(A_REALIGNS, realigns_after);
+    if (realigns_after != realigns_before + 1) begin
+      fail($sformatf("REALIGNS went from %0d to %0d on a reset of cluster %0d", realigns_before, realigns_after, c));
+    end
+  endtask
+
+  task automatic scenario_cluster_sweep();
+    rtt_min = 5;
+    rtt_max = 60;
+    valid_percent = 95;
+    length_max = 256;
+    long_percent = 0;
+    traffic_on = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      for (int step = 0; step < 32; step += 4) begin
+        rx_reset_point(c, step + c);
+        traffic_for(100);
+      end
+    end
+    mixed_traffic();
+  endtask
+
+  // A stopped forwarded clock keeps the link in restart until it runs again
+  task automatic scenario_stopped_clock();
+    int rises;
+    int waited;
+    logic [31:0] realigns_before;
+    logic [31:0] realigns_after;
+    wait_link_steady();
+    reg_read(A_REALIGNS, realigns_before);
+    risk_mode = RISK_REALIGN;
+    rtt_min = 10;
+    rtt_max = 100;
+    wait_cycles(40);
+    rises = restart_rises;
+    clock_stopped[2] = 1'b1;
+    note("STOP rx2 1");
+    waited = 0;
+    while (restart_rises == rises) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 200) fail_now("no restart after a forwarded clock stopped");
+    end
+    repeat (400) begin
+      @(negedge core_clk);
+      if (hnd_restart !== 1'b1) fail("hnd_restart fell while a forwarded clock is stopped");
+    end
+    clock_stopped[2] = 1'b0;
+    note("STOP rx2 0");
+    wait_link_steady();
+    wait_cycles(partner_delay + 20);
+    risk_mode = RISK_NONE;
+    realign_events++;
+    reg_read(A_REALIGNS, realigns_after);
+    if (realigns_after != realigns_before + 1) begin
+      fail($sformatf("REALIGNS went from %0d to %0d on a stopped clock", realigns_before, realigns_after));
+    end
+    mixed_traffic();
+  endtask
+
+  // All resets together mid-traffic, asserted and released in a random order
+  task automatic all_resets_together();
+    logic [31:0] value;
+    risk_mode = RISK_REALIGN;
+    fork
+      begin
+        #(real'($urandom_range(3000, 0)) / 1000.0);
+        core_reset_pulse(16 + $urandom_range(3, 0));
+      end
+      begin
+        #(real'($urandom_range(3000, 0)) / 1000.0);
+        rx_reset_pulse(0, 16 + $urandom_range(3, 0));
+      end
+      begin
+        #(real'($urandom_range(3000, 0)) / 1000.0);
+        rx_reset_pulse(1, 16 + $urandom_range(3, 0));
+      end
+      begin
+        #(real'($urandom_range(3000, 0)) / 1000.0);
+        rx_reset_pulse(2, 16 + $urandom_range(3, 0));
+      end
+      begin
+        #(real'($urandom_range(3000, 0)) / 1000.0);
+        rx_reset_pulse(3, 16 + $urandom_range(3, 0));
+      end
+      begin
+        #(real'($urandom_range(3000, 0)) / 1000.0);
+        reg_reset_pulse(16 + $urandom_range(3, 0));
+      end
+    join
+    risk_mode = RISK_NONE;
+    reg_read(A_ID, value);
+    if (value !== ID_VALUE) fail($sformatf("ID reads %08x in the first access after all resets", value));
+    wait_ready();
+  endtask
+
+  // Core reset swept over the crossing of a word that finds its handle free
+  task automatic core_reset_over_crossing(input int step);
+    int c;
+    longint first;
+    wait_link_steady();
+    wait_cycles(partner_delay + 10);
+    c = step % 4;
+    first = cycle + LEAD + 6;
+    force_slot = first;
+    inject_free_handle_word();
+    while (cluster_cycle[c] < first - 1 + step / 2) begin
+      @(posedge rx_fclk[c]);
+    end
+    #(real'((step % 2) * period_ps / 2 + 30) / 1000.0);
+    force_slot = -1;
+    core_reset_pulse(16);
+    wait_cycles(20);
+  endtask
+
+  // A hold-off over two short aging periods while the partner waits for credits
+  task automatic scenario_long_holdoff();
+    int starved;
+    while (cycle - aging_written < longint'(AGING_DEFAULT) + 600) begin
+      traffic_for(1000);
+    end
+    rtt_min = 20;
+    rtt_max = 300;
+    length_min = 64;
+    length_max = 256;
+    long_percent = 0;
+    egress_mode = 2;
+    starved = 0;
+    traffic_on = 1'b1;
+    repeat (12000) begin
+      @(negedge core_clk);
+      if (partner_credits == 0 && wait_q.size() > 0) begin
+        starved++;
+      end
+    end
+    note($sformatf("HOLDOFF headers waited for credits %0d cycles", starved));
+    if (starved < 8192) begin
+      fail($sformatf("headers waited for credits only %0d cycles of the hold-off", starved));
+    end
+    egress_mode = 1;
+    mixed_traffic();
+    traffic_for(3000);
+  endtask
+
+  // The buffer fills during a hold-off, then ten words go without credit
+  task automatic scenario_overflow();
+    int sent;
+    logic [31:0] value;
+    egress_mode = 2;
+    rtt_min = 20;
+    rtt_max = 200;
+    length_min = 64;
+    length_max = 256;
+    long_percent = 0;
+    traffic_on = 1'b1;
+    while (!(partner_credits == 0 && wait_q.size() >= 12)) begin
+      wait_cycles(100);
+    end
+    wait_cycles(300);
+    sent = overflow_framed;
+    ignore_credits = 1'b1;
+    while (overflow_framed < sent + 10) begin
+      wait_cycles(10);
+    end
+    ignore_credits = 1'b0;
+    wait_cycles(200);
+    reg_read(A_ERRORS, value);
+    if (!value[0]) fail($sformatf("ERRORS reads %02x after header words found the buffer full", value));
+    egress_mode = 1;
+    mixed_traffic();
+    traffic_for(2000);
+  endtask
+
+  // Workload: the activity for power and the throughput figure, then headers before EOP
+  task automatic test_workload();
+    longint beats;
+    longint first;
+    set_phases(3);
+    partner_delay = 108;
+    length_min = 128;
+    length_max = 640;
+    valid_percent = 100;
+    rtt_min = 150;
+    rtt_max = 400;
+    egress_mode = 0;
+    idle_random = 1'b0;
+    garbage_fields = 1'b0;
+    start_run();
+    wait_ready();
+    traffic_for(4000);
+    beats = egress_beats;
+    first = cycle;
+    $display("FIGURE workload_start_ns %0d", now_ps() / 1000);
+    wait_cycles(10000);
+    $display("FIGURE workload_end_ns %0d", now_ps() / 1000);
+    $display("FIGURE egress_beats_per_kcycle %0d", (egress_beats - beats) * 1000 / (cycle - first));
+    scenario_early_headers();
+    finish_run();
+  endtask
+
+  // Phase runs: cluster c at offset (k + 2c)/8, the odd runs drifting, each with its own scenario
+  task automatic test_phase();
+    set_phases(phase_run);
+    drift_on = phase_run % 2 == 1;
+    drift_amplitude_ps = period_ps / 2;
+    jitter_ps = phase_run inside {1, 2, 5, 6} ? 20 : 0;
+    start_run();
+    check_reset_values();
+    wait_ready();
+    mixed_traffic();
+    traffic_for(2000);
+    case (phase_run)
+      0: scenario_registers();
+      1: scenario_register_resets();
+      2: scenario_header_errors(1'b0);
+      3: scenario_early_headers();
+      4: scenario_core_reset(1'b0);
+      5: scenario_backpressure();
+      6: scenario_late_headers();
+      default: scenario_bursts();
+    endcase
+    traffic_for(2000);
+    probe_latency(3);
+    $display("FIGURE link_latency_cycles %0d", $ceil(latency_max));
+    finish_run();
+  endtask
+
+  // Resets of every domain, alone and together, and over every cycle of a crossing
+  task automatic test_resets();
+    set_phases(5);
+    drift_on = 1'b1;
+    jitter_ps = 15;
+    start_run();
+    check_reset_values();
+    wait_ready();
+    mixed_traffic();
+    traffic_for(1500);
+    all_resets_together();
+    traffic_for(1500);
+    scenario_core_reset(1'b1);
+    traffic_for(1500);
+    all_resets_together();
+    traffic_on = 1'b0;
+    for (int step = 0; step < 12; step++) begin
+      core_reset_over_crossing(step);
+    end
+    wait_ready();
+    set_aging(32'd4096);
+    mixed_traffic();
+    traffic_for(1500);
+    scenario_cluster_sweep();
+    traffic_for(500);
+    fork
+      begin
+        logic [31:0] value;
+        bit done;
+        reg_access(1'b0, A_ING_PACKETS, '0, value, done);
+      end
+      begin
+        wait (reg_req === 1'b1);
+        repeat (2) @(posedge reg_clk);
+        reg_reset_pulse(16);
+      end
+    join
+    reg_expect(A_ID, ID_VALUE, "ID in the first access after a register reset");
+    traffic_for(1500);
+    finish_run();
+  endtask
+
+  // A payload of 144 beats open in a full cell memory, its header at the head of the line
+  task automatic test_full_memory();
+    set_phases(4);
+    start_run();
+    wait_ready();
+    mixed_traffic();
+    egress_mode = 2;
+    late_percent = 100;
+    late_min = 2500;
+    late_max = 2600;
+    length_min = 640;
+    length_max = 640;
+    valid_percent = 100;
+    send_count = 95;
+    while (send_count > 0 || pay_active) begin
+      wait_cycles(10);
+    end
+    late_percent = 0;
+    rtt_min = 20;
+    rtt_max = 20;
+    length_min = 9216;
+    length_max = 9216;
+    send_count = 1;
+    wait_cycles(3000);
+    egress_mode = 1;
+    mixed_traffic();
+    traffic_for(2000);
+    finish_run();
+  endtask
+
+  // Header errors, withheld headers, a stopped clock, a long hold-off and a partner that ignores credits
+  task automatic test_errors();
+    if (case_name == "full_memory") begin
+      test_full_memory();
+      return;
+    end
+    set_phases(2);
+    drift_on = 1'b1;
+    jitter_ps = 20;
+    start_run();
+    check_reset_values();
+    set_aging(32'd4096);
+    wait_ready();
+    mixed_traffic();
+    scenario_header_errors(1'b1);
+    length_max = 300;
+    withhold_count = 8;
+    traffic_for(2000);
+    mixed_traffic();
+    scenario_stopped_clock();
+    scenario_long_holdoff();
+    scenario_overflow();
+    finish_run();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "phase": test_phase();
+      "resets": test_resets();
+      "errors": test_errors();
+      default: fail_now({"unknown test ", test_name});
+    endcase
+  endtask
+
+  // Main
+  initial begin
+    longint limit_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("phase=%d", phase_run));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
+    reg_offset_ps = $urandom_range(3999, 0);
+    for (int i = 0; i < LINE; i++) begin
+      restart_line[i] = 1'b1;
+      credit_line[i] = 1'b0;
+      slot_frame[i] = 1'b0;
+      slot_cycle[i] = -1;
+      slot_word[i] = '0;
+      for (int c = 0; c < 4; c++) begin
+        launch_ps[c][i] = 0;
+      end
+    end
+    for (int h = 0; h < HANDLES; h++) begin
+      handle_state[h] = HANDLE_FREE;
+      handle_done[h] = 0;
+    end
+    for (int i = 0; i < 64; i++) begin
+      frame_history[i] = -1000;
+    end
+    note($sformatf("TEST %s phase=%0d period_ps=%0d", test_name, phase_run, period_ps));
+    limit_ns = 120000;
+    fork
+      run_core_clock();
+      run_reg_clock();
+      run_cluster(0);
+      run_cluster(1);
+      run_cluster(2);
+      run_cluster(3);
+    join_none
+    started = 1'b1;
+    note("RESET reg 0");
+    fork
+      begin
+        #(real'(limit_ns));
+        fail_now("watchdog: run did not finish");
+      end
+    join_none
+    run_test();
+  end
+
+endmodule

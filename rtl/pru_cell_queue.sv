@@ -26,37 +26,46 @@ module pru_cell_queue
 );
 
   localparam int STORE_DEPTH = MERGE_CELL_DEPTH - 1;
-  localparam int ENTRY_BITS = 522;
-  localparam int COPIES = 8;
+  localparam int COPIES = 16;
+  localparam int GROUP_BITS = 512 / COPIES;
 
-  // Entry layout: skip, sop, eop, bytes, data
-  logic [ENTRY_BITS-1:0] push_entry;
-  logic [ENTRY_BITS-1:0] held_entry;
-  logic [ENTRY_BITS-1:0] store_head;
-  logic [ENTRY_BITS-1:0] store_selected [STORE_DEPTH];
+  // Flags are skip, sop, eop and bytes.
+  logic [9:0]   push_flags;
+  logic [9:0]   held_flags;
+  logic [511:0] held_data;
+  logic [9:0]   store_flags;
+  logic [511:0] store_data;
+  logic [9:0]   selected_flags [STORE_DEPTH];
+  logic [511:0] selected_data [STORE_DEPTH];
 
   logic                   held_valid;
   logic                   held_valid_next;
-  logic [COPIES-1:0]      held_copy;
   logic [STORE_DEPTH-1:0] write_slot;
   logic [STORE_DEPTH-1:0] read_slot;
+  logic [STORE_DEPTH-1:0] read_slot_next;
   logic [2:0]             stored;
+  logic [2:0]             stored_next;
   logic                   store_empty;
   logic                   held_fill;
   logic                   from_store;
   logic                   store_write;
 
-  assign push_entry = {push_skip, push_sop, push_eop, push_bytes, push_data};
+  // Copies of the wide selects, one for each group of data bits
+  logic [COPIES-1:0]                  held_copy;
+  logic [COPIES-1:0]                  empty_copy;
+  logic [COPIES-1:0][STORE_DEPTH-1:0] read_copy;
+
+  assign push_flags = {push_skip, push_sop, push_eop, push_bytes};
 
   // Head as shown
   assign head_valid = held_valid || push;
-  assign head_skip = held_valid ? held_entry[521] : push_skip;
-  assign head_sop = held_valid ? held_entry[520] : push_sop;
-  assign head_eop = held_valid ? held_entry[519] : push_eop;
-  assign head_bytes = held_valid ? held_entry[518:512] : push_bytes;
+  assign head_skip = held_valid ? held_flags[9] : push_skip;
+  assign head_sop = held_valid ? held_flags[8] : push_sop;
+  assign head_eop = held_valid ? held_flags[7] : push_eop;
+  assign head_bytes = held_valid ? held_flags[6:0] : push_bytes;
 
-  for (genvar g = 0; g < COPIES; g++) begin : g_head_data
-    assign head_data[64*g +: 64] = held_copy[g] ? held_entry[64*g +: 64] : push_data[64*g +: 64];
+  for (genvar g = 0; g < COPIES; g++) begin : g_head
+    assign head_data[GROUP_BITS*g +: GROUP_BITS] = held_copy[g] ? held_data[GROUP_BITS*g +: GROUP_BITS] : push_data[GROUP_BITS*g +: GROUP_BITS];
   end
 
   // Moves between input, store and held entry
@@ -65,11 +74,15 @@ module pru_cell_queue
   assign store_write = push && held_valid && !(pop && store_empty);
   assign held_fill = held_valid ? pop && (!store_empty || push) : push && !pop;
   assign held_valid_next = held_valid ? !pop || !store_empty || push : push && !pop;
+  assign stored_next = stored + 3'(store_write) - 3'(from_store);
+  assign read_slot_next = from_store ? {read_slot[STORE_DEPTH-2:0], read_slot[STORE_DEPTH-1]} : read_slot;
 
   always_comb begin
-    store_head = '0;
+    store_flags = '0;
+    store_data = '0;
     for (int i = 0; i < STORE_DEPTH; i++) begin
-      store_head = store_head | store_selected[i];
+      store_flags = store_flags | selected_flags[i];
+      store_data = store_data | selected_data[i];
     end
   end
 
@@ -82,23 +95,25 @@ module pru_cell_queue
       read_slot <= STORE_DEPTH'(1);
     end else begin
       held_valid <= held_valid_next;
-      stored <= stored + 3'(store_write) - 3'(from_store);
+      stored <= stored_next;
+      read_slot <= read_slot_next;
       if (store_write) begin
         write_slot <= {write_slot[STORE_DEPTH-2:0], write_slot[STORE_DEPTH-1]};
-      end
-      if (from_store) begin
-        read_slot <= {read_slot[STORE_DEPTH-2:0], read_slot[STORE_DEPTH-1]};
       end
     end
   end
 
-  // Copies of held_valid steer the head data, 64 bits each, and synthesis must not merge them.
+  // Keep the copies through synthesis, which would otherwise merge them.
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_copy <= '0;
+      empty_copy <= '1;
+      read_copy <= {COPIES{STORE_DEPTH'(1)}};
     end else begin
       held_copy <= {COPIES{held_valid_next}};
+      empty_copy <= {COPIES{stored_next == 3'd0}};
+      read_copy <= {COPIES{read_slot_next}};
     end
   end
 
@@ -113,13 +128,20 @@ module pru_cell_queue
   );
 
   always_ff @(posedge held_clk) begin
-    held_entry <= store_empty ? push_entry : store_head;
+    held_flags <= store_empty ? push_flags : store_flags;
+  end
+
+  for (genvar g = 0; g < COPIES; g++) begin : g_held
+    always_ff @(posedge held_clk) begin
+      held_data[GROUP_BITS*g +: GROUP_BITS] <= empty_copy[g] ? push_data[GROUP_BITS*g +: GROUP_BITS] : store_data[GROUP_BITS*g +: GROUP_BITS];
+    end
   end
 
   // Stored entries
   for (genvar i = 0; i < STORE_DEPTH; i++) begin : g_entry
-    logic                  entry_clk;
-    logic [ENTRY_BITS-1:0] entry;
+    logic         entry_clk;
+    logic [9:0]   entry_flags;
+    logic [511:0] entry_data;
 
     pru_clock_gate u_gate (
       .clk       (clk),
@@ -129,15 +151,22 @@ module pru_cell_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= push_entry;
+      entry_flags <= push_flags;
+      entry_data <= push_data;
     end
 
-    assign store_selected[i] = entry & {ENTRY_BITS{read_slot[i]}};
+    assign selected_flags[i] = entry_flags & {10{read_slot[i]}};
+
+    for (genvar g = 0; g < COPIES; g++) begin : g_group
+      assign selected_data[i][GROUP_BITS*g +: GROUP_BITS] = entry_data[GROUP_BITS*g +: GROUP_BITS] & {GROUP_BITS{read_copy[g][i]}};
+    end
   end
 
   // Checks
   assert property (@(posedge clk) !rst_n || !(pop && !head_valid));
-  assert property (@(posedge clk) !rst_n || held_copy == {COPIES{held_valid}});
   assert property (@(posedge clk) !rst_n || !(store_write && !from_store && stored == 3'(STORE_DEPTH)));
+  assert property (@(posedge clk) !rst_n || held_copy == {COPIES{held_valid}});
+  assert property (@(posedge clk) !rst_n || empty_copy == {COPIES{store_empty}});
+  assert property (@(posedge clk) !rst_n || read_copy == {COPIES{read_slot}});
 
 endmodule

@@ -1,7 +1,9 @@
 // Two-entry skid buffer that drives the egress port. The merge pipeline advances on beat_ready,
 // which is a flop, so that the late egr_ready reaches only the output register and never the
 // pipeline. The spare entry takes the one beat pushed in the cycle when the MAC stops.
-module pru_egress_skid (
+module pru_egress_skid #(
+  parameter int COPIES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -30,6 +32,7 @@ module pru_egress_skid (
   logic         spare_sop;
   logic         spare_eop;
   logic [5:0]   spare_empty;
+  logic [COPIES-1:0] spare_copy;
 
   assign push = beat_valid && beat_ready;
   assign output_free = !egr_valid || egr_ready;
@@ -59,6 +62,16 @@ module pru_egress_skid (
     end
   end
 
+  // Copies of spare_valid steer the output data, and synthesis must not merge them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_copy <= '0;
+    end else begin
+      spare_copy <= {COPIES{spare_valid_next}};
+    end
+  end
+
   // Data
   logic output_clk;
   logic spare_clk;
@@ -78,8 +91,10 @@ module pru_egress_skid (
     .gated_clk (spare_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    egr_data <= spare_valid ? spare_data : beat_data;
+  for (genvar g = 0; g < COPIES; g++) begin : g_output
+    always_ff @(posedge output_clk) begin
+      egr_data[64*g +: 64] <= spare_copy[g] ? spare_data[64*g +: 64] : beat_data[64*g +: 64];
+    end
   end
 
   always_ff @(posedge spare_clk) begin
@@ -88,5 +103,8 @@ module pru_egress_skid (
     spare_eop <= beat_eop;
     spare_empty <= beat_empty;
   end
+
+  // Checks
+  assert property (@(posedge clk) !rst_n || spare_copy == {COPIES{spare_valid}});
 
 endmodule

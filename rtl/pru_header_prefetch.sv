@@ -1,7 +1,9 @@
 // Two prefetched header words in front of the merge, oldest first
 module pru_header_prefetch
   import pru_pkg::*;
-(
+#(
+  parameter int COPIES = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -31,6 +33,7 @@ module pru_header_prefetch
   logic                 second_load;
   logic                 second_valid_next;
   logic [8:0]           unused_handle;
+  logic [COPIES-1:0]    second_copy;
 
   assign word_in = {hdr_word[463], hdr_word[453:0]};
   assign unused_handle = hdr_word[462:454];
@@ -61,6 +64,16 @@ module pru_header_prefetch
     end
   end
 
+  // Copies of second_valid steer the first word, 64 bits each, and synthesis must not merge them.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_copy <= '0;
+    end else begin
+      second_copy <= {COPIES{second_valid_next}};
+    end
+  end
+
   // Words
   logic first_clk;
   logic second_clk;
@@ -79,8 +92,13 @@ module pru_header_prefetch
     .gated_clk (second_clk)
   );
 
-  always_ff @(posedge first_clk) begin
-    first_word <= second_valid ? second_word : word_in;
+  for (genvar g = 0; g < COPIES; g++) begin : g_first
+    localparam int LOW = 64 * g;
+    localparam int WIDTH = LOW + 64 > WORD_BITS ? WORD_BITS - LOW : 64;
+
+    always_ff @(posedge first_clk) begin
+      first_word[LOW +: WIDTH] <= second_copy[g] ? second_word[LOW +: WIDTH] : word_in[LOW +: WIDTH];
+    end
   end
 
   always_ff @(posedge second_clk) begin
@@ -89,6 +107,7 @@ module pru_header_prefetch
 
   // Checks
   assert property (@(posedge clk) !rst_n || !(pop && !head_valid));
+  assert property (@(posedge clk) !rst_n || second_copy == {COPIES{second_valid}});
   assert property (@(posedge clk) !rst_n || !(push && hdr_word[453:448] > 6'(HEADER_MAX_BYTES)));
 
 endmodule

@@ -36,8 +36,10 @@ module pru_merge
   output logic         ev_egr_packet
 );
 
-  // Each copy of a rotation amount steers 8 of the 64 byte lanes.
-  localparam int SELECT_COPIES = 8;
+  // Each copy of a rotation amount steers 4 of the 64 byte lanes, and each copy of the carry
+  // select 8 of the 56 carried lanes.
+  localparam int SELECT_COPIES = 16;
+  localparam int CARRY_COPIES = 7;
 
   // Cell queue
   logic         head_valid;
@@ -147,9 +149,11 @@ module pru_merge
   logic                          stage1_extra;
   logic                          stage1_first;
   logic                          stage1_last;
+  logic                          stage1_partial;
   logic [5:0]                    stage1_length;
-  logic [6:0]                    stage1_fill;
+  logic [5:0]                    stage1_fill;
   logic [SELECT_COPIES-1:0][2:0] fine_select;
+  logic [CARRY_COPIES-1:0]       first_copy;
   logic [511:0]                  coarse_data;
   logic [511:0]                  stage1_data;
   logic [447:0]                  stage1_header;
@@ -171,16 +175,18 @@ module pru_merge
     end
   end
 
-  // An extra beat keeps the length and fill of its packet's last cell.
+  // An extra beat keeps the length and fill of its packet's last cell. A partial beat is a last
+  // cell beat that ends below lane 64.
   always_ff @(posedge clk) begin
     if (advance) begin
       stage1_extra <= issue_extra;
       stage1_first <= issue_first;
       stage1_last <= issue_extra || (issue_cell && head_eop && !needs_extra);
+      stage1_partial <= issue_cell && head_eop && !needs_extra && fill[5:0] != 6'd0;
     end
     if (issue_cell) begin
       stage1_length <= rotate_amount;
-      stage1_fill <= fill;
+      stage1_fill <= fill[5:0];
     end
   end
 
@@ -188,6 +194,9 @@ module pru_merge
   always_ff @(posedge clk) begin
     if (issue_cell) begin
       fine_select <= {SELECT_COPIES{rotate_amount[2:0]}};
+    end
+    if (advance) begin
+      first_copy <= {CARRY_COPIES{issue_first}};
     end
   end
 
@@ -227,7 +236,8 @@ module pru_merge
   logic [447:0] carry_data;
   logic [55:0]  carry_lanes;
   logic [63:0]  cell_lanes;
-  logic [6:0]   limit;
+  logic [63:0]  length_lanes;
+  logic [63:0]  fill_lanes;
   logic [5:0]   empty_next;
   logic [55:0]  carry_lanes_next;
   logic [63:0]  cell_lanes_next;
@@ -244,25 +254,20 @@ module pru_merge
 
   // Lanes in use on this beat
   always_comb begin
-    if (!stage1_last) begin
-      limit = 7'd64;
-    end else if (stage1_extra) begin
-      limit = stage1_fill - 7'd64;
-    end else begin
-      limit = stage1_fill;
-    end
-  end
-
-  always_comb begin
-    for (int j = 0; j < 56; j++) begin
-      carry_lanes_next[j] = 7'(j) < 7'(stage1_length) && 7'(j) < limit;
-    end
     for (int j = 0; j < 64; j++) begin
-      cell_lanes_next[j] = !stage1_extra && 7'(j) >= 7'(stage1_length) && 7'(j) < limit;
+      length_lanes[j] = 6'(j) < stage1_length;
+      fill_lanes[j] = 6'(j) < stage1_fill;
     end
   end
 
-  assign empty_next = 6'd0 - stage1_fill[5:0];
+  for (genvar j = 0; j < 64; j++) begin : g_lane
+    if (j < 56) begin : g_carry
+      assign carry_lanes_next[j] = stage1_extra ? fill_lanes[j] : length_lanes[j];
+    end
+    assign cell_lanes_next[j] = !stage1_extra && !length_lanes[j] && (!stage1_partial || fill_lanes[j]);
+  end
+
+  assign empty_next = 6'd0 - stage1_fill;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -307,8 +312,10 @@ module pru_merge
     stage2_data <= fine_data;
   end
 
-  always_ff @(posedge carry_clk) begin
-    carry_data <= stage1_first ? stage1_header : stage2_data[447:0];
+  for (genvar g = 0; g < CARRY_COPIES; g++) begin : g_carry
+    always_ff @(posedge carry_clk) begin
+      carry_data[64*g +: 64] <= first_copy[g] ? stage1_header[64*g +: 64] : stage2_data[64*g +: 64];
+    end
   end
 
   // Join and egress
@@ -362,5 +369,6 @@ module pru_merge
   assert property (@(posedge clk) !rst_n || !(take_cell && in_packet == need_header));
   assert property (@(posedge clk) !rst_n || !(issue_first && header_drop));
   assert property (@(posedge clk) !rst_n || !(issue_first && rotate_amount != header_length));
+  assert property (@(posedge clk) !rst_n || first_copy == {CARRY_COPIES{stage1_first}});
 
 endmodule

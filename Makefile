@@ -1,0 +1,58 @@
+# pru block: RTL to placement
+
+.DEFAULT_GOAL := place
+
+# Physical flow (OpenROAD-flow-scripts, ASAP7)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 6
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pru/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/pru/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+FLOW_SESSION = bash -c 'cd $(FLOW_HOME) && source $(CURDIR)/$(FLOW_BUILD)/objects/asap7/pru/base/vars.sh && \
+  export PRU_BUILD=$(CURDIR)/$(FLOW_BUILD) && "$$@"' --
+
+.PHONY: synth floorplan place flow-check flow-early floorplan-check floorplan-check-case flow-ci
+
+synth:
+	$(ORFS) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
+
+floorplan: synth
+	$(ORFS) floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.odb
+
+place: floorplan
+	$(ORFS) place
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb
+	$(ORFS) vars
+	mkdir -p $(FLOW_BUILD)/checks
+	$(FLOW_SESSION) openroad -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/place_report.tcl \
+	  > $(FLOW_BUILD)/place_report.log 2>&1
+
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply
+flow-check: place
+	python3 scripts/flow_check.py $(FLOW_BUILD)
+
+flow-early: place
+	signoff run signoff/pru.toml --early $(FLOW_BUILD)/placed.odb
+
+floorplan-check: place
+	$(FLOW_SESSION) openroad -python -exit $(CURDIR)/scripts/check_floorplan.py \
+	  $(CURDIR)/$(FLOW_BUILD)/placed.odb $(CURDIR)/$(FLOW_BUILD)/floorplan.odb
+
+# The checker must reject a database with a bad floorplan
+floorplan-check-case: place
+	$(FLOW_SESSION) openroad -exit -no_init $(CURDIR)/tests/cases/bad_floorplan.tcl
+	! $(FLOW_SESSION) openroad -python -exit $(CURDIR)/scripts/check_floorplan.py \
+	  $(CURDIR)/$(FLOW_BUILD)/bad_floorplan.odb > $(FLOW_BUILD)/bad_floorplan.log 2>&1
+	grep -q "FLOORPLAN FAIL" $(FLOW_BUILD)/bad_floorplan.log
+
+flow-ci: flow-check flow-early floorplan-check floorplan-check-case
+
+layout-image: place
+	QT_QPA_PLATFORM=offscreen PRU_BUILD=$(CURDIR)/$(FLOW_BUILD) openroad -no_splash -gui -exit flow/layout_image.tcl

@@ -1,0 +1,47 @@
+# ORFS configuration of the pru block
+
+export DESIGN_NAME     = pru
+export DESIGN_NICKNAME = pru
+export PLATFORM        = asap7
+
+PRU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PRU_ROOT
+
+# Design
+export VERILOG_FILES ?= $(addprefix $(PRU_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PRU_ROOT)/design.json'))['files']))"))
+export SDC_FILE        = $(PRU_ROOT)/constraints/pru_func.sdc
+export PRU_SDC         = $(SDC_FILE)
+
+PRU_MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(PRU_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(PRU_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export LAYER_PARASITICS_FILE = $(PRU_ROOT)/flow/layer_rc.tcl
+
+# Synthesis at the slow corner, mapped for delay over three flavors. The
+# stock adder map (FAx1, HAxp5) is too slow for 941 ps.
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Floorplan: scan swap and outline, pins, macros, taps, grid, M7 reservation
+export PRE_FLOORPLAN_TCL   = $(PRU_ROOT)/flow/floorplan.tcl
+export PRU_SCAN_SWAP       = $(PRU_ROOT)/scripts/scan_swap.tcl
+export PRU_UTILIZATION     = 52
+export PRU_ASPECT          = 2.0
+export PRU_CORE_MARGIN     = 2.16
+export FOOTPRINT_TCL       = $(PRU_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PRU_ROOT)/flow/macros.tcl
+export TAPCELL_TCL         = $(PRU_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(PRU_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(PRU_ROOT)/flow/reserve.tcl
+
+# Placement, then the scan chains by location
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PRU_ROOT)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PRU_ROOT)/flow/place.tcl
+
+# Reports
+export SKIP_REPORT_METRICS = 1

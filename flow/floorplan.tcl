@@ -1,0 +1,34 @@
+# Outline of the pru block, sized from the synthesized netlist
+
+# Scan flops first, so that the outline counts their area
+source $::env(PRU_SCAN_SWAP)
+
+# The flow leaves scan_en and test_mode free, unlike the functional mode of
+# sign-off, so that repair buffers their nets and times the shift paths too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+}
+
+# A 2:1 core at the starting utilization, in whole rows and sites
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {$cell_area * 100.0 / $::env(PRU_UTILIZATION)}]
+set rows [expr {round(sqrt($core_area / $::env(PRU_ASPECT)) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_height * $::env(PRU_ASPECT) / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+
+set margin $::env(PRU_CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+puts [format "floorplan: cells and macros %.0f um2, core %.3f x %.3f um" $cell_area $core_width $core_height]

@@ -1,0 +1,41 @@
+# Power grid: M1 and M2 rails, M8 and M9 straps as the block's supply pins,
+# and via stacks from M9 to the rails through M5 straps under the M9 pairs
+
+source $::env(PRU_ROOT)/flow/regions.tcl
+lassign $::pru_core core_x0 core_y0 core_x1 core_y1
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M9 pairs three to a reservation period, one pair centred on each stripe.
+# A stack cannot rise from a 0.018 um rail past M5, so each M9 strap has an
+# M5 strap under it, which also crosses the SRAMs' M4 supply pins.
+set pitch [expr {($core_x1 - $core_x0) / $::pru_reserved_stripes / 3.0}]
+set centre [expr {$pitch / 2.0}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.6 \
+  -pitch $pitch -offset [expr {$centre - 0.92}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 \
+  -pitch $pitch -offset [expr {$centre - 2.4}]
+
+# M8 every 40 rows
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+
+# Via stacks. The default cut arrays between M6 and M7 and between M8 and M9
+# break the deck's cut spacing, so those get their own pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: M5 straps across their M4 supply pins, stacked up to M8
+define_pdn_grid -name sram -voltage_domains CORE -macro -halo {2.0 2.0 2.0 2.0} \
+  -cells {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078

@@ -1,0 +1,2 @@
+# After detailed placement: cells that placement added join the supply nets
+global_connect

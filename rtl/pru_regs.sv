@@ -265,10 +265,10 @@ module pru_regs
     endcase
   end
 
+  // No reset here: a core reset can clear ack_level while the port side still
+  // samples the acknowledge that it raised, so the data must outlive it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_read_data <= '0;
-    end else if (access) begin
+    if (access) begin
       core_read_data <= request_write ? 32'b0 : read_value;
     end
   end

@@ -123,8 +123,7 @@
       "+test=phase +phase=6",
       "+test=phase +phase=7",
       "+test=resets",
-      "+test=errors",
-      "+test=errors +case=full_memory"
+      "+test=errors"
     ]
   },
   "spec": "doc/interface.rst",

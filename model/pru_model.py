@@ -222,6 +222,16 @@ class Rebuild:
             head = self.expected[0]
             self.fail(f"egress packet of {length} bytes is not handle {head.handle} "
                       f"({head.header_length} header and {head.length} payload bytes)")
+
+            # A packet out of order is taken from its place, so one fault gives one mismatch
+            for index, packet in enumerate(self.expected):
+                data = packet.egress_bytes()
+                if len(data) == length and fnv(data) == hash_value:
+                    del self.expected[index]
+                    if packet.state == "maybe":
+                        packet.state = "accepted"
+                        self.count["HDR_WORDS"] += 1
+                    break
         else:
             self.fail(f"egress packet of {length} bytes while none is expected")
 

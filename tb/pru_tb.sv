@@ -1136,21 +1136,25 @@ module pru_tb;
 
   // Egress progress
   int stall_limit = 8000;
+  longint hold_cycle = 0;
 
   function automatic void watch_progress();
     // Cells of lost headers may hold ingress until the aging scrub frees them
-    if (core_up && pay_active && egress_mode != 2 && cycle - last_ingress_cycle > stall_limit &&
+    if (egress_mode == 2) begin
+      hold_cycle = cycle;
+    end
+    if (core_up && pay_active && cycle - hold_cycle > stall_limit && cycle - last_ingress_cycle > stall_limit &&
         cycle - last_egress_cycle > stall_limit) begin
       fail_now($sformatf("ingress and egress stalled with payload %0d open at beat %0d of %0d", pay_serial, pay_beat,
                          pay_beats));
     end
-    if (!core_up || egress_mode == 2 || expect_q.size() == 0 || expect_q[0].risk != RISK_NONE) begin
+    if (!core_up || expect_q.size() == 0 || expect_q[0].risk != RISK_NONE) begin
       return;
     end
     if (!eop_cycle.exists(expect_q[0].serial)) begin
       return;
     end
-    if (cycle - expect_q[0].framed > 6000 && cycle - last_egress_cycle > 6000 &&
+    if (cycle - expect_q[0].framed > 6000 && cycle - last_egress_cycle > 6000 && cycle - hold_cycle > 6000 &&
         cycle - eop_cycle[expect_q[0].serial] > 6000) begin
       fail_now($sformatf("egress stalled: handle %0d framed at %0d has not left", expect_q[0].handle,
                          expect_q[0].framed));
@@ -1277,27 +1281,36 @@ module pru_tb;
     end
   endtask
 
-  // Reset pulses at a stated number of edges
+  // Reset pulses of a number of clock cycles, counted in edges and in time
   task automatic core_reset_pulse(input int edges);
+    longint start;
+    start = now_ps();
     core_rst_n = 1'b0;
     repeat (edges) @(posedge core_clk);
+    wait_until_ps(start + edges * period_ps);
     #(0.05 + $urandom_range(200, 0) / 1000.0);
     core_rst_n = 1'b1;
   endtask
 
   task automatic rx_reset_pulse(input int c, input int edges);
+    longint start;
+    start = now_ps();
     rx_rst_n[c] = 1'b0;
     note($sformatf("RESET rx%0d 0", c));
     repeat (edges) @(posedge rx_fclk[c]);
+    wait_until_ps(start + edges * period_ps + jitter_ps);
     #(0.05 + $urandom_range(200, 0) / 1000.0);
     rx_rst_n[c] = 1'b1;
     note($sformatf("RESET rx%0d 1", c));
   endtask
 
   task automatic reg_reset_pulse(input int edges);
+    longint start;
+    start = now_ps();
     reg_rst_n = 1'b0;
     note("RESET reg 0");
     repeat (edges) @(posedge reg_clk);
+    wait_until_ps(start + edges * REG_PERIOD_PS);
     #(0.05 + $urandom_range(500, 0) / 1000.0);
     reg_rst_n = 1'b1;
     note("RESET reg 1");
@@ -1571,7 +1584,6 @@ module pru_tb;
 
   // Tests
 
-  string case_name = "";
   bit reader_on = 1'b0;
 
   task automatic traffic_for(input int count);
@@ -1899,7 +1911,8 @@ module pru_tb;
     end else begin
       traffic_for(1500);
     end
-    while (!(pay_active && pay_beat > 0)) begin
+    // Into a payload if ingress moves at all
+    for (int i = 0; i < 300 && !(pay_active && pay_beat > 0); i++) begin
       @(negedge core_clk);
     end
     offer_in_reset = 1'b1;
@@ -2121,6 +2134,7 @@ module pru_tb;
     while (cycle - aging_written < longint'(AGING_DEFAULT) + 600) begin
       traffic_for(1000);
     end
+    quiesce();
     rtt_min = 20;
     rtt_max = 300;
     length_min = 64;
@@ -2147,7 +2161,9 @@ module pru_tb;
   // The buffer fills during a hold-off, then ten words go without credit
   task automatic scenario_overflow();
     int sent;
+    int waited;
     logic [31:0] value;
+    quiesce();
     egress_mode = 2;
     rtt_min = 20;
     rtt_max = 200;
@@ -2155,8 +2171,14 @@ module pru_tb;
     length_max = 256;
     long_percent = 0;
     traffic_on = 1'b1;
+    waited = 0;
     while (!(partner_credits == 0 && wait_q.size() >= 12)) begin
       wait_cycles(100);
+      waited += 100;
+      if (waited > 20000) begin
+        fail_now($sformatf("headers did not back up in a hold-off: %0d credits, %0d waiting", partner_credits,
+                           wait_q.size()));
+      end
     end
     wait_cycles(300);
     sent = overflow_framed;
@@ -2200,11 +2222,11 @@ module pru_tb;
     finish_run();
   endtask
 
-  // Phase runs: cluster c at offset (k + 2c)/8, the odd runs drifting, each with its own scenario
+  // Phase runs: cluster c at offset (k + 2c)/8 with a slow drift, wide in the odd runs, each with its own scenario
   task automatic test_phase();
     set_phases(phase_run);
-    drift_on = phase_run % 2 == 1;
-    drift_amplitude_ps = period_ps / 2;
+    drift_on = 1'b1;
+    drift_amplitude_ps = phase_run % 2 == 1 ? period_ps / 2 : period_ps / 8;
     jitter_ps = phase_run inside {1, 2, 5, 6} ? 20 : 0;
     start_run();
     check_reset_values();
@@ -2269,42 +2291,37 @@ module pru_tb;
     finish_run();
   endtask
 
-  // A payload of 144 beats open in a full cell memory, its header at the head of the line
-  task automatic test_full_memory();
-    set_phases(4);
-    start_run();
-    wait_ready();
-    mixed_traffic();
+  // A hold-off fills the cell memory, then a payload of 144 beats returns its header before packets that hold the rest
+  task automatic scenario_full_memory();
+    quiesce();
     egress_mode = 2;
     late_percent = 100;
     late_min = 2500;
     late_max = 2600;
     length_min = 640;
     length_max = 640;
+    long_percent = 0;
     valid_percent = 100;
-    send_count = 95;
-    while (send_count > 0 || pay_active) begin
-      wait_cycles(10);
-    end
+    send_count = 85;
+    wait_cycles(1200);
     late_percent = 0;
     rtt_min = 20;
     rtt_max = 20;
     length_min = 9216;
     length_max = 9216;
     send_count = 1;
-    wait_cycles(3000);
+    wait_cycles(400);
+    length_min = 640;
+    rtt_min = 100;
+    rtt_max = 200;
+    traffic_for(3000);
     egress_mode = 1;
     mixed_traffic();
     traffic_for(2000);
-    finish_run();
   endtask
 
   // Header errors, withheld headers, a stopped clock, a long hold-off and a partner that ignores credits
   task automatic test_errors();
-    if (case_name == "full_memory") begin
-      test_full_memory();
-      return;
-    end
     set_phases(2);
     drift_on = 1'b1;
     jitter_ps = 20;
@@ -2321,6 +2338,7 @@ module pru_tb;
     scenario_stopped_clock();
     scenario_long_holdoff();
     scenario_overflow();
+    scenario_full_memory();
     finish_run();
   endtask
 
@@ -2339,7 +2357,6 @@ module pru_tb;
     longint limit_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("phase=%d", phase_run));
-    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = longint'($rtoi(period_ns * 1000.0 + 0.5));
     reg_offset_ps = $urandom_range(3999, 0);
@@ -2361,7 +2378,12 @@ module pru_tb;
       frame_history[i] = -1000;
     end
     note($sformatf("TEST %s phase=%0d period_ps=%0d", test_name, phase_run, period_ps));
-    limit_ns = 120000;
+    // Watchdog at about twice the run's length
+    case (test_name)
+      "workload": limit_ns = 60000;
+      "phase": limit_ns = 50000;
+      default: limit_ns = 130000;
+    endcase
     fork
       run_core_clock();
       run_reg_clock();

@@ -1,7 +1,8 @@
 // Cell allocator. Each bank keeps one ready cell, refilled from its recycle queue of
 // freed cells, then from a first-use counter after reset, then from the free list
-// threaded through the bank's link memory. A recycle queue that fills up spills onto the
-// free list. Free-list pops and pushes wait for a cycle in which the link bank is idle.
+// threaded through the bank's link memory. A recycle queue more than half full spills onto
+// the free list, early enough that freeing keeps one cell a cycle while ingress stalls.
+// Free-list pops and pushes wait for a cycle in which the link bank is idle.
 // The bank for the next ingress cell is chosen a cycle ahead, against the bank that the
 // scheduler will read then.
 module pru_cell_alloc
@@ -19,7 +20,6 @@ module pru_cell_alloc
   output logic [1:0]                    cell_bank,
   output logic [7:0]                    cell_index,
   input  logic                          cell_take,
-  output logic                          cells_reserve_ok,
   output logic [10:0]                   free_cells,
 
   // Cells freed by the scheduler
@@ -73,7 +73,7 @@ module pru_cell_alloc
                    && list_more;
 
     // A push takes effect in the cycle after its grant, with the recycle head held
-    assign want_push = ready_valid[b] && recycle_count >= (RECYCLE_POINTER_BITS + 1)'(RECYCLE_DEPTH - 1)
+    assign want_push = ready_valid[b] && recycle_count >= (RECYCLE_POINTER_BITS + 1)'(RECYCLE_DEPTH / 2)
                     && !pop_pending && !push_pending;
     assign consumed = cell_take && cell_bank == 2'(b);
     assign ready_valid_next[b] = !consumed && (ready_valid[b] || from_recycle || from_counter || pop_pending);
@@ -171,8 +171,7 @@ module pru_cell_alloc
   assign cell_bank = pick;
   assign cell_index = ready_index[pick];
 
-  // Free count, updated a cycle late from registered takes and frees. A new payload may
-  // start only with a whole packet's worth of cells, counting the take still on its way.
+  // Free count for the status register, updated a cycle late from registered takes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_last <= 1'b0;
@@ -182,8 +181,5 @@ module pru_cell_alloc
       free_cells <= free_cells - {10'd0, take_last} + {10'd0, free_valid};
     end
   end
-
-  assign cells_reserve_ok = take_last ? free_cells >= 11'(MAX_PACKET_CELLS + 1)
-                                      : free_cells >= 11'(MAX_PACKET_CELLS);
 
 endmodule

@@ -72,7 +72,6 @@ module pru_cell_core
   logic [1:0]              cell_bank;
   logic [7:0]              cell_index;
   logic                    cell_take;
-  logic                    cells_reserve_ok;
   logic                    free_valid;
   logic [CELL_ID_BITS-1:0] free_cell;
   logic [BANKS-1:0]        free_room;
@@ -146,7 +145,7 @@ module pru_cell_core
     .cell_bank          (cell_bank),
     .cell_index         (cell_index),
     .cell_take          (cell_take),
-    .cells_reserve_ok   (cells_reserve_ok),
+    .cell_freed         (free_valid),
     .write_valid        (write_valid),
     .write_bank         (write_bank),
     .write_index        (write_index),
@@ -212,7 +211,6 @@ module pru_cell_core
     .cell_bank        (cell_bank),
     .cell_index       (cell_index),
     .cell_take        (cell_take),
-    .cells_reserve_ok (cells_reserve_ok),
     .free_cells       (free_cells),
     .free_valid       (free_valid),
     .free_cell        (free_cell),

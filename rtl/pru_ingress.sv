@@ -1,9 +1,9 @@
-// Ingress writer. Accepted beats are sorted at the port (an SOP takes the next handle
-// there and returns it in the following cycle, stray and oversize beats are dropped)
-// and wait in a two-entry skid buffer. The writer takes the head beat into a ready cell
+// Ingress writer. Accepted beats are sorted at the port and wait in a two-entry skid
+// buffer. An SOP takes the next handle there, returned in the following cycle, and a
+// promise of MAX_PACKET_CELLS cells, so every accepted payload can finish even while its
+// header waits at the head of the line. The writer takes the head beat into a ready cell
 // of a bank that the scheduler does not read in that cycle. The link from the previous
-// cell of the payload and, when the payload closes, its packet table entry are written
-// from registers in the next cycle.
+// cell and, when the payload closes, its packet table entry are written a cycle later.
 module pru_ingress
   import pru_pkg::*;
 (
@@ -33,7 +33,7 @@ module pru_ingress
   input  logic [1:0]              cell_bank,
   input  logic [7:0]              cell_index,
   output logic                    cell_take,
-  input  logic                    cells_reserve_ok,
+  input  logic                    cell_freed,
 
   // Data array write
   output logic                    write_valid,
@@ -88,6 +88,12 @@ module pru_ingress
   logic                    front_discard;
   logic [7:0]              front_count;
   logic                    front_open_next;
+  logic                    inside_sop;
+  logic                    unpromised;
+  logic [10:0]             spare_cells;
+  logic [10:0]             spare_return;
+  logic [10:0]             spare_take;
+  logic                    cells_ok_next;
   beat_tag_t               port_tag;
 
   logic                    head_valid;
@@ -113,17 +119,21 @@ module pru_ingress
   logic [CELL_ID_BITS-1:0] head_after;
   logic [HANDLE_BITS-1:0]  handle_after;
 
-  // Port beat sorting
+  // Port beat sorting. An SOP inside a payload closes the open payload as errored. If the
+  // cells that payload leaves unused do not make up a new promise, the new payload keeps
+  // only its SOP beat and is closed as errored too, because it must not wait for cells.
   assign accept = ing_valid && ing_ready;
   assign stray = !ing_sop && !front_open && !front_discard;
   assign keep = ing_sop || front_open;
   assign overflow = !ing_sop && front_open && !ing_eop && front_count == 8'(MAX_PACKET_CELLS - 1);
+  assign inside_sop = ing_sop && front_open;
+  assign unpromised = inside_sop && spare_cells < {3'd0, front_count};
   assign alloc_take = accept && ing_sop;
 
   assign port_tag.sop = ing_sop;
-  assign port_tag.close = ing_eop || overflow;
-  assign port_tag.close_error = overflow;
-  assign port_tag.prior_error = ing_sop && front_open;
+  assign port_tag.close = ing_eop || overflow || unpromised;
+  assign port_tag.close_error = overflow || (unpromised && !ing_eop);
+  assign port_tag.prior_error = inside_sop;
   assign port_tag.bytes = ing_eop ? 7'(BEAT_BYTES) - {1'b0, ing_empty} : 7'(BEAT_BYTES);
   assign port_tag.handle = alloc_handle;
 
@@ -131,7 +141,7 @@ module pru_ingress
     front_open_next = front_open;
     if (accept) begin
       if (ing_sop) begin
-        front_open_next = !ing_eop;
+        front_open_next = !ing_eop && !unpromised;
       end else if (ing_eop || overflow) begin
         front_open_next = 1'b0;
       end
@@ -147,7 +157,7 @@ module pru_ingress
       front_open <= front_open_next;
       if (accept) begin
         if (ing_sop) begin
-          front_discard <= 1'b0;
+          front_discard <= unpromised && !ing_eop;
           front_count <= 8'd1;
         end else if (front_open) begin
           front_count <= front_count + 1'b1;
@@ -158,6 +168,29 @@ module pru_ingress
       end
     end
   end
+
+  // Cells neither allocated nor promised. A payload that closes after k beats gives back
+  // MAX_PACKET_CELLS - k of its promise.
+  assign spare_return = accept && front_open && (ing_sop || ing_eop) ? 11'(MAX_PACKET_CELLS) - {3'd0, front_count}
+                                                                      - {10'd0, !ing_sop} : '0;
+  assign spare_take = !alloc_take ? '0
+                    : unpromised ? 11'd1
+                    : ing_eop ? 11'd1
+                    : 11'(MAX_PACKET_CELLS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_cells <= 11'(BANKS * BANK_CELLS);
+    end else begin
+      spare_cells <= spare_cells + spare_return + {10'd0, cell_freed} - spare_take;
+    end
+  end
+
+  // A payload may start only with a full promise available. Once no payload is open the
+  // count can only have risen, except by the one cell of a single-beat payload, so the
+  // registered count decides.
+  assign cells_ok_next = (alloc_take && ing_eop && !front_open) ? spare_cells >= 11'(MAX_PACKET_CELLS + 1)
+                                                                : spare_cells >= 11'(MAX_PACKET_CELLS);
 
   // Handle return and events
   always_ff @(posedge clk) begin
@@ -178,8 +211,8 @@ module pru_ingress
 
   // Skid buffer: the head entry feeds the data macros, the second catches the beat
   // that arrives while the head waits. Ready is registered, so it is computed for the
-  // state after this cycle, and a possible SOP must find a handle and leave one spare
-  // whenever no payload is open.
+  // state after this cycle. While no payload is open the next beat may be an SOP, which
+  // must find a promise of cells and a handle, and leave one handle spare.
   assign push = accept && keep;
   assign head_free = !head_valid || take;
   assign head_load = head_free && (second_valid || push);
@@ -197,7 +230,7 @@ module pru_ingress
       end
       second_valid <= second_valid_next;
       ing_ready <= !quarantine && !second_valid_next && alloc_ready_next
-                && (front_open_next || handles_spare_next);
+                && (front_open_next || (handles_spare_next && cells_ok_next));
     end
   end
 
@@ -246,11 +279,10 @@ module pru_ingress
   end
 
   // Writer. An SOP that closes an errored payload first spends one cycle writing the
-  // old payload's table entry. A new payload needs MAX_PACKET_CELLS free cells, so an
-  // open payload can always finish even when its header waits at the head of the line.
+  // old payload's table entry.
   assign close_old = head_valid && head_tag.prior_error;
   assign take = head_valid && !head_tag.prior_error && cell_valid
-             && (head_tag.sop ? cells_reserve_ok : link_write_room[previous_cell[CELL_ID_BITS-1 -: 2]]);
+             && (head_tag.sop || link_write_room[previous_cell[CELL_ID_BITS-1 -: 2]]);
 
   assign new_cell = {cell_bank, cell_index};
   assign cells_after = head_tag.sop ? 8'd1 : open_cells + 1'b1;

@@ -312,16 +312,13 @@ module pru_tb;
   bit judged = 1'b0;
   int core_low = 0;
   bit core_up = 1'b0;
-  longint reset_assert_cycle = -1;
   longint release_cycle = -1;
   bit awaiting_restart_fall = 1'b0;
   bit awaiting_quarantine = 1'b0;
   longint restart_fall_cycle = -1;
   bit restart_prev = 1'b1;
   int restart_rises = 0;
-  longint restart_rise_cycle = -1;
   longint credits_since_edge = 0;
-  longint credit_pulses = 0;
 
   // Splitter state
   bit pay_active = 1'b0;
@@ -344,9 +341,7 @@ module pru_tb;
   bit probe_armed = 1'b0;
   packet_t probe_q [$];
   int probe_pending = 0;
-  int probe_count = 0;
   real latency_max = 0.0;
-  int probe_length = 256;
 
   // Partner state
   bit restart_line [LINE];
@@ -359,7 +354,6 @@ module pru_tb;
   longint last_frame_cycle = -1000;
   longint last_reload_cycle = -1;
   longint frames_total = 0;
-  longint frames_since_reload = 0;
   longint frame_history [64];
   int overflow_lost_since_reload = 0;
   int overflow_framed = 0;
@@ -377,7 +371,7 @@ module pru_tb;
   logic [31:0] egr_hash = '0;
   bit egr_held = 1'b0;
   logic [511:0] held_data = '0;
-  logic [8:0] held_flags = '0;
+  logic [7:0] held_flags = '0;
   longint egress_beats = 0;
   longint last_egress_cycle = 0;
   longint last_ingress_cycle = 0;
@@ -439,7 +433,6 @@ module pru_tb;
     int recent;
     note("RESET core 0");
     epoch++;
-    reset_assert_cycle = cycle;
     core_up = 1'b0;
     pay_active = 1'b0;
     need_sop = 1'b0;
@@ -532,14 +525,12 @@ module pru_tb;
       return;
     end
     if (hnd_credit) begin
-      credit_pulses++;
       credits_since_edge++;
     end
     if (hnd_restart && !restart_prev) begin
       $display("@%0d RESTART 1 credits=%0d", cycle, credits_since_edge);
       credits_since_edge = 0;
       restart_rises++;
-      restart_rise_cycle = cycle;
     end
     if (!hnd_restart && restart_prev) begin
       $display("@%0d RESTART 0 credits=%0d", cycle, credits_since_edge);
@@ -933,7 +924,7 @@ module pru_tb;
     if (egr_held) begin
       if (egr_valid !== 1'b1) begin
         fail("egr_valid fell before its beat moved");
-      end else if (egr_data !== held_data || {egr_sop, egr_eop, egr_empty} !== held_flags[7:0]) begin
+      end else if (egr_data !== held_data || {egr_sop, egr_eop, egr_empty} !== held_flags) begin
         fail("egress beat changed while egr_ready was low");
       end
     end
@@ -943,7 +934,7 @@ module pru_tb;
     end
     egr_held = egr_valid && !moved;
     held_data = egr_data;
-    held_flags = {1'b0, egr_sop, egr_eop, egr_empty};
+    held_flags = {egr_sop, egr_eop, egr_empty};
     egr_ready = ready;
   endfunction
 
@@ -1045,7 +1036,6 @@ module pru_tb;
       partner_restart = 1'b0;
       partner_credits = CREDITS;
       last_reload_cycle = cycle;
-      frames_since_reload = 0;
       overflow_lost_since_reload = 0;
       if (sync_pending && core_up && cycle - partner_delay > release_cycle) begin
         sync_pending = 1'b0;
@@ -1126,7 +1116,6 @@ module pru_tb;
     slot_frame[slot] = 1'b1;
     partner_credits--;
     frames_total++;
-    frames_since_reload++;
     frame_history[frames_total % 64] = cycle;
     last_frame_cycle = cycle;
     next_frame_slot = target + 2 + (spacing_extra > 0 ? $urandom_range(spacing_extra, 0) : 0);
@@ -1281,7 +1270,7 @@ module pru_tb;
     end
   endtask
 
-  // Reset pulses of a number of clock cycles, counted in edges and in time
+  // Reset pulses of at least the stated cycles
   task automatic core_reset_pulse(input int edges);
     longint start;
     start = now_ps();
@@ -1379,7 +1368,7 @@ module pru_tb;
     end
   endtask
 
-  // Counters against the bench's own count, with the block idle
+  // Idle counters against the bench's counts
   task automatic check_idle();
     logic [31:0] value [20];
     logic [15:0] addresses [20];
@@ -1495,7 +1484,7 @@ module pru_tb;
     end
   endtask
 
-  // Register values after core reset, read during the restart and quarantine that follow it
+  // Register values after core reset
   task automatic check_reset_values(input bit stale_words = 1'b0);
     logic [31:0] value;
     reg_expect(A_ID, ID_VALUE, "ID");
@@ -1629,7 +1618,7 @@ module pru_tb;
     inject_q.push_back(packet);
   endtask
 
-  // Counter reads while traffic runs, each between the bench's counts before and after the access
+  // Counter reads in traffic, bounded by the bench's counts
   task automatic read_during_traffic();
     logic [31:0] value;
     int low;
@@ -1763,7 +1752,7 @@ module pru_tb;
     reg_expect(A_DROP_STATUS, {1'b1, 20'd0, 2'd1, 9'(drop_handle)}, "DROP_STATUS after a drop");
   endtask
 
-  // Register reset swept over a handshake, then core reset swept over a handshake
+  // Register and core resets over a handshake
   task automatic scenario_register_resets();
     logic [31:0] value;
     logic [31:0] unused;
@@ -1805,7 +1794,7 @@ module pru_tb;
     end
     set_aging(32'd20000);
 
-    // Core reset over a handshake: the access completes and sees the register before or after the reset
+    // Core reset over a handshake
     quiesce();
     for (int step = 0; step < 12; step++) begin
       fork
@@ -1896,7 +1885,7 @@ module pru_tb;
     mixed_traffic();
   endtask
 
-  // Core reset alone in mid-traffic, with headers in flight, and during a hold-off also waiting at the partner
+  // Core reset alone in mid-traffic
   task automatic scenario_core_reset(input bit during_holdoff);
     logic [31:0] value;
     rtt_min = 200;
@@ -1973,7 +1962,7 @@ module pru_tb;
     mixed_traffic();
   endtask
 
-  // Reset of cluster c over the crossing of a word framed at a known slot, and a word in the first cycle after it
+  // Cluster reset over a word's crossing
   task automatic rx_reset_point(input int c, input int step);
     longint first;
     longint edge_at_reset;
@@ -2195,7 +2184,7 @@ module pru_tb;
     traffic_for(2000);
   endtask
 
-  // Workload: the activity for power and the throughput figure, then headers before EOP
+  // Workload for throughput and power
   task automatic test_workload();
     longint beats;
     longint first;
@@ -2222,7 +2211,7 @@ module pru_tb;
     finish_run();
   endtask
 
-  // Phase runs: cluster c at offset (k + 2c)/8 with a slow drift, wide in the odd runs, each with its own scenario
+  // Phase runs, cluster c at offset (k + 2c)/8
   task automatic test_phase();
     set_phases(phase_run);
     drift_on = 1'b1;
@@ -2249,7 +2238,7 @@ module pru_tb;
     finish_run();
   endtask
 
-  // Resets of every domain, alone and together, and over every cycle of a crossing
+  // Resets alone, together and over crossings
   task automatic test_resets();
     set_phases(5);
     drift_on = 1'b1;
@@ -2291,7 +2280,7 @@ module pru_tb;
     finish_run();
   endtask
 
-  // A hold-off fills the cell memory, then a payload of 144 beats returns its header before packets that hold the rest
+  // Full cell memory and an early 144-beat packet
   task automatic scenario_full_memory();
     quiesce();
     egress_mode = 2;
@@ -2320,7 +2309,7 @@ module pru_tb;
     traffic_for(2000);
   endtask
 
-  // Header errors, withheld headers, a stopped clock, a long hold-off and a partner that ignores credits
+  // Header errors, lost headers and hold-offs
   task automatic test_errors();
     set_phases(2);
     drift_on = 1'b1;

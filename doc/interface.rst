@@ -169,13 +169,16 @@ that is not in use, and handles are taken round-robin from the last one issued, 
 possible. After core reset the first handle is 0.
 
 ``ing_ready`` is low while the core is in reset, during the quarantine after a core reset, and whenever the block cannot
-take a beat (no free cell, or no free handle for a possible SOP). The splitter must not rely on any upper bound for how long
-it stays low.
+take a beat. Outside a payload it is high only while a handle is free and at least 144 cells are free, so that every
+payload that starts can finish without waiting for a cell. The splitter must not rely on any upper bound for how long it
+stays low.
 
-Ingress errors are counted in ``ING_ERRORS`` and set ``ERRORS.ingress``:
+Ingress errors set ``ERRORS.ingress`` and count in ``ING_ERRORS``, once for each case below:
 
 - A beat without ``ing_sop`` outside a payload is discarded.
-- An SOP beat inside a payload ends the open payload as errored and starts a new one.
+- An SOP beat inside a payload ends the open payload as errored and starts a new one. If the cells that the closed payload
+  left unused do not make up a new 144-cell reserve, the new payload keeps only its SOP beat and is errored too, and its
+  later beats are discarded as beats outside a payload.
 - A payload longer than 144 beats keeps its first 144 beats, and the rest up to its EOP is discarded. It is errored.
 
 An errored payload keeps its handle. When its header arrives the packet is dropped as if the header carried the drop flag,
@@ -243,7 +246,8 @@ slices while another has received none for 16 cycles (a stopped forwarded clock)
 discards arriving slices, clears each crossing FIFO on both sides, and then waits until all four FIFOs have stayed empty
 together for 16 cycles and the header buffer has drained. Only then does ``hnd_restart`` fall. Each realignment counts in
 ``REALIGNS`` and sets ``ERRORS.realign``. A cluster whose forwarded clock has stopped keeps the link in restart until its
-clock runs again.
+clock runs again. A forwarded clock that stops for fewer than 16 cycles cannot be told from a quiet
+link, so the PHY must hold ``rx_rst_nN`` low for as long as ``rx_fclkN`` is interrupted.
 
 Three rules hold through every reset and realignment: slices of different words are never joined into one word, every word
 that the partner frames returns exactly one credit unless a restart intervenes, and no header is joined to a packet of a
@@ -283,7 +287,9 @@ Each joined word is checked in this order, and the first failure discards it:
      - returned when it leaves the buffer
 
 A handle waits for its header from its SOP until its header is accepted or it is reclaimed. A duplicate header that
-arrives after its handle has been reissued cannot be told from the real one and is joined to the new packet.
+arrives after its handle has been reissued cannot be told from the real one and is joined to the new packet. The new
+packet's own header then finds its handle taken and is discarded, or, if it comes after a further reissue, behaves as
+a duplicate itself.
 
 Egress
 ------

@@ -2,6 +2,9 @@
 
 .DEFAULT_GOAL := place
 
+include mk/bench.mk
+include mk/model.mk
+
 # Physical flow (OpenROAD-flow-scripts, ASAP7)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow

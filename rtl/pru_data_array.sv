@@ -22,7 +22,7 @@ module pru_data_array
   localparam int SLICES = BEAT_BITS / SLICE_BITS;
 
   logic [BANKS-1:0]                         read_select;
-  logic [BANKS-1:0][SLICES-1:0][SLICE_BITS-1:0] macro_data;
+  logic [BANKS*BEAT_BITS-1:0]               macro_data;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic       write_here;
@@ -40,7 +40,7 @@ module pru_data_array
         .write      (write_here),
         .address    (address),
         .write_data (write_data[s*SLICE_BITS +: SLICE_BITS]),
-        .read_data  (macro_data[b][s])
+        .read_data  (macro_data[BEAT_BITS*b + SLICE_BITS*s +: SLICE_BITS])
       );
     end
   end
@@ -70,7 +70,7 @@ module pru_data_array
     always_comb begin
       selected = '0;
       for (int b = 0; b < BANKS; b++) begin
-        selected = selected | (macro_data[b][s] & {SLICE_BITS{read_select[b]}});
+        selected = selected | (macro_data[BEAT_BITS*b + SLICE_BITS*s +: SLICE_BITS] & {SLICE_BITS{read_select[b]}});
       end
     end
 

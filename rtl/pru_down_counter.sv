@@ -11,20 +11,20 @@ module pru_down_counter #(
   output logic        zero
 );
 
-  logic [3:0][7:0] segment;
+  logic [31:0]     segment;
   logic [3:0]      segment_zero;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (!rst_n) begin
-        segment[k] <= RESET_VALUE[8*k +: 8];
+        segment[8*k +: 8] <= RESET_VALUE[8*k +: 8];
         segment_zero[k] <= RESET_VALUE[8*k +: 8] == 8'd0;
       end else if (load) begin
-        segment[k] <= load_value[8*k +: 8];
+        segment[8*k +: 8] <= load_value[8*k +: 8];
         segment_zero[k] <= load_value[8*k +: 8] == 8'd0;
       end else if (decrement && !zero && (segment_zero & 4'((1 << k) - 1)) == 4'((1 << k) - 1)) begin
-        segment[k] <= segment[k] - 1'b1;
-        segment_zero[k] <= segment[k] == 8'd1;
+        segment[8*k +: 8] <= segment[8*k +: 8] - 1'b1;
+        segment_zero[k] <= segment[8*k +: 8] == 8'd1;
       end
     end
   end

@@ -66,6 +66,12 @@ module pru_handle_table
   logic [HANDLE_BITS-1:0]       event_handle;
 
   logic [HANDLES-1:0]           waiting;
+  logic                         taking;
+  logic                         take_last;
+  logic [HANDLE_BITS-1:0]       take_last_handle;
+  logic                         release_last;
+  logic [HANDLE_BITS-1:0]       release_last_handle;
+  logic                         quiet;
 
   logic                         hold;
   logic                         pass_active;
@@ -105,24 +111,44 @@ module pru_handle_table
   logic [HANDLE_BITS-1:0]       queue_handle [2];
   logic [9:0]                   free_handles_next;
 
-  // Read ports of the check and of the scrub
+  // Takes and releases reach the table a cycle after they arrive, so the decoders start
+  // from registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_last <= 1'b0;
+      release_last <= 1'b0;
+    end else begin
+      take_last <= take_valid;
+      release_last <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_last_handle <= take_handle;
+    release_last_handle <= release_handle;
+  end
+
+  // Check. A handle taken in this cycle or the last is not yet marked taken, but a second
+  // header for it must still be refused.
   assign waiting = used & ~taken;
+  assign taking = (take_valid && take_handle == check_handle) || (take_last && take_last_handle == check_handle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_ok <= 1'b0;
     end else begin
-      check_ok <= check_valid && waiting[check_handle];
+      check_ok <= check_valid && waiting[check_handle] && !taking;
     end
   end
 
   // Scrub visit in three steps: the handle at the scrub pointer is sampled, marked or
-  // reclaimed in the next cycle, and the pointer moves on in the cycle after. A sample
-  // is not taken in the cycle of a take, so it is still current one cycle later, and the
-  // mark or reclaim waits for a cycle without a check or a take, so a handle under query
-  // is never reclaimed before the aligner's take arrives.
+  // reclaimed in the next cycle, and the pointer moves on in the cycle after. Neither of
+  // the first two steps runs while a take is on its way to the table, so the sample is
+  // still current, and the mark or reclaim also waits for a cycle without a check, so a
+  // handle under query is never reclaimed before the aligner's take arrives.
   assign hold = aging_hold || !aging_enable;
-  assign visit = pass_active && !hold && sample_valid && !check_valid && !take_valid && !reclaim_valid;
+  assign quiet = pass_active && !hold && !take_valid && !take_last;
+  assign visit = quiet && sample_valid && !check_valid && !reclaim_valid;
   assign writing = (open_valid && open_handle == scrub_pointer)
                 || (close_valid && close_handle == scrub_pointer)
                 || (head_sop && head_handle == scrub_pointer)
@@ -136,7 +162,7 @@ module pru_handle_table
       sample_valid <= 1'b0;
       visited <= 1'b0;
     end else begin
-      sample_valid <= pass_active && !hold && !visited && !visit && !take_valid;
+      sample_valid <= quiet && !visited && !visit;
       visited <= visit;
     end
   end
@@ -194,8 +220,8 @@ module pru_handle_table
   end
 
   // Takes, reclaims and marks share one decoder since they never meet in a cycle
-  assign event_valid = take_valid || scrub_reclaim || scrub_mark;
-  assign event_handle = take_valid ? take_handle : scrub_pointer;
+  assign event_valid = take_last || scrub_reclaim || scrub_mark;
+  assign event_handle = take_last ? take_last_handle : scrub_pointer;
 
   pru_decoder u_bind_decoder (
     .valid (bind_valid),
@@ -204,8 +230,8 @@ module pru_handle_table
   );
 
   pru_decoder u_release_decoder (
-    .valid (release_valid),
-    .index (release_handle),
+    .valid (release_last),
+    .index (release_last_handle),
     .lines (release_lines)
   );
 
@@ -368,10 +394,10 @@ module pru_handle_table
   // Free count, and the spare handle that an accepted SOP must leave behind. The port's
   // take only selects among compares made on the old count.
   always_comb begin
-    if (alloc_take && !release_valid) begin
+    if (alloc_take && !release_last) begin
       free_handles_next = free_handles - 1'b1;
       handles_spare_next = free_handles >= 10'd3;
-    end else if (release_valid && !alloc_take) begin
+    end else if (release_last && !alloc_take) begin
       free_handles_next = free_handles + 1'b1;
       handles_spare_next = free_handles >= 10'd1;
     end else begin

@@ -91,6 +91,9 @@ module pru_ingress
   logic                    inside_sop;
   logic                    unpromised;
   logic [10:0]             spare_cells;
+  logic [10:0]             spare_now;
+  logic [10:0]             spare_returned;
+  logic [10:0]             spare_taken;
   logic [10:0]             spare_return;
   logic [10:0]             spare_take;
   logic                    cells_ok_next;
@@ -127,7 +130,7 @@ module pru_ingress
   assign keep = ing_sop || front_open;
   assign overflow = !ing_sop && front_open && !ing_eop && front_count == 8'(MAX_PACKET_CELLS - 1);
   assign inside_sop = ing_sop && front_open;
-  assign unpromised = inside_sop && spare_cells < {3'd0, front_count};
+  assign unpromised = inside_sop && spare_now < {3'd0, front_count};
   assign alloc_take = accept && ing_sop;
 
   assign port_tag.sop = ing_sop;
@@ -170,27 +173,33 @@ module pru_ingress
   end
 
   // Cells neither allocated nor promised. A payload that closes after k beats gives back
-  // MAX_PACKET_CELLS - k of its promise.
+  // MAX_PACKET_CELLS - k of its promise. The port's changes are registered and added a
+  // cycle later, which keeps the adder off the port path.
   assign spare_return = accept && front_open && (ing_sop || ing_eop) ? 11'(MAX_PACKET_CELLS) - {3'd0, front_count}
                                                                       - {10'd0, !ing_sop} : '0;
   assign spare_take = !alloc_take ? '0
                     : unpromised ? 11'd1
                     : ing_eop ? 11'd1
                     : 11'(MAX_PACKET_CELLS);
+  assign spare_now = spare_cells + spare_returned - spare_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_cells <= 11'(BANKS * BANK_CELLS);
+      spare_returned <= '0;
+      spare_taken <= '0;
     end else begin
-      spare_cells <= spare_cells + spare_return + {10'd0, cell_freed} - spare_take;
+      spare_cells <= spare_now + {10'd0, cell_freed};
+      spare_returned <= spare_return;
+      spare_taken <= spare_take;
     end
   end
 
   // A payload may start only with a full promise available. Once no payload is open the
   // count can only have risen, except by the one cell of a single-beat payload, so the
-  // registered count decides.
-  assign cells_ok_next = (alloc_take && ing_eop && !front_open) ? spare_cells >= 11'(MAX_PACKET_CELLS + 1)
-                                                                : spare_cells >= 11'(MAX_PACKET_CELLS);
+  // count before this cycle's beat decides.
+  assign cells_ok_next = (alloc_take && ing_eop && !front_open) ? spare_now >= 11'(MAX_PACKET_CELLS + 1)
+                                                                : spare_now >= 11'(MAX_PACKET_CELLS);
 
   // Handle return and events
   always_ff @(posedge clk) begin

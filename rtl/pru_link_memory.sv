@@ -36,14 +36,13 @@ module pru_link_memory
 
   localparam int SLOTS = 4;
 
-  logic [BANKS-1:0][31:0]          read_data;
   logic [BANKS-1:0]                walk_here;
-  logic [BANKS-1:0][SLOTS-1:0]     slot_valid;
-  logic [BANKS-1:0][SLOTS-1:0][7:0] slot_index;
-  logic [BANKS-1:0][SLOTS-1:0][CELL_ID_BITS-1:0] slot_next;
-  logic [BANKS-1:0][SLOTS-1:0]     slot_hit;
+  logic [BANKS-1:0]                bank_stale;
+  logic [BANKS*CELL_ID_BITS-1:0]   bank_fixed;
+  logic [BANKS*32-1:0]             read_data;
   logic                            walk_last;
   logic [CELL_ID_BITS-1:0]         walk_cell_last;
+  logic [1:0]                      walk_bank_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,28 +56,28 @@ module pru_link_memory
     walk_cell_last <= walk_cell;
   end
 
-  // Slot matches for the cell read in the last cycle. A matching slot cannot have
-  // drained in the read cycle, since the walk held its bank then.
-  always_comb begin
-    walk_stale = 1'b0;
-    walk_fixed = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_hit[b][s] = walk_last && walk_cell_last[CELL_ID_BITS-1 -: 2] == 2'(b)
-                      && slot_valid[b][s] && slot_index[b][s] == walk_cell_last[7:0];
-        if (slot_hit[b][s]) begin
-          walk_stale = 1'b1;
-          walk_fixed = walk_fixed | slot_next[b][s];
-        end
-      end
-    end
-  end
+  assign walk_bank_last = walk_cell_last[CELL_ID_BITS-1 -: 2];
 
   // This is the walk loop: the entry read in the last cycle, through a 4:1 bank select,
   // becomes the walk address of this cycle.
-  assign walk_next = read_data[walk_cell_last[CELL_ID_BITS-1 -: 2]][CELL_ID_BITS-1:0];
+  assign walk_next = read_data[32*walk_bank_last +: CELL_ID_BITS];
+
+  // A cell read in the last cycle that was still in a slot. The slot cannot have drained
+  // in the read cycle, since the walk held its bank then.
+  assign walk_stale = |bank_stale;
+
+  always_comb begin
+    walk_fixed = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      walk_fixed = walk_fixed | bank_fixed[CELL_ID_BITS*b +: CELL_ID_BITS];
+    end
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [SLOTS-1:0]        slot_valid;
+    logic [7:0]              slot_index [SLOTS];
+    logic [CELL_ID_BITS-1:0] slot_next [SLOTS];
+    logic [SLOTS-1:0]        slot_hit;
     logic                    drain_valid;
     logic [2:0]              slots_used;
     logic [1:0]              drain_slot;
@@ -89,34 +88,44 @@ module pru_link_memory
     logic                    write;
     logic [7:0]              address;
     logic [31:0]             data;
+    logic [31:0]             macro_data;
 
     assign walk_here[b] = walk_read && walk_cell[CELL_ID_BITS-1 -: 2] == 2'(b);
+
+    // Slot matches, from registers only, so they settle before the macro data arrives
+    always_comb begin
+      bank_stale[b] = 1'b0;
+      bank_fixed[CELL_ID_BITS*b +: CELL_ID_BITS] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_hit[s] = walk_last && walk_bank_last == 2'(b) && slot_valid[s] && slot_index[s] == walk_cell_last[7:0];
+        if (slot_hit[s]) begin
+          bank_stale[b] = 1'b1;
+          bank_fixed[CELL_ID_BITS*b +: CELL_ID_BITS] = slot_next[s];
+        end
+      end
+    end
 
     // Lowest waiting slot drains, lowest empty slot fills
     always_comb begin
       drain_slot = '0;
       free_slot = '0;
+      slots_used = '0;
       for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (slot_valid[b][s]) begin
+        if (slot_valid[s]) begin
           drain_slot = 2'(s);
-        end
-        if (!slot_valid[b][s]) begin
+          slots_used = slots_used + 3'd1;
+        end else begin
           free_slot = 2'(s);
         end
       end
     end
 
-    assign drain_valid = |slot_valid[b];
+    assign drain_valid = |slot_valid;
     assign drain = drain_valid && !walk_here[b];
     assign fill = write_valid && write_cell[CELL_ID_BITS-1 -: 2] == 2'(b);
-    always_comb begin
-      slots_used = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        slots_used = slots_used + 3'(slot_valid[b][s]);
-      end
-    end
+    assign list_grant[b] = list_request[b] && !walk_here[b] && !drain_valid;
 
-    // Room is registered and leaves out this cycle's drains and bypass hits
+    // Room is registered and leaves out this cycle's drains and stale hits
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_room[b] <= 1'b1;
@@ -124,24 +133,23 @@ module pru_link_memory
         write_room[b] <= slots_used + 3'(fill) <= 3'(SLOTS - 2);
       end
     end
-    assign list_grant[b] = list_request[b] && !walk_here[b] && !drain_valid;
 
     always_ff @(posedge clk) begin
       for (int s = 0; s < SLOTS; s++) begin
         if (!rst_n) begin
-          slot_valid[b][s] <= 1'b0;
-        end else if (slot_hit[b][s] || (drain && drain_slot == 2'(s))) begin
-          slot_valid[b][s] <= 1'b0;
+          slot_valid[s] <= 1'b0;
+        end else if (slot_hit[s] || (drain && drain_slot == 2'(s))) begin
+          slot_valid[s] <= 1'b0;
         end else if (fill && free_slot == 2'(s)) begin
-          slot_valid[b][s] <= 1'b1;
+          slot_valid[s] <= 1'b1;
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (fill) begin
-        slot_index[b][free_slot] <= write_cell[7:0];
-        slot_next[b][free_slot] <= write_next;
+        slot_index[free_slot] <= write_cell[7:0];
+        slot_next[free_slot] <= write_next;
       end
     end
 
@@ -149,9 +157,9 @@ module pru_link_memory
     assign enable = walk_here[b] || drain_valid || list_request[b];
     assign write = !walk_here[b] && (drain_valid || list_write[b]);
     assign address = walk_here[b] ? walk_cell[7:0]
-                   : drain_valid ? slot_index[b][drain_slot]
+                   : drain_valid ? slot_index[drain_slot]
                    : list_index[b];
-    assign data = drain_valid ? {22'd0, slot_next[b][drain_slot]} : {23'd0, list_data[b]};
+    assign data = drain_valid ? {22'd0, slot_next[drain_slot]} : {23'd0, list_data[b]};
 
     pru_sram_256x32 u_ram (
       .clk        (clk),
@@ -159,14 +167,16 @@ module pru_link_memory
       .write      (write),
       .address    (address),
       .write_data (data),
-      .read_data  (read_data[b])
+      .read_data  (macro_data)
     );
 
-    assign list_read_data[b] = read_data[b][8:0];
+    assign read_data[32*b +: 32] = macro_data;
+    assign list_read_data[b] = macro_data[8:0];
 
-    fill_has_room: assert property (@(posedge clk) disable iff (!rst_n) !(fill && &slot_valid[b]));
-    fill_not_walked: assert property (@(posedge clk) disable iff (!rst_n) !(fill && walk_here[b] && walk_cell[7:0] == write_cell[7:0]));
-    one_slot_per_cell: assert property (@(posedge clk) disable iff (!rst_n) (slot_hit[b] & (slot_hit[b] - 1'b1)) == '0);
+    fill_has_room: assert property (@(posedge clk) disable iff (!rst_n) !(fill && &slot_valid));
+    fill_not_walked: assert property (@(posedge clk) disable iff (!rst_n)
+                                      !(fill && walk_here[b] && walk_cell[7:0] == write_cell[7:0]));
+    one_slot_per_cell: assert property (@(posedge clk) disable iff (!rst_n) (slot_hit & (slot_hit - 1'b1)) == '0);
   end
 
 endmodule

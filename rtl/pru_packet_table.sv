@@ -44,6 +44,6 @@ module pru_packet_table
     read_half_last <= read_handle[HANDLE_BITS-1];
   end
 
-  assign read_data = half_data[read_half_last][ENTRY_BITS-1:0];
+  assign read_data = read_half_last ? half_data[1][ENTRY_BITS-1:0] : half_data[0][ENTRY_BITS-1:0];
 
 endmodule

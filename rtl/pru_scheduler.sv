@@ -76,7 +76,7 @@ module pru_scheduler
   localparam logic [1:0] REASON_ERRORED = 2'd2;
   localparam logic [1:0] REASON_RECLAIM = 2'd3;
   localparam int CHAIN_BITS = 2 + HANDLE_BITS + CELL_ID_BITS + 8 + 7;
-  localparam int ADDRESS_BITS = 4 + 7 + 1 + HANDLE_BITS + CELL_ID_BITS;
+  localparam int ADDRESS_BITS = 5 + 7 + 1 + HANDLE_BITS + CELL_ID_BITS;
 
   // A chain to walk: data chains are read and sent, skip chains send one skip entry,
   // and reclaim chains are only freed
@@ -90,6 +90,7 @@ module pru_scheduler
   } chain_t;
 
   typedef struct packed {
+    logic                    stale;
     logic                    read;
     logic                    skip;
     logic                    sop;
@@ -152,9 +153,12 @@ module pru_scheduler
   address_t                emitted;
 
   address_t                queued;
+  logic [CELL_ID_BITS-1:0] queued_cell;
+  logic [1:0]              queued_bank;
   logic [2:0]              queue_count;
   logic                    queue_room;
   logic                    need_credit;
+  logic                    queue_pop;
   logic                    issue;
   logic [3:0]              credits;
   output_t                 stage_read;
@@ -272,14 +276,16 @@ module pru_scheduler
   assign current_last_bytes = walk_active ? walk_last_bytes : chain.last_bytes;
   assign walk_cell = !walk_active ? chain.head : walk_from_link ? walk_next : walk_held;
 
-  // A stale entry still starts its link read, to keep walk_stale off the macro pins, and
-  // the link memory discards it through walk_keep
+  // A stale entry still starts its link read and takes an address queue entry, marked
+  // stale, which keeps walk_stale off the macro pins and the queue pointers. The link
+  // memory discards the read through walk_keep and the issue stage drops the entry.
   assign step = current_valid && queue_room;
   assign emit = step && !(walk_active && walk_from_link && walk_stale);
   assign walk_read = step && !current_last;
   assign walk_keep = emit;
   assign chain_pop = chain_count != 2'd0 && queue_room && !walk_active;
 
+  assign emitted.stale = walk_active && walk_from_link && walk_stale;
   assign emitted.read = current_data;
   assign emitted.skip = !walk_active && chain.skip;
   assign emitted.sop = !walk_active && chain.data;
@@ -323,21 +329,23 @@ module pru_scheduler
   ) u_addresses (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (emit),
+    .push      (step),
     .push_data (emitted),
-    .pop       (issue),
+    .pop       (queue_pop),
     .head      (queued),
     .count     (queue_count)
   );
 
   // Issue: a data read or a skip needs a merge credit, and every entry frees its cell.
   // The recycle queue of the cell's bank keeps room for the free still on its way.
+  assign queued_cell = queued.cell_id;
+  assign queued_bank = queued_cell[CELL_ID_BITS-1 -: 2];
   assign need_credit = queued.read || queued.skip;
-  assign issue = queue_count != 3'd0 && free_room[queued.cell_id[CELL_ID_BITS-1 -: 2]]
-              && (!need_credit || credits != 4'd0);
+  assign queue_pop = queue_count != 3'd0 && (queued.stale || (free_room[queued_bank] && (!need_credit || credits != 4'd0)));
+  assign issue = queue_pop && !queued.stale;
 
   assign read_next_valid = issue && queued.read;
-  assign read_next_bank = queued.cell_id[CELL_ID_BITS-1 -: 2];
+  assign read_next_bank = queued_bank;
 
   // The cell is freed and the handle released from registers, a cycle after the read
   // was issued
@@ -353,7 +361,7 @@ module pru_scheduler
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      free_cell <= queued.cell_id;
+      free_cell <= queued_cell;
       release_handle <= queued.handle;
     end
   end
@@ -388,8 +396,8 @@ module pru_scheduler
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_bank <= queued.cell_id[CELL_ID_BITS-1 -: 2];
-      read_index <= queued.cell_id[7:0];
+      read_bank <= queued_bank;
+      read_index <= queued_cell[7:0];
     end
   end
 

@@ -44,7 +44,7 @@ module pru_scheduler
   input  logic                    walk_stale,
   input  logic [CELL_ID_BITS-1:0] walk_fixed,
 
-  // Data read, registered for the macros; the allocator gets it a cycle early
+  // Data read, registered for the macros; the allocator gets the bank a cycle early
   output logic                    read_valid,
   output logic [1:0]              read_bank,
   output logic [7:0]              read_index,
@@ -75,7 +75,7 @@ module pru_scheduler
   localparam logic [1:0] REASON_FLAG = 2'd1;
   localparam logic [1:0] REASON_ERRORED = 2'd2;
   localparam logic [1:0] REASON_RECLAIM = 2'd3;
-  localparam int CHAIN_BITS = 2 + HANDLE_BITS + CELL_ID_BITS + 8 + 7;
+  localparam int CHAIN_BITS = 3 + HANDLE_BITS + CELL_ID_BITS + 8 + 7;
   localparam int ADDRESS_BITS = 5 + 7 + 1 + HANDLE_BITS + CELL_ID_BITS;
 
   // A chain to walk: data chains are read and sent, skip chains send one skip entry,
@@ -86,6 +86,7 @@ module pru_scheduler
     logic [HANDLE_BITS-1:0]  handle;
     logic [CELL_ID_BITS-1:0] head;
     logic [7:0]              cells;
+    logic                    single;
     logic [6:0]              last_bytes;
   } chain_t;
 
@@ -140,6 +141,7 @@ module pru_scheduler
   logic                    walk_from_link;
   logic [CELL_ID_BITS-1:0] walk_held;
   logic [7:0]              walk_remaining;
+  logic                    walk_at_last;
   logic                    walk_data;
   logic [HANDLE_BITS-1:0]  walk_handle;
   logic [6:0]              walk_last_bytes;
@@ -237,6 +239,7 @@ module pru_scheduler
   assign found_chain.handle = lookup_handle;
   assign found_chain.head = table_read_data[CELL_ID_BITS-1:0];
   assign found_chain.cells = table_read_data[17:10];
+  assign found_chain.single = table_read_data[17:10] == 8'd1;
   assign found_chain.last_bytes = table_read_data[24:18];
 
   pru_queue #(
@@ -270,7 +273,7 @@ module pru_scheduler
   // link entry read in the last cycle, or from walk_held after a stall. A stale entry
   // costs one cycle: the walk holds and takes the entry from the link write slot.
   assign current_valid = walk_active || chain_count != 2'd0;
-  assign current_last = walk_active ? walk_remaining == 8'd0 : chain.cells == 8'd1;
+  assign current_last = walk_active ? walk_at_last : chain.single;
   assign current_data = walk_active ? walk_data : chain.data;
   assign current_handle = walk_active ? walk_handle : chain.handle;
   assign current_last_bytes = walk_active ? walk_last_bytes : chain.last_bytes;
@@ -310,6 +313,7 @@ module pru_scheduler
   always_ff @(posedge clk) begin
     if (emit) begin
       walk_remaining <= (walk_active ? walk_remaining : chain.cells - 8'd1) - 8'd1;
+      walk_at_last <= walk_active ? walk_remaining == 8'd1 : chain.cells == 8'd2;
       if (!walk_active) begin
         walk_data <= chain.data;
         walk_handle <= chain.handle;
@@ -344,7 +348,9 @@ module pru_scheduler
   assign queue_pop = queue_count != 3'd0 && (queued.stale || (free_room[queued_bank] && (!need_credit || credits != 4'd0)));
   assign issue = queue_pop && !queued.stale;
 
-  assign read_next_valid = issue && queued.read;
+  // The allocator keeps the writer off the head's bank whether or not it issues, which
+  // keeps the credit and room checks out of its bank choice
+  assign read_next_valid = queue_count != 3'd0 && queued.read && !queued.stale;
   assign read_next_bank = queued_bank;
 
   // The cell is freed and the handle released from registers, a cycle after the read
@@ -378,7 +384,7 @@ module pru_scheduler
       cell_eop <= 1'b0;
       cell_bytes <= '0;
     end else begin
-      read_valid <= read_next_valid;
+      read_valid <= issue && queued.read;
       credits <= credits - {3'd0, issue && need_credit} + {3'd0, cell_credit};
       stage_read.valid <= issue && need_credit;
       stage_read.skip <= issue && queued.skip;

@@ -165,11 +165,11 @@ beat but the last carries 64 bytes. The EOP beat carries 64 minus ``ing_empty`` 
 
 For every accepted SOP beat the block returns a packet handle: ``hnd_valid`` is high for one cycle with ``hnd_handle``,
 one to four cycles after the SOP beat moved. Handles come back in the order of their SOP beats. A returned handle is one
-that is not in use, and handles are taken round-robin from the last one issued, so a freed handle is reused as late as
-possible. After core reset the first handle is 0.
+that is not in use. Handles are taken in rising order around the 512 from the last one issued, so a freed handle is
+reused late, though one freed just behind the last issued may wait a further lap. After core reset the first handle is 0.
 
 ``ing_ready`` is low while the core is in reset, during the quarantine after a core reset, and whenever the block cannot
-take a beat. Outside a payload it is high only while a handle is free and at least 144 cells are free, so that every
+take a beat. Outside a payload it is high only while two handles and at least 144 cells are free, so that every
 payload that starts can finish without waiting for a cell. The splitter must not rely on any upper bound for how long it
 stays low.
 

@@ -162,18 +162,21 @@ the ingress writer or the one read of the scheduler. The allocator holds one rea
 a bank other than the one that the scheduler reads in that cycle. The scheduler's address queue makes that bank known one
 cycle ahead.
 
-Each link memory bank (``fakeram7_256x32``) holds, for every cell of its data bank, the next cell id (10 bits), the bytes in
-the cell (7 bits) and an end flag. Free cells are threaded through the same entries. Each bank has a short recycle queue of
+Each link memory bank (``fakeram7_256x32``) holds, for every cell of its data bank, the next cell id (10 bits). Free cells
+are threaded through the same entries. The walk counts cells against the packet table entry, so it never needs the last
+cell's link and the byte count and end flag of the architecture plan are not stored. Each bank has a short recycle queue of
 freed cells that the allocator uses before the free list, so that at full rate in both directions a link bank sees only the
-walk read and the entry write of each cell. Link writes pass through a small queue per bank and yield to walk reads. A walk
-read whose address matches a queued write takes the queued entry. Free-list pops and pushes use idle link cycles. After core
+walk read and the entry write of each cell. Link writes pass through a queue of four slots per bank and yield to walk reads. A walk
+read whose address matches a queued write takes the queued entry one cycle later: the comparison runs on registered
+addresses, off the loop from the link macro's read data to the next link address, and the walk holds for that cycle.
+The slot retires on the hit. Free-list pops and pushes use idle link cycles. After core
 reset the cells of each bank are handed out from a counter until first use, so the link memory needs no initialization.
 
-The packet table is two ``fakeram7_256x32`` macros split by handle bit 8. An entry holds the head cell, the payload length
-in bytes and an error flag, and is written when the payload's EOP beat (or the error that ends it) is written.
+The packet table is two ``fakeram7_256x32`` macros split by handle bit 8. An entry holds the head cell (bits [9:0]), the
+cell count ([17:10]), the bytes of the last cell ([24:18]) and an error flag ([25]), and is written when the payload's EOP beat (or the error that ends it) is written.
 
-The handle table holds two state bits per handle (free, writing, parked, taken) and an age mark, allocates round-robin from
-the last handle issued, and runs the aging scrub. Handles move free to writing at SOP, writing to parked at EOP, writing or
+The handle table holds two state bits per handle (free, writing, parked, taken) and an age mark, allocates in rising order around the 512 handles (it takes a snapshot of one group of 32 at a time, lowest free first, so
+a handle freed just behind the pointer waits one more lap), and runs the aging scrub. Handles move free to writing at SOP, writing to parked at EOP, writing or
 parked to taken when a header is accepted or the scrub reclaims them, and taken to free when the scheduler has freed the
 packet's last cell.
 
@@ -184,12 +187,20 @@ bubble. A descriptor whose packet is still being written waits at the head of th
 waits, and between packets, the scheduler serves reclaims from the scrub, which free a chain without data reads. Drops and
 errored payloads free their chain the same way and send one skip entry to the merge.
 
+Ingress takes a reserve of 144 cells at each SOP and gives back the unused part when the payload closes, so an accepted
+payload never waits for a cell. Without it a packet whose header waits at the head of the line for its EOP could wait for
+cells that the packets behind it hold (the Murphi pipeline model found this deadlock, and the second review's case R2-6
+is a form of it). ``hnd_valid`` follows the SOP transfer by one cycle, and the first ``cell_valid`` of a packet follows
+``desc_valid`` by six cycles: packet table read, chain register, walk, address queue, bank read and the register after the
+4:1 bank select.
+
 Link
 ----
 
 Each cluster receiver captures its 129 inputs on the falling edge of ``rx_fclkN``, writes framed slices on the next rising
-edge into a crossing FIFO of ``CROSS_DEPTH`` entries and passes a Gray write pointer to the core through a two-stage
-synchronizer. The read pointer goes back the same way, and the write side flags a write into a full FIFO. The aligner pops
+edge into a crossing FIFO of ``CROSS_DEPTH`` entries and passes its write pointer to the core through a two-stage
+synchronizer. The pointers are Johnson codes, which change one bit per step at any depth from 3 to 6 and decode an entry
+with one XOR. They have no domain reset and are cleared only by the clear handshake below. The read pointer goes back the same way, and the write side flags a write into a full FIFO. The aligner pops
 the four heads together when all four hold a slice, checks the word and the handle, writes the accepted word to the header
 buffer and its descriptor to the queue. The header buffer is two ``fakeram7_64x256`` macros used as one 64-word FIFO, with a
 two-entry write queue in front. Writes take priority over the merge's reads when the queue is full, since phase drift can

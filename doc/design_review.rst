@@ -116,11 +116,10 @@ by a case that fails, and R2-1 to R2-6 come from a second review of the revised 
        splitter carried credits back with its own headers, so the loop had no bound. A loop of 200 cycles carries 0.32
        headers and 0.64 beats per cycle, and without ingress traffic no credit returns at all.
      - serious
-     - Interface rule. The partner's side of the loop, from ``hnd_credit`` to the word it lets through, is at most 128
-       cycles on a path that needs no header traffic. The block's own part of about 10 cycles comes on top, which at
-       that bound leaves 0.46 headers per cycle (plan, Throughput), so full rate at 128 bytes needs the partner's side
-       within 118 cycles.
-     - ``test=workload`` with the partner's credit delay at the interface bound, and the goal
+     - Interface rule. The partner's side of the loop, from ``hnd_credit`` to the word it lets through, is at most 112
+       cycles on a path that needs no header traffic, and the block's own part at most 16, so the whole loop stays
+       within 128 cycles and 64 credits carry one header every two cycles.
+     - ``test=workload`` with the partner's part of the loop at 111 cycles, and the goal
        ``bench_egress_beats_per_kcycle``
    * - R2-3
      - Phase drift across a core_clk edge, or a first synchronizer stage that resolves late for one word and not the

@@ -12,11 +12,13 @@ create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Planned insertion of the forwarded-clock trees. It stands in for the tree
-# while clocks are ideal and is ignored once they are propagated.
-set forwarded_clocks [get_clocks {rx_fclk0 rx_fclk1 rx_fclk2 rx_fclk3}]
-set_clock_latency -min 120 $forwarded_clocks
-set_clock_latency -max 200 $forwarded_clocks
+# The forwarded-clock trees reach their registers 120 to 200 ps after the
+# pin. While clocks are ideal, the earliest of that stands on the register
+# clock pins (not on the clock, whose pin edge launches the header data), and
+# once the clocks are propagated the tree replaces it.
+foreach n {0 1 2 3} {
+  set_clock_latency 120 [all_registers -clock rx_fclk$n -clock_pins]
+}
 
 # Functional mode holds scan shift and the test reset bypass off
 set_case_analysis 0 [get_ports scan_en]
@@ -62,8 +64,9 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # Header link, against the rx_fclk pin edge that launched the data
 foreach n {0 1 2 3} {
-  set_input_delay -clock rx_fclk$n -max 450 [get_ports "hdr${n}_data[*] hdr${n}_frame"]
-  set_input_delay -clock rx_fclk$n -min 120 [get_ports "hdr${n}_data[*] hdr${n}_frame"]
+  set link_inputs [get_ports "hdr${n}_data[*] hdr${n}_frame"]
+  set_input_delay -clock rx_fclk$n -max 450 $link_inputs
+  set_input_delay -clock rx_fclk$n -min 120 $link_inputs
 }
 
 # Register port

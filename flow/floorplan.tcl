@@ -3,8 +3,11 @@
 # Scan flops first, so that the outline counts their area
 source $::env(PRU_SCAN_SWAP)
 
-# The flow leaves scan_en and test_mode free, unlike the functional mode of
-# sign-off, so that repair buffers their nets and times the shift paths too.
+# Constraints on register pins went with the plain flops, so the SDC is read
+# again. The flow then leaves scan_en and test_mode free, unlike the
+# functional mode of sign-off, so that repair buffers their nets and times the
+# shift paths too.
+read_sdc $::env(PRU_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 set block [ord::get_db_block]

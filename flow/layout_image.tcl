@@ -1,8 +1,7 @@
-# Picture of the placed block: macros, cells, pins, blockages and the M8/M9 grid
+# Picture of the placed block: macros, cells, pins and blockages
 
 read_db $::env(PRU_BUILD)/placed.odb
 
-gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible true
@@ -11,8 +10,12 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Layers/V8" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 
-set height [expr {[[[ord::get_db_block] getDieArea] dy] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$height / 900.0}] $::env(PRU_BUILD)/placed.png
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set width [expr {[$die dx] / $micron}]
+set height [expr {[$die dy] / $micron}]
+save_image -area [list 0 0 $width $height] -resolution [expr {$width / 1600.0}] $::env(PRU_BUILD)/placed.png

@@ -80,13 +80,18 @@ foreach net {VDD VSS} {
 # Size
 set cell_area 0.0
 set cells 0
+set slvt 0
 set micron [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+  if {[$master getType] eq "CORE"} {
     incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
-puts [format "size: %d instances, utilization %.1f%%" [llength [$block getInsts]] [expr {100.0 * $cell_area / $core_area}]]
+puts [format "size: %d instances, %d logic cells, utilization %.1f%%, SLVT %.1f%% of cells" \
+  [llength [$block getInsts]] $cells [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * $slvt / $cells}]]

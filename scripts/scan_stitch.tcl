@@ -154,7 +154,12 @@ dict for {key chain_ports} $chain_plan {
       lappend share [lindex $item 1]
     }
     set index [lindex $chain_ports $k]
-    set order [serpentine $share]
+
+    # North through the west half of the share and back south through the
+    # east half, so that both ends are near the scan ports on the south edge
+    set half [expr {[llength $share] / 2}]
+    set order [concat [serpentine [lrange $share 0 [expr {$half - 1}]]] \
+      [lreverse [serpentine [lrange $share $half end]]]]
 
     set previous [port_net "scan_in\[$index\]"]
     foreach inst $order {
@@ -207,7 +212,13 @@ dict for {index order} $chains {
   }
   set middle [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
   foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
-    place_pin -pin_name $port -layer M5 -location [list [expr {[free_track $middle] / $micron}] 0.0] \
+    set x [free_track $middle]
+    place_pin -pin_name $port -layer M5 -location [list [expr {$x / $micron}] 0.0] \
       -pin_size {0.024 0.240} -force_to_die_boundary
   }
+
+  # The scan output buffer goes beside its pin
+  set buffer [[driver_of [[$block findBTerm "scan_out\[$index\]"] getNet]] getInst]
+  $buffer setLocation $x [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
 }

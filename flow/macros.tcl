@@ -19,9 +19,7 @@ proc macros_of {master pattern} {
   return $found
 }
 
-# fakeram pins are all on the west edge (M4): R0 faces them west, MY east.
-# place_macro puts the pins on track, which can move a macro by up to half a
-# track, so the north row starts one M4 pitch below the core's edge.
+# fakeram pins are all on the west edge (M4): R0 faces them west, MY east
 proc put_macro {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
@@ -40,6 +38,8 @@ dict for {index inst} $data {
     set x [expr {$x + $data_width + $::pru_data_channel}]
     set orientation R0
   }
+  # place_macro puts the pins on track, which can move a macro by half a
+  # track, so the north row starts one M4 pitch below the core's edge.
   set y [expr {$bank < 2 ? $core_y1 - $data_height - 0.048 : $core_y0}]
   put_macro $inst $x $y $orientation
 }

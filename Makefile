@@ -57,5 +57,8 @@ floorplan-check-case: place
 
 flow-ci: flow-check flow-early floorplan-check floorplan-check-case
 
+# The README's picture, scaled down by ImageMagick (Debian package imagemagick)
 layout-image: place
 	QT_QPA_PLATFORM=offscreen PRU_BUILD=$(CURDIR)/$(FLOW_BUILD) openroad -no_splash -gui -exit flow/layout_image.tcl
+	mkdir -p runs/place
+	convert $(FLOW_BUILD)/placed.png -resize 800x -colors 64 runs/place/placed.png

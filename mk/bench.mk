@@ -18,4 +18,5 @@ transcripts: verify
 	python3 scripts/check_transcript.py tests/cases/transcript_good.log
 	! python3 scripts/check_transcript.py tests/cases/transcript_reordered.log > build/transcript_bad.log 2>&1
 
-ci: verify transcripts flow-ci
+ci:
+	$(MAKE) -k verify transcripts flow-ci

@@ -16,8 +16,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # pin. While clocks are ideal, the earliest of that stands on the register
 # clock pins (not on the clock, whose pin edge launches the header data), and
 # once the clocks are propagated the tree replaces it.
-foreach n {0 1 2 3} {
-  set_clock_latency 120 [all_registers -clock rx_fclk$n -clock_pins]
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  foreach n {0 1 2 3} {
+    set_clock_latency 120 [all_registers -clock rx_fclk$n -clock_pins]
+  }
 }
 
 # Functional mode holds scan shift and the test reset bypass off
@@ -103,8 +105,8 @@ set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# Receive crossings. Gray write pointers and FIFO words go into core_clk, Gray
-# read pointers and the FIFO clear handshake come back. The pointers pass
+# Receive crossings. Johnson-coded write pointers and FIFO words go into
+# core_clk, read pointers and the FIFO clear handshake come back. The pointers pass
 # two-stage synchronizers and a word is read only after its pointer, so each
 # path needs a bound of one destination period and no hold check.
 foreach n {0 1 2 3} {

@@ -74,7 +74,7 @@ set reset_ports [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 r
 set_max_delay -ignore_clock_latency $shift_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Receive crossings. Gray write pointers and FIFO words go into core_clk, Gray
+# Receive crossings. Johnson-coded write pointers and FIFO words go into core_clk,
 # read pointers and the FIFO clear handshake come back, each through a
 # two-stage synchronizer, so one shift period bounds them and hold is not timed.
 foreach n {0 1 2 3} {

@@ -642,46 +642,46 @@ At one beat per cycle, back-to-back 128-byte packets need a header every two cyc
 spacing. Each word spends a credit, and 64 credits last 128 cycles at that rate, so every credit must be back within
 128 cycles of the word that spent it. That loop has two parts. The block's part, from the last slice at the pins to the
 credit on ``hnd_credit``, is about 10 cycles when the block is waiting for headers: the crossing (5), the aligner (3), the
-scheduler taking the descriptor (1) and the credit register (1). The partner's part, from ``hnd_credit`` to the word that
-the credit lets through, is at most 128 cycles by the interface. At that bound 64 words take about 138 cycles, 0.46
-headers per cycle, and back-to-back 128-byte packets reach about 0.93 beats per cycle. Packets of 129 bytes and longer
-need a header at most every third cycle and are not affected. Full rate at 128 bytes needs the partner's part within
-128 - 10 = 118 cycles.
+scheduler taking the descriptor (1) and the credit register (1). The interface gives the
+partner's part, from ``hnd_credit`` to the word that the credit lets through, at most 112 cycles and the block's part at
+most 16, so the loop stays within 128 cycles and 64 credits carry one header every two cycles. Packets of 129 bytes and
+longer need a header at most every third cycle and have margin. The workload run sets the partner's part to 111 cycles
+and measures 1000 beats per 1000 cycles.
 
 Scan
 ----
 
 The flow builds 16 chains, one set per clock domain and edge, so no chain crosses a clock or an edge and none needs a
-lockup latch. The flop counts are estimates until the first scan insertion.
+lockup latch. The counts are those of the scan insertion in run place-3, where 19,015 flops were swapped and 92
+synchronizer flops were left plain.
 
 .. list-table::
    :header-rows: 1
 
    * - set
-     - flops
      - chains
      - flops per chain
    * - ``core_clk``, rising
-     - about 6,800
      - 7
-     - about 970
-   * - ``rx_fclkN``, rising (FIFO entries, pointers, synchronizers), per cluster
-     - about 530
-     - 4
-     - about 530
-   * - ``rx_fclkN``, falling (capture flops), per cluster
-     - 129
-     - 4
-     - 129
+     - 2,368 to 2,369
    * - ``reg_clk``, rising
-     - about 40
      - 1
-     - about 40
-   * - total
-     - about 9,500
-     - 16
-     -
+     - 85
+   * - ``rx_fclkN``, rising (FIFO entries and pointers), clusters 0 to 2
+     - 3
+     - 518
+   * - ``rx_fclk3``, rising
+     - 1
+     - 326
+   * - ``rx_fclkN``, falling (capture flops), clusters 0 to 2
+     - 3
+     - 129
+   * - ``rx_fclk3``, falling
+     - 1
+     - 81
 
-The longest chain sets the shift time, about 970 cycles at 5 ns or 4.9 us per load. The reset synchronizers' flops keep
-their own reset pins and stay out of the chains, and no chain ends on a synchronizer's first stage. In ``test_mode`` the
+Cluster 3 carries the reserved bits [511:464] of the header word, which no logic reads, so synthesis removes 48 of its
+capture flops and their FIFO storage. The longest chain sets the shift time, 2,369 cycles at 5 ns or 11.8 us per load.
+Each chain runs north from its scan-in pin and back south, so both ends lie above its own pins on the south edge. The
+reset synchronizers' flops keep their own reset pins and stay out of the chains, and no chain ends on a synchronizer's first stage. In ``test_mode`` the
 synchronized resets are held inactive, and ``scan_en`` enables every clock gate through its test enable.

@@ -151,7 +151,9 @@ by a case that fails, and R2-1 to R2-6 come from a second review of the revised 
        and reaches the head of the line. Headers of complete packets that hold the other 964 cells return after it and
        queue behind it, so P waits for cells that only they can free, and egress and ingress stop until a core reset.
      - serious
-     - Fixed in part. The scheduler serves reclaims while the head waits, so cells of packets whose headers were lost
-       come back. Open: complete packets queued behind the head keep their cells while it waits.
-     - ``test=errors``, a hold-off that fills the cell memory with a 144-beat payload open and its header returned
-       early. It is expected to fail while the case is open and stays in as a listed miss.
+     - Ingress accepts an SOP only with a reserve of 144 free cells and returns the unused part when the payload closes,
+       so a payload that has started always finishes without waiting for a cell, and the head of the line always gets its
+       EOP. The scheduler also serves reclaims while the head waits. The Murphi pipeline model found the same deadlock
+       without the reserve and passes with it.
+     - ``test=errors``: seven 144-beat payloads parked with their headers held back, then an eighth
+       whose header returns first; ``make model``

@@ -13,7 +13,7 @@ verify:
 	signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/verify
 
 # Every bench log against the Python reference model, and the bad case that must fail
-transcripts: verify
+transcripts:
 	python3 scripts/check_transcript.py $(SIGNOFF_OUT)/verify/bench/run.*.log
 	python3 scripts/check_transcript.py tests/cases/transcript_good.log
 	! python3 scripts/check_transcript.py tests/cases/transcript_reordered.log > build/transcript_bad.log 2>&1

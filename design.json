@@ -123,7 +123,8 @@
       "+test=phase +phase=6",
       "+test=phase +phase=7",
       "+test=resets",
-      "+test=errors"
+      "+test=errors",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

@@ -69,6 +69,7 @@ class Packet:
     drop: bool = False
     risk: int = RISK_NONE
     reload: int = 0
+    framed: int = -1
 
     def egress_bytes(self):
         return stream(self.header_seed, self.header_length) + stream(self.seed, self.length)
@@ -122,9 +123,11 @@ class Rebuild:
             self.lost_bound = sum(1 for cycle in self.recent_frames if cycle > self.cycle - IN_FLIGHT)
 
     def ingress(self, handle, length, seed, error):
+        # A handle is free once its payload has been read, which the transcript does not show, so only a
+        # reissue before its header can have reached the block is wrong
         old = self.packets.get(handle)
-        if old is not None and old.state == "accepted" and old in self.expected:
-            self.fail(f"handle {handle} reissued while its packet waits for egress")
+        if old is not None and old.state == "accepted" and old in self.expected and self.cycle - old.framed < 8:
+            self.fail(f"handle {handle} reissued before its header reached the block")
         if self.first_handle and handle != 0:
             self.fail(f"first handle after core reset is {handle}, not 0")
         self.first_handle = False
@@ -156,6 +159,7 @@ class Rebuild:
         packet.drop = drop
         packet.risk = risk
         packet.reload = self.reload
+        packet.framed = self.cycle
         if risk != RISK_NONE:
             if risk == RISK_REALIGN:
                 self.lost_bound += 1

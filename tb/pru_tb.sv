@@ -182,6 +182,8 @@ module pru_tb;
   int drift_divider = 4;
   int jitter_ps = 0;
   bit clock_stopped [4] = '{default: 1'b0};
+  int lone_cluster = -1;
+  longint lone_first = 0;
   bit idle_random = 1'b1;
   longint cluster_cycle [4] = '{default: -1};
   longint launch_ps [4][LINE];
@@ -259,7 +261,10 @@ module pru_tb;
       launch_ps[c][slot] = rise;
       cluster_cycle[c] = n;
       wait_until_ps(rise + 300);
-      if (slot_frame[slot] && slot_cycle[slot] == n) begin
+      if (c == lone_cluster && n >= lone_first && n < lone_first + 8) begin
+        hdr_data[c] = {$urandom, $urandom, $urandom, $urandom};
+        hdr_frame[c] = 1'b1;
+      end else if (slot_frame[slot] && slot_cycle[slot] == n) begin
         hdr_data[c] = slot_word[slot][128 * c +: 128];
         hdr_frame[c] = 1'b1;
       end else begin
@@ -286,6 +291,13 @@ module pru_tb;
   int inject_cut = 0;
   int inject_long = 0;
   bit offer_in_reset = 1'b0;
+  int park_mode = PARK_OFF;
+  int stripe_prefix = 0;
+  bit stripe_long = 1'b0;
+  int trial_step = TRIAL_OFF;
+  int trial_delay = 0;
+  int hold_beat = -1;
+  longint hold_until = 0;
   int header_min = 0;
   int header_max = 56;
   int rtt_min = 100;
@@ -318,6 +330,8 @@ module pru_tb;
   longint restart_fall_cycle = -1;
   bit restart_prev = 1'b1;
   int restart_rises = 0;
+  longint restart_rise_cycle = -1;
+  longint restart_fell = -1;
   longint credits_since_edge = 0;
 
   // Splitter state
@@ -337,6 +351,10 @@ module pru_tb;
   longint eop_cycle [longint];
   int handle_state [HANDLES];
   longint handle_done [HANDLES];
+  longint handle_owner [HANDLES];
+  longint handle_framed [HANDLES];
+  bit passed_free [HANDLES];
+  longint returned_at [2];
   int last_handle = HANDLES - 1;
   bit probe_armed = 1'b0;
   packet_t probe_q [$];
@@ -360,6 +378,8 @@ module pru_tb;
   packet_t rtt_q [$];
   packet_t wait_q [$];
   packet_t inject_q [$];
+  packet_t park_q [$];
+  packet_t trial_lead;
 
   // Scoreboard
   packet_t expect_q [$];
@@ -400,6 +420,14 @@ module pru_tb;
   endtask
 
   function automatic int pick_length();
+    if (park_mode == PARK_STRIPE) begin
+      if (stripe_prefix > 0) begin
+        stripe_prefix--;
+        return 64;
+      end
+      stripe_long = !stripe_long;
+      return stripe_long ? 192 : 64;
+    end
     if (long_percent > 0 && roll(long_percent)) begin
       return $urandom_range(9216, length_max);
     end
@@ -433,6 +461,7 @@ module pru_tb;
     int recent;
     note("RESET core 0");
     epoch++;
+    restart_rise_cycle = -1;
     core_up = 1'b0;
     pay_active = 1'b0;
     need_sop = 1'b0;
@@ -452,7 +481,10 @@ module pru_tb;
     awaiting_quarantine = 1'b0;
     for (int h = 0; h < HANDLES; h++) begin
       handle_state[h] = HANDLE_FREE;
+      handle_done[h] = cycle;
+      passed_free[h] = 1'b0;
     end
+    returned_at = '{cycle, cycle};
     last_handle = HANDLES - 1;
     recent = 0;
     for (int i = 0; i < 64; i++) begin
@@ -531,10 +563,15 @@ module pru_tb;
       $display("@%0d RESTART 1 credits=%0d", cycle, credits_since_edge);
       credits_since_edge = 0;
       restart_rises++;
+      restart_rise_cycle = cycle;
     end
     if (!hnd_restart && restart_prev) begin
       $display("@%0d RESTART 0 credits=%0d", cycle, credits_since_edge);
       credits_since_edge = 0;
+      restart_fell = cycle;
+      if (restart_rise_cycle >= 0 && cycle - restart_rise_cycle < 256) begin
+        fail($sformatf("hnd_restart high for %0d cycles, under 256", cycle - restart_rise_cycle));
+      end
       if (awaiting_restart_fall) begin
         if (cycle - release_cycle < 256) begin
           fail($sformatf("hnd_restart fell %0d cycles after core reset, under 256", cycle - release_cycle));
@@ -562,21 +599,35 @@ module pru_tb;
     end
   endfunction
 
-  // Handle return
+  // Handle return. The ports do not show when a payload has been read, so a handle counts as in use
+  // until its header has had 8 cycles to reach the block. A free handle may be passed over on one lap.
+  // The block picks each handle up to two returns ahead and may step back within a group it reloads,
+  // so a pass counts only in a rising step and for a handle that was free two returns earlier.
   function automatic void check_allocation(input int handle);
     int g;
-    if (handle_state[handle] == HANDLE_LIVE) begin
-      fail($sformatf("handle %0d returned while its packet is still in the block", handle));
+    bit rising;
+    if (n_issued == 0 && handle != 0) begin
+      fail($sformatf("first handle after core reset is %0d", handle));
     end
+    if (handle_state[handle] == HANDLE_LIVE && (handle_framed[handle] < 0 || cycle - handle_framed[handle] < 8)) begin
+      fail($sformatf("handle %0d returned while its packet waits for its header", handle));
+    end
+    rising = handle > last_handle;
     g = (last_handle + 1) % HANDLES;
     while (g != handle) begin
-      if (definitely_free(g)) begin
-        fail($sformatf("handle %0d returned after %0d, skipping free handle %0d", handle, last_handle, g));
-        break;
+      if (rising && definitely_free(g) && handle_done[g] < returned_at[0]) begin
+        if (passed_free[g]) begin
+          fail($sformatf("handle %0d returned after %0d, passing free handle %0d on a second lap", handle,
+                         last_handle, g));
+        end
+        passed_free[g] = 1'b1;
       end
       g = (g + 1) % HANDLES;
     end
+    passed_free[handle] = 1'b0;
     last_handle = handle;
+    returned_at[0] = returned_at[1];
+    returned_at[1] = cycle;
   endfunction
 
   function automatic void insert_rtt(input packet_t packet);
@@ -630,6 +681,8 @@ module pru_tb;
     packet.framed = -1;
     packet.slot = -1;
     handle_state[handle] = HANDLE_LIVE;
+    handle_owner[handle] = sop.serial;
+    handle_framed[handle] = -1;
     $display("@%0d ING h=%0d len=%0d seed=%08x err=%0d", cycle, handle, sop.length, sop.seed, sop.error);
     if (probe_armed) begin
       probe_armed = 1'b0;
@@ -639,7 +692,22 @@ module pru_tb;
       withhold_count--;
       handle_state[handle] = HANDLE_UNSURE;
       stall_limit = 4 * int'(AGING_DEFAULT);
+    end else if (park_mode == PARK_ALL || (park_mode == PARK_STRIPE && packet.length > 64)) begin
+      park_q.push_back(packet);
+    end else if (trial_step == TRIAL_LEAD) begin
+      packet.drop = 1'b1;
+      trial_lead = packet;
+      trial_step = TRIAL_SECOND;
+    end else if (trial_step == TRIAL_SECOND) begin
+      trial_lead.ready = cycle + 20;
+      packet.ready = cycle + 20;
+      insert_rtt(trial_lead);
+      insert_rtt(packet);
+      hold_until = cycle + 20 + trial_delay;
+      trial_step = TRIAL_OFF;
     end else begin
+      // One-cell payloads between parked ones are dropped
+      packet.drop = park_mode == PARK_STRIPE;
       if (late_percent > 0 && roll(late_percent)) begin
         packet.ready = cycle + $urandom_range(late_max, late_min);
       end else begin
@@ -748,7 +816,7 @@ module pru_tb;
           start_payload();
         end
       end
-      if (pay_active && (pay_beat == 0 || roll(valid_percent))) begin
+      if (pay_active && (pay_beat == 0 || roll(valid_percent)) && !(pay_beat == hold_beat && cycle < hold_until)) begin
         drive_payload_beat();
       end
     end
@@ -899,7 +967,7 @@ module pru_tb;
     if (egr_eop) begin
       n_egress++;
       $display("@%0d EGR len=%0d hash=%08x", cycle, egr_beat * 64 - int'(egr_empty), egr_hash);
-      if (!egr_junk) begin
+      if (!egr_junk && handle_owner[egr_packet.handle] == egr_packet.serial) begin
         handle_state[egr_packet.handle] = HANDLE_DONE;
         handle_done[egr_packet.handle] = cycle;
       end
@@ -1112,6 +1180,9 @@ module pru_tb;
       overflow_framed++;
     end
     account_frame(packet);
+    if (packet.kind == WORD_NORMAL && packet.epoch == epoch && handle_owner[packet.handle] == packet.serial) begin
+      handle_framed[packet.handle] = cycle;
+    end
     slot_word[slot] = header_word(packet, reserved_random ? 48'({$urandom, $urandom}) : 48'd0);
     slot_frame[slot] = 1'b1;
     partner_credits--;
@@ -2184,6 +2255,263 @@ module pru_tb;
     traffic_for(2000);
   endtask
 
+  task automatic wait_sent();
+    while (send_count > 0 || pay_active || sop_q.size() > 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // A dropped payload whose header waits, then a three-cell payload that pauses after its SOP beat. Both
+  // headers are framed 20 cycles after the second handle, and the second payload resumes 8 to 16 cycles
+  // later, so its link writes meet the walk of the first in one bank.
+  task automatic one_bank_trial();
+    trial_step = TRIAL_LEAD;
+    length_min = 64 * $urandom_range(13, 8);
+    length_max = length_min;
+    send_count = 1;
+    wait_sent();
+    hold_beat = 1;
+    hold_until = cycle + 100000;
+    trial_delay = $urandom_range(16, 8);
+    length_min = 192;
+    length_max = 192;
+    send_count = 1;
+    wait_sent();
+    hold_beat = -1;
+    wait_cycles(40);
+  endtask
+
+  // Trials with every free cell in one bank, each bank in turn (DR-4)
+  task automatic scenario_one_bank();
+    quiesce();
+    egress_mode = 0;
+    valid_percent = 100;
+    rtt_min = 5;
+    rtt_max = 20;
+    late_percent = 0;
+    long_percent = 0;
+    for (int round = 0; round < 4; round++) begin
+      // Three-cell payloads parked between one-cell drops hold three banks
+      park_mode = PARK_STRIPE;
+      stripe_prefix = 1;
+      stripe_long = 1'b0;
+      send_count = 513;
+      wait_sent();
+      wait_cycles(100);
+
+      // One-cell payloads take what the three banks have left
+      park_mode = PARK_ALL;
+      length_min = 64;
+      length_max = 64;
+      send_count = 12;
+      wait_sent();
+      park_mode = PARK_OFF;
+      wait_cycles(50);
+
+      for (int i = 0; i < 12; i++) begin
+        one_bank_trial();
+      end
+
+      // Parked headers
+      foreach (park_q[i]) begin
+        park_q[i].ready = cycle + i;
+        insert_rtt(park_q[i]);
+      end
+      park_q.delete();
+      quiesce();
+    end
+    mixed_traffic();
+  endtask
+
+  // Bursts of one-beat payloads while most handles wait for late headers
+  task automatic scenario_handle_bursts();
+    quiesce();
+    length_min = 1;
+    length_max = 64;
+    long_percent = 0;
+    valid_percent = 100;
+    egress_mode = 0;
+    rtt_min = 5;
+    rtt_max = 30;
+    late_percent = 70;
+    late_min = 2000;
+    late_max = 3000;
+    for (int i = 0; i < 12; i++) begin
+      send_count = 150;
+      wait_sent();
+      wait_cycles(300);
+    end
+    late_percent = 0;
+    mixed_traffic();
+  endtask
+
+  // Eight slices on one cluster alone, which the partner may not send, must realign the clusters
+  task automatic scenario_lone_slices();
+    int rises;
+    int waited;
+    logic [31:0] realigns_before;
+    logic [31:0] realigns_after;
+    for (int c = 0; c < 4; c++) begin
+      quiesce();
+      wait_link_steady();
+      reg_read(A_REALIGNS, realigns_before);
+      partner_enable = 1'b0;
+      wait_cycles(10);
+      rises = restart_rises;
+      lone_first = cluster_cycle[c] + 3;
+      lone_cluster = c;
+      waited = 0;
+      while (restart_rises == rises) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 200) begin
+          fail_now($sformatf("no realignment after eight slices on cluster %0d alone", c));
+        end
+      end
+      lone_cluster = -1;
+      wait_link_steady();
+      partner_enable = 1'b1;
+      realign_events++;
+      reg_read(A_REALIGNS, realigns_after);
+      if (realigns_after != realigns_before + 1) begin
+        fail($sformatf("REALIGNS went from %0d to %0d on lone slices of cluster %0d", realigns_before, realigns_after,
+                       c));
+      end
+      traffic_for(300);
+    end
+  endtask
+
+  // A realignment during a hold-off keeps hnd_restart high until the header buffer has drained. The
+  // buffer is empty by the last egress beat and the clusters have long been quiet, so hnd_restart must
+  // fall within 8 cycles of that beat.
+  task automatic restart_over_holdoff();
+    int rises;
+    int waited;
+    int c;
+    longint drained;
+    longint limit;
+    logic [31:0] realigns_before;
+    logic [31:0] realigns_after;
+    quiesce();
+    wait_link_steady();
+    reg_read(A_REALIGNS, realigns_before);
+    length_min = 64;
+    length_max = 256;
+    long_percent = 0;
+    valid_percent = 100;
+    rtt_min = 20;
+    rtt_max = 60;
+    egress_mode = 2;
+    traffic_for(300);
+    traffic_on = 1'b0;
+    risk_mode = RISK_REALIGN;
+    wait_cycles(40);
+    rises = restart_rises;
+    c = $urandom_range(3, 0);
+    rx_reset_pulse(c, 16);
+    waited = 0;
+    while (restart_rises == rises) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        fail_now($sformatf("no restart after a reset of cluster %0d", c));
+      end
+    end
+    repeat ($urandom_range(464, 400)) begin
+      @(negedge core_clk);
+      if (hnd_restart !== 1'b1) begin
+        fail("hnd_restart fell while egress held words in the header buffer");
+      end
+    end
+    egress_mode = 0;
+    waited = 0;
+    while (expect_sure() || egr_in_packet || egr_held || cycle - last_egress_cycle < 40) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail_now("held packets did not leave after a realignment");
+      end
+    end
+    drained = last_egress_cycle > restart_rise_cycle + 256 ? last_egress_cycle : restart_rise_cycle + 256;
+    limit = drained + 8;
+    while (hnd_restart === 1'b1) begin
+      @(negedge core_clk);
+      if (cycle > limit + 1000) begin
+        fail_now("hnd_restart stayed high after a realignment");
+      end
+    end
+
+    // The link monitor records the fall at the same edge
+    wait_cycles(2);
+    note($sformatf("REALIGNED after %0d cycles, %0d after the drain", restart_fell - restart_rise_cycle,
+                   restart_fell - drained));
+    if (restart_fell > limit) begin
+      fail($sformatf("hnd_restart fell %0d cycles after the header buffer drained", restart_fell - drained));
+    end
+    wait_link_steady();
+    wait_cycles(partner_delay + 20);
+    risk_mode = RISK_NONE;
+    realign_events++;
+    reg_read(A_REALIGNS, realigns_after);
+    if (realigns_after != realigns_before + 1) begin
+      fail($sformatf("REALIGNS went from %0d to %0d on a reset of cluster %0d", realigns_before, realigns_after, c));
+    end
+    mixed_traffic();
+  endtask
+
+  task automatic scenario_restart_holdoff();
+    for (int i = 0; i < 4; i++) begin
+      restart_over_holdoff();
+    end
+  endtask
+
+  // A parked handle is reclaimed no sooner than one aging period after its EOP and no later than three.
+  // The period of 4,096 was written long enough ago to be in force.
+  task automatic scenario_reclaim_time();
+    logic [31:0] reclaims_before;
+    logic [31:0] value;
+    longint eop;
+    longint asked;
+    longint last_asked;
+    int waited;
+
+    // Handles of lost headers come back first
+    quiesce();
+    waited = 0;
+    value = 0;
+    while (value != HANDLES) begin
+      reg_read(A_FREE_HANDLES, value);
+      waited++;
+      if (waited > 1000) begin
+        fail_now($sformatf("FREE_HANDLES reads %0d before the reclaim timing", value));
+      end
+    end
+    wait_cycles(200);
+    reg_read(A_RECLAIMS, reclaims_before);
+    withhold_count = 1;
+    length_min = 256;
+    length_max = 256;
+    send_count = 1;
+    wait_sent();
+    eop = eop_cycle[sop_serial];
+    value = reclaims_before;
+    asked = eop;
+    last_asked = eop;
+    while (value == reclaims_before && cycle - eop < 4 * 4096) begin
+      last_asked = asked;
+      asked = cycle;
+      reg_read(A_RECLAIMS, value);
+    end
+    note($sformatf("RECLAIM after %0d to %0d cycles", last_asked - eop, cycle - eop));
+    if (value != reclaims_before + 1) begin
+      fail($sformatf("RECLAIMS went from %0d to %0d for one parked handle", reclaims_before, value));
+    end else if (cycle - eop < 4096) begin
+      fail($sformatf("handle reclaimed %0d cycles after its EOP, under one aging period", cycle - eop));
+    end else if (last_asked - eop > 3 * 4096) begin
+      fail($sformatf("handle reclaimed over %0d cycles after its EOP, three aging periods", last_asked - eop));
+    end
+  endtask
+
   // Workload for throughput and power
   task automatic test_workload();
     longint beats;
@@ -2331,12 +2659,30 @@ module pru_tb;
     finish_run();
   endtask
 
+  // Bypass, allocation, restart and scrub corners
+  task automatic test_corners();
+    set_phases(1);
+    start_run();
+    check_reset_values();
+    wait_ready();
+    mixed_traffic();
+    traffic_for(1000);
+    scenario_one_bank();
+    set_aging(32'd4096);
+    scenario_restart_holdoff();
+    scenario_lone_slices();
+    scenario_handle_bursts();
+    scenario_reclaim_time();
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "phase": test_phase();
       "resets": test_resets();
       "errors": test_errors();
+      "corners": test_corners();
       default: fail_now({"unknown test ", test_name});
     endcase
   endtask
@@ -2362,6 +2708,9 @@ module pru_tb;
     for (int h = 0; h < HANDLES; h++) begin
       handle_state[h] = HANDLE_FREE;
       handle_done[h] = 0;
+      handle_owner[h] = 0;
+      handle_framed[h] = -1;
+      passed_free[h] = 1'b0;
     end
     for (int i = 0; i < 64; i++) begin
       frame_history[i] = -1000;

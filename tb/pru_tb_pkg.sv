@@ -46,6 +46,16 @@ package pru_tb_pkg;
   localparam int WORD_DUPLICATE = 3;
   localparam int WORD_STALE = 4;
 
+  // Payloads parked for the one-bank traffic
+  localparam int PARK_OFF = 0;
+  localparam int PARK_STRIPE = 1;
+  localparam int PARK_ALL = 2;
+
+  // Steps of a one-bank trial
+  localparam int TRIAL_OFF = 0;
+  localparam int TRIAL_LEAD = 1;
+  localparam int TRIAL_SECOND = 2;
+
   // Handle states as the bench sees them
   localparam int HANDLE_FREE = 0;
   localparam int HANDLE_LIVE = 1;

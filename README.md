@@ -14,15 +14,16 @@ channels, and the merge toward the east edge.
 ## Targets and results
 
 The design is **not signed off**. It has been taken through global and detailed placement; clock trees, routing, GDS and
-the full sign-off run have not been run yet. Figures come from commit `1d84e57` and later, as the last column says.
+the full sign-off run have not been run yet. Bench figures come from the commit that adds this README, layout figures from run place-3 (RTL `37218f9`, flow `1d84e57`).
 
 | target | specification | measured | where |
 |---|---|---|---|
 | egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, `make verify` |
 | header arrival to first egress beat, idle block | at most 24 core cycles | 15 | `bench_link_latency_cycles`, `make verify` |
 | phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass | `test=phase +phase=0..7` |
-| line and branch coverage | 90% each | 98.6%, 98.3% | `make verify` |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 85% | `make verify` (7 survivors listed below) |
+| bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts` |
+| line and branch coverage | 90% each | 99.6%, 99.4% | `make verify` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | `make verify`, default draw (3 survivors below) |
 | synthesized cells | planned about 50,000, at most 150,000 | 70,969 | `build/flow/reports/.../synth_stat.txt`, run place-3 |
 | placed WNS, SS, func, 5% OCV, scan flops in | no worse than -47 ps (trial bar) | +2.7 ps, TNS 0 | run place-3 |
 | starting utilization | 52% | 53.4% placed | run place-3 |
@@ -67,7 +68,10 @@ OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`, OpenROAD
 
 Closed: specification and plan with derived sizes, design review table, Murphi models, full RTL, the testbench with its
 twelve runs, the reference model, constraints for both modes, the flow through placement on the designed floorplan, and
-CI. Open: clock trees, routing, GDS and the full sign-off run; the RTL is not frozen; seven mutants survive
-(`signoff/pending`); the internal 7-cycle latency from header-buffer read to egress is not checked by a script; the case
-of headers of complete packets queued behind a header whose payload is still being written is held by the 144-cell
-reserve but not by a model of out-of-order header return.
+CI. Open: clock trees, routing, GDS and the full sign-off run (every check that needs them is listed in
+`signoff/pending`), so the design is not signed off and the RTL is not frozen. Three mutants of the default draw survive:
+a clock gate's test enable inverted (no functional effect that the ports can show), the aging period counter's
+`!zero` term, and the reset value of the scheduler's `read_valid`. The internal 7-cycle latency from header-buffer read
+to egress is not checked by a script; the bench checks the end-to-end bound of 24 cycles. The synthesized size of 70,969
+cells is well above the estimate of about 50,000, because the merge queues and link FIFOs hold about twice the planned
+flops.

@@ -45,8 +45,8 @@ by a case that fails, and R2-1 to R2-6 come from a second review of the revised 
        corrupts a free list.
      - serious
      - A walk read whose address matches a queued link write takes the queued entry.
-     - The Murphi model of the scheduler and writer pipeline (``make model``), and ``test=workload`` with a header that
-       arrives before its EOP on cells of one bank
+     - The Murphi model of the scheduler and writer pipeline (``make model``), and ``test=corners``, which leaves free cells
+       in one bank only and returns headers before their EOP there, so that walk reads meet queued link writes
    * - DR-5
      - ``rx_rst_n2`` falls in mid-traffic and clears cluster 2's write pointer, which is not a single Gray step, so stale
        slices can be popped. Slices of the other clusters still in their synchronizers survive the flush, and after the

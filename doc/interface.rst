@@ -165,8 +165,10 @@ beat but the last carries 64 bytes. The EOP beat carries 64 minus ``ing_empty`` 
 
 For every accepted SOP beat the block returns a packet handle: ``hnd_valid`` is high for one cycle with ``hnd_handle``,
 one to four cycles after the SOP beat moved. Handles come back in the order of their SOP beats. A returned handle is one
-that is not in use. Handles are taken in rising order around the 512 from the last one issued, so a freed handle is
-reused late, though one freed just behind the last issued may wait a further lap. After core reset the first handle is 0.
+that is not in use. Handles are taken group by group around the 512, 32 at a time, so a freed handle is reused late. The
+order within a group and across a pause is free, and a handle freed behind the point of allocation may wait a further
+lap. A handle is free again once its last cell has been read, which can be before its packet has left egress. After core
+reset the first handle is 0.
 
 ``ing_ready`` is low while the core is in reset, during the quarantine after a core reset, and whenever the block cannot
 take a beat. Outside a payload it is high only while two handles and at least 144 cells are free, so that every
@@ -312,8 +314,9 @@ every cycle. In an idle block whose payload EOP has been written, the first beat
 Aging scrub
 -----------
 
-A handle whose header is lost would hold its cells for ever. The scrub visits every handle once per aging period
-(register ``AGING_PERIOD``, in core cycles). A pass marks each parked handle (EOP written, header not yet accepted) and
+A handle whose header is lost would hold its cells for ever. The scrub makes one pass over all handles, which takes
+about 1,536 cycles, then waits ``AGING_PERIOD`` core cycles before the next pass. A write to ``AGING_PERIOD`` takes effect
+after the pass that follows it. A pass marks each parked handle (EOP written, header not yet accepted) and
 reclaims each handle that was already marked: its cells and handle are freed exactly as for a dropped packet, and it is
 counted in ``RECLAIMS``. A handle loses its mark when its header is accepted.
 
@@ -489,8 +492,8 @@ Where requests meet
      - the header wins and the handle is not reclaimed
    * - a write of 1 to an ``ERRORS`` bit and a new error of that kind
      - the bit stays set
-   * - a write to ``AGING_PERIOD`` during a pass
-     - the new period applies from the next pass
+   * - a write to ``AGING_PERIOD`` during a pass or a wait
+     - the new period applies after the next pass
    * - a counter read and its increment
      - the read returns the value before or after the increment, either may occur
    * - a header for a packet whose EOP beat is written in the same cycle

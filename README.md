@@ -75,3 +75,8 @@ a clock gate's test enable inverted (no functional effect that the ports can sho
 to egress is not checked by a script; the bench checks the end-to-end bound of 24 cycles. The synthesized size of 70,969
 cells is well above the estimate of about 50,000, because the merge queues and link FIFOs hold about twice the planned
 flops.
+
+Listed misses: `test=errors` fails when the bench is run with `+verilator+seed+2` ("headers waited for credits only 0
+cycles of the hold-off": ingress stalled through the whole hold-off, so the aging-hold case was not exercised in that
+draw). Sign-off runs the bench at its own seed, where it passes; the cause has not been found yet. The DR-4 test leans on
+the allocator's bank order to leave free cells in one bank, which the ports cannot confirm.

@@ -10,7 +10,9 @@ include mk/checks_phys.mk
 # Physical flow (OpenROAD-flow-scripts, ASAP7)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 6
+# Runs repeat exactly only at the same thread count
+FLOW_THREADS ?= 7
+ROUTE_THREADS ?= 10
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pru/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/pru/base
@@ -48,6 +50,8 @@ cts:
 
 grt:
 	$(ORFS) grt
+
+route final: FLOW_THREADS = $(ROUTE_THREADS)
 
 route:
 	$(ORFS) route

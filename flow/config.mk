@@ -45,7 +45,10 @@ export PDN_TCL             = $(PRU_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL        = $(PRU_ROOT)/flow/reserve.tcl
 
 # Placement, then the scan chains by location
-export PLACE_DENSITY         = 0.55
+# The cells take about a quarter of the area between the macros. At 0.55 the
+# placer packed the data array's channels and global routing overflowed at
+# their mouths; at 0.33 it spreads them over the whole core.
+export PLACE_DENSITY         = 0.33
 export POST_GLOBAL_PLACE_TCL = $(PRU_ROOT)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PRU_ROOT)/flow/place.tcl
 
@@ -53,8 +56,9 @@ export POST_DETAIL_PLACE_TCL = $(PRU_ROOT)/flow/place.tcl
 # core_clk tree after, scripted forwarded-clock trunks, then repair with the
 # trees
 export PRE_CTS_TCL            = $(PRU_ROOT)/flow/cts_pre.tcl
+# SLVT clock buffers take about 40 ps off the core_clk insertion at SS
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PRU_ROOT)/flow/cts_post.tcl
 export PRU_TRUNK_SEGMENT      = 100
@@ -66,6 +70,7 @@ export HOLD_SLACK_MARGIN      = 5
 # shows where it cannot.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
+export PRE_DETAIL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_layers.tcl
 
 # Timing was repaired at both corners after the clock trees (setup +0.6 ps).

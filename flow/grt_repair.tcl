@@ -1,0 +1,43 @@
+# Timing repair with global-route parasitics, ahead of detailed routing.
+# To clear the channel mouths, the global router sends some long nets far
+# round the centre macros (one 93 um connection took about 550 um and lost
+# 500 ps at SS), which the placement estimate cannot foresee.
+
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Scan inputs only shift, at the shift mode's 5 ns, so their setup at the
+# core_clk period is left out here. Hold repair then meets no setup bound on
+# them; the last pass at the clock-tree stage stalled on scan inputs for
+# lack of it.
+set scan_inputs {}
+foreach register [all_registers -edge_triggered] {
+  set pin [get_pins -quiet -of_objects $register -filter "name == SI"]
+  if {[llength $pin]} {
+    lappend scan_inputs $pin
+  }
+}
+set_false_path -setup -to $scan_inputs
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_route -start_incremental
+repair_timing_helper -max_iterations 5000
+detailed_placement
+
+# The rerouted nets may leave overflow, which detailed routing then has to
+# clear, so the count is written out
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,77 @@
+Placement density and the first detailed route, run route-1
+=============================================================
+
+Run route-1 is ``make final`` on the RTL of ``0306ff4`` with the flow committed beside this record: synthesis to global
+routing at seven threads, detailed routing and the final stage at ten. Trials grt-5 and grt-6 ran beside it on the same
+synthesis and were stopped once route-1 reached zero overflow. Figures come from the flow's logs, from the project's
+clock and capture checks on ``4_cts.odb`` (placement parasitics, one corner per session) and from OpenSTA sessions on
+``5_1_grt.odb`` with global-route parasitics, one corner each.
+
+Cause of the overflow
+---------------------
+
+Global routing of cts-1 left 24 overflow at the mouths of the data array channels. Its placement picture showed the
+channels and the middle channel packed to the placement density of 0.55, while the corners of the west band and most of
+the east band stayed empty. The cells take about a quarter of the area between the macros, so the placer had room to
+spread them but was held only to the target density. Lowering the density to 0.33 spreads the logic over the whole core
+and leaves the channel tracks to the buses that pass through them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against cts-1
+     - placement WNS at SS (ps)
+     - after the trees, setup / hold (ps)
+     - overflow after 5, 10, 15, 20 passes
+     - result
+   * - cts-1 (grt-4)
+     - none
+     - -8.6
+     - +0.6 / -73.4
+     - 1,842, 627, 327, 127 (24 after 30)
+     - stage stopped on the overflow
+   * - grt-5
+     - density 0.40
+     - -18.6
+     - -0.6 / -118.8 (hold repair stalled on a scan input)
+     - 586, 234
+     - stopped at pass 14
+   * - grt-6
+     - density 0.40, data array channels 20.8 um (west band 48.7 um), SLVT clock buffers
+     - not read
+     - -7.8 / -26.8
+     - not reached
+     - stopped after the trees
+   * - route-1
+     - density 0.33, SLVT clock buffers
+     - -36.2
+     - -0.1 / +4.3
+     - 330, 135, 53, 3 (zero after 21)
+     - 29 minutes of global routing, 2,316,008 um of wire (cts-1: 2,152,299 um)
+
+The SLVT clock buffers took the ``core_clk`` insertion at SS from 387.4 to 593.4 ps (grt-5, LVT) to 382.2 to 552.6 ps,
+and the skew from 206.0 to 170.5 ps (the two runs also differ in density); both still miss the limits of 80 and 350 ps.
+
+Detours after global routing
+----------------------------
+
+With global-route parasitics the first timing of route-1 read a setup WNS of -506.3 ps at SS (TNS -43.5 ns, 1,021
+endpoints) and hold -89.9 ps at FF. The worst path ends at the header buffer's output register::
+
+    place13623/Y (BUFx2_ASAP7_75t_L)      86.5 fF  slew 545.8   81.2   1190.2
+    u_link.u_header_buffer.u_out_head.q[23]$_DFF_P_/D  slew 1447.8  478.4  1668.6
+                                                              -506.3   slack (VIOLATED)
+
+The net joins a driver at x = 76.7 um to the register at x = 169.5 um on the same row (93.6 um apart), but its guides go
+west to x = 20 um, north to y = 171 um over the data macros and back through the middle channel, about 596 um. Of 95,193
+signal nets, 1,966 are longer than 50 um and twice their bounding box, and 698 longer than 100 um and three times. The
+header word leaves its buffer on the west face and must cross the header buffer and the link-memory columns, a wall of
+59 um on which only M6 runs east and west, so the router sends it round. The floorplan, not the router, is the cause:
+the header buffer faces away from the merge that reads it.
+
+Within this run the flow repairs timing with global-route parasitics ahead of detailed routing
+(``flow/grt_repair.tcl``). The repair took setup from -506.3 to -93.5 ps (14 endpoints left, TNS -0.49 ns) and hold to
++5.0 ps with 7,312 buffers. Its first attempt stalled on scan inputs for 2,000 iterations (hold TNS stuck at -21.9 ns),
+because the flow times the scan inputs' setup at the ``core_clk`` period; with that setup left out, as shift runs at
+5 ns, hold closed. After legalizing and rerouting the changed nets, setup read -94.1 ps and hold -13.2 ps.

@@ -277,8 +277,9 @@ to the 0.27 um rows and 0.054 um sites, and the region widths below scale with i
        the aligner and link control
    * - centre
      - 75
-     - the two header buffer macros stacked north to south (93.6 um) with their pins facing west across a 16 um escape
-       channel toward the aligner, link memory and packet table macros in two columns of three around the scheduler,
+     - the two header buffer macros, one north and one south of the middle channel, with their pins facing west across
+       a 16 um escape channel toward the aligner, link memory and packet table macros in two columns around the
+       scheduler (two above the channel and one below in the west column, one above and two below in the east),
        ingress writer control at the north and the register block at the south
    * - data array
      - 198
@@ -294,6 +295,15 @@ The data array is 4 x (16.72 + 16 + 16.72) = 198 um wide. The centre is 33.25 + 
 leaves 187 - 2 x 84 = 19 um between the rows as a routing channel. If a smaller outline ever takes that gap under 14 um it
 gets a placement blockage, since rows that short get no tap cells. The slice read buses and the header bus cross the
 array on M6 over the macros, with repeaters and pipeline registers in the channels.
+
+The centre's macros leave the data array's middle channel open, so one horizontal channel of 26 um runs from the west
+band to the east band. The header bus leaves the header buffers on their west face and takes that channel east. With
+the header buffers stacked about the middle instead, it had to pass the header buffer and the link-memory columns, 59 um
+on which only M6 runs east and west, and global routing sent about 2,000 nets far around them (run route-1).
+
+Placement runs at a target density of 0.33. The cells fill only about a quarter of the area between the macros, and at
+0.55 the placer packed the channels so full that global routing overflowed at their mouths. The flow repairs timing once
+more with global-route parasitics before detailed routing.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -484,9 +494,9 @@ common point takes the rest of the margin. Hold buffers make up 10 to 20 ps on e
 flop-to-macro path has for clock-to-Q and logic. The lead also gives every macro read path 45 ps at SS, leaving
 941 + 45 - 218 - 28 = 740 ps before the capturing flop's setup time.
 
-As built, the flow keeps the tree builder's tree for the flops and clock gates, moves its root buffers to the pin, and
-hangs each SRAM clock pin, which it set aside before the builder ran, on the free-running tree net within 40 um whose
-arrival comes nearest 45 ps ahead of the flops' median at SS. The builder spends about 250 ps at SS before the first
+As built, the flow keeps the tree builder's tree of SLVT buffers for the flops and clock gates, moves its root buffers
+to the pin, and hangs each SRAM clock pin, which it set aside before the builder ran, on the free-running tree net
+within 40 um whose arrival comes nearest 45 ps ahead of the flops' median at SS. The builder spends about 250 ps at SS before the first
 clock gate, so the insertion and skew budgets above are not met; the trials behind that choice, including a scripted
 H-tree that did no better, are recorded with the runs (clock tree trials). The figures of the routed block are in the
 README and the run record.

@@ -44,32 +44,36 @@ dict for {index inst} $data {
   put_macro $inst $x $y $orientation
 }
 
-# Header buffers stacked about the middle, half 0 (bits 255:0) to the north,
-# pins facing west across the escape channel
-set middle [expr {($core_y0 + $core_y1) / 2.0}]
+# The centre's macros stand north and south of the data array's middle
+# channel, which then runs straight across the core. Without it the header
+# bus went round the centre macros in global routing.
+
+# Header buffers: half 0 (bits 255:0) to the north, pins facing west across
+# the escape channel
+set channel_bottom [expr {$core_y0 + $data_height}]
+set channel_top [expr {$core_y1 - $data_height - 0.048}]
 set header [macros_of fakeram7_64x256 {(?:^|\.)u_header_buffer\.g_half\[(\d)\]\.u_ram\.u_macro$}]
 if {[dict size $header] != 2} {
   utl::error FLW 911 "found [dict size $header] header buffer macros, expected 2"
 }
-dict for {half inst} $header {
-  put_macro $inst $::pru_header_x [expr {$middle - $half * $header_height}] R0
-}
+put_macro [dict get $header 0] $::pru_header_x $channel_top R0
+put_macro [dict get $header 1] $::pru_header_x [expr {$channel_bottom - $header_height}] R0
 
-# Link memory and packet table: two columns of three about the middle,
-# facing each other across the scheduler
+# Link memory and packet table: two columns facing each other across the
+# scheduler
 set link [macros_of fakeram7_256x32 {(?:^|\.)u_link_memory\.g_bank\[(\d)\]\.u_ram\.u_macro$}]
 set table [macros_of fakeram7_256x32 {(?:^|\.)u_packet_table\.g_half\[(\d)\]\.u_ram\.u_macro$}]
 if {[dict size $link] != 4 || [dict size $table] != 2} {
   utl::error FLW 912 "found [dict size $link] link and [dict size $table] packet table macros, expected 4 and 2"
 }
-set column_a [list [dict get $link 0] [dict get $link 1] [dict get $link 2]]
-set column_b [list [dict get $link 3] [dict get $table 0] [dict get $table 1]]
-set top [expr {$middle + 1.5 * $link_height}]
-for {set row 0} {$row < 3} {incr row} {
-  set y [expr {$top - ($row + 1) * $link_height}]
-  put_macro [lindex $column_a $row] $::pru_link_a_x $y MY
-  put_macro [lindex $column_b $row] $::pru_link_b_x $y R0
-}
+set above [list $channel_top [expr {$channel_top + $link_height}]]
+set below [list [expr {$channel_bottom - $link_height}] [expr {$channel_bottom - 2 * $link_height}]]
+put_macro [dict get $link 0] $::pru_link_a_x [lindex $above 1] MY
+put_macro [dict get $link 1] $::pru_link_a_x [lindex $above 0] MY
+put_macro [dict get $link 2] $::pru_link_a_x [lindex $below 0] MY
+put_macro [dict get $link 3] $::pru_link_b_x [lindex $above 0] R0
+put_macro [dict get $table 0] $::pru_link_b_x [lindex $below 0] R0
+put_macro [dict get $table 1] $::pru_link_b_x [lindex $below 1] R0
 
 # Rows shorter than 14 um between macros get no tap, so such gaps are blocked
 set macros {}

@@ -1,11 +1,13 @@
 Placement density and the first detailed route, run route-1
 =============================================================
 
-Run route-1 is ``make final`` on the RTL of ``0306ff4`` with the flow committed beside this record: synthesis to global
-routing at seven threads, detailed routing and the final stage at ten. Trials grt-5 and grt-6 ran beside it on the same
+Run route-1 is ``make route`` on the RTL of ``0306ff4`` with the flow of ``11abfcf``: synthesis to global routing at
+seven threads, detailed routing at ten, stopped in its fourth pass. Trials grt-5 and grt-6 ran beside it on the same
 synthesis and were stopped once route-1 reached zero overflow. Figures come from the flow's logs, from the project's
 clock and capture checks on ``4_cts.odb`` (placement parasitics, one corner per session) and from OpenSTA sessions on
-``5_1_grt.odb`` with global-route parasitics, one corner each.
+``5_1_grt.odb`` with global-route parasitics, one corner each (``estimate_parasitics -global_routing``, then
+``report_worst_slack`` and ``report_tns``; the repair script prints the same figures for route-1). Detours were counted by
+comparing each signal net's global-route guides, as summed length, with the box of its pins.
 
 Cause of the overflow
 ---------------------
@@ -75,3 +77,89 @@ Within this run the flow repairs timing with global-route parasitics ahead of de
 +5.0 ps with 7,312 buffers. Its first attempt stalled on scan inputs for 2,000 iterations (hold TNS stuck at -21.9 ns),
 because the flow times the scan inputs' setup at the ``core_clk`` period; with that setup left out, as shift runs at
 5 ns, hold closed. After legalizing and rerouting the changed nets, setup read -94.1 ps and hold -13.2 ps.
+
+Detailed routing
+----------------
+
+Detailed routing started from the repaired global routes at ten threads and was stopped in its fourth pass, 1 h 45 min
+in, because at that rate it could not end in time for the final stage and a sign-off run.
+No routed database was written. The router's own figures, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - shorts on M2 / M3
+     - end-of-line keep-out on M2 / M3
+     - time (min)
+     - peak memory (GB)
+   * - 0
+     - 60,941
+     - 4,633 / 8,414
+     - 10,968 / 5,613
+     - 30.5
+     - 41.2
+   * - 1
+     - 19,621
+     - 811 / 3,533
+     - 2,553 / 2,749
+     - 40.5
+     - 43.9
+   * - 2
+     - 16,244
+     - 679 / 2,680
+     - 1,794 / 2,325
+     - 24.9
+     - 43.9
+
+Most violations are shorts and end-of-line spacing on M2 and M3, and they fell by only a sixth in the second pass.
+Where they lie was not mapped, since no database was written; the 7,312 hold buffers and the 1,966 detoured nets are
+the likely crowding, which is an inference, not a measurement. The next step is a floorplan that gives the header bus a
+straight way east (the centre-channel trial below) before more routing passes are spent.
+
+Centre-channel trial, grt-7
+---------------------------
+
+Trial grt-7 is the flow of route-1 with one change: the header buffer halves and the link-memory and packet-table
+macros stand north and south of the data array's middle channel (y = 86.2 to 112.5 um), so that this channel runs
+straight from the west band to the east band. The header buffers keep their west-facing pins, the two small-macro
+columns keep facing each other across the scheduler, and the floorplan check passes. It ran ``make grt`` at seven
+threads on the same synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-1
+     - grt-7
+   * - placement WNS / TNS at SS (ps)
+     - -36.2 / not read
+     - -33.0 / -434.9
+   * - after the trees, setup / hold (ps)
+     - -0.1 / +4.3
+     - -40.2 / -125.6 (hold repair stalled on scan inputs, 907 buffers)
+   * - global-routing overflow after 5 and 10 passes
+     - 330, 135
+     - 85, 1 (zero at the end)
+   * - global routing time, wire
+     - 29 min, 2,316,008 um
+     - 6.5 min, 2,137,562 um
+   * - nets over 50 um and twice their box / over 100 um and three times
+     - 1,966 / 698
+     - 1,580 / 563
+   * - longest detour
+     - 596 um for a 94 um box
+     - 330 um for a 127 um box
+   * - setup WNS / TNS at SS, global-route parasitics, before the repair (ps)
+     - -506.3 / -43,549
+     - -97.9 / -12,833
+   * - hold WNS at FF, same (ps)
+     - -89.9
+     - -133.3
+
+The channel takes the worst detours away and cuts global routing to a quarter of the time, so the flow now places the
+centre macros this way. Detailed routing of grt-7 has not been run. The hold repair after the trees stalls on scan inputs
+in some runs (grt-5, grt-6, grt-7) because the flow times their setup at the ``core_clk`` period; the repair ahead of
+detailed routing leaves that setup out and closed hold in route-1, and the same exception belongs in the clock-tree
+stage next.

@@ -1,12 +1,14 @@
 Runs
 ====
 
-Runs place-1 to place-3 were made with ``make place`` at six threads, place-4 and cts-1 at eight, with the RTL of the
-commit named and the flow scripts as they were then (place-3's flow is the one committed in ``1d84e57``, cts-1's in
-``8ab40cb``). WNS and TNS are setup at SS in the ``func`` mode, 5% derates (10% on the SRAMs), uncertainty and placement
-parasitics, with ideal clocks up to placement and propagated after the clock trees. Hold is the same session's hold
-slack. Global routing and the trials that led to it are in :doc:`route`; no run has been detail-routed yet, so DRC counts
-do not exist.
+Runs place-1 to place-3 were made with ``make place`` at six threads, place-4 and cts-1 at eight, route-1 and grt-7 at
+seven up to global routing (route-1's detailed routing at ten), with the RTL of the commit named and the flow scripts as
+they were then (place-3's flow is the one committed in ``1d84e57``, cts-1's in ``8ab40cb``, route-1's in ``11abfcf``;
+grt-7 is that flow with the centre macros beside the middle channel, as committed after it). WNS and TNS are setup at SS
+in the ``func`` mode, 5% derates (10% on the SRAMs), uncertainty and placement parasitics, with ideal clocks up to
+placement and propagated after the clock trees; route-1 and grt-7 also give them with global-route parasitics. Hold is
+the same session's hold slack. Global routing and the trials that led to it are in :doc:`route` and :doc:`route1`.
+Detailed routing was started once (route-1) and stopped, so no run has a DRC count yet.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +73,23 @@ do not exist.
      - not routed
      - 97,126 cells, SLVT 4.2%
      - :doc:`route`, :doc:`clock_trials`
+   * - route-1
+     - ``0306ff4``
+     - detailed routing stopped in its fourth pass (16,244 violations after the third)
+     - -94.1 (global route, after repair)
+     - -447
+     - -13.2 (FF, global route)
+     - 0 after 21 passes
+     - not finished
+     - 97,165 cells after the trees, SLVT 9.0%
+     - :doc:`route1`
+   * - grt-7
+     - ``0306ff4``
+     - global routing
+     - -97.9 (global route, no repair)
+     - -12,833
+     - -133.3 (FF, global route)
+     - 0 after about 10 passes
+     - not routed
+     - 53.7% utilization placed
+     - :doc:`route1`

@@ -7,17 +7,18 @@ ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
 ![placed block](runs/place/placed.png)
 
-The picture is the placed block of run place-3 (the placement of place-4 and cts-1 is made by the same scripts): cluster
-receivers and aligner in the west band, the two header-buffer macros and the link-memory and packet-table group in the
-centre, the 16 data macros in four slice groups with their channels, and the merge toward the east edge.
+The picture is the placed block of trial grt-7, which the committed scripts build: cluster receivers and aligner in the
+west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a channel that runs
+straight across the core, the 16 data macros in four slice groups with their channels, and the merge toward the east
+edge.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through clock trees (run cts-1) and global routing (trials grt-3 and
-grt-4), which leaves 24 overflow; detailed routing, the GDS and a whole sign-off run have not been done, so every check
-that needs them stands in `signoff/pending`. Bench figures come from commit `0af1fd9` onward (`make verify`), layout
-figures from run cts-1 (RTL `0306ff4`, flow `8ab40cb`, placement parasitics, one corner per session) unless the row
-names another run; the records are in `runs/`.
+The design is **not signed off**. Run route-1 reached global routing with no overflow and was stopped in detailed
+routing (16,244 violations after three passes), so no routed database, GDS or whole sign-off run exists, and every
+check that needs them stands in `signoff/pending`. Trial grt-7, the committed floorplan, reached global routing only.
+Bench figures come from commit `0af1fd9` onward (`make verify`), layout figures from run route-1 (RTL `0306ff4`, flow
+`11abfcf`, one corner per session) unless the row names another run; the records are in `runs/`.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -31,19 +32,20 @@ names another run; the records are in `runs/`.
 | control outputs after each reset, four-state | none unknown | none | `make reset-x` |
 | scan shift through all 16 chains | every chain | 16 of 16, 19,015 flops | `make scan-ci`, netlist of place-4 |
 | synthesized cells | about 50,000 (estimate), at most 150,000 | 70,969 | `synth_stat.txt`, place-4 |
-| starting utilization | 52% | 53.4% placed | place-4 |
-| SLVT share | at most 32% of cells | 4.2% (4,042 of 97,126) | `make layout-check`, cts-1 |
+| starting utilization | 52% | 54.0% placed | route-1 |
+| SLVT share | at most 32% of cells | 9.0% (8,700 of 97,165) after the trees | `make layout-check`, route-1 |
 | M7 reservation | a third of the tracks | 2,025 of 6,075 across the core | `make layout-check`, cts-1 |
 | pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, cts-1 |
-| core_clk skew, SS / FF | at most 80 ps | **173.1 / 126.7 ps** | `make clock-report`, cts-1 |
-| core_clk insertion, SS / FF | at most 350 ps | **421 to 594 / 259 to 385 ps** | `make clock-report`, cts-1 |
-| capture flops per cluster, spread | within 25 ps | 1.1 to 6.7 ps (SS), 0.8 to 5.7 ps (FF) | `make capture-report`, cts-1 |
-| capture insertion, SS / FF | 120 to 200 ps | 185.8 to 192.5 / 133.5 to 139.2 ps | `make capture-report`, cts-1 |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 77.9 ps, hold 379.8 ps worst | `make capture-report`, cts-1 |
-| setup, func, SS, after the clock trees | no negative slack | +0.6 ps | cts-1, placement parasitics |
-| hold, both corners, scan_en free, after the clock trees | no negative slack | **-73.4 ps** on scan inputs | cts-1, placement parasitics |
-| global routing overflow | none | **24** in 23 cells after 30 passes | grt-3 |
-| routed setup and hold, func and shift, SS and FF; IR drop; DRC; LVS; antennas | per the limits | not routed yet | `signoff/pending` |
+| core_clk skew, SS / FF | at most 80 ps | **170.5 / 128.3 ps** | `make clock-report`, route-1 after the trees |
+| core_clk insertion, SS / FF | at most 350 ps | **382 to 553 / 260 to 388 ps** | `make clock-report`, route-1 after the trees |
+| capture flops per cluster, spread | within 25 ps | 5.9 to 9.0 ps (SS), 4.8 to 8.5 ps (FF) | `make capture-report`, route-1 after the trees |
+| capture insertion, SS / FF | 120 to 200 ps | 184.5 to 193.6 / 130.6 to 139.1 ps | `make capture-report`, route-1 after the trees |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 65.7 ps, hold 377.5 ps worst | `make capture-report`, route-1 after the trees |
+| setup and hold, both corners, scan_en free, after the clock trees | no negative slack | -0.1 / +4.3 ps | route-1, placement parasitics |
+| global routing overflow | none | 0 after 21 passes | route-1 |
+| setup at SS and hold at FF, func, global-route parasitics | no negative slack | **-94.1 / -13.2 ps** after the repair ahead of detailed routing | route-1 |
+| global routing time and wire, committed floorplan | none set | 6.5 min, 2,137,562 um, no overflow | grt-7 |
+| routed setup and hold, func and shift, SS and FF; IR drop; DRC; LVS; antennas | per the limits | **not routed** | `signoff/pending` |
 
 ## Running it
 
@@ -114,20 +116,23 @@ in its commit message.
 
 ## Status
 
-Closed this session: the clock-tree stage (the builder's tree with SRAM taps by arrival, scripted forwarded-clock
-trunks that meet the capture targets at both corners), global routing settings that bring the overflow from 19,822 to 24,
-the flow's final and hand-off targets, `make signoff`, sign-off entries for scan, unread reserved inputs and every
-clock-domain crossing (structure and crossings pass on the placed netlist, as do equiv, rtl and gatesim), the project's
-own checks listed above with their bad cases, coverage with the mutants and the reset and latency checks in CI, the
-integration notes, and the RTL freeze.
+Done: the clock-tree stage (the builder's tree of SLVT buffers with SRAM taps by arrival, scripted forwarded-clock
+trunks that meet the capture targets at both corners), placement density and a centre floorplan under which global
+routing ends with no overflow (6.5 minutes in grt-7), timing repair with global-route parasitics ahead of detailed
+routing, the flow's final and hand-off targets, `make signoff`, sign-off entries for scan, unread reserved inputs and
+every clock-domain crossing (structure and crossings pass on the placed netlist, as do equiv, rtl and gatesim), the
+project's own checks listed above with their bad cases, coverage with the mutants and the reset and latency checks in
+CI, the integration notes, and the RTL freeze.
 
 Open: detailed routing, fill, the GDS, the hand-off views and a whole `make signoff` run; `runs/signoff.csv` is not
-recorded. `core_clk` misses its skew and insertion limits (figures above): the builder's tree spends about 250 ps at SS
-before the first clock gate, and none of the tried trees did better (`runs/clock_trials.rst`); a tree with its top
-levels on M6 and M7 and the clock gates moved to their flops is the next step. Hold on scan inputs misses by up to
-73 ps after repair. Global routing leaves 24 overflow at the mouths of the data array channels and takes an hour, and
-the flow's global-route stage stops on any overflow in its later incremental routes, so `make final` does not get past
-it; a wider middle channel is the next floorplan change. The synthesized size of 70,969 cells is well above the estimate of
+recorded. Detailed routing of route-1 (the floorplan before the centre channel) left 16,244 violations, mostly on M2
+and M3, after three passes and 1 h 45 min, and was stopped; the committed floorplan has not been detail-routed.
+`core_clk` misses its skew and insertion limits (figures above): the builder's tree spends about 250 ps at SS before
+the first clock gate, and none of the tried trees did better (`runs/clock_trials.rst`); a tree with its top levels on
+M6 and M7 and the clock gates moved to their flops is the next step. After the clock trees the hold repair stalls on
+scan inputs in some runs (grt-7: -125.6 ps), because the flow times their setup at the `core_clk` period; the repair
+ahead of detailed routing leaves that setup out and closed hold in route-1, but with global-route parasitics setup
+still misses by 94.1 ps at SS on 14 endpoints. The synthesized size of 70,969 cells is well above the estimate of
 about 50,000, because the merge queues and link FIFOs hold about twice the planned flops.
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.

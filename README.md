@@ -30,7 +30,7 @@ Bench figures come from commit `0af1fd9` onward (`make verify`), layout figures 
 | line and branch coverage | 90% each | 99.56%, 99.37% | `make verify` |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | `make verify`, default draw (3 survivors below) |
 | control outputs after each reset, four-state | none unknown | none | `make reset-x` |
-| scan shift through all 16 chains | every chain | 16 of 16, 19,015 flops | `make scan-ci`, netlist of place-4 |
+| scan shift through all 16 chains | every chain | 16 of 16, 19,015 flops | `make scan-ci`, placed netlist of grt-7 |
 | synthesized cells | about 50,000 (estimate), at most 150,000 | 70,969 | `synth_stat.txt`, place-4 |
 | starting utilization | 52% | 54.0% placed | route-1 |
 | SLVT share | at most 32% of cells | 9.0% (8,700 of 97,165) after the trees | `make layout-check`, route-1 |

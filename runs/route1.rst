@@ -157,9 +157,17 @@ threads on the same synthesis.
    * - hold WNS at FF, same (ps)
      - -89.9
      - -133.3
+   * - after the repair and reroute, setup at SS / hold at FF (ps)
+     - -94.1 / -13.2
+     - +0.04 / -5.9
 
-The channel takes the worst detours away and cuts global routing to a quarter of the time, so the flow now places the
-centre macros this way. Detailed routing of grt-7 has not been run. The hold repair after the trees stalls on scan inputs
+The route stage of grt-7 was then started at ten threads. Its repair with global-route parasitics took 9.5 minutes
+(route-1: 27) and left setup at +0.04 ps at SS and hold at -5.9 ps at FF after the changed nets were rerouted, with
+4,837 hold buffers (route-1: -94.1 and -13.2 ps, 7,312 buffers). Detailed routing was stopped in its first pass to
+make room for other work, so no violation count exists yet.
+
+The channel takes the worst detours away, cuts global routing to a quarter of the time and lets the repair meet setup,
+so the flow now places the centre macros this way. The hold repair after the trees stalls on scan inputs
 in some runs (grt-5, grt-6, grt-7) because the flow times their setup at the ``core_clk`` period; the repair ahead of
 detailed routing leaves that setup out and closed hold in route-1, and the same exception belongs in the clock-tree
 stage next.

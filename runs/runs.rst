@@ -85,10 +85,10 @@ Detailed routing was started once (route-1) and stopped, so no run has a DRC cou
      - :doc:`route1`
    * - grt-7
      - ``0306ff4``
-     - global routing
-     - -97.9 (global route, no repair)
-     - -12,833
-     - -133.3 (FF, global route)
+     - repair ahead of detailed routing; detailed routing stopped in its first pass
+     - +0.04 (global route, after repair; -97.9 before)
+     - 0
+     - -5.9 (FF, global route)
      - 0 after about 10 passes
      - not routed
      - 53.7% utilization placed

@@ -16,7 +16,7 @@ edge.
 
 The design is **not signed off**. Run route-1 reached global routing with no overflow and was stopped in detailed
 routing (16,244 violations after three passes), so no routed database, GDS or whole sign-off run exists, and every
-check that needs them stands in `signoff/pending`. Trial grt-7, the committed floorplan, reached global routing only.
+check that needs them stands in `signoff/pending`. Trial grt-7, the committed floorplan, reached the start of detailed routing.
 Bench figures come from commit `0af1fd9` onward (`make verify`), layout figures from run route-1 (RTL `0306ff4`, flow
 `11abfcf`, one corner per session) unless the row names another run; the records are in `runs/`.
 
@@ -45,6 +45,7 @@ Bench figures come from commit `0af1fd9` onward (`make verify`), layout figures 
 | global routing overflow | none | 0 after 21 passes | route-1 |
 | setup at SS and hold at FF, func, global-route parasitics | no negative slack | **-94.1 / -13.2 ps** after the repair ahead of detailed routing | route-1 |
 | global routing time and wire, committed floorplan | none set | 6.5 min, 2,137,562 um, no overflow | grt-7 |
+| setup at SS and hold at FF, func, global-route parasitics, committed floorplan | no negative slack | +0.04 / **-5.9 ps** after the repair ahead of detailed routing | grt-7 |
 | routed setup and hold, func and shift, SS and FF; IR drop; DRC; LVS; antennas | per the limits | **not routed** | `signoff/pending` |
 
 ## Running it
@@ -131,8 +132,8 @@ and M3, after three passes and 1 h 45 min, and was stopped; the committed floorp
 the first clock gate, and none of the tried trees did better (`runs/clock_trials.rst`); a tree with its top levels on
 M6 and M7 and the clock gates moved to their flops is the next step. After the clock trees the hold repair stalls on
 scan inputs in some runs (grt-7: -125.6 ps), because the flow times their setup at the `core_clk` period; the repair
-ahead of detailed routing leaves that setup out and closed hold in route-1, but with global-route parasitics setup
-still misses by 94.1 ps at SS on 14 endpoints. The synthesized size of 70,969 cells is well above the estimate of
+ahead of detailed routing leaves that setup out; on the committed floorplan (grt-7) it met setup and left hold at
+-5.9 ps at FF after rerouting. The synthesized size of 70,969 cells is well above the estimate of
 about 50,000, because the merge queues and link FIFOs hold about twice the planned flops.
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.

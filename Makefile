@@ -51,13 +51,15 @@ cts:
 grt:
 	$(ORFS) grt
 
-route final: FLOW_THREADS = $(ROUTE_THREADS)
-
+# Routing and the final stage run at ROUTE_THREADS, the stages before them
+# at FLOW_THREADS, also when one command builds them all
 route:
-	$(ORFS) route
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) route
 
 final:
-	$(ORFS) finish
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply

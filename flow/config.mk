@@ -66,10 +66,11 @@ export HOLD_SLACK_MARGIN      = 5
 
 # Routing. The first global route may end with overflow and still write its
 # congestion report; the stage's later incremental routes stop on any.
-# Detailed routing stops after 30 passes, when it has either converged or
-# shows where it cannot.
+# Detailed routing stops after 8 passes: route-1 took 30 to 40 minutes a
+# pass at first, and the stage has to end within a working session even where
+# it has not converged; what is left is listed from 5_route_drc.rpt.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 30
+export DETAILED_ROUTE_END_ITERATION = 8
 export PRE_DETAIL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_layers.tcl
 

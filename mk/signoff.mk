@@ -15,7 +15,8 @@ $(FLOW_RESULTS)/1_2_yosys.v:
 	$(ORFS) synth
 
 $(FINAL_ODB):
-	$(ORFS) finish
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) finish
 
 signoff-run: $(FINAL_ODB) $(FLOW_BUILD)/synth.v
 	mkdir -p $(SIGNOFF_OUT)

@@ -8,7 +8,9 @@ grt-7 is that flow with the centre macros beside the middle channel, as committe
 in the ``func`` mode, 5% derates (10% on the SRAMs), uncertainty and placement parasitics, with ideal clocks up to
 placement and propagated after the clock trees; route-1 and grt-7 also give them with global-route parasitics. Hold is
 the same session's hold slack. Global routing and the trials that led to it are in :doc:`route` and :doc:`route1`.
-Detailed routing was started once (route-1) and stopped, so no run has a DRC count yet.
+Route-1's detailed routing was stopped; route-2 carried grt-7's database through detailed routing (at ten threads,
+flow of ``060ba57``), the final stage and a whole sign-off run (:doc:`route2`). Its WNS, TNS and hold are the sign-off's,
+with extracted parasitics, and its DRC column is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +95,13 @@ Detailed routing was started once (route-1) and stopped, so no run has a DRC cou
      - not routed
      - 53.7% utilization placed
      - :doc:`route1`
+   * - route-2
+     - ``0306ff4``
+     - routed, GDS, whole sign-off run
+     - -78.0 (extracted)
+     - -1,943
+     - -12.1 (FF, extracted)
+     - 0 (grt-7)
+     - 2 (router); deck: 272 M6.W.2 and 37 V7.M7.EN.1 markers
+     - 98,872 cells, 14,628 um2, 56.4% utilization, SLVT 8.8%
+     - :doc:`route2`

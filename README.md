@@ -5,48 +5,58 @@ cell memory while the header crosses the die-to-die link to be rewritten, takes 
 forwarded-clock clusters, and joins header and payload by byte rotation on a 512-bit egress bus to the MAC. It is one flat
 ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
-![placed block](runs/place/placed.png)
+![routed block](runs/route/final.png)
 
-The picture is the placed block of trial grt-7, which the committed scripts build: cluster receivers and aligner in the
+The picture is the routed block of run route-2, which the committed scripts build: cluster receivers and aligner in the
 west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a channel that runs
 straight across the core, the 16 data macros in four slice groups with their channels, and the merge toward the east
-edge.
+edge. The placed block is in `runs/place/placed.png`.
 
 ## Targets and results
 
-The design is **not signed off**. Run route-1 reached global routing with no overflow and was stopped in detailed
-routing (16,244 violations after three passes), so no routed database, GDS or whole sign-off run exists, and every
-check that needs them stands in `signoff/pending`. Trial grt-7, the committed floorplan, reached the start of detailed routing.
-Bench figures come from commit `0af1fd9` onward (`make verify`), layout figures from run route-1 (RTL `0306ff4`, flow
-`11abfcf`, one corner per session) unless the row names another run; the records are in `runs/`.
+The design is **not signed off**. Run route-2 is the first routed block: detailed routing converged to two violations,
+the final stage wrote the GDS, and one whole `make signoff` ran to its verdict in every mode and corner (55 minutes,
+`runs/route2/signoff.txt`). It misses on setup and hold, port-register clock skew, clock and scan-input slew, five
+scan-in port buffers, two router and 309 deck markers, and the `core_clk` skew and insertion limits; each stands in
+`signoff/pending` with its figure. Bench figures come from commit `0af1fd9` onward (`make verify`, and the same checks
+inside the route-2 sign-off run), layout and timing figures from run route-2 (RTL `0306ff4`, flow `060ba57`, grt-7's
+database up to global routing) unless the row names another run; the records are in `runs/`, and `runs/signoff.csv`
+holds route-2's recorded figures.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, `make verify` |
+| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, `make verify`, route-2 sign-off |
 | header-buffer read to first egress beat, no contention | at most 7 cycles | 7 | `make latency-check` |
-| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, `make verify` |
+| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, route-2 sign-off |
 | phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass | `test=phase +phase=0..7` |
 | bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts` |
-| line and branch coverage | 90% each | 99.56%, 99.37% | `make verify` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | `make verify`, default draw (3 survivors below) |
-| control outputs after each reset, four-state | none unknown | none | `make reset-x` |
-| scan shift through all 16 chains | every chain | 16 of 16, 19,015 flops | `make scan-ci`, placed netlist of grt-7 |
-| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,969 | `synth_stat.txt`, place-4 |
-| starting utilization | 52% | 54.0% placed | route-1 |
-| SLVT share | at most 32% of cells | 9.0% (8,700 of 97,165) after the trees | `make layout-check`, route-1 |
-| M7 reservation | a third of the tracks | 2,025 of 6,075 across the core | `make layout-check`, cts-1 |
-| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, cts-1 |
-| core_clk skew, SS / FF | at most 80 ps | **170.5 / 128.3 ps** | `make clock-report`, route-1 after the trees |
-| core_clk insertion, SS / FF | at most 350 ps | **382 to 553 / 260 to 388 ps** | `make clock-report`, route-1 after the trees |
-| capture flops per cluster, spread | within 25 ps | 5.9 to 9.0 ps (SS), 4.8 to 8.5 ps (FF) | `make capture-report`, route-1 after the trees |
-| capture insertion, SS / FF | 120 to 200 ps | 184.5 to 193.6 / 130.6 to 139.1 ps | `make capture-report`, route-1 after the trees |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 65.7 ps, hold 377.5 ps worst | `make capture-report`, route-1 after the trees |
-| setup and hold, both corners, scan_en free, after the clock trees | no negative slack | -0.1 / +4.3 ps | route-1, placement parasitics |
-| global routing overflow | none | 0 after 21 passes | route-1 |
-| setup at SS and hold at FF, func, global-route parasitics | no negative slack | **-94.1 / -13.2 ps** after the repair ahead of detailed routing | route-1 |
-| global routing time and wire, committed floorplan | none set | 6.5 min, 2,137,562 um, no overflow | grt-7 |
-| setup at SS and hold at FF, func, global-route parasitics, committed floorplan | no negative slack | +0.04 / **-5.9 ps** after the repair ahead of detailed routing | grt-7 |
-| routed setup and hold, func and shift, SS and FF; IR drop; DRC; LVS; antennas | per the limits | **not routed** | `signoff/pending` |
+| line and branch coverage | 90% each | 99.56%, 99.37% | route-2 sign-off, `make verify` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | route-2 sign-off, default draw (3 survivors below) |
+| gate-level bench on the synthesized and final netlists | every run passes | pass | route-2 sign-off (`gatesim`) |
+| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass | route-2 sign-off (`equiv`, `rtl`) |
+| control outputs after each reset, four-state | none unknown | none | `make reset-x`, route-2 |
+| scan shift through all 16 chains | every chain | 16 of 16, 19,015 flops | `make scan-shift`, final netlist of route-2 |
+| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 | route-2 sign-off (`size`) |
+| utilization, final | 52% at the start | 56.4%, 98,872 cells, 14,628 um2 | route-2 sign-off (`placement`) |
+| SLVT share | at most 32% of cells | 8.8% (8,672 of 98,872) | `make layout-check`, route-2 |
+| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, route-2 |
+| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, route-2 |
+| core_clk skew, SS / FF | at most 80 ps | **227.1 / 175.0 ps** | `make clock-report`, route-2 |
+| core_clk insertion, SS / FF | at most 350 ps | **349.9 to 577.0 / 236.3 to 411.3 ps** | `make clock-report`, route-2 |
+| capture flops per cluster, spread | within 25 ps | 2.3 to 10.4 ps (SS), 2.5 to 10.5 ps (FF) | `make capture-report`, route-2 |
+| capture insertion, SS / FF | 120 to 200 ps | **179.6 to 207.0** / 128.1 to 153.2 ps (cluster 1 over at SS) | `make capture-report`, route-2 |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 71.3 ps, hold 365.6 ps worst | `make capture-report`, route-2 |
+| setup, func / shift, SS | no negative slack | **-78.0** / +253.9 ps | route-2 sign-off (`slack`) |
+| hold, func and shift, TT / FF | no negative slack | **-5.5 / -12.1 ps** | route-2 sign-off (`slack`) |
+| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | **up to 68.4 ps (core_clk), 92.4 ps (capture flops), SS** | route-2 sign-off (`clocks`) |
+| clock-pin slew at TT | at most 60 ps | **229 ps on 58 pins** | route-2 sign-off (`clocks`) |
+| slew, Liberty limit | 320 ps | **4,927 pins over at SS, worst 572 ps** | route-2 sign-off (`electrical`) |
+| global routing overflow | none | 0 | grt-7, route-2 |
+| detailed routing violations | none | **2** (M4 spacing at macro edges) | route-2 sign-off (`routing`) |
+| DRC, the flow's KLayout deck | no new marker | **309** (M6.W.2 272, V7.M7.EN.1 37), 160 of 800 windows | route-2 sign-off (`drc`) |
+| LVS: pins, ports, opens, shorts, wells | none broken | pass | route-2 sign-off (`lvs`) |
+| static IR drop | at most 3% | 2.51% (17.5 mV) | route-2 sign-off (`ir`) |
+| power on the workload | none set | 155.3 mW (SRAMs 99.0 mW) | route-2 sign-off (`power`) |
 
 ## Running it
 
@@ -117,24 +127,34 @@ in its commit message.
 
 ## Status
 
-Done: the clock-tree stage (the builder's tree of SLVT buffers with SRAM taps by arrival, scripted forwarded-clock
-trunks that meet the capture targets at both corners), placement density and a centre floorplan under which global
-routing ends with no overflow (6.5 minutes in grt-7), timing repair with global-route parasitics ahead of detailed
-routing, the flow's final and hand-off targets, `make signoff`, sign-off entries for scan, unread reserved inputs and
-every clock-domain crossing (structure and crossings pass on the placed netlist, as do equiv, rtl and gatesim), the
-project's own checks listed above with their bad cases, coverage with the mutants and the reset and latency checks in
-CI, the integration notes, and the RTL freeze.
+Done: the flow from RTL to the routed GDS, and one whole `make signoff` on it (route-2): detailed routing converged to
+two violations in five passes (2 h 16 min at ten threads), the final stage, the hand-off views, the layout picture,
+`runs/signoff.csv`, and the project's own checks with their bad cases on the final database and netlist. LVS, grid,
+IR drop (2.51% against 3%), power, placement, macros, antenna, parasitics, corners, equivalence, RTL match, gate-level
+simulation, structure, crossings, constraints and exceptions pass on the routed block. Before that: the clock-tree
+stage (the builder's tree of SLVT buffers with SRAM taps by arrival, scripted forwarded-clock trunks), placement density
+and the centre floorplan under which global routing ends with no overflow, timing repair with global-route parasitics
+ahead of detailed routing, coverage with the mutants and the reset and latency checks in CI, the integration notes, and
+the RTL freeze.
 
-Open: detailed routing, fill, the GDS, the hand-off views and a whole `make signoff` run; `runs/signoff.csv` is not
-recorded. Detailed routing of route-1 (the floorplan before the centre channel) left 16,244 violations, mostly on M2
-and M3, after three passes and 1 h 45 min, and was stopped; the committed floorplan has not been detail-routed.
-`core_clk` misses its skew and insertion limits (figures above): the builder's tree spends about 250 ps at SS before
-the first clock gate, and none of the tried trees did better (`runs/clock_trials.rst`); a tree with its top levels on
-M6 and M7 and the clock gates moved to their flops is the next step. After the clock trees the hold repair stalls on
-scan inputs in some runs (grt-7: -125.6 ps), because the flow times their setup at the `core_clk` period; the repair
-ahead of detailed routing leaves that setup out; on the committed floorplan (grt-7) it met setup and left hold at
--5.9 ps at FF after rerouting. The synthesized size of 70,969 cells is well above the estimate of
-about 50,000, because the merge queues and link FIFOs hold about twice the planned flops.
+Open, each with its figure in `signoff/pending` and `runs/route2.rst`:
+
+- Timing after extraction: setup -78.0 ps at SS (156 endpoints), hold -12.1 ps at FF and -5.5 ps at TT, slew over
+  Liberty's 320 ps on 4,927 pins at SS (long scan-chain links), five scan-in ports without a buffer. The ECO stage
+  `flow/eco.tcl` is written for this (repair on the routed database with extracted parasitics, then rerouting only the
+  touched nets); a run of its repair alone on route-2 left setup +1.5 ps and hold +5.0 ps with placement estimates on
+  the changed nets. It is not yet part of `make route`, and its rerouting has not been run to the end.
+- Deck: 272 M6.W.2 and 37 V7.M7.EN.1 markers on the rows of the M8 supply straps, most likely from the M5 to M8 supply
+  via stacks (`flow/pdn.tcl`); two M4 spacing violations of the router at macro edges.
+- `core_clk` skew 227.1 / 175.0 ps and insertion up to 577 / 411 ps at SS / FF against 80 and 350 ps. The builder's
+  tree spends about 250 ps at SS before the first clock gate, and none of the tried trees did better
+  (`runs/clock_trials.rst`); a tree with its top levels on M6 and M7 and the clock gates moved to their flops is the next
+  step. Port registers sit up to 68.4 ps (`core_clk`) and 92.4 ps (capture flops) from their clock's mean arrival at SS
+  against 47.1, 58 clock pins have over 60 ps of slew at TT, and cluster 1's capture insertion reaches 207 ps at SS.
+- After the clock trees the hold repair stalls on scan inputs in some runs (grt-7: -125.6 ps), because the flow times
+  their setup at the `core_clk` period; the repair ahead of detailed routing leaves that setup out and closes it.
+- The synthesized size of 70,945 cells is well above the estimate of about 50,000, because the merge queues and link
+  FIFOs hold about twice the planned flops.
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.
 

@@ -304,6 +304,7 @@ on which only M6 runs east and west, and global routing sent about 2,000 nets fa
 Placement runs at a target density of 0.33. The cells fill only about a quarter of the area between the macros, and at
 0.55 the placer packed the channels so full that global routing overflowed at their mouths. The flow repairs timing once
 more with global-route parasitics before detailed routing.
+On this floorplan detailed routing converged to two violations in five passes (run route-2, 2 h at ten threads).
 
 .. list-table:: Pins
    :header-rows: 1

@@ -84,7 +84,9 @@ crossings and goals passed outright; frozen, rebuilt, levels and faults had noth
    * - clocks
      - port registers off their clock's mean arrival by more than 47.1 ps: ``core_clk`` up to 68.4 ps at SS (268 of
        1,668), the capture flops of each cluster 62.6 to 92.4 ps at SS; clock-pin slew at TT up to 229 ps on 58 pins
-       against 60
+       against 60. The mean is taken over all of a clock's sinks: the trunk leaves the capture flops at 179 to 198 ps on
+       average (within their 120 to 200 ps window), while each cluster's other 340 to 532 sinks, the FIFO entries,
+       average 253 to 307 ps at SS (sink arrivals in the sign-off's ``timing/func/SS/sta.tsv``)
    * - electrical
      - slew over Liberty's 320 ps on 4,927 pins at SS (128 at TT, 107 at FF), mostly scan inputs on long chain links,
        worst 572 ps; ``scan_in[8]`` and ``scan_in[12]`` to ``scan_in[15]`` reach logic with no port buffer

@@ -75,8 +75,10 @@ takes about 40 minutes on 15 cores.
     make signoff
 
 rebuilds the block from the checkout to the routed GDS (`make final`), runs the whole sign-off
-(`signoff run signoff/pru.toml`, modes `func` and `shift` at SS and FF), then the project's own checks on the same
-database, and each own check once on a bad input. Run it with `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`.
+(`signoff run signoff/pru.toml`, modes `func` and `shift` at SS, TT and FF), then the project's own checks on the same
+database, and each own check once on a bad input. It exits with an error while any check misses. Run it with
+`SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`. In route-2 the route stage took 2 h 16 min at ten threads
+(about 42 GB at its peak) and the sign-off run 55 minutes.
 `make handoff` writes the hand-off views to `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 both SDC files and the header link pin order.
 

@@ -87,9 +87,12 @@ if {$need_setup || $need_hold} {
   # builds its trees from the global routes kept in the database, which no
   # longer match the routed wires (RSZ-0074). Threshold swaps, sizing and pin
   # swaps serve setup; hold buffers go in as usual.
-  # Slew and capacitance first: after routing, long scan connections break the
-  # SDC's transition limit at SS
-  repair_design -verbose
+  # Slew and capacitance first: after routing, long scan connections break
+  # Liberty's transition limit at SS. PRU_ECO_SLEW = 0 leaves this out, which
+  # keeps the rerouting small (route-2: 2,346 nets against 17,797).
+  if {![info exists ::env(PRU_ECO_SLEW)] || $::env(PRU_ECO_SLEW)} {
+    repair_design -verbose
+  }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -max_iterations 5000 -skip_buffer_removal -sequence "vt_swap,sizeup,swap" -verbose
   detailed_placement

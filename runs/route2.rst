@@ -119,7 +119,18 @@ cells changed, and lets detailed routing route those nets with the rest left in 
 it builds its trees from the global routes kept in the database, which no longer match the routed wires (it stopped
 with RSZ-0074 on a net of the data array's output registers).
 
+Three trials ran on copies of route-2's routed database, none of which reached a routed result.
+
 A run of its repair alone on route-2's routed database, in a separate session that writes nothing, read the same
 setup and hold as the sign-off (-78.04 ps at SS, -12.08 ps at FF). Repair fixed 1,485 slew violations with 2,404
 buffers, resized 32 cells and inserted 660 hold buffers, and left setup at +1.47 ps and hold at +5.00 ps with
 placement estimates on the changed nets. It changed 8,000 cells and 17,797 nets, 14,675 of which had wires to remove.
+
+With the slew repair, the stage in the flow (``make route`` on a copy, ``PRE_FILLCELL_TCL`` set on the command line)
+spent over 20 minutes in the global router's incremental step on those 17,797 nets, single-threaded in maze routing,
+and was stopped. Without it (``PRU_ECO_SLEW=0``), repair met setup (+0.14 ps) by 59 threshold swaps, 6 upsizes and 8 pin
+swaps and hold (+5.0 ps) by 450 buffers, all with placement estimates on the changed nets; 1,225 cells and 2,346 nets
+changed, of which 1,252 had wires to remove, and the incremental global route took under a minute. Its detailed routing
+then ran in the same session and was killed by the kernel for lack of memory at 20% of its first pass (46.4 GB of the
+machine's 47; the full route peaked at 42 GB), since that session also holds the extracted parasitics, the timer and
+the global router. The next version writes the repaired database and routes it in a session of its own.

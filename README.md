@@ -145,7 +145,9 @@ Open, each with its figure in `signoff/pending` and `runs/route2.rst`:
   Liberty's 320 ps on 4,927 pins at SS (long scan-chain links), five scan-in ports without a buffer. The ECO stage
   `flow/eco.tcl` is written for this (repair on the routed database with extracted parasitics, then rerouting only the
   touched nets); a run of its repair alone on route-2 left setup +1.5 ps and hold +5.0 ps with placement estimates on
-  the changed nets. It is not yet part of `make route`, and its rerouting has not been run to the end.
+  the changed nets. It is not yet part of `make route`: with the slew repair its incremental global route of 17,797
+  nets ran over 20 minutes and was stopped, and without it the detailed routing in the same session ran out of memory
+  (46.4 GB) in its first pass, so it has not produced a routed database (`runs/route2.rst`).
 - Deck: 272 M6.W.2 and 37 V7.M7.EN.1 markers on the rows of the M8 supply straps, most likely from the M5 to M8 supply
   via stacks (`flow/pdn.tcl`); two M4 spacing violations of the router at macro edges.
 - `core_clk` skew 227.1 / 175.0 ps and insertion up to 577 / 411 ps at SS / FF against 80 and 350 ps. The builder's

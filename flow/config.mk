@@ -72,6 +72,11 @@ export HOLD_SLACK_MARGIN      = 5
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 8
 export PRE_DETAIL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_repair.tcl
+# Margins of the repair with global-route parasitics (slew in percent,
+# setup and hold in ps); flow/grt_repair.tcl gives the losses they cover
+export PRU_GRT_SLEW_MARGIN          = 20
+export PRU_GRT_SETUP_MARGIN         = 30
+export PRU_GRT_HOLD_MARGIN          = 15
 export PRE_GLOBAL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_layers.tcl
 
 # Timing was repaired at both corners after the clock trees (setup +0.6 ps).

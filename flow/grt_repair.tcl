@@ -27,7 +27,21 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Route-2 lost 78 ps of setup at SS and 17 ps of hold at FF between these
+# parasitics and the routed ones, and had 4,927 pins over Liberty's 320 ps
+# slew at SS: scan flops' QN outputs driving functional loads and the next
+# scan input over long wires (worst 572 ps), the worst setup path among
+# them. So slew and capacitance are repaired here with the global routes,
+# with a margin, and setup and hold with margins that cover that loss.
+set ::env(SLEW_MARGIN) $::env(PRU_GRT_SLEW_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $::env(PRU_GRT_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(PRU_GRT_HOLD_MARGIN)
+
 global_route -start_incremental
+repair_design_helper
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 repair_timing_helper -max_iterations 5000
 detailed_placement
 

@@ -23,8 +23,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 1.6 \
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 \
   -pitch $pitch -offset [expr {$centre - 2.4}]
 
-# M8 every 40 rows
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# M8 every 40 rows. The M5 to M8 stacks leave M6 pads as tall as the M8
+# strap is wide, and the deck's M6.W.2 allows M6 at most 0.64 um tall. At
+# 1.6 um each of route-2's 2,622 stacks had a 1.536 um pad (272 M6.W.2
+# markers on the 160 windows the deck ran on). At 0.6 um the strap centres
+# stay where they were.
+add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 4.8 -pitch 10.8 -offset 3.2
 
 # Via stacks. The default cut arrays between M6 and M7 and between M8 and M9
 # break the deck's cut spacing, so those get their own pitch.

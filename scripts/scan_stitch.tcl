@@ -93,14 +93,25 @@ dict for {key insts} $groups {
   }
 }
 
-# The net behind an input port's buffer, if placement put one there
+# The net behind an input port's buffer. Placement buffers only the ports
+# that have loads, so a scan input without one gets its own here (route-2
+# had scan_in[8] and scan_in[12] to scan_in[15] straight into logic); it is
+# placed beside its pin below.
 proc port_net {name} {
   set net [[$::block findBTerm $name] getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     return [[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  return $net
+  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_[regsub -all {\W} $name _]"]
+  set inner [odb::dbNet_create $::block "[$buffer getName]_y"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  return $inner
 }
 
 # The last flop drives the scan output through a buffer in place of its tie cell
@@ -215,10 +226,15 @@ dict for {index order} $chains {
     set x [free_track $middle]
     place_pin -pin_name $port -layer M5 -location [list [expr {$x / $micron}] 0.0] \
       -pin_size {0.024 0.240} -force_to_die_boundary
+    dict set pin_x $port $x
   }
 
-  # The scan output buffer goes beside its pin
+  # The scan input and output buffers go beside their pins
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  $buffer setLocation [dict get $pin_x "scan_in\[$index\]"] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
   set buffer [[driver_of [[$block findBTerm "scan_out\[$index\]"] getNet]] getInst]
-  $buffer setLocation $x [[$block getCoreArea] yMin]
+  $buffer setLocation [dict get $pin_x "scan_out\[$index\]"] [[$block getCoreArea] yMin]
   $buffer setPlacementStatus PLACED
 }

@@ -369,7 +369,8 @@ The power grid has M1 and M2 rails on every row, M9 straps running north to sout
 the block's supply pins, and via stacks from M9 down to the rails. Over the SRAMs, M5 straps pick up the macros' M4 supply
 pins and connect up to M8. No grid via lands on M7 inside a reserved stripe. The M9 straps come in VDD and VSS pairs
 every 10.8 um, three to a stripe period, and the pair over each stripe carries no via stack, so a rail is fed every 10.8
-or 21.6 um. M8 straps are every 10.8 um (40 rows). The limit is 3% of the supply on each of VDD and VSS, about 20 mV. The
+or 21.6 um. M8 straps are every 10.8 um (40 rows) and 0.6 um wide: an M5 to M8 stack leaves an M6 pad as tall as the
+strap is wide, and M6 may be at most 0.64 um tall (deck rule M6.W.2; route-2's 1.6 um straps broke it at every stack). The limit is 3% of the supply on each of VDD and VSS, about 20 mV. The
 macros draw 16 x 1.4 + 6 x 0.4 + 2 x 0.9 = 26.6 mW. If the cells draw as much again, the VDD rails carry about 38 mA
 over 42,000 um2 / 0.54 um = 78,000 um of rail, 0.49 uA per um. With M1 and M2 in parallel at about 28 ohm per um, a
 21.6 um span fed at both ends drops 0.49 uA x 28 ohm x 21.6 x 21.6 / 8 = 0.8 mV, so the rails take little of the budget

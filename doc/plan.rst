@@ -453,9 +453,12 @@ band. The header buffer macros face clusters 1 and 2 from the east, so each segm
 band, south from clusters 0 and 1 and north from clusters 2 and 3. The clock script sets each segment's length in four
 rounds of placement estimates at both corners, legalizing each round, so that the nominal insertion (derates taken out)
 lies midway between the latest at SS and the earliest at FF at 160 ps; the clock report then checks insertion and spread
-for every cluster on the routed block. The cluster's other flops (FIFO entries, write pointer, read-pointer
-synchronizer) hang on the end of the trunk, so the half-cycle path from the capture flops into the FIFO sees little
-skew.
+for every cluster on the routed block. The cluster's other flops (write pointer, read-pointer synchronizer) hang on the
+end of the trunk. The FIFO entries sit behind four clock gates per cluster, whose trees the builder makes and which add
+about 100 ps at SS, so the gates' leaf driver hangs on the start of the segment: the entries then see about the capture
+flops' insertion, the half-cycle path from the capture flops into the FIFO sees little skew, and the capture flops lie
+near their clock's mean sink arrival (4 to 13 ps from it at SS in trial rx-1, against 83 to 116 ps with the gates on
+the trunk's end in clean-1's clock-tree stage).
 
 core_clk
 ~~~~~~~~

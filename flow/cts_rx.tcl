@@ -4,8 +4,12 @@
 # both, so the 120 to 200 ps window holds at both corners only with part of
 # the insertion in wire (plan, forwarded-clock trees). Each cluster gets a
 # buffer at its pin, a second one a segment away, and leaf buffers
-# back beside the flops, with the clock gates of the FIFO entries on the
-# trunk's end. The trees below those gates stay as the builder made them.
+# back beside the flops. The trees below the FIFO entries' clock gates stay
+# as the builder made them and add about 100 ps at SS, so the gates' leaf
+# hangs on the segment's start and the flops' leaves on its end: on the
+# trunk's end (route-2) the capture flops were 63 to 92 ps early against
+# the cluster's mean sink arrival, at the segment's start 4 to 13 ps
+# (trial rx-1 on clean-1's placement, SS).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -66,23 +70,31 @@ foreach n {0 1 2 3} {
     }
   }
 
-  # Leaf groups of capture flops and of the rest, each by height
+  # Leaf groups of capture flops, other flops and clock gates, each by height
   set capture {}
   set other {}
+  set gates {}
   foreach iterm $sinks {
     set inst [$iterm getInst]
     lassign [pru_centre $inst] x y
     if {[string match SDFL* [[$inst getMaster] getName]]} {
       lappend capture [list $y $iterm]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [list $y $iterm]
     } else {
       lappend other [list $y $iterm]
     }
   }
   set trunk_net [odb::dbNet_create $block "rx_trunk${n}_end"]
   $trunk_net setSigType CLOCK
+  set middle [odb::dbNet_create $block "rx_trunk${n}_segment"]
+  $middle setSigType CLOCK
   set leaf 0
   set leaf_ys {}
-  foreach group [list $capture $other] {
+  foreach group [list $capture $other $gates] driver_net [list $trunk_net $trunk_net $middle] {
+    if {![llength $group]} {
+      continue
+    }
     set group [lsort -integer -index 0 $group]
     set count [expr {max(1, round(double([llength $group]) / $leaf_size))}]
     for {set k 0} {$k < $count} {incr k} {
@@ -102,7 +114,7 @@ foreach n {0 1 2 3} {
         incr sy $y
       }
       set size [expr {$last - $first + 1}]
-      [$buffer findITerm A] connect $trunk_net
+      [$buffer findITerm A] connect $driver_net
       [$buffer findITerm Y] connect $net
       $buffer setLocation [expr {$sx / $size}] [expr {$sy / $size}]
       $buffer setPlacementStatus PLACED
@@ -117,8 +129,6 @@ foreach n {0 1 2 3} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set near [odb::dbInst_create $block $trunk_cell "rx_trunk${n}_pin"]
   set far [odb::dbInst_create $block $trunk_cell "rx_trunk${n}_far"]
-  set middle [odb::dbNet_create $block "rx_trunk${n}_segment"]
-  $middle setSigType CLOCK
   [$near findITerm A] connect $port_net
   [$near findITerm Y] connect $middle
   [$far findITerm A] connect $middle
@@ -128,8 +138,8 @@ foreach n {0 1 2 3} {
   $near setPlacementStatus PLACED
   $far setPlacementStatus PLACED
   lappend ::pru_trunks [list $n $far $x $y [lmap item $capture {lindex $item 1}]]
-  puts [format "cts_rx: rx_fclk%d, %d builder buffers removed, %d capture and %d other sinks on %d leaves" \
-    $n [llength $buffers] [llength $capture] [llength $other] $leaf]
+  puts [format "cts_rx: rx_fclk%d, %d builder buffers removed, %d capture, %d other and %d clock-gate sinks on %d leaves" \
+    $n [llength $buffers] [llength $capture] [llength $other] [llength $gates] $leaf]
 }
 
 # Segment length per cluster, so that the capture flops sit in the middle of

@@ -42,7 +42,13 @@ repair_design_helper
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper -max_iterations 5000
+repair_timing_helper -setup -max_iterations 5000
+# Hold in three passes. In clean-1 the first three passes (1,340 iterations)
+# took the shortfall against the margin from 5,514 to 99 ps; the fourth
+# added 3,851 buffers for 4 ps more and a fifth had begun, well past
+# -max_iterations, when the run was stopped. One endpoint at -9.5 ps did not
+# move in any pass.
+repair_timing_helper -hold -max_passes 3
 detailed_placement
 
 # The rerouted nets may leave overflow, which detailed routing then has to

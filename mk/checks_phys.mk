@@ -35,7 +35,7 @@ define phys_both
 	test $$slow = 0 -a $$fast = 0
 endef
 
-.PHONY: clock-report capture-report layout-check clock-report-case capture-report-case layout-check-case checks-phys
+.PHONY: clock-report capture-report layout-check rx-arrival-report clock-report-case capture-report-case layout-check-case checks-phys
 
 # Insertion and skew of every tree at SS and FF
 clock-report:
@@ -52,6 +52,13 @@ layout-check:
 	echo "layout: $(ODB) $(call phys_verdict,$(PHYS_OUT)/layout.log,LAYOUT)" | tee $(PHYS_OUT)/layout.txt; \
 	grep -E '^  ' $(PHYS_OUT)/layout.log; \
 	exit $$status
+
+# Forwarded-clock sink arrivals against each tree's mean, at SS and FF (a report)
+rx-arrival-report:
+	@mkdir -p $(PHYS_OUT)
+	@$(call phys_corner,report_rx_arrival.tcl,$(ODB),$(PHYS_SDC),SS,$(SPEF_SS)) > $(PHYS_OUT)/rx_arrival_ss.log 2>&1
+	@$(call phys_corner,report_rx_arrival.tcl,$(ODB),$(PHYS_SDC),FF,$(SPEF_FF)) > $(PHYS_OUT)/rx_arrival_ff.log 2>&1
+	@grep -h -E '^rx_fclk' $(PHYS_OUT)/rx_arrival_ss.log $(PHYS_OUT)/rx_arrival_ff.log
 
 checks-phys: clock-report capture-report layout-check
 

@@ -84,6 +84,38 @@ proc serpentine {insts} {
   return $ordered
 }
 
+# Flops behind one clock gate (or on the ungated clock net) get one subtree
+# from the clock-tree builder, and the trees of different nets can be 200 ps
+# apart at SS. A scan link is a few um of wire with no logic, so a link
+# between two nets' flops misses hold by that skew. Each net's flops are
+# therefore kept together, the nets visited by their centres and each net's
+# flops in a serpentine.
+proc gated_serpentine {insts} {
+  set by_net {}
+  foreach inst $insts {
+    dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set band [expr {8.0 * $::micron}]
+  set keyed {}
+  dict for {net members} $by_net {
+    set sx 0
+    set sy 0
+    foreach inst $members {
+      lassign [centre_of $inst] x y
+      incr sx $x
+      incr sy $y
+    }
+    set x [expr {$sx / [llength $members]}]
+    set row [expr {int($sy / [llength $members] / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [lindex $item 2]]
+  }
+  return $ordered
+}
+
 # Scan flops by clock and edge
 set groups {}
 foreach inst [$block getInsts] {
@@ -173,8 +205,8 @@ dict for {key chain_ports} $chain_plan {
     # North through the west half of the share and back south through the
     # east half, so that both ends are near the scan ports on the south edge
     set half [expr {[llength $share] / 2}]
-    set order [concat [serpentine [lrange $share 0 [expr {$half - 1}]]] \
-      [lreverse [serpentine [lrange $share $half end]]]]
+    set order [concat [gated_serpentine [lrange $share 0 [expr {$half - 1}]]] \
+      [lreverse [gated_serpentine [lrange $share $half end]]]]
 
     set previous [port_net "scan_in\[$index\]"]
     foreach inst $order {

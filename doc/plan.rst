@@ -715,6 +715,10 @@ synchronizer flops were left plain.
 
 Cluster 3 carries the reserved bits [511:464] of the header word, which no logic reads, so synthesis removes 48 of its
 capture flops and their FIFO storage. The longest chain sets the shift time, 2,369 cycles at 5 ns or 11.8 us per load.
-Each chain runs north from its scan-in pin and back south, so both ends lie above its own pins on the south edge. The
+Each chain runs north from its scan-in pin and back south, so both ends lie above its own pins on the south edge. Within
+each half of its share the flops of one clock net (a clock gate's output or the ungated net) are taken together, the nets
+in a serpentine of 8 um bands by their centres and each net's flops in the same serpentine, so that a scan link, which
+has almost no wire delay, joins two flops of one clock subtree (trial scan-2: links 5.0 um on average, clock arrivals
+1.7 ps apart). Each scan input drives a buffer beside its pin. The
 reset synchronizers' flops keep their own reset pins and stay out of the chains, and no chain ends on a synchronizer's first stage. In ``test_mode`` the
 synchronized resets are held inactive, and ``scan_en`` enables every clock gate through its test enable.

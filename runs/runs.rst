@@ -10,7 +10,9 @@ placement and propagated after the clock trees; route-1 and grt-7 also give them
 the same session's hold slack. Global routing and the trials that led to it are in :doc:`route` and :doc:`route1`.
 Route-1's detailed routing was stopped; route-2 carried grt-7's database through detailed routing (at ten threads,
 flow of ``060ba57``), the final stage and a whole sign-off run (:doc:`route2`). Its WNS, TNS and hold are the sign-off's,
-with extracted parasitics, and its DRC column is the router's count.
+with extracted parasitics, and its DRC column is the router's count. Clean-1, route-3 and scan-2 came after
+route-2 (:doc:`clean1`): each reached global routing and the repair ahead of detailed routing with the flow of the
+commit named, at seven threads up to global routing except route-3's clock trees (four).
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +107,33 @@ with extracted parasitics, and its DRC column is the router's count.
      - 2 (router); deck: 272 M6.W.2 and 37 V7.M7.EN.1 markers
      - 98,872 cells, 14,628 um2, 56.4% utilization, SLVT 8.8%
      - :doc:`route2`
+   * - clean-1
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``129bb13``; stopped in the hold repair ahead of detailed routing
+     - +29.1 (global route, after setup repair; -57.3 before)
+     - not read
+     - -9.5 (FF, global route, repair stopped)
+     - 0
+     - not routed
+     - not read
+     - :doc:`clean1`
+   * - route-3
+     - ``0306ff4``
+     - rx-1's clock trees, repair of ``e10d6cd``; stopped in the hold repair
+     - +31.0 (global route, after setup repair; -61.9 before)
+     - not read
+     - -15.0 (FF, global route, repair stopped)
+     - 0
+     - not routed
+     - not read
+     - :doc:`clean1`
+   * - scan-2
+     - ``0306ff4``
+     - scan chains per clock net (``ef26f9f``), global routing and the repair run alone
+     - -80.5 (global route, after the whole repair; +27.0 after its setup step)
+     - -1,170
+     - -10.6 (FF, global route)
+     - 0, 1,205,714 um of wire
+     - not routed
+     - not read
+     - :doc:`clean1`

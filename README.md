@@ -23,6 +23,14 @@ inside the route-2 sign-off run), layout and timing figures from run route-2 (RT
 database up to global routing) unless the row names another run; the records are in `runs/`, and `runs/signoff.csv`
 holds route-2's recorded figures.
 
+The flow has changed since route-2, and the changes have been run up to global routing and the repair ahead of detailed
+routing, not yet through detailed routing and sign-off (`runs/clean1.rst`): 0.6 um M8 straps for the M6.W.2 markers,
+slew repair and setup and hold margins with global-route parasitics, a buffer on every scan input, the FIFO entries'
+clock gates on the start of each forwarded-clock trunk (capture flops 4.0 to 13.4 ps from their clock's mean arrival at
+SS with placement parasitics, against 82.9 to 116.4), and the scan chains in a serpentine per clock net. The last fixes
+a sort that had ordered each chain by x alone: the scan links came to 898 mm, and with them global routing needed
+2,152,997 um (clean-1) against 1,205,714 um now (trial scan-2).
+
 | target | specification | measured | where |
 |---|---|---|---|
 | egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, `make verify`, route-2 sign-off |
@@ -77,8 +85,9 @@ takes about 40 minutes on 15 cores.
 rebuilds the block from the checkout to the routed GDS (`make final`), runs the whole sign-off
 (`signoff run signoff/pru.toml`, modes `func` and `shift` at SS, TT and FF), then the project's own checks on the same
 database, and each own check once on a bad input. It exits with an error while any check misses. Run it with
-`SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`. In route-2 the route stage took 2 h 16 min at ten threads
-(about 42 GB at its peak) and the sign-off run 55 minutes.
+`SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`. From a clean clone (run clean-1) the stages up to global
+routing took 38 minutes, and the repair ahead of detailed routing 13 minutes in trial scan-2; in route-2 detailed routing
+took 2 h 16 min at ten threads (about 42 GB at its peak) and the sign-off run 55 minutes.
 `make handoff` writes the hand-off views to `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 both SDC files and the header link pin order.
 
@@ -107,7 +116,9 @@ where something it needs is missing, and has a `-case` target that runs it on a 
 | `make floorplan-check` | macros in their regions, taps, grid | placed database |
 
 Insertion and skew are taken at each corner's nominal delays (the SDC's 5% derates taken out); slacks keep the derates.
-The SDC sets no limit on clock slew, so the clock report checks none.
+The SDC sets no limit on clock slew, so the clock report checks none. `make rx-arrival-report` is a report, not a check:
+it gives each forwarded-clock tree's mean sink arrival and its capture flops against it at SS and FF, the measure the
+sign-off's clocks level judges port registers by, so that a clock-tree trial can be judged before routing.
 
 ## RTL freeze
 
@@ -139,24 +150,42 @@ and the centre floorplan under which global routing ends with no overflow, timin
 ahead of detailed routing, coverage with the mutants and the reset and latency checks in CI, the integration notes, and
 the RTL freeze.
 
+Done in the session after route-2 (`runs/clean1.rst`): the fixes above, each judged on a trial at the stage it acts on;
+one `make signoff` from a clean clone of `129bb13` (clean-1), which ran synthesis to global routing in 38 minutes and was
+stopped in the repair ahead of detailed routing when its hold repair stopped converging; `make rx-arrival-report`.
+
 Open, each with its figure in `signoff/pending` and `runs/route2.rst`:
 
+- Issue 3's one `make signoff` from a clean checkout to its verdict has not been run to the end: clean-1 was stopped in
+  the hold repair ahead of detailed routing, and route-3 (the clock-tree change) likewise, before the scan-chain order
+  was found. The next run is that command on the current commit; with the shorter wire its detailed routing should
+  take less than route-2's 2 h 16 min, but that has not been measured.
 - Timing after extraction: setup -78.0 ps at SS (156 endpoints), hold -12.1 ps at FF and -5.5 ps at TT, slew over
-  Liberty's 320 ps on 4,927 pins at SS (long scan-chain links), five scan-in ports without a buffer. The ECO stage
+  Liberty's 320 ps on 4,927 pins at SS (long scan-chain links), five scan-in ports without a buffer. The flow now
+  buffers every scan input, keeps scan links short and repairs slew, setup (30 ps margin) and hold (15 ps) with
+  global-route parasitics; none of it has been through detailed routing yet. The ECO stage
   `flow/eco.tcl` is written for this (repair on the routed database with extracted parasitics, then rerouting only the
   touched nets); a run of its repair alone on route-2 left setup +1.5 ps and hold +5.0 ps with placement estimates on
   the changed nets. It is not yet part of `make route`: with the slew repair its incremental global route of 17,797
   nets ran over 20 minutes and was stopped, and without it the detailed routing in the same session ran out of memory
   (46.4 GB) in its first pass, so it has not produced a routed database (`runs/route2.rst`).
-- Deck: 272 M6.W.2 and 37 V7.M7.EN.1 markers on the rows of the M8 supply straps, most likely from the M5 to M8 supply
-  via stacks (`flow/pdn.tcl`); two M4 spacing violations of the router at macro edges.
+- Deck: 272 M6.W.2 and 37 V7.M7.EN.1 markers on the rows of the M8 supply straps. The M6.W.2 cause is found (each M5
+  to M8 stack's M6 pad was 1.536 um tall against 0.64) and the straps are now 0.6 um wide; whether the V7.M7.EN.1
+  markers go with it is known only when the deck runs on a new GDS. Two M4 spacing violations of the router at macro
+  edges.
 - `core_clk` skew 227.1 / 175.0 ps and insertion up to 577 / 411 ps at SS / FF against 80 and 350 ps. The builder's
   tree spends about 250 ps at SS before the first clock gate, and none of the tried trees did better
   (`runs/clock_trials.rst`); a tree with its top levels on M6 and M7 and the clock gates moved to their flops is the next
   step. Port registers sit up to 68.4 ps (`core_clk`) and 92.4 ps (capture flops) from their clock's mean arrival at SS
-  against 47.1, 58 clock pins have over 60 ps of slew at TT, and cluster 1's capture insertion reaches 207 ps at SS.
-- After the clock trees the hold repair stalls on scan inputs in some runs (grt-7: -125.6 ps), because the flow times
-  their setup at the `core_clk` period; the repair ahead of detailed routing leaves that setup out and closes it.
+  against 47.1 (the capture flops now 4.0 to 13.4 ps in trial rx-1, placement parasitics), 58 clock pins have over
+  60 ps of slew at TT, and cluster 1's capture insertion reaches 207 ps at SS.
+- The hold repair ahead of detailed routing did not converge in clean-1 and route-3: passes of thousands of iterations
+  with the shortfall flat, on scan inputs. It is capped at three passes, which bounds their number but not their
+  length; with the scan links in one clock net at a time (trial scan-2) chain neighbours differ by 1.7 ps of clock
+  arrival on average against 15.7, and the whole repair ended in 13 minutes. It left hold -10.6 ps and, after its hold
+  buffers, setup -80.5 ps at SS on ingress inputs: their input delay is referred to `core_clk`'s mean sink arrival, the
+  capturing flops sit elsewhere on the 247 ps wide tree, and hold buffers filled the difference until setup broke. That
+  is the port-skew miss of the `core_clk` tree again (`runs/clean1.rst`).
 - The synthesized size of 70,945 cells is well above the estimate of about 50,000, because the merge queues and link
   FIFOs hold about twice the planned flops.
 

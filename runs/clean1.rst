@@ -157,18 +157,21 @@ clock pins: it drives three SRAM clock pins near y = 113 um and three clock gate
 spread over 60 um in x. The same kind of net is a likely source of route-2's 58 clock pins over 60 ps of slew at TT.
 
 The worst setup path after the repair (the repaired database read again with its global routes, SS) runs from the input
-port ``ing_data[364]`` to ``u_cell_core.u_ingress.g_slice[2].head_slice[108]`` through 15 hold buffers, eight of this
-repair's and seven of the clock-tree stage's: the port's input delay is referred to a port register's clock arrival
-(458.9 ps), the capturing flop's clock comes at a different point of the 247 ps wide ``core_clk`` tree, and the hold
-repair filled the difference until setup broke. So the ingress inputs' hold and setup windows meet only with a
-``core_clk`` tree whose port registers arrive together, which is the clocks level's port-skew miss again.
+port ``ing_data[364]`` to ``u_cell_core.u_ingress.g_slice[2].head_slice[108]`` through 15 hold buffers, all of them
+already in the clock-tree stage's database: the port's input delay is referred to ``core_clk``'s mean sink arrival
+(458.9 ps at SS), the capturing flop's clock comes at 441.9 ps on a different branch of the 247 ps wide tree, and that
+stage's hold repair filled the path. Trial scan-2b ran the same repair with a 5 ps hold margin: 589 endpoints, 951 hold
+buffers, 190 s in all, and setup -82.0 ps on the same path afterwards. So the loss after the setup step (+27.0 ps) does
+not come from this repair's hold buffers; detailed placement and the incremental global route that follow are the
+next suspects, and were not examined in this session. The ingress inputs' windows are tight in any case while their
+capturing flops sit away from ``core_clk``'s mean arrival, which is the clocks level's port-skew miss.
 
 Next
 ----
 
-- Keep the hold repair off the ingress input paths' setup (the port registers' clock arrival is the real fix), shorten
-  the SRAM tap nets of ``flow/cts_sram.tcl``, then run ``make signoff`` from a clean clone of the current commit to its
-  verdict (issue 3).
+- Find where scan-2's setup goes from +27.0 to -80.5 ps between the setup step and the end of the repair, bring the
+  ingress port registers' clock arrival toward ``core_clk``'s mean, shorten the SRAM tap nets of
+  ``flow/cts_sram.tcl``, then run ``make signoff`` from a clean clone of the current commit to its verdict (issue 3).
 - The ECO stage (``flow/eco.tcl``) for what detailed routing leaves.
 
 CI

@@ -182,10 +182,11 @@ Open, each with its figure in `signoff/pending` and `runs/route2.rst`:
 - The hold repair ahead of detailed routing did not converge in clean-1 and route-3: passes of thousands of iterations
   with the shortfall flat, on scan inputs. It is capped at three passes, which bounds their number but not their
   length; with the scan links in one clock net at a time (trial scan-2) chain neighbours differ by 1.7 ps of clock
-  arrival on average against 15.7, and the whole repair ended in 13 minutes. It left hold -10.6 ps and, after its hold
-  buffers, setup -80.5 ps at SS on ingress inputs: their input delay is referred to `core_clk`'s mean sink arrival, the
-  capturing flops sit elsewhere on the 247 ps wide tree, and hold buffers filled the difference until setup broke. That
-  is the port-skew miss of the `core_clk` tree again (`runs/clean1.rst`).
+  arrival on average against 15.7, and the whole repair ended in 13 minutes. It left hold -10.6 ps, and setup went
+  from +27.0 ps after its setup step to -80.5 ps at SS at its end, on an ingress input path that the clock-tree stage
+  had filled with 15 hold buffers (the capturing flop sits away from `core_clk`'s mean arrival, to which the input
+  delay is referred). With a 5 ps hold margin the end is the same (-82.0 ps), so the cause lies after the hold step and
+  has not been found (`runs/clean1.rst`).
 - The synthesized size of 70,945 cells is well above the estimate of about 50,000, because the merge queues and link
   FIFOs hold about twice the planned flops.
 

@@ -162,14 +162,16 @@ already in the clock-tree stage's database: the port's input delay is referred t
 (458.9 ps at SS), the capturing flop's clock comes at 441.9 ps on a different branch of the 247 ps wide tree, and that
 stage's hold repair filled the path. Trial scan-2b ran the same repair with a 5 ps hold margin: 589 endpoints, 951 hold
 buffers, 190 s in all, and setup -82.0 ps on the same path afterwards. So the loss after the setup step (+27.0 ps) does
-not come from this repair's hold buffers; detailed placement and the incremental global route that follow are the
-next suspects, and were not examined in this session. The ingress inputs' windows are tight in any case while their
+not come from this repair's hold buffers. The same run again with the worst slack read after each step (global-route
+parasitics, SS) gives +27.0 ps after the setup step, after the hold step and after detailed placement, and -82.0 ps
+after ``global_route -end_incremental``: the loss comes where the touched nets are routed again, and which nets it
+reroutes, and why they come out so much slower, was not read in this session. The ingress inputs' windows are tight in any case while their
 capturing flops sit away from ``core_clk``'s mean arrival, which is the clocks level's port-skew miss.
 
 Next
 ----
 
-- Find where scan-2's setup goes from +27.0 to -80.5 ps between the setup step and the end of the repair, bring the
+- Find why scan-2's setup goes from +27.0 to -82.0 ps at the end of the incremental global route, bring the
   ingress port registers' clock arrival toward ``core_clk``'s mean, shorten the SRAM tap nets of
   ``flow/cts_sram.tcl``, then run ``make signoff`` from a clean clone of the current commit to its verdict (issue 3).
 - The ECO stage (``flow/eco.tcl``) for what detailed routing leaves.

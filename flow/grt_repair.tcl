@@ -57,6 +57,24 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 global_connect
 
+# Until the incremental route ends, the nets that the repair touched carry
+# estimates, not routes. In trial scan-2b setup read +27.0 ps after detailed
+# placement and -82.0 ps once the touched nets were routed (a net of an
+# ingress input's hold chain went from 1.0 to 5.1 fF), so the repair runs a
+# second round on the routed nets.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_route -start_incremental
+repair_timing_helper -setup -max_iterations 5000
+repair_timing_helper -hold -max_passes 3
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair2.rpt
+global_connect
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -164,16 +164,25 @@ stage's hold repair filled the path. Trial scan-2b ran the same repair with a 5 
 buffers, 190 s in all, and setup -82.0 ps on the same path afterwards. So the loss after the setup step (+27.0 ps) does
 not come from this repair's hold buffers. The same run again with the worst slack read after each step (global-route
 parasitics, SS) gives +27.0 ps after the setup step, after the hold step and after detailed placement, and -82.0 ps
-after ``global_route -end_incremental``: the loss comes where the touched nets are routed again, and which nets it
-reroutes, and why they come out so much slower, was not read in this session. The ingress inputs' windows are tight in any case while their
+after ``global_route -end_incremental``. The worst path's report before and after shows why: inside the incremental
+session the nets that detailed placement and the repair touched carry estimates, and once routed a net of the ingress
+input's hold chain went from 1.0 to 5.1 fF, four others from about 1 to 4 to 5 fF. So the setup step's +27.0 ps was
+read on estimates.
+
+The repair now runs a second round on the routed nets (``flow/grt_repair.tcl``). On scan-2 at the committed margins
+(trial scan-2c, seven threads, 696 s in all) the first round ends as before (setup -80.5 ps, hold -10.6 ps); the second
+finds setup again at the margin on estimates (+27.0 ps, 365 cells resized), 207 endpoints under the hold margin (238
+buffers), and after its incremental route setup reads -9.7 ps (TNS -12.3 ps) and hold +12.8 ps at SS and FF with
+global-route parasitics. One pin is over Liberty's slew, the clock gate on the SRAM tap net above. The ingress inputs' windows are tight in any case while their
 capturing flops sit away from ``core_clk``'s mean arrival, which is the clocks level's port-skew miss.
 
 Next
 ----
 
-- Find why scan-2's setup goes from +27.0 to -82.0 ps at the end of the incremental global route, bring the
-  ingress port registers' clock arrival toward ``core_clk``'s mean, shorten the SRAM tap nets of
-  ``flow/cts_sram.tcl``, then run ``make signoff`` from a clean clone of the current commit to its verdict (issue 3).
+- Run ``make signoff`` from a clean clone of the current commit to its verdict (issue 3); the repair ahead of detailed
+  routing leaves about -10 ps of setup on global-route parasitics for the ECO stage or a third round.
+- Bring the ingress port registers' clock arrival toward ``core_clk``'s mean and shorten the SRAM tap nets of
+  ``flow/cts_sram.tcl``.
 - The ECO stage (``flow/eco.tcl``) for what detailed routing leaves.
 
 CI

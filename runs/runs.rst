@@ -129,7 +129,7 @@ commit named, at seven threads up to global routing except route-3's clock trees
      - :doc:`clean1`
    * - scan-2
      - ``0306ff4``
-     - scan chains per clock net (``ef26f9f``), global routing and the repair run alone (scan-2b, 5 ps hold margin: -82.0)
+     - scan chains per clock net (``ef26f9f``), global routing and the repair run alone (scan-2b, 5 ps hold margin: -82.0; scan-2c, the repair's second round: -9.7, TNS -12.3, hold +12.8)
      - -80.5 (global route, after the whole repair; +27.0 after its setup step)
      - -1,170
      - -10.6 (FF, global route)

@@ -185,9 +185,9 @@ Open, each with its figure in `signoff/pending` and `runs/route2.rst`:
   arrival on average against 15.7, and the whole repair ended in 13 minutes. It left hold -10.6 ps, and setup went
   from +27.0 ps after its setup step to -80.5 ps at SS at its end, on an ingress input path that the clock-tree stage
   had filled with 15 hold buffers (the capturing flop sits away from `core_clk`'s mean arrival, to which the input
-  delay is referred). With a 5 ps hold margin the end is the same (-82.0 ps); the slack holds at +27.0 ps through the
-  hold step and detailed placement and drops when the incremental global route ends, for a reason not yet found
-  (`runs/clean1.rst`).
+  delay is referred). The +27.0 ps had been read on estimates of the nets the repair touched, which the incremental
+  route only routes at its end; the repair now runs a second round on the routed nets, which on scan-2 leaves setup
+  -9.7 ps and hold +12.8 ps with global-route parasitics (`runs/clean1.rst`).
 - The synthesized size of 70,945 cells is well above the estimate of about 50,000, because the merge queues and link
   FIFOs hold about twice the planned flops.
 

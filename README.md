@@ -86,7 +86,7 @@ rebuilds the block from the checkout to the routed GDS (`make final`), runs the 
 (`signoff run signoff/pru.toml`, modes `func` and `shift` at SS, TT and FF), then the project's own checks on the same
 database, and each own check once on a bad input. It exits with an error while any check misses. Run it with
 `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`. From a clean clone (run clean-1) the stages up to global
-routing took 38 minutes, and the repair ahead of detailed routing 13 minutes in trial scan-2; in route-2 detailed routing
+routing took 38 minutes, and the repair ahead of detailed routing 12 minutes for both its rounds in trial scan-2c; in route-2 detailed routing
 took 2 h 16 min at ten threads (about 42 GB at its peak) and the sign-off run 55 minutes.
 `make handoff` writes the hand-off views to `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 both SDC files and the header link pin order.
@@ -182,7 +182,7 @@ Open, each with its figure in `signoff/pending` and `runs/route2.rst`:
 - The hold repair ahead of detailed routing did not converge in clean-1 and route-3: passes of thousands of iterations
   with the shortfall flat, on scan inputs. It is capped at three passes, which bounds their number but not their
   length; with the scan links in one clock net at a time (trial scan-2) chain neighbours differ by 1.7 ps of clock
-  arrival on average against 15.7, and the whole repair ended in 13 minutes. It left hold -10.6 ps, and setup went
+  arrival on average against 15.7, and the first round of the repair ended in 13 minutes. It left hold -10.6 ps, and setup went
   from +27.0 ps after its setup step to -80.5 ps at SS at its end, on an ingress input path that the clock-tree stage
   had filled with 15 hold buffers (the capturing flop sits away from `core_clk`'s mean arrival, to which the input
   delay is referred). The +27.0 ps had been read on estimates of the nets the repair touched, which the incremental

@@ -172,8 +172,8 @@ read on estimates.
 The repair now runs a second round on the routed nets (``flow/grt_repair.tcl``). On scan-2 at the committed margins
 (trial scan-2c, seven threads, 696 s in all) the first round ends as before (setup -80.5 ps, hold -10.6 ps); the second
 finds setup again at the margin on estimates (+27.0 ps, 365 cells resized), 207 endpoints under the hold margin (238
-buffers), and after its incremental route setup reads -9.7 ps (TNS -12.3 ps) and hold +12.8 ps at SS and FF with
-global-route parasitics. One pin is over Liberty's slew, the clock gate on the SRAM tap net above. The ingress inputs' windows are tight in any case while their
+buffers), and after its incremental route setup reads -9.7 ps at SS (TNS -12.3 ps) and hold +12.8 ps, the worst of SS
+and FF, with global-route parasitics. One pin is over Liberty's slew, the clock gate on the SRAM tap net above. The ingress inputs' windows are tight in any case while their
 capturing flops sit away from ``core_clk``'s mean arrival, which is the clocks level's port-skew miss.
 
 Next
@@ -190,4 +190,4 @@ CI
 
 Clean-clone runs of ``.ci/run`` with an empty HOME passed on ``a5661b4`` (scan inputs buffered), ``e10d6cd`` and
 ``ef26f9f`` (scan chains per clock net: the placed netlist shifts through all 16 chains, 19,015 flops, and the broken
-chain still fails).
+chain still fails), and ``9b0502d``.

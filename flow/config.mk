@@ -78,6 +78,14 @@ export PRU_GRT_SLEW_MARGIN          = 20
 export PRU_GRT_SETUP_MARGIN         = 30
 export PRU_GRT_HOLD_MARGIN          = 15
 export PRE_GLOBAL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_layers.tcl
+# ECO stage on the routed database, ahead of the filler cells: repair with
+# extracted parasitics at both corners, then detailed routing of the touched
+# nets only (flow/eco.tcl). The fill step erases the detailed placement
+# padding, so it goes under a name of its own.
+export PRE_FILLCELL_TCL             = $(PRU_ROOT)/flow/eco.tcl
+export PRU_DETAIL_PAD               = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+export PRU_ECO_SETUP_MARGIN         = 5
+export PRU_ECO_HOLD_MARGIN          = 5
 
 # Timing was repaired at both corners after the clock trees (setup +0.6 ps).
 # Repair with global-route parasitics reached 18,000 of 101,000 nets in 20

@@ -8,7 +8,7 @@
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 # The fill step erases the variables of earlier stages, so the flow passes
-# the detailed placement padding and the hold margin under its own names
+# the detailed placement padding under a name of its own
 set_placement_padding -global -left $::env(PRU_DETAIL_PAD) -right $::env(PRU_DETAIL_PAD)
 
 # The same flow-only exception as ahead of detailed routing: scan inputs
@@ -74,8 +74,8 @@ set spef $::env(RESULTS_DIR)/5_eco_routed.spef
 pru_eco_extract $spef
 pru_eco_report "before"
 
-set setup_margin 0
-set hold_margin $::env(PRU_HOLD_MARGIN)
+set setup_margin $::env(PRU_ECO_SETUP_MARGIN)
+set hold_margin $::env(PRU_ECO_HOLD_MARGIN)
 set need_setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set need_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 puts "ECO repair needed: setup $need_setup hold $need_hold"

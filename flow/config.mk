@@ -56,9 +56,14 @@ export POST_DETAIL_PLACE_TCL = $(PRU_ROOT)/flow/place.tcl
 # core_clk tree after, scripted forwarded-clock trunks, then repair with the
 # trees
 export PRE_CTS_TCL            = $(PRU_ROOT)/flow/cts_pre.tcl
-# SLVT clock buffers take about 40 ps off the core_clk insertion at SS
+# SLVT clock buffers take about 40 ps off the core_clk insertion at SS. The
+# builder's H-tree gives each branch at most a share of the sinks (0.6 by
+# default); the merge's flops crowd the east, so the excess went to western
+# branches and came back over 300 um of wire (trial U2: 0.75 takes the latest
+# flop at SS from 584 to 482 ps with placement parasitics).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -root_buf BUFx12_ASAP7_75t_SL \
+  -clustering_unbalance_ratio 0.75
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PRU_ROOT)/flow/cts_post.tcl
 export PRU_TRUNK_SEGMENT      = 100

@@ -1,18 +1,11 @@
 # After the clock tree: constraints with propagated clocks, SRAM taps,
 # forwarded-clock trunks, then repair
 
-# Constraints again, now with propagated clocks in place of the forwarded-clock pin latency
+# Propagated clocks in place of the forwarded-clock pin latency
 foreach n {0 1 2 3} {
   unset_clock_latency [all_registers -clock rx_fclk$n -clock_pins]
 }
-set ::clock_tree_built 1
-source $::env(PRU_SDC)
 set_propagated_clock [all_clocks]
-
-# As at the floorplan, scan_en and test_mode stay free so that hold repair
-# sees the shift paths. Their setup is the shift mode's, at 5 ns.
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Clock structure
 estimate_parasitics -placement
@@ -21,6 +14,21 @@ source $::env(PRU_ROOT)/flow/cts_rx.tcl
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency
+
+# Constraints again, once the trees are complete. Each port budget takes the
+# register nearest its clock's mean arrival as reference pin, chosen when the
+# SDC is read and kept in every later stage's SDC; read before the SRAM taps,
+# the forwarded-clock trunks and the parasitics, the choice fell on a
+# register 100 ps from the mean (trial U2), and repair chased setup misses on
+# the ingress inputs that were not there while their hold misses went unseen.
+set ::clock_tree_built 1
+source $::env(PRU_SDC)
+set_propagated_clock [all_clocks]
+
+# As at the floorplan, scan_en and test_mode stay free so that hold repair
+# sees the shift paths. Their setup is the shift mode's, at 5 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Setup and hold at both corners
 repair_timing_helper

@@ -98,9 +98,9 @@ for statement in top.group(1).split(";"):
         elif net:
             connected[pin] = plain(net)
     pins[name] = connected
-    # Timing repair may swap the clock gate's threshold flavour; the function
-    # stays that of the modelled one
-    if master not in outputs and re.fullmatch(r"ICGx1_ASAP7_75t_(L|SL)", master):
+    # Timing repair may swap the clock gate's threshold flavour, and the
+    # clock-tree stage its drive; the function stays that of the modelled one
+    if master not in outputs and re.fullmatch(r"ICGx[1-5]_ASAP7_75t_(R|L|SL)", master):
         outputs[master] = outputs["ICGx1_ASAP7_75t_R"]
         flavours.add(master)
     if master not in outputs:

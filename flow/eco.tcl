@@ -2,8 +2,15 @@
 # (PRE_FILLCELL_TCL, so that it can be run again without detailed routing).
 # Timing is read with extracted parasitics at each corner. Where setup or
 # hold misses remain, they are repaired, the new and changed cells are
-# legalised, the wires of every net whose pins were touched are removed, and
-# detailed routing routes those nets again with the rest left in place.
+# legalised, the global routes of the touched nets are made again, and
+# detailed routing routes every signal net again from the global routes.
+#
+# Detailed routing in a session of its own does not keep the wires of nets
+# that were not touched: on clean-2's database, with only the touched nets'
+# wires removed, its first pass counted 1,411,306 violations at 40% (the
+# whole block's first pass counted 27,078), and it was stopped. So every
+# signal wire is removed and the router starts from the guides, which costs
+# a detailed routing of the block.
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -113,16 +120,15 @@ if {$need_setup || $need_hold} {
   }
   set block [ord::get_db_block]
   set destroyed 0
-  foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
-    if {$net == "NULL"} { continue }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  puts "ECO instances added or changed: $moved; nets rerouted: [dict size $dirty]; wires removed: $destroyed"
+  puts "ECO instances added or changed: $moved; nets touched: [dict size $dirty]; signal wires removed: $destroyed"
 
   # A session that sets ::pru_eco_dry and sources this script on its own
   # stops here, with the repair made and nothing routed or written

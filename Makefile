@@ -18,6 +18,11 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/pru/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/pru/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ARGS)
+# The flow's environment for sessions of our own, written by ORFS
+FLOW_VARS = $(FLOW_BUILD)/objects/asap7/pru/base/vars.sh
+$(FLOW_VARS):
+	$(ORFS) vars
+
 include mk/signoff.mk
 include mk/handoff.mk
 

@@ -5,7 +5,7 @@ HANDOFF := build/handoff
 
 .PHONY: handoff
 
-handoff: $(FINAL_ODB)
+handoff: $(FINAL_ODB) $(FLOW_VARS)
 	mkdir -p $(HANDOFF)
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/pru.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/pru.v

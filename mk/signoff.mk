@@ -23,10 +23,13 @@ signoff-run: $(FINAL_ODB) $(FLOW_BUILD)/synth.v
 	signoff run signoff/pru.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_OUT)/pru.log
 	tail -1 $(SIGNOFF_OUT)/pru.log | grep -q "SIGNOFF \(PASS\|OPEN\)"
 
-signoff-own: $(FINAL_ODB)
+# The clock and capture reports and their cases run in the flow's environment
+# (vars.sh), which only make place wrote before: clean-2, built from a clean
+# clone by make signoff alone, ended both with no verdict for want of it
+signoff-own: $(FINAL_ODB) $(FLOW_VARS)
 	$(MAKE) -k scan-shift NETLIST=$(FINAL_NETLIST) reset-x clock-report capture-report layout-check
 
-signoff-cases:
+signoff-cases: $(FLOW_VARS)
 	$(MAKE) -k scan-shift-case reset-x-case clock-report-case capture-report-case layout-check-case
 
 signoff:

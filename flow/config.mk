@@ -84,10 +84,16 @@ export PRU_GRT_SETUP_MARGIN         = 30
 export PRU_GRT_HOLD_MARGIN          = 15
 export PRE_GLOBAL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_layers.tcl
 # ECO stage on the routed database, ahead of the filler cells: repair with
-# extracted parasitics at both corners, then detailed routing of the touched
-# nets only (flow/eco.tcl). The fill step erases the detailed placement
-# padding, so it goes under a name of its own.
+# extracted parasitics at both corners, then detailed routing again from the
+# global routes (flow/eco.tcl). It runs only with PRU_ECO=1 (make final
+# FLOW_ARGS=PRU_ECO=1): on clean-2's database (run eco-2) it met setup and
+# left hold -1.5 ps at FF, but the block it routed again broke the deck
+# (27,218 V1.M2.EN.2 markers and more, none in clean-2) and lost 22 M2 shapes
+# in the GDS. The fill step erases the detailed placement padding, so it
+# goes under a name of its own.
+ifeq ($(PRU_ECO),1)
 export PRE_FILLCELL_TCL             = $(PRU_ROOT)/flow/eco.tcl
+endif
 export PRU_DETAIL_PAD               = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 export PRU_ECO_SETUP_MARGIN         = 5
 export PRU_ECO_HOLD_MARGIN          = 5

@@ -2,15 +2,17 @@
 # (PRE_FILLCELL_TCL, so that it can be run again without detailed routing).
 # Timing is read with extracted parasitics at each corner. Where setup or
 # hold misses remain, they are repaired, the new and changed cells are
-# legalised, the global routes of the touched nets are made again, and
-# detailed routing routes every signal net again from the global routes.
+# legalised, the wires of every net whose pins were touched are removed, and
+# detailed routing routes those nets again with the rest left in place.
 #
-# Detailed routing in a session of its own does not keep the wires of nets
-# that were not touched: on clean-2's database, with only the touched nets'
-# wires removed, its first pass counted 1,411,306 violations at 40% (the
-# whole block's first pass counted 27,078), and it was stopped. So every
-# signal wire is removed and the router starts from the guides, which costs
-# a detailed routing of the block.
+# Extraction runs in a session of its own on a copy of the database: it
+# rewrites every wire of the database it reads in path order and drops the
+# router's patch rectangles (clean-2's net _001679_ went from 57 wire codes
+# with 2 patches to 29 with none). Run in this session (run eco-2), it left
+# every untouched net with violations, so that detailed routing counted
+# 1,411,306 at 40% of its first pass, and once every wire was routed again
+# the patches were missing from the result (27,218 V1.M2.EN.2 markers on the
+# deck, 22 M2 shapes lost in the GDS).
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -30,12 +32,25 @@ foreach register [all_registers -edge_triggered] {
 }
 set_false_path -setup -to $scan_inputs
 
-# Extraction with the platform's rules. ASAP7 has one set of rules, so both
-# corners read the same parasitics, each by its own read_spef.
-proc pru_eco_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# Extraction with the platform's rules, in a child session on the database
+# file given. ASAP7 has one set of rules, so both corners read the same
+# parasitics, each by its own read_spef.
+proc pru_eco_extract {odb spef} {
+  set script [file rootname $spef]_extract.tcl
+  set out [open $script w]
+  puts $out "# Written by flow/eco.tcl: extraction of $odb in a session of its own"
+  puts $out "read_liberty [lindex $::env(WC_NLDM_LIB_FILES) 0]"
+  puts $out "read_db $odb"
+  puts $out "source $::env(PRU_ROOT)/flow/layer_rc.tcl"
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $spef"
+  close $out
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -exit -no_init -threads [ord::thread_count] $script > [file rootname $spef]_extract.log 2>@1
+  if {![file exists $spef]} {
+    error "ECO: extraction of $odb wrote no $spef"
+  }
   # Placement estimates first, so that the nets that repair changes are
   # estimated from placement, not from the global routes kept in the database
   # (which no longer match the routed wires: RSZ-0074); then the extracted
@@ -78,7 +93,8 @@ proc pru_eco_signatures {} {
 }
 
 set spef $::env(RESULTS_DIR)/5_eco_routed.spef
-pru_eco_extract $spef
+file delete -force $spef
+pru_eco_extract $::env(RESULTS_DIR)/5_2_route.odb $spef
 pru_eco_report "before"
 
 set setup_margin $::env(PRU_ECO_SETUP_MARGIN)
@@ -120,15 +136,16 @@ if {$need_setup || $need_hold} {
   }
   set block [ord::get_db_block]
   set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} { continue }
     set wire [$net getWire]
     if {$wire != "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
   }
-  puts "ECO instances added or changed: $moved; nets touched: [dict size $dirty]; signal wires removed: $destroyed"
+  puts "ECO instances added or changed: $moved; nets rerouted: [dict size $dirty]; wires removed: $destroyed"
 
   # A session that sets ::pru_eco_dry and sources this script on its own
   # stops here, with the repair made and nothing routed or written
@@ -142,6 +159,10 @@ if {$need_setup || $need_hold} {
     error "ECO: the design has unrouted nets after the ECO's detailed routing"
   }
 
-  pru_eco_extract $spef
+  set routed $::env(RESULTS_DIR)/5_eco_routed.odb
+  write_db $routed
+  set spef $::env(RESULTS_DIR)/5_eco_after.spef
+  file delete -force $spef
+  pru_eco_extract $routed $spef
   pru_eco_report "after"
 }

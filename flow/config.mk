@@ -89,8 +89,10 @@ export PRE_GLOBAL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_layers.tcl
 # FLOW_ARGS=PRU_ECO=1): on clean-2's database (run eco-2) it met setup and
 # left hold -1.5 ps at FF, but the block it routed again broke the deck
 # (27,218 V1.M2.EN.2 markers and more, none in clean-2) and lost 22 M2 shapes
-# in the GDS. The fill step erases the detailed placement padding, so it
-# goes under a name of its own.
+# in the GDS, because its extraction dropped the router's patches; it now
+# extracts in a child session, and has not yet been signed off that way.
+# The fill step erases the detailed placement padding, so it goes under a
+# name of its own.
 ifeq ($(PRU_ECO),1)
 export PRE_FILLCELL_TCL             = $(PRU_ROOT)/flow/eco.tcl
 endif

@@ -12,7 +12,11 @@ Route-1's detailed routing was stopped; route-2 carried grt-7's database through
 flow of ``060ba57``), the final stage and a whole sign-off run (:doc:`route2`). Its WNS, TNS and hold are the sign-off's,
 with extracted parasitics, and its DRC column is the router's count. Clean-1, route-3 and scan-2 came after
 route-2 (:doc:`clean1`): each reached global routing and the repair ahead of detailed routing with the flow of the
-commit named, at seven threads up to global routing except route-3's clock trees (four).
+commit named, at seven threads up to global routing except route-3's clock trees (four). Clean-2 is ``make signoff``
+from a clean clone of ``c0ba0ea`` at seven threads up to global routing and ten from the repair ahead of detailed
+routing on, with the sign-off's figures; eco-2 took clean-2's routed database through the ECO stage of ``45aa49a``
+(ten threads) and a sign-off run; trial U4 ran the clock-tree changes of ``6760e72`` on scan-2's placed database at four threads
+(:doc:`clean2`).
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +141,33 @@ commit named, at seven threads up to global routing except route-3's clock trees
      - not routed
      - not read
      - :doc:`clean1`
+   * - clean-2
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``c0ba0ea``: routed, GDS, whole sign-off run, own checks
+     - -33.1 (extracted)
+     - -96.9
+     - -9.9 (FF, extracted)
+     - 0, 1,205,714 um
+     - 2 (router); deck: none judged
+     - 93,822 cells, 13,990 um2, SLVT 10.0%
+     - :doc:`clean2`
+   * - eco-2
+     - ``0306ff4``
+     - clean-2's routed database through the ECO stage of ``45aa49a`` (every wire routed again), final stage, GDS, whole sign-off run
+     - +6.4 (extracted; -47.2 before in the stage's own session)
+     - 0
+     - -1.5 (FF, extracted, one endpoint)
+     - 0 (clean-2)
+     - 2 (router); sign-off: 30,130 M2 minimum-area and other routing violations, 29,125 deck markers, 22 M2 shapes missing from the GDS, all from patches that the stage's extraction dropped
+     - not read
+     - :doc:`clean2`
+   * - U4
+     - ``0306ff4``
+     - clock trees of ``6760e72`` and the repair ahead of detailed routing, on scan-2's placed database
+     - +30.2 (global route, after repair; -35.6 before)
+     - 0
+     - +4.2 (FF, global route)
+     - 0, 1,203,015 um
+     - not routed
+     - not read
+     - :doc:`clean2`

@@ -15,7 +15,7 @@ route-2 (:doc:`clean1`): each reached global routing and the repair ahead of det
 commit named, at seven threads up to global routing except route-3's clock trees (four). Clean-2 is ``make signoff``
 from a clean clone of ``c0ba0ea`` at seven threads up to global routing and ten from the repair ahead of detailed
 routing on, with the sign-off's figures; eco-2 took clean-2's routed database through the ECO stage of ``45aa49a``
-(ten threads) and a sign-off run; trial U4 ran the clock-tree changes of ``6760e72`` on scan-2's placed database at four threads
+(ten threads) and a sign-off run, eco-3 through that of ``6909db6``; trial U4 ran the clock-tree changes of ``6760e72`` on scan-2's placed database at four threads
 (:doc:`clean2`).
 
 .. list-table::
@@ -169,5 +169,15 @@ routing on, with the sign-off's figures; eco-2 took clean-2's routed database th
      - +4.2 (FF, global route)
      - 0, 1,203,015 um
      - not routed
+     - not read
+     - :doc:`clean2`
+   * - eco-3
+     - ``0306ff4``
+     - clean-2's routed database through the ECO stage of ``6909db6`` (child-session extraction, touched nets routed again); stopped by ``DRT-1231`` in the third pass of detailed routing
+     - -47.2 before (the stage's own session)
+     - not read
+     - -10.6 before (FF)
+     - 0 (clean-2)
+     - 2,308 after the first pass, 959 after the second
      - not read
      - :doc:`clean2`

@@ -7,64 +7,67 @@ ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
 ![routed block](runs/route/final.png)
 
-The picture is the routed block of run route-2, which the committed scripts build: cluster receivers and aligner in the
-west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a channel that runs
-straight across the core, the 16 data macros in four slice groups with their channels, and the merge toward the east
-edge. The placed block is in `runs/place/placed.png`.
+The picture is the routed block of run clean-2, which `make signoff` built from a clean clone: cluster receivers and
+aligner in the west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a
+channel that runs straight across the core, the 16 data macros in four slice groups with their channels, and the merge
+toward the east edge. The placed block is in `runs/place/placed.png`.
 
 ## Targets and results
 
-The design is **not signed off**. Run route-2 is the first routed block: detailed routing converged to two violations,
-the final stage wrote the GDS, and one whole `make signoff` ran to its verdict in every mode and corner (55 minutes,
-`runs/route2/signoff.txt`). It misses on setup and hold, port-register clock skew, clock and scan-input slew, five
-scan-in port buffers, two router and 309 deck markers, and the `core_clk` skew and insertion limits; each stands in
-`signoff/pending` with its figure. Bench figures come from commit `0af1fd9` onward (`make verify`, and the same checks
-inside the route-2 sign-off run), layout and timing figures from run route-2 (RTL `0306ff4`, flow `060ba57`, grt-7's
-database up to global routing) unless the row names another run; the records are in `runs/`, and `runs/signoff.csv`
-holds route-2's recorded figures.
+The design is **not signed off**. Run clean-2 is one `make signoff SIGNOFF_RECORD=--record` from a clean clone of
+`c0ba0ea`, from synthesis to the sign-off's verdict in 2 h 34 min (`runs/clean2.rst`, `runs/clean2/signoff.txt`). It
+misses on setup (-33.1 ps at SS, 8 endpoints) and hold (-9.9 ps at FF), port-register clock skew and clock-pin slew of
+`core_clk`, two router spacing violations at macro edges, the `core_clk` skew and insertion limits and the capture
+insertion floor of two clusters at FF; each stands in `signoff/pending` with its figure. The deck and the electrical
+checks, which route-2 missed, now pass. Bench figures come from commit `0af1fd9` onward (`make verify`, and the same
+checks inside the clean-2 sign-off run), layout and timing figures from run clean-2 (RTL `0306ff4`, flow `c0ba0ea`)
+unless the row names another run; the records are in `runs/`, and `runs/signoff.csv` holds clean-2's recorded figures.
 
-The flow has changed since route-2, and the changes have been run up to global routing and the repair ahead of detailed
-routing, not yet through detailed routing and sign-off (`runs/clean1.rst`): 0.6 um M8 straps for the M6.W.2 markers,
-slew repair and setup and hold margins with global-route parasitics, a buffer on every scan input, the FIFO entries'
-clock gates on the start of each forwarded-clock trunk (capture flops 4.0 to 13.4 ps from their clock's mean arrival at
-SS with placement parasitics, against 82.9 to 116.4), and the scan chains in a serpentine per clock net. The last fixes
-a sort that had ordered each chain by x alone: the scan links came to 898 mm, and with them global routing needed
-2,152,997 um (clean-1) against 1,205,714 um now (trial scan-2).
+The flow has changed since clean-2, and the changes have been run only in part. The ECO stage on the routed database
+(`flow/eco.tcl`) is a scripted stage that `make final FLOW_ARGS=PRU_ECO=1` runs; it is not part of the default flow yet.
+Run eco-2 took clean-2's database through it: setup then passed at every corner (+6.4 ps at SS) and one hold endpoint
+missed by 1.5 ps at FF, but the stage's extraction in its own session had dropped the router's patches, so routing, the
+deck and LVS failed. It now extracts in a child session (`6909db6`); run eco-3 took clean-2's database through that
+version, and its detailed routing of the 508 touched nets stopped in its third pass on a pin without an access point
+(`DRT-1231`), so the stage is not yet usable. The clock-tree stage has a new H-tree branch share, stronger `core_clk` clock gates, and reads the SDC only once the trees are complete (trial U4, up to the
+repair ahead of detailed routing: `core_clk` 331 to 478 ps at SS against 366 to 607 for clean-2's flow, setup +30.2 ps
+against -9.7 with global-route parasitics). No run has taken the committed flow as a whole through detailed routing
+and sign-off.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, `make verify`, route-2 sign-off |
+| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, `make verify`, clean-2 sign-off |
 | header-buffer read to first egress beat, no contention | at most 7 cycles | 7 | `make latency-check` |
-| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, route-2 sign-off |
+| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, clean-2 sign-off |
 | phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass | `test=phase +phase=0..7` |
 | bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts` |
-| line and branch coverage | 90% each | 99.56%, 99.37% | route-2 sign-off, `make verify` |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | route-2 sign-off, default draw (3 survivors below) |
-| gate-level bench on the synthesized and final netlists | every run passes | pass | route-2 sign-off (`gatesim`) |
-| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass | route-2 sign-off (`equiv`, `rtl`) |
-| control outputs after each reset, four-state | none unknown | none | `make reset-x`, route-2 |
-| scan shift through all 16 chains | every chain | 16 of 16, 19,015 flops | `make scan-shift`, final netlist of route-2 |
-| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 | route-2 sign-off (`size`) |
-| utilization, final | 52% at the start | 56.4%, 98,872 cells, 14,628 um2 | route-2 sign-off (`placement`) |
-| SLVT share | at most 32% of cells | 8.8% (8,672 of 98,872) | `make layout-check`, route-2 |
-| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, route-2 |
-| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, route-2 |
-| core_clk skew, SS / FF | at most 80 ps | **227.1 / 175.0 ps** | `make clock-report`, route-2 |
-| core_clk insertion, SS / FF | at most 350 ps | **349.9 to 577.0 / 236.3 to 411.3 ps** | `make clock-report`, route-2 |
-| capture flops per cluster, spread | within 25 ps | 2.3 to 10.4 ps (SS), 2.5 to 10.5 ps (FF) | `make capture-report`, route-2 |
-| capture insertion, SS / FF | 120 to 200 ps | **179.6 to 207.0** / 128.1 to 153.2 ps (cluster 1 over at SS) | `make capture-report`, route-2 |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 71.3 ps, hold 365.6 ps worst | `make capture-report`, route-2 |
-| setup, func / shift, SS | no negative slack | **-78.0** / +253.9 ps | route-2 sign-off (`slack`) |
-| hold, func and shift, TT / FF | no negative slack | **-5.5 / -12.1 ps** | route-2 sign-off (`slack`) |
-| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | **up to 68.4 ps (core_clk), 92.4 ps (capture flops), SS** | route-2 sign-off (`clocks`) |
-| clock-pin slew at TT | at most 60 ps | **229 ps on 58 pins** | route-2 sign-off (`clocks`) |
-| slew, Liberty limit | 320 ps | **4,927 pins over at SS, worst 572 ps** | route-2 sign-off (`electrical`) |
-| global routing overflow | none | 0 | grt-7, route-2 |
-| detailed routing violations | none | **2** (M4 spacing at macro edges) | route-2 sign-off (`routing`) |
-| DRC, the flow's KLayout deck | no new marker | **309** (M6.W.2 272, V7.M7.EN.1 37), 160 of 800 windows | route-2 sign-off (`drc`) |
-| LVS: pins, ports, opens, shorts, wells | none broken | pass | route-2 sign-off (`lvs`) |
-| static IR drop | at most 3% | 2.51% (17.5 mV) | route-2 sign-off (`ir`) |
-| power on the workload | none set | 155.3 mW (SRAMs 99.0 mW) | route-2 sign-off (`power`) |
+| line and branch coverage | 90% each | 99.56%, 99.37% | clean-2 sign-off, `make verify` |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | clean-2 sign-off, default draw (3 survivors below) |
+| gate-level bench on the synthesized and final netlists | every run passes | pass | clean-2 sign-off (`gatesim`) |
+| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass | clean-2 sign-off (`equiv`, `rtl`) |
+| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-2 |
+| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-2 |
+| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | clean-2 sign-off (`size`) |
+| standard-cell area, final | 52% utilization at the start | 13,990 um2 | clean-2 sign-off |
+| SLVT share | at most 32% of cells | 10.0% (9,406 of 93,822) | `make layout-check`, clean-2 |
+| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-2 |
+| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-2 |
+| core_clk skew, SS / FF | at most 80 ps | **202.9 / 168.2 ps** | `make clock-report`, clean-2 |
+| core_clk insertion, SS / FF | at most 350 ps | **336.0 to 538.9 / 218.4 to 386.6 ps** | `make clock-report`, clean-2 |
+| capture flops per cluster, spread | within 25 ps | 3.8 to 18.1 ps (SS), 3.8 to 16.3 ps (FF) | `make capture-report`, clean-2 |
+| capture insertion, SS / FF | 120 to 200 ps | 163.6 to 196.1 / **114.5 to 143.5 ps** (clusters 2 and 3 under at FF) | `make capture-report`, clean-2 |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 61.8 ps, hold 379.7 ps worst | `make capture-report`, clean-2 |
+| setup, func / shift, SS | no negative slack | **-33.1** / +373.8 ps | clean-2 sign-off (`slack`) |
+| hold, func and shift, TT / FF | no negative slack | **-0.75 / -9.9 ps** | clean-2 sign-off (`slack`) |
+| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | **core_clk up to 142.9 ps at SS**; capture flops pass | clean-2 sign-off (`clocks`) |
+| clock-pin slew at TT | at most 60 ps | **115.2 ps on 30 pins** | clean-2 sign-off (`clocks`) |
+| slew, capacitance, Liberty limits | none over | none over | clean-2 sign-off (`electrical`) |
+| global routing overflow | none | 0 | clean-2 |
+| detailed routing violations | none | **2** (M4 spacing at macro edges) | clean-2 sign-off (`routing`) |
+| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | clean-2 sign-off (`drc`) |
+| LVS: pins, ports, opens, shorts, wells | none broken | pass | clean-2 sign-off (`lvs`) |
+| static IR drop | at most 3% | 2.83% VDD, 2.99% VSS (20.9 mV) | clean-2 sign-off (`ir`) |
+| power on the workload | none set | 148.3 mW | clean-2 sign-off (`power`) |
 
 ## Running it
 
@@ -85,9 +88,12 @@ takes about 40 minutes on 15 cores.
 rebuilds the block from the checkout to the routed GDS (`make final`), runs the whole sign-off
 (`signoff run signoff/pru.toml`, modes `func` and `shift` at SS, TT and FF), then the project's own checks on the same
 database, and each own check once on a bad input. It exits with an error while any check misses. Run it with
-`SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`. From a clean clone (run clean-1) the stages up to global
-routing took 38 minutes, and the repair ahead of detailed routing 12 minutes for both its rounds in trial scan-2c; in route-2 detailed routing
-took 2 h 16 min at ten threads (about 42 GB at its peak) and the sign-off run 55 minutes.
+`SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`. From a clean clone (run clean-2, FLOW_THREADS 7 and
+ROUTE_THREADS 10) it took 2 h 34 min to the sign-off's verdict: 25 minutes to the clock trees, 5 for global routing,
+17 for the repair ahead of detailed routing, 57 for detailed routing (37.8 GB at its peak), 5 for the final stage and
+43 for the sign-off run at eight jobs; the own checks and their bad cases take about 15 minutes more. With
+`FLOW_ARGS=PRU_ECO=1` the ECO stage runs ahead of the filler cells (run eco-3: about 8 minutes for extraction, repair and pin access, then
+17.5 minutes for each pass of detailed routing, which covers the whole die however few nets changed).
 `make handoff` writes the hand-off views to `build/handoff/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 both SDC files and the header link pin order.
 
@@ -140,54 +146,39 @@ in its commit message.
 
 ## Status
 
-Done: the flow from RTL to the routed GDS, and one whole `make signoff` on it (route-2): detailed routing converged to
-two violations in five passes (2 h 16 min at ten threads), the final stage, the hand-off views, the layout picture,
-`runs/signoff.csv`, and the project's own checks with their bad cases on the final database and netlist. LVS, grid,
-IR drop (2.51% against 3%), power, placement, macros, antenna, parasitics, corners, equivalence, RTL match, gate-level
-simulation, structure, crossings, constraints and exceptions pass on the routed block. Before that: the clock-tree
-stage (the builder's tree of SLVT buffers with SRAM taps by arrival, scripted forwarded-clock trunks), placement density
-and the centre floorplan under which global routing ends with no overflow, timing repair with global-route parasitics
-ahead of detailed routing, coverage with the mutants and the reset and latency checks in CI, the integration notes, and
-the RTL freeze.
+Done: the flow from RTL to the routed GDS, and `make signoff` from a clean clone to the sign-off's verdict at every level
+and mode (run clean-2, `c0ba0ea`, 2 h 34 min), with `runs/signoff.csv` recorded, the project's own checks and their bad
+cases on the final database and netlist, the hand-off views and the routed picture. LVS, grid, IR drop (2.99% against
+3%), power, placement, macros, parasitics, corners, equivalence, RTL match, gate-level simulation, structure, crossings,
+constraints, exceptions, the deck and the electrical limits pass on the routed block. Before that: route-2, the first
+routed block and sign-off run, built in stages (`runs/route2.rst`); the clock-tree stage (the builder's tree of SLVT
+buffers with SRAM taps by arrival, scripted forwarded-clock trunks), placement density and the centre floorplan under
+which global routing ends with no overflow, timing repair with global-route parasitics ahead of detailed routing, scan
+chains per clock net, coverage with the mutants and the reset and latency checks in CI, the integration notes, and the
+RTL freeze.
 
-Done in the session after route-2 (`runs/clean1.rst`): the fixes above, each judged on a trial at the stage it acts on;
-one `make signoff` from a clean clone of `129bb13` (clean-1), which ran synthesis to global routing in 38 minutes and was
-stopped in the repair ahead of detailed routing when its hold repair stopped converging; `make rx-arrival-report`.
+Done in this session (`runs/clean2.rst`): clean-2; the deck's M6.W.2 and V7.M7.EN.1 markers gone with the 0.6 um M8
+straps; no slew or capacitance violation left; the capture flops inside the port budget; `make signoff` given the flow
+environment its own reports need (clean-2 found it missing); the ECO stage as a scripted stage behind `PRU_ECO=1`,
+with the cause of run eco-2's broken layout found and changed; the clock-tree changes of trial U4; the finding that the
+port budgets' reference pin was chosen before the trees were complete.
 
-Open, each with its figure in `signoff/pending` and `runs/route2.rst`:
+Open, each with its figure in `signoff/pending`:
 
-- Issue 3's one `make signoff` from a clean checkout to its verdict has not been run to the end: clean-1 was stopped in
-  the hold repair ahead of detailed routing, and route-3 (the clock-tree change) likewise, before the scan-chain order
-  was found. The next run is that command on the current commit; with the shorter wire its detailed routing should
-  take less than route-2's 2 h 16 min, but that has not been measured.
-- Timing after extraction: setup -78.0 ps at SS (156 endpoints), hold -12.1 ps at FF and -5.5 ps at TT, slew over
-  Liberty's 320 ps on 4,927 pins at SS (long scan-chain links), five scan-in ports without a buffer. The flow now
-  buffers every scan input, keeps scan links short and repairs slew, setup (30 ps margin) and hold (15 ps) with
-  global-route parasitics; none of it has been through detailed routing yet. The ECO stage
-  `flow/eco.tcl` is written for this (repair on the routed database with extracted parasitics, then rerouting only the
-  touched nets); a run of its repair alone on route-2 left setup +1.5 ps and hold +5.0 ps with placement estimates on
-  the changed nets. It is not yet part of `make route`: with the slew repair its incremental global route of 17,797
-  nets ran over 20 minutes and was stopped, and without it the detailed routing in the same session ran out of memory
-  (46.4 GB) in its first pass, so it has not produced a routed database (`runs/route2.rst`).
-- Deck: 272 M6.W.2 and 37 V7.M7.EN.1 markers on the rows of the M8 supply straps. The M6.W.2 cause is found (each M5
-  to M8 stack's M6 pad was 1.536 um tall against 0.64) and the straps are now 0.6 um wide; whether the V7.M7.EN.1
-  markers go with it is known only when the deck runs on a new GDS. Two M4 spacing violations of the router at macro
-  edges.
-- `core_clk` skew 227.1 / 175.0 ps and insertion up to 577 / 411 ps at SS / FF against 80 and 350 ps. The builder's
-  tree spends about 250 ps at SS before the first clock gate, and none of the tried trees did better
-  (`runs/clock_trials.rst`); a tree with its top levels on M6 and M7 and the clock gates moved to their flops is the next
-  step. Port registers sit up to 68.4 ps (`core_clk`) and 92.4 ps (capture flops) from their clock's mean arrival at SS
-  against 47.1 (the capture flops now 4.0 to 13.4 ps in trial rx-1, placement parasitics), 58 clock pins have over
-  60 ps of slew at TT, and cluster 1's capture insertion reaches 207 ps at SS.
-- The hold repair ahead of detailed routing did not converge in clean-1 and route-3: passes of thousands of iterations
-  with the shortfall flat, on scan inputs. It is capped at three passes, which bounds their number but not their
-  length; with the scan links in one clock net at a time (trial scan-2) chain neighbours differ by 1.7 ps of clock
-  arrival on average against 15.7, and the first round of the repair ended in 13 minutes. It left hold -10.6 ps, and setup went
-  from +27.0 ps after its setup step to -80.5 ps at SS at its end, on an ingress input path that the clock-tree stage
-  had filled with 15 hold buffers (the capturing flop sits away from `core_clk`'s mean arrival, to which the input
-  delay is referred). The +27.0 ps had been read on estimates of the nets the repair touched, which the incremental
-  route only routes at its end; the repair now runs a second round on the routed nets, which on scan-2 leaves setup
-  -9.7 ps and hold +12.8 ps with global-route parasitics (`runs/clean1.rst`).
+- Timing after extraction (clean-2): setup -33.1 ps at SS on 8 ingress input endpoints, hold -9.9 ps at FF and
+  -0.75 ps at TT on `scan_in[12]`. The ECO stage met setup on clean-2's database and left one hold endpoint
+  1.5 ps short at FF (run eco-2), but that run's layout is not usable (see above); the stage with extraction in a child
+  session stopped on a pin without an access point in its detailed routing (run eco-3) and has produced no database.
+- `core_clk` skew 202.9 / 168.2 ps and insertion up to 538.9 / 386.6 ps at SS / FF against 80 and 350 ps (clean-2);
+  port registers up to 142.9 ps from the clock's mean arrival at SS against 47.1, the latest in the ingress slices'
+  gated branches; 30 clock pins over 60 ps of slew at TT. Trial U4 (committed in `6760e72`) takes the latest
+  `core_clk` flop at SS from 607 to 478 ps with global-route parasitics and the skew from 241 to 147 ps, not yet routed.
+  What remains: the SRAM clock pins of the west data banks hang on late leaf nets for want of an early tap within
+  40 um, one gated branch of 522 flops spreads over 87 ps, and the clock gates' own clock pins over 136 ps.
+- Capture insertion of clusters 2 and 3 at FF is 114.5 to 128.6 ps against the 120 ps floor (clean-2); at SS every
+  cluster is inside the window.
+- Two M4 spacing violations of the router where a net of one link-memory bank or packet-table half passes the next
+  macro's edge (route-2 and clean-2 alike).
 - The synthesized size of 70,945 cells is well above the estimate of about 50,000, because the merge queues and link
   FIFOs hold about twice the planned flops.
 

@@ -89,7 +89,7 @@ rebuilds the block from the checkout to the routed GDS (`make final`), runs the 
 (`signoff run signoff/pru.toml`, modes `func` and `shift` at SS, TT and FF), then the project's own checks on the same
 database, and each own check once on a bad input. It exits with an error while any check misses. Run it with
 `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`. From a clean clone (run clean-2, FLOW_THREADS 7 and
-ROUTE_THREADS 10) it took 2 h 34 min to the sign-off's verdict: 25 minutes to the clock trees, 5 for global routing,
+ROUTE_THREADS 10) it took 2 h 34 min to the sign-off's verdict: 20 minutes to the end of the clock trees, 5 for global routing,
 17 for the repair ahead of detailed routing, 57 for detailed routing (37.8 GB at its peak), 5 for the final stage and
 43 for the sign-off run at eight jobs; the own checks and their bad cases take about 15 minutes more. With
 `FLOW_ARGS=PRU_ECO=1` the ECO stage runs ahead of the filler cells (run eco-3: about 8 minutes for extraction, repair and pin access, then

@@ -71,13 +71,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PRU_ROOT)/flow/cts_post.tcl
 export PRU_TRUNK_SEGMENT      = 100
 # Offset of each cluster's capture window above the middle, in ps, for
-# routing's change against the clock-tree stage's estimate. Clean-2 and
-# clean-3 routed the middle 6 to 18 ps below the estimate; with clean-2's
-# offsets the calibration lengthened the trunks by 36 to 44 um in clean-4,
-# whose routed capture insertion came 55 to 70 ps above the estimate (up to
-# 265 ps at SS against 200), so the offsets are zero until the calibration
-# works on routed figures.
-export PRU_RX_ROUTED_OFFSET   = 0 0 0 0
+# routing's change against the clock-tree stage's estimate: the mean of what
+# clean-2 and clean-3 measured (6.0/-1.7/11.5/17.5 and 11.2/7.9/6.0/18.4 ps
+# below the estimate), both estimated with clock wires at M5's resistance.
+# Clean-4 took the same offsets but estimated the trunks at M6's (set by
+# flow/cts_core.tcl, now reset in flow/cts_post.tcl), lengthened them by 36 to
+# 44 um and routed the capture flops 55 to 70 ps above the estimate.
+export PRU_RX_ROUTED_OFFSET   = 8.6 3.1 8.8 18.0
 export HOLD_SLACK_MARGIN      = 5
 
 # Routing. The first global route may end with overflow and still write its

@@ -202,12 +202,21 @@ proc pru_capture_window {pins} {
   return [list [expr {$late / 1.05}] [expr {$early / 0.95}]]
 }
 set lengths [dict create]
+set best [dict create]
 foreach trunk $::pru_trunks {
   dict set lengths [lindex $trunk 0] [expr {double($::env(PRU_TRUNK_SEGMENT))}]
 }
-for {set round 0} {$round < 4} {incr round} {
+# The estimate moves by up to 14 ps for 5 um of segment once the leaves are
+# legalised again (clean-3: cluster 1 at 93, 98 and 93 um read 153.5, 167.2
+# and 153.5 ps against 160), so the rounds do not settle on their own: each
+# cluster keeps the length whose round came nearest its target.
+for {set round 0} {$round < 7} {incr round} {
+  set last [expr {$round == 6}]
   foreach trunk $::pru_trunks {
     lassign $trunk n far x y pins
+    if {$last} {
+      dict set lengths $n [lindex [dict get $best $n] 1]
+    }
     pru_trunk_end $far $n $x $y [dict get $lengths $n]
   }
   detailed_placement
@@ -217,9 +226,15 @@ for {set round 0} {$round < 4} {incr round} {
     lassign [pru_capture_window $pins] slow fast
     set middle [expr {($slow + $fast) / 2}]
     set length [dict get $lengths $n]
-    puts [format "cts_rx: rx_fclk%d round %d, %.0f um segment, nominal insertion %.1f ps at FF to %.1f ps at SS" \
-      $n $round $length $fast $slow]
     set target [expr {160.0 + [lindex $::env(PRU_RX_ROUTED_OFFSET) $n]}]
+    puts [format "cts_rx: rx_fclk%d %s, %.0f um segment, nominal insertion %.1f ps at FF to %.1f ps at SS, middle %.1f against %.1f" \
+      $n [expr {$last ? "kept" : "round $round"}] $length $fast $slow $middle $target]
+    if {$last} {
+      continue
+    }
+    if {![dict exists $best $n] || abs($middle - $target) < [lindex [dict get $best $n] 0]} {
+      dict set best $n [list [expr {abs($middle - $target)}] $length]
+    }
     dict set lengths $n [expr {min(250.0, max(20.0, $length + ($target - $middle) / 1.5))}]
   }
 }

@@ -73,7 +73,28 @@ proc pru_eco_report {label} {
   report_tns
 }
 
-# A signature of each instance: master, place, orientation and the nets on
+# The footprint of a master: its size and the shapes of its pins. A swap
+# between threshold flavours keeps it, so the wires on the cell's pins stay
+# valid; in a dry run on clean-4's database a signature by master name sent
+# seven clock nets of swapped flops back to the router.
+proc pru_eco_footprint {master} {
+  if {![info exists ::pru_eco_footprints($master)]} {
+    set m [[ord::get_db] findMaster $master]
+    set shapes [list [$m getWidth] [$m getHeight]]
+    foreach mterm [$m getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    set ::pru_eco_footprints($master) $shapes
+  }
+  return $::pru_eco_footprints($master)
+}
+
+# A signature of each instance: footprint, place, orientation and the nets on
 # its pins. Any instance whose signature changes, appears or goes has its
 # nets' wires removed before routing again.
 proc pru_eco_signatures {} {
@@ -86,7 +107,7 @@ proc pru_eco_signatures {} {
         lappend nets [[$iterm getMTerm] getName] [$net getName]
       }
     }
-    dict set sig [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    dict set sig [$inst getName] [list [pru_eco_footprint [[$inst getMaster] getName]] [$inst getLocation] \
       [$inst getOrient] $nets]
   }
   return $sig
@@ -118,20 +139,63 @@ if {$need_setup || $need_hold} {
   }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -max_iterations 5000 -skip_buffer_removal -sequence "vt_swap,sizeup,swap" -verbose
-  detailed_placement
-  set after [pru_eco_signatures]
 
-  set dirty [dict create]
-  dict for {name value} $before {
-    if {![dict exists $after $name] || [dict get $after $name] ne $value} {
-      foreach {mterm net} [lindex $value 3] { dict set dirty $net 1 }
+  # Only new and resized cells are legalised; every other cell is locked in
+  # place meanwhile. In eco-4 legalisation moved cells up to 19 um, among
+  # them forwarded-clock gates and clock buffers: their clock nets, which
+  # carry the tree's double-spacing rule, were routed again, and detailed
+  # routing stalled at 141 M1 and M2 spacing markers, every one of them
+  # between such a clock net and a supply rail, with hold at -8.1 ps at FF
+  # against +5.1 in the repair's estimate.
+  set repaired [pru_eco_signatures]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lrange [dict get $before $name] 0 2] eq [lrange [dict get $repaired $name] 0 2]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  puts "ECO: [llength $locked] cells locked during legalisation"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set after [pru_eco_signatures]
+
+  # A new, removed, moved or resized cell sends every net on its pins back
+  # to the router; a cell left in place sends only the nets that changed on
+  # its pins, old and new (a hold buffer on a flop's SI pin leaves its clock
+  # net routed: in a dry run on clean-4's database the whole cell's nets sent
+  # seven clock nets, an SRAM's among them, back to the router)
+  set dirty [dict create]
   set moved 0
-  dict for {name value} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $value} {
-      incr moved
-      foreach {mterm net} [lindex $value 3] { dict set dirty $net 1 }
+  foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : ""}]
+    set new [expr {[dict exists $after $name] ? [dict get $after $name] : ""}]
+    if {$old eq $new} {
+      continue
+    }
+    incr moved
+    if {$old ne "" && $new ne "" && [lrange $old 0 2] eq [lrange $new 0 2]} {
+      set old_nets [dict create {*}[lindex $old 3]]
+      set new_nets [dict create {*}[lindex $new 3]]
+      foreach mterm [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
+        set a [expr {[dict exists $old_nets $mterm] ? [dict get $old_nets $mterm] : ""}]
+        set b [expr {[dict exists $new_nets $mterm] ? [dict get $new_nets $mterm] : ""}]
+        if {$a ne $b} {
+          foreach net [list $a $b] {
+            if {$net ne ""} { dict set dirty $net 1 }
+          }
+        }
+      }
+      continue
+    }
+    foreach value [list $old $new] {
+      if {$value ne ""} {
+        foreach {mterm net} [lindex $value 3] { dict set dirty $net 1 }
+      }
     }
   }
   set block [ord::get_db_block]

@@ -99,15 +99,16 @@ export PRU_GRT_SETUP_MARGIN         = 30
 export PRU_GRT_HOLD_MARGIN          = 25
 export PRE_GLOBAL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_layers.tcl
 # ECO stage on the routed database, ahead of the filler cells: repair with
-# extracted parasitics at both corners, then detailed routing again from the
-# global routes (flow/eco.tcl). It runs only with PRU_ECO=1 (make final
-# FLOW_ARGS=PRU_ECO=1): on clean-2's database (run eco-2) it met setup and
-# left hold -1.5 ps at FF, but the block it routed again broke the deck
-# (27,218 V1.M2.EN.2 markers and more, none in clean-2) and lost 22 M2 shapes
-# in the GDS, because its extraction dropped the router's patches; it now
-# extracts in a child session, and has not yet been signed off that way.
+# extracted parasitics at both corners, then detailed routing again of the
+# nets that changed (flow/eco.tcl). On by default; PRU_ECO=0 leaves it out.
+# Run eco-2 (clean-2's database) lost the router's patches to an extraction
+# in the stage's own session, which now runs in a child session; run eco-4
+# (clean-4's) moved clock gates in legalisation and sent their clock nets
+# back to the router, which stalled at 141 spacing markers: cells are now
+# locked but for new and resized ones, and only changed nets are rerouted.
 # The fill step erases the detailed placement padding, so it goes under a
 # name of its own.
+export PRU_ECO ?= 1
 ifeq ($(PRU_ECO),1)
 export PRE_FILLCELL_TCL             = $(PRU_ROOT)/flow/eco.tcl
 endif

@@ -357,10 +357,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts_core: $repeaters repeaters on the top tree"
 
-# A legal tree to measure, with clock wires at M6's resistance. The clones'
-# enables now fan out over their gate's whole branch (up to 90 clones over
-# 200 um), so their nets are buffered here.
-set_wire_rc -clock -layer M6
+# A legal tree to measure, with clock wires at M5's resistance: the tree
+# routes mostly on M4 and M5 (clean-4: region and lower trunk nets almost
+# wholly, the top trunk's 170 um half on M6). With global routes, the tree
+# sized at M5's came out 64.5 ps wide at SS and 41.5 at FF (trial V14),
+# against 71.7 and 56.2 ps sized at M6's (trial V13, same placement). The
+# clones' enables fan out over their gate's whole branch (up to 90 clones
+# over 200 um), so their nets are buffered here.
+set_wire_rc -clock -layer M5
 set_propagated_clock [get_clocks core_clk]
 detailed_placement
 estimate_parasitics -placement

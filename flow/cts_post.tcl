@@ -12,11 +12,11 @@ estimate_parasitics -placement
 source $::env(PRU_ROOT)/flow/cts_sram.tcl
 # The forwarded-clock trunks are sized on clock wires at M5's resistance, the
 # layer setting of the rest of the flow: the trunks route on M4 and M5 (about
-# 20 ohm/um in clean-4's extraction). flow/cts_core.tcl leaves M6's 11.9
-# ohm/um set, and in clean-4 the trunk calibration read the wires with it,
-# set segments of 129 to 171 um (clean-3: 93 to 127) and routed the capture
-# flops 55 to 70 ps above its estimate (clean-3, without cts_core.tcl: 6 to
-# 18 ps below).
+# 20 ohm/um in clean-4's extraction). In clean-4, flow/cts_core.tcl had left
+# M6's 11.9 ohm/um set; the trunk calibration read the wires with it, set
+# segments of 129 to 171 um (clean-3: 93 to 127) and routed the capture flops
+# 55 to 70 ps above its estimate (clean-3, without cts_core.tcl: 6 to 18 ps
+# below). It is set here again so that the trunks do not depend on it.
 set_wire_rc -clock -layer M5
 source $::env(PRU_ROOT)/flow/cts_rx.tcl
 detailed_placement

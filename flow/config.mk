@@ -92,11 +92,12 @@ export PRE_DETAIL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_repair.tcl
 # setup and hold in ps); flow/grt_repair.tcl gives the losses they cover
 # Hold: clean-4 left every endpoint at +12.9 ps or more here and ended with
 # SRAM inputs at -8.0 ps at FF (about 21 ps lost in routing, the SRAM clock
-# wires longer than the global routes); clean-3 ended at -5.2 ps from the
-# same margin of 15, so the margin covers a loss of 25.
+# wires longer than the global routes). A margin of 25 sent 20,199 endpoints
+# to the hold repair in clean-5, against 6,028 at 15, so the margin stays at
+# 15 and the ECO stage repairs what routing takes, with extracted parasitics.
 export PRU_GRT_SLEW_MARGIN          = 20
 export PRU_GRT_SETUP_MARGIN         = 30
-export PRU_GRT_HOLD_MARGIN          = 25
+export PRU_GRT_HOLD_MARGIN          = 15
 export PRE_GLOBAL_ROUTE_TCL         = $(PRU_ROOT)/flow/grt_layers.tcl
 # ECO stage on the routed database, ahead of the filler cells: repair with
 # extracted parasitics at both corners, then detailed routing again of the

@@ -201,15 +201,16 @@ and the M7 stripes through it. The findings and what was done about them follow.
        had not touched.
      - serious
      - The new tree removes the late branches. The ECO stage reads the router's log for DRT-1231, removes the wires of
-       that pin's cell and routes again, up to four times. It stays opt-in until a run shows it clean.
-     - sign-off ``slack`` and ``electrical`` on the run of record; ECO trial eco-4 on clean-4's database
-       (runs/clean4.rst)
+       that pin's cell and routes again, up to four times; with CL-8 it is part of the flow.
+     - sign-off ``slack`` and ``electrical`` on the run of record (clean-6: both pass, hold +1.2 ps at FF); ECO trial
+       eco-4 on clean-4's database (runs/clean4.rst)
    * - CL-3
      - Capture insertion at FF 114.5 to 128.6 ps against the 120 ps floor in clusters 2 and 3 (clean-2), since the
        trunk calibration works on placement estimates and routing took the wire part down.
      - moderate
-     - Open: the calibration offset between placement and routed figures is recorded per cluster from clean-3, not yet
-       fed back.
+     - Open: offsets from clean-2 and clean-3 fed back (CL-7); clean-6 has clusters 0 and 2 inside, cluster 1 1.1 ps
+       under at FF and cluster 3 16.6 ps over at SS. A cluster's routed figure moves 10 to 20 ps against the estimate
+       from run to run.
      - own capture report on the run of record
    * - CL-4
      - Two M4 spacing violations in clean-2 and route-2. Link bank 0 sat on bank 1 and packet-table half 0 on half 1
@@ -232,13 +233,50 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - moderate
      - The run of record runs from a clean checkout beside the locked targets.
      - the run of record
+   * - CL-7
+     - Clean-4's forwarded-clock calibration read the trunks at M6's wire resistance (11.9 ohm/um), which
+       ``flow/cts_core.tcl`` had left set, while they route on M4 and M5 (about 20 ohm/um extracted): segments of 129 to
+       171 um against clean-3's 93 to 127, capture flops 55 to 70 ps above the estimate and up to 68.9 ps off their
+       clock's mean arrival, and hold -21.4 ps at FF on ``scan_in[12]``, whose input delay is referred to that mean.
+     - serious
+     - The trunks are sized at M5's resistance, set ahead of ``flow/cts_rx.tcl``; the calibration keeps each cluster's
+       best round (``605d437``).
+     - clean-6: port registers within budget, forwarded-clock slew 61.1 ps at worst (131.4 in clean-4)
+   * - CL-8
+     - The ECO stage stalled in eco-4: legalisation moved cells up to 19 um, clock gates among them, and every net of a
+       changed cell went back to the router, clock nets with the tree's double-spacing rule included.
+     - serious
+     - Cells are locked during the ECO's legalisation but for new and resized ones, and only the nets that changed on
+       a cell's pins are rerouted (``195cf90``; dry runs on clean-4's database: 119 nets, no clock net, against 389).
+       The stage is on by default (``545efd2``).
+     - clean-6: the stage took hold at FF from -7.5 to +1.2 ps; see CL-10 for its router count
+   * - CL-9
+     - ``core_clk``'s tree was sized with clock wires at M6's resistance, while most of it routes on M4 and M5.
+     - moderate
+     - Sized at M5's (``545efd2``): trial V14 with global routes 64.5 ps wide at SS and 41.5 at FF, against 71.7 and 56.2.
+     - clean-6: 86.3 ps at SS (miss), 67.7 at FF; see CL-11
+   * - CL-10
+     - The ECO stage's detailed routing ended clean-6 with 165 markers in its own count: 141 between rails and nets with
+       the tree's double-spacing rule that the stage had not touched and whose wires the route stage had left clean, 24
+       on the new buffers' nets. It also met DRT-1231 on the same flop's ``SE`` pin as in eco-4 and routed the die twice.
+     - moderate
+     - Open. The sign-off's ``routing`` (which holds such nets to the LEF's spacing), ``drc`` and ``lvs`` pass on
+       clean-6. Taking the rule off the untouched nets ahead of the stage's routing is the next step, not yet run.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6
+   * - CL-11
+     - In clean-6 the SRAM clock pins arrived at 227.0 to 273.9 ps at SS beside flops up to 313.2, skew 86.3 ps: routing
+       took the SRAM leaves about 40 ps earlier than global routing had them (trial V14: 270.7 to 294.4 ps), the flops
+       about 20.
+     - moderate
+     - Open: the SRAM lead has to allow for routing's change, not yet done.
+     - own clock report on the next run
 
-Run clean-4, the run of record, shows where each stands. The die area meets its goal (CL-0). core_clk meets its
-insertion limit at both corners (218.0 to 302.9 ps at SS) and its port-register budget, and misses the skew limit by
-4.9 ps at SS, with an SRAM clock pin as the earliest sink (CL-1). Setup passes at every corner, while hold misses by
-21.4 ps at FF on a scan input (CL-2). The capture window is missed, now above it, since the offsets lengthened the
-trunks (CL-3). Detailed routing ends with no violation (CL-4), and the drop is 2.06% on VSS and 1.12% on VDD (CL-5).
-``lock`` was compared and passed (CL-6).
+Run clean-6, the run of record, shows where each stands. The die area meets its goal (CL-0). core_clk meets its
+insertion limit at both corners (227.0 to 313.2 ps at SS) and its port-register budget, and misses the skew limit by
+6.3 ps at SS with an SRAM clock pin as the earliest sink (CL-1, CL-11). Setup and hold pass at every corner in both
+modes after the ECO stage (CL-2, CL-8). The capture window holds in two clusters of four (CL-3, CL-7). Detailed
+routing ends with no violation in the route stage (CL-4; the ECO stage's own count is CL-10), and the drop is 1.89% on
+VSS and 1.18% on VDD (CL-5). ``lock`` was compared and passed (CL-6). Clean-4's figures are in runs/clean4.rst.
 
 The review of the core_clk distribution in the plan found the following. CK-1 and CK-3 changed the plan before its
 first full run; the rest are answered by the figures of the run of record or stay open as written.
@@ -264,7 +302,7 @@ first full run; the rest are answered by the figures of the run of record or sta
        shrink at FF, so a tree balanced at SS has its far corner 8 to 18 ps late at FF.
      - serious
      - Open: the tree is balanced at SS only. Trial V8 measured 59 ps of skew at FF with global routes, within the 80 ps
-       limit, and the run of record gives the routed figure.
+       limit; routed, clean-4 had 73.8 ps and clean-6 67.7 ps at FF.
      - own clock report at FF on the run of record
    * - CK-3
      - The plan took the SRAM lead as a hold cost. The lead helps hold at the macro inputs, and the real shortfall is
@@ -301,7 +339,7 @@ first full run; the rest are answered by the figures of the run of record or sta
      - The scan chains are stitched by clock net at placement, so neighbours in a chain can now sit on different clones.
      - moderate
      - Open: hold repair covers the shift paths (the flow leaves ``scan_en`` free). Reordering the chains by leaf after
-       the clock tree is not done.
+       the clock tree is not done. In clean-6 hold passes in shift mode (+1.2 ps at FF) and the chains shift.
      - own scan shift and sign-off ``slack`` in shift mode on the run of record
    * - CK-9
      - The counts and the tree's depth were not stated.

@@ -6,12 +6,11 @@ the I/O die. The splitter sits to its north, the die-to-die PHY's receive slices
 the register host to its south. What the block does at its ports is in the interface specification. This note gives what
 the top needs to place, power, clock, constrain and test it.
 
-The block is not signed off. Figures of the routed block are those of run clean-4, the run of record, one
-``make signoff`` from a clean clone of ``f5748a6``, unless a table names another source. Its verdict was SIGNOFF FAIL.
-Setup passes at every corner. Hold misses at FF by up to 21.4 ps on two scan inputs, three pins of one scan connection
-inside the block exceed the 320 ps transition limit at SS, and the clock trees miss some of their targets (sections
-Clocks and Header link). The flow has changed since in the forwarded-clock trees and the SRAM clock leaves (``0fef5c7``,
-``edb871e``, ``0932181``), and no run of the committed flow has been routed.
+The block is not signed off. Figures of the routed block are those of run clean-6, the run of record, one
+``make signoff`` from a clean clone of ``81ce0a9`` with the ECO stage in the flow, unless a table names another source.
+Its verdict was SIGNOFF FAIL. Setup and hold pass at every corner in both modes, and no pin exceeds a Liberty limit.
+Three forwarded-clock pins exceed the 60 ps clock slew at TT by up to 1.1 ps, ``core_clk`` skew at SS is 86.3 ps
+against 80, and two header link clusters miss the capture insertion window (sections Clocks and Header link).
 
 Hand-off views
 --------------
@@ -207,12 +206,11 @@ Below the straps the block has its own via stacks down to M1 and M2 rails on eve
 M9 strap, M5 straps over the SRAMs that pick up the macros' M4 supply pins, and 13 M5 pairs at row ends that a macro's
 halo cuts off from the regular pairs. The M9 pair over each reserved M7 stripe has no stack and feeds only M8.
 
-The specification limits static IR drop to 3% on each rail. In clean-4 the sign-off measured the block with ideal
-supplies at its 36 M9 pin shapes of each net and the power of the workload run at TT, 149.4 mW, of which the SRAMs take
-98.9 mW. The drop was 1.12% (7.87 mV) on VDD, at a ``core_clk`` region driver, and 2.06% (14.5 mV) on VSS, at an SRAM
-clock buffer by the core's north edge. The SRAMs' power is their Liberty figure plus the specification's, so both drops
-are estimates. The drop of the top's grid down to these pins adds to the block's, and the levels share the limit.
-Clean-4's block leaves the top 1.88% (13.1 mV) on VDD and 0.94% (6.5 mV) on VSS.
+The specification limits static IR drop to 3% on each rail. In clean-6 the sign-off measured the block with ideal
+supplies at its 36 M9 pin shapes of each net and the power of the workload run at TT, 149.7 mW. The drop was 1.18%
+(8.28 mV) on VDD and 1.89% (13.3 mV) on VSS. The SRAMs' power is their Liberty figure plus the specification's, so both
+drops are estimates. The drop of the top's grid down to these pins adds to the block's, and the levels share the limit.
+Clean-6's block leaves the top 1.82% (12.7 mV) on VDD and 1.11% (7.7 mV) on VSS.
 
 M7 reservation
 --------------
@@ -221,7 +219,7 @@ M7 runs north to south, and a third of its tracks over the block are kept free f
 feedthroughs over the slice row. The block carries twelve evenly spaced stripes of M7 routing blockage over the full
 height of the die, each a third of its 32.4 um period (about 10.8 um) wide. Stripe k (0 to 11) is centred at
 x = 18.36 + 32.4k um in die coordinates, and every free gap between stripes is about 21.6 um wide. The stripes hold
-2,025 M7 tracks, a third of the 6,075 across the core and 32.96% of the 6,143 across the die (layout check, clean-4).
+2,025 M7 tracks, a third of the 6,075 across the core and 32.96% of the 6,143 across the die (layout check, clean-6).
 
 Inside a stripe the block puts no wire or via on M7, and the layout check finds no signal shape there on the routed
 block. The grid's stacks between M5 and M8 are taken out there, so feedthroughs in a stripe see only the M8 straps
@@ -266,11 +264,11 @@ each other, 120 to 200 ps after the ``rx_fclkN`` pin, at both corners.
 
 The port budgets count from each clock's mean arrival at the block's registers, not from the clock pin. The top
 therefore balances its ``core_clk`` tree to the pin arrival plus that mean, and the timing models carry the block's
-insertion. The table gives clean-4's insertion over all sinks from the clock report, with the SDC's derates taken out,
+insertion. The table gives clean-6's insertion over all sinks from the clock report, with the SDC's derates taken out,
 and the mean arrival that the sign-off's clocks check takes as the reference of the port budgets, with the farthest port
 register from it.
 
-.. list-table:: Clock insertion in clean-4
+.. list-table:: Clock insertion in clean-6
    :header-rows: 1
 
    * - clock
@@ -281,49 +279,48 @@ register from it.
      - port registers off the mean, SS / TT / FF (ps)
    * - ``core_clk``
      - 16,659 (24 SRAM)
-     - 218.0 to 302.9
-     - 142.3 to 216.1
-     - 256.3 / 203.2 / 176.2
-     - 31.8 / 31.4 / 31.7
+     - 227.0 to 313.2
+     - 149.4 to 217.1
+     - 265.7 / 210.3 / 182.0
+     - 29.2 / 26.5 / 27.7
    * - ``rx_fclk0``
      - 660
-     - 196.3 to 268.4
-     - 122.5 to 208.4
-     - 210.5 / 167.0 / 142.1
-     - **48.7** / **58.7** / **62.4**
+     - 155.7 to 195.2
+     - 111.8 to 139.6
+     - 183.5 / 142.5 / 119.1
+     - 31.4 / 17.5 / 16.6
    * - ``rx_fclk1``
      - 660
-     - 187.6 to 218.6
-     - 116.4 to 163.1
-     - 187.5 / 146.1 / 122.5
-     - 12.4 / 21.5 / 25.4
+     - 162.5 to 190.3
+     - 112.5 to 135.5
+     - 178.9 / 138.6 / 115.6
+     - 16.1 / 11.7 / 16.2
    * - ``rx_fclk2``
      - 660
-     - 178.4 to 270.1
-     - 109.4 to 193.0
-     - 188.0 / 147.4 / 124.4
-     - 45.5 / **52.5** / **54.6**
+     - 162.1 to 195.3
+     - 103.5 to 143.4
+     - 172.1 / 133.0 / 110.9
+     - 17.5 / 24.7 / 28.2
    * - ``rx_fclk3``
      - 420
-     - 179.2 to 295.0
-     - 112.4 to 217.4
-     - 195.8 / 155.6 / 132.5
-     - **62.6** / **68.0** / **68.9**
+     - 173.0 to 216.6
+     - 107.4 to 162.9
+     - 178.0 / 139.7 / 117.7
+     - 34.1 / 40.0 / 41.9
    * - ``reg_clk``
      - 90
-     - 60.8 to 65.5
-     - 37.3 to 41.4
-     - 61.4 / 46.5 / 38.5
-     - 2.3 / 2.1 / 2.0
+     - 60.8 to 65.4
+     - 37.3 to 41.3
+     - 61.6 / 46.6 / 38.5
+     - 2.5 / 2.2 / 2.1
 
-``core_clk`` meets its insertion limit at both corners and its skew at FF (73.8 ps), but its skew at SS is 84.9 ps, from
-an SRAM clock pin at 218.0 ps to a cell queue flop at 302.9 ps. Its 1,670 port registers lie within 31.8 ps of the mean,
-inside the 47.1 ps (5% of the period) that the sign-off allows. The forwarded-clock port registers are mainly the
-capture flops, and in clusters 0, 2 and 3 they lie 45 to 69 ps from their clock's mean (bold figures over 47.1), because
-their trunks came out long (Header link, below). The header link is timed from the ``rx_fclkN`` pin, so these offsets do
-not change its window. Only the scan ports of chains 8 to 15 have their budgets counted from the forwarded clocks'
-means. The latest sinks of the forwarded clocks at SS are the clusters' reset synchronizers. The worst clock-pin slew at
-TT, 131.4 ps, is also at a reset synchronizer, and 28 clock pins are over the 60 ps limit.
+``core_clk`` meets its insertion limit at both corners and its skew at FF (67.7 ps), but its skew at SS is 86.3 ps, from
+an SRAM clock pin at 227.0 ps to a cell queue flop at 313.2 ps. Its 1,670 port registers lie within 29.2 ps of the mean,
+inside the 47.1 ps (5% of the period) that the sign-off allows, and so do the forwarded clocks' port registers, mainly
+the capture flops (41.9 ps at most, cluster 3 at FF). The header link is timed from the ``rx_fclkN`` pin, so these
+offsets do not change its window. Only the scan ports of chains 8 to 15 have their budgets counted from the forwarded
+clocks' means. The worst clock-pin slew at TT is 61.1 ps, at a read-pointer synchronizer flop of cluster 3, and three
+clock pins are over the 60 ps limit. Clean-4's figures are in runs/clean4.rst.
 
 Port timing
 -----------
@@ -377,13 +374,9 @@ In ``shift`` every budget is 40% of 5 ns (2.0 ns) against the mean arrival of th
 included, and each reset release is bounded by one shift period. The block's SDC drives every input from a
 ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF.
 
-In clean-4 every port meets its budget for setup at every corner, and the worst setup slack of the block, +0.38 ps at
-SS, is on a path inside the merge. Hold is met on every port but two scan inputs at FF, in both modes. ``scan_in[12]``
-misses by 21.4 ps into a capture flop of cluster 0 and ``scan_in[15]`` by 1.1 ps into one of cluster 3, so until the
-block is repaired the top must make these inputs arrive that much later than the budget's earliest edge (the falling
-edge of the chain's clock at its mean arrival). The other seven endpoints that miss hold lie inside the block. The
-ingress inputs keep 0.2 ps of hold margin at FF (``ing_data[299]``), so the top must not bring them earlier than the
-reference edge.
+In clean-6 every port meets its budget for setup and hold at every corner in both modes. The worst setup slack of the
+block is +12.4 ps at SS and the worst hold slack +1.2 ps at FF, after the ECO stage; the top must not bring any input
+earlier than its budget's earliest edge.
 
 Header link
 -----------
@@ -399,7 +392,7 @@ The capture report times every cluster's capture flops from the ``rx_fclkN`` pin
 spread are measured without the SDC's derates. Setup and hold slack are taken against the 120 to 450 ps window with the
 derates, the uncertainties and the flops' own setup and hold times.
 
-.. list-table:: Capture at the header link, clean-4
+.. list-table:: Capture at the header link, clean-6
    :header-rows: 1
 
    * - cluster
@@ -413,82 +406,77 @@ derates, the uncertainties and the flops' own setup and hold times.
    * - 0
      - SS
      - 129
-     - 260.9 to 264.5
+     - 185.0 to 188.6
      - 3.6
-     - 180.9
-     - 303.4
-     - **no**
+     - 108.5
+     - 383.3
+     - yes
    * - 1
      - SS
      - 129
-     - 188.8 to 204.2
-     - 15.3
-     - 109.2
-     - 369.1
-     - **no**
+     - 167.3 to 186.3
+     - 18.9
+     - 87.6
+     - 388.0
+     - yes
    * - 2
      - SS
      - 129
-     - 229.5 to 238.5
-     - 9.0
-     - 133.9
-     - 329.8
-     - **no**
+     - 189.0 to 195.3
+     - 6.3
+     - 92.3
+     - 372.8
+     - yes
    * - 3
      - SS
      - 81
-     - 257.0 to 262.7
-     - 5.8
-     - 166.4
-     - 305.6
+     - 211.2 to 216.6
+     - 5.4
+     - 121.8
+     - 354.3
      - **no**
    * - 0
      - FF
      - 129
-     - 204.7 to 208.4
-     - 3.7
-     - 153.1
-     - 362.1
-     - **no**
+     - 135.8 to 139.6
+     - 3.8
+     - 87.0
+     - 434.6
+     - yes
    * - 1
      - FF
      - 129
-     - 138.5 to 151.3
-     - 12.8
-     - 88.0
-     - 424.2
-     - yes
+     - 118.9 to 135.5
+     - 16.5
+     - 69.2
+     - 440.9
+     - **no**
    * - 2
      - FF
      - 129
-     - 173.1 to 182.8
-     - 9.6
-     - 117.6
-     - 388.6
+     - 136.8 to 143.4
+     - 6.5
+     - 79.2
+     - 428.9
      - yes
    * - 3
      - FF
      - 81
-     - 199.9 to 204.6
-     - 4.7
-     - 143.8
-     - 365.9
-     - **no**
+     - 158.5 to 162.9
+     - 4.4
+     - 104.2
+     - 410.1
+     - yes
 
 Cluster 3 has 81 capture flops, because synthesis removes the 48 that would hold the reserved bits [511:464], which no
 logic reads. Every cluster meets the 25 ps spread and has positive slack against the window at both corners, so the
 block captures any data that keeps to the 120 to 450 ps window. The run of record does not meet the specification's
-insertion window of 120 to 200 ps. It misses it at SS in all four clusters and at FF in clusters 0 and 3, with
-insertion up to 264.5 ps. A later capture samples later in the stable window, which is why setup slack is large and hold
-slack smaller than planned. A top or PHY analysis that assumes capture 120 to 200 ps after the pin must use these
-figures instead.
+insertion window of 120 to 200 ps in two clusters: cluster 1 starts at 118.9 ps at FF and cluster 3 ends at 216.6 ps
+at SS. A top or PHY analysis that assumes capture 120 to 200 ps after the pin must use these figures instead.
 
-The cause is in the forwarded-clock trunks. Clean-4's flow lengthened them by 36 to 44 um against clean-3's, with
-routing offsets taken from clean-2 that turned out wrong. Routed, the capture insertion came out 55 to 70 ps above the
-clock-tree stage's estimate. The committed flow has the offsets at zero again (``0932181``). The last run without them,
-clean-3 (``e505172``), had capture insertion of 163.0 to 184.1 ps at SS and 113.9 to 132.1 ps at FF, inside the window
-except in clusters 1 and 3 at FF, which came under 120 ps by up to 6.1 ps. The committed flow has not been routed, so
-the insertion that the block will hand off is not yet known.
+The trunks are calibrated at the clock-tree stage against an estimate, with an offset per cluster for routing's change
+(runs/clean6.rst). A cluster's routed figure has moved 10 to 20 ps against that estimate from run to run, about as
+much as the window leaves between its SS ceiling and its FF floor.
 
 Resets and link restart
 -----------------------
@@ -554,14 +542,14 @@ of 128-byte packets at one beat per cycle. The interface gives the block's part,
 at most 16 cycles, and the partner's part, from ``hnd_credit`` to the first word that the credit lets through at the
 ``hdrN`` pins, at most 112 cycles. The top's wires and the splitter's registers on that path count in the partner's
 part. The bench's workload run sets the partner's part to 111 cycles and measures 1000 egress beats per 1000 cycles
-(clean-4's sign-off run).
+(clean-6's sign-off run).
 
 Scan and test controls
 ----------------------
 
 The block has 16 scan chains, one set per clock domain and edge, so no chain crosses a clock or an edge and none needs a
 lockup latch. ``scan_in[i]`` and ``scan_out[i]`` are on the south edge on M5, below the flops of chain i. The lengths
-and inversions below are those of the scan shift check on clean-4's final netlist. Of the 19,125 flops, 19,015 are on
+and inversions below are those of the scan shift check on clean-6's final netlist. Of the 19,125 flops, 19,015 are on
 the chains, and the 110 flops of the synchronizers stay out.
 
 .. list-table::
@@ -637,17 +625,16 @@ on the capture flops' clock pins.
 What was not run
 ----------------
 
-- The committed flow (``0932181``) has not been routed. It differs from clean-4 in the forwarded-clock leaves and the
-  SRAM clock leaves, which were tried only in the clock-tree stage (trials V10 and V12), and in the capture offsets, so
-  the clock and capture figures above will change.
+- The figures are those of clean-6, whose flow is the committed one (``81ce0a9``).
 - No top has timed the block flat with its own paths, and no top has been placed or routed over the LEF. The
   reservation of the M7 stripes has been checked only on the block's own database and in the LEF read-back.
 - The timing models have not been compared with a flat timing of the netlist and SPEF, except on the header link
   (above). They do not cover ``shift``.
 - No IR analysis includes a top's grid. The block's figures assume ideal supplies at its M9 pins.
 - The clock report gives insertion at SS and FF only. At TT only the sign-off's mean arrival of each clock is known.
-- The ECO stage, which is meant to repair the remaining hold and slew misses on the routed database, is off by default
-  and did not run in clean-4.
+- The ECO stage ran in clean-6 and repaired hold; its detailed routing ended with 165 markers in the router's own count,
+  141 of them on clock nets with a double-spacing rule that it kept as routed. The sign-off's routing, DRC and LVS
+  checks passed on the result (runs/clean6.rst).
 - That ``test_mode`` holds every synchronized reset inactive is not shown by any test run.
 - The sign-off's DRC deck ran on 160 of the die's 800 windows, and LVS traced metal and vias to the cells' pins without
   extracting devices, since the kit has no LVS deck.

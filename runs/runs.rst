@@ -19,7 +19,11 @@ routing on, with the sign-off's figures; eco-2 took clean-2's routed database th
 (:doc:`clean2`). Clean-3 and clean-4 are ``make signoff`` from clean clones of ``e505172`` and ``f5748a6`` beside the
 locked targets, at the same thread counts (:doc:`clean4`); trials V1 to V12 ran the clock-tree stage alone at four
 threads, V2 and V8 also global routing, and V8 the repair ahead of detailed routing (:doc:`clock_trials`,
-:doc:`clean4`).
+:doc:`clean4`). Clean-5 and clean-6 are ``make signoff`` from clean clones of ``605d437`` and ``81ce0a9`` beside the
+locked targets at the same thread counts, clean-6 with the ECO stage in the flow; clean-5 was stopped in the repair
+ahead of detailed routing. Clean-6b took clean-6's routed database through the final stage of the same commit without
+the ECO stage (``PRU_ECO=0``) and a sign-off run at four jobs. Trials V13 and V14 ran the clock-tree stage, global
+routing and the repair ahead of detailed routing on clean-4's placed database at four threads (:doc:`clean6`).
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +248,53 @@ threads, V2 and V8 also global routing, and V8 the repair ahead of detailed rout
      - 141 (router)
      - not read
      - :doc:`clean4`
+   * - V13
+     - ``0306ff4``
+     - clock-tree stage, global routing and part of the repair of ``605d437`` on clean-4's placed database (stopped)
+     - -47.2 (global route, before repair)
+     - not read
+     - -4.9 (global route, before repair)
+     - 0; core_clk sinks 255.2 to 326.9 ps at SS, 71.7 ps wide
+     - not routed
+     - not read
+     - :doc:`clean6`
+   * - V14
+     - ``0306ff4``
+     - as V13 with core_clk's tree sized at M5's wire resistance (``545efd2``), through the repair ahead of detailed routing
+     - +30.1 (global route, after repair)
+     - not read
+     - +15.0 (global route, after repair)
+     - 0; core_clk sinks 270.7 to 335.2 ps at SS, 64.5 ps wide
+     - not routed
+     - not read
+     - :doc:`clean6`
+   * - clean-5
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``605d437`` beside the locked targets, hold margin 25 ps at global route; stopped in the hold repair ahead of detailed routing after 16,123 buffers
+     - -47.2 (global route, before repair)
+     - not read
+     - +11.8 held against the 25 ps margin (global route)
+     - 0
+     - not routed
+     - +2.9% in hold buffers when stopped
+     - :doc:`clean6`
+   * - clean-6
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``81ce0a9`` beside the locked targets, ECO stage in the flow: routed, GDS, whole sign-off run, own checks (run of record)
+     - +12.4 (extracted)
+     - 0
+     - +1.2 (FF, extracted)
+     - 0
+     - 0 (router, route stage); 165 (router, ECO stage; sign-off ``routing`` passes); deck: none judged
+     - 87,606 cells, 13,599 um2, SLVT 8.1%
+     - :doc:`clean6`
+   * - clean-6b
+     - ``0306ff4``
+     - clean-6's routed database, final stage of ``81ce0a9`` with ``PRU_ECO=0``, whole sign-off run
+     - not read
+     - not read
+     - -4.1 (FF, extracted)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`clean6`

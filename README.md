@@ -7,79 +7,76 @@ ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
 ![routed block](runs/route/final_small.png)
 
-The picture is the routed block of run clean-4 (`runs/route/final.png` at full size): cluster receivers and aligner in
+The picture is the routed block of run clean-6 (`runs/route/final.png` at full size): cluster receivers and aligner in
 the west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a channel that
 runs straight across the core, the 16 data macros in four slice groups with their channels, and the merge toward the
 east edge.
 
 ## Targets and results
 
-The design is **not signed off**. The run of record is clean-4, one `make signoff SIGNOFF_RECORD=--record` from a clean
-clone of `f5748a6` beside the locked targets, 1 h 57 min to the sign-off's verdict (`runs/clean4.rst`,
-`runs/clean4/signoff.txt`, `runs/clean4/own_checks.txt`). Its verdict is SIGNOFF FAIL: 24 checks pass, `routing` fails
-only because its pending row had nothing left to cover (detailed routing ended with no violation), `electrical` fails on
-three pins of one scan connection, and `slack` and `clocks` stay open with their rows in `signoff/pending`. The layout
-and timing figures below are clean-4's (RTL `0306ff4`, flow `f5748a6`) unless the row names another run, and
-`runs/signoff.csv` holds its recorded figures. Bench figures come from `make verify` and from the same checks inside
-clean-4's sign-off run.
-
-Commits after `f5748a6` change the flow for the next run and have not been through detailed routing: the SRAM clock
-leaves take early taps (`edb871e`, trial V12), the forwarded-clock leaves are no wider than 20 um (`0fef5c7`, trial
-V10), and the capture offsets are zero again (`0932181`).
+The design is **not signed off**. The run of record is clean-6, one `make signoff SIGNOFF_RECORD=--record` from a clean
+clone of `81ce0a9` beside the locked targets, with the ECO stage in the flow, 3 h 9 min to the sign-off's verdict
+(`runs/clean6.rst`, `runs/clean6/signoff.txt`, `runs/clean6/own_checks.txt`). Its verdict is SIGNOFF FAIL: 25 checks
+pass, `slack` and `electrical` fail only because their pending rows from clean-4 had nothing left under them (every
+timing and electrical item passed), and `clocks` stays open on three forwarded-clock pins at 61.1 ps of slew at TT
+against 60. Of the own checks, the clock report misses `core_clk` skew at SS by 6.3 ps and the capture report misses
+the window in two clusters; scan shift, reset, layout and floorplan checks pass. The layout and timing figures below are
+clean-6's (RTL `0306ff4`, flow `81ce0a9`) unless the row names another run, and `runs/signoff.csv` holds its recorded
+figures. Bench figures come from `make verify` and from the same checks inside clean-6's sign-off run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, clean-4 sign-off |
+| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, clean-6 sign-off |
 | header-buffer read to first egress beat, no contention | at most 7 cycles | 7 | `make latency-check` |
-| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, clean-4 sign-off |
+| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, clean-6 sign-off |
 | phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass on the RTL and on clean-4's final netlist | `make verify`, `make phase-gates` (`runs/phase.rst`) |
 | bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts` |
-| line and branch coverage | 90% each | 99.56%, 99.37% | clean-4 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | clean-4 sign-off, default draw (3 survivors below) |
-| gate-level bench on the synthesized and final netlists | every run passes | pass | clean-4 sign-off (`gatesim`) |
-| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, the clock-gate clones proved as enables | clean-4 sign-off (`equiv`, `rtl`) |
-| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-4 |
+| line and branch coverage | 90% each | 99.56%, 99.37% | clean-6 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | clean-6 sign-off, default draw (3 survivors below) |
+| gate-level bench on the synthesized and final netlists | every run passes | pass | clean-6 sign-off (`gatesim`) |
+| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, the clock-gate clones proved as enables | clean-6 sign-off (`equiv`, `rtl`) |
+| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-6 |
 | reset and crossing tests | each rule shown by a run | 8 of 10 runs pass, 2 listed misses | `make reset-cross` (interface, Reset and crossing tests) |
-| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-4 |
-| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | clean-4 sign-off (`size`); by unit in the plan, Size |
-| die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | clean-4 sign-off (`goals`) |
-| standard-cell area, final | 52% utilization at the start | 13,693 um2 | clean-4 sign-off |
-| SLVT share | at most 32% of cells | 7.8% (6,938 of 88,989) | `make layout-check`, clean-4 |
-| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-4 |
-| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-4 |
-| core_clk skew, SS / FF | at most 80 ps | **84.9** / 73.8 ps | `make clock-report`, clean-4 |
-| core_clk insertion, SS / FF | at most 350 ps | 218.0 to 302.9 / 142.3 to 216.1 ps | `make clock-report`, clean-4 |
-| capture flops per cluster, spread | within 25 ps | 3.6 to 15.3 ps (SS), 3.7 to 12.8 ps (FF) | `make capture-report`, clean-4 |
-| capture insertion, SS / FF | 120 to 200 ps | **188.8 to 264.5** / **138.5 to 208.4 ps** | `make capture-report`, clean-4 |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 88.0 ps, hold 303.4 ps worst | `make capture-report`, clean-4 |
-| setup, func / shift, SS | no negative slack | +0.4 / +385.7 ps | clean-4 sign-off (`slack`) |
-| hold, func and shift, TT / FF | no negative slack | +8.8 / **-21.4 ps** | clean-4 sign-off (`slack`) |
-| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | core_clk passes; **capture flops up to 68.9 ps** | clean-4 sign-off (`clocks`) |
-| clock-pin slew at TT | at most 60 ps | **131.4 ps**, 28 forwarded-clock pins over, the worst at a reset synchronizer | clean-4 sign-off (`clocks`) |
-| slew, capacitance, Liberty limits | none over | **3 pins over at SS** | clean-4 sign-off (`electrical`) |
-| global routing overflow | none | 0 | clean-4 |
-| detailed routing violations | none | 0 | clean-4 sign-off (`routing`) |
-| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | clean-4 sign-off (`drc`) |
-| LVS: pins, ports, opens, shorts, wells | none broken | pass | clean-4 sign-off (`lvs`) |
-| static IR drop | at most 3% | 1.12% VDD, 2.06% VSS (14.5 mV) | clean-4 sign-off (`ir`) |
-| power on the workload | none set | 149.4 mW | clean-4 sign-off (`power`) |
+| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-6 |
+| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | clean-6 sign-off (`size`); by unit in the plan, Size |
+| die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | clean-6 sign-off (`goals`) |
+| standard-cell area, final | 52% utilization at the start | 13,599 um2 | clean-6 sign-off |
+| SLVT share | at most 32% of cells | 8.1% (7,101 of 87,606) | `make layout-check`, clean-6 |
+| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-6 |
+| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-6 |
+| core_clk skew, SS / FF | at most 80 ps | **86.3** / 67.7 ps | `make clock-report`, clean-6 |
+| core_clk insertion, SS / FF | at most 350 ps | 227.0 to 313.2 / 149.4 to 217.1 ps | `make clock-report`, clean-6 |
+| capture flops per cluster, spread | within 25 ps | 3.6 to 18.9 ps (SS), 3.8 to 16.5 ps (FF) | `make capture-report`, clean-6 |
+| capture insertion, SS / FF | 120 to 200 ps | 167.3 to **216.6** / **118.9** to 162.9 ps | `make capture-report`, clean-6 |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 69.2 ps, hold 354.3 ps worst | `make capture-report`, clean-6 |
+| setup, func / shift, SS | no negative slack | +12.4 / +373.4 ps | clean-6 sign-off (`slack`) |
+| hold, func and shift, TT / FF | no negative slack | +8.5 / +1.2 ps (+1.2 from -7.5 by the ECO stage) | clean-6 sign-off (`slack`) |
+| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock | clean-6 sign-off (`clocks`) |
+| clock-pin slew at TT | at most 60 ps | **61.1 ps**, 3 forwarded-clock pins over, the worst at a read-pointer synchronizer | clean-6 sign-off (`clocks`) |
+| slew, capacitance, Liberty limits | none over | none over | clean-6 sign-off (`electrical`) |
+| global routing overflow | none | 0 | clean-6 |
+| detailed routing violations | none | 0 in the route stage; the sign-off's `routing` passes after the ECO stage (the router's own count there is 165, 141 of them between rails and double-spacing clock nets it kept, `runs/clean6.rst`) | clean-6 |
+| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | clean-6 sign-off (`drc`) |
+| LVS: pins, ports, opens, shorts, wells | none broken | pass | clean-6 sign-off (`lvs`) |
+| static IR drop | at most 3% | 1.18% VDD, 1.89% VSS (13.3 mV) | clean-6 sign-off (`ir`) |
+| power on the workload | none set | 149.7 mW | clean-6 sign-off (`power`) |
 
-Capture at the header link, clean-4 (`make capture-report`), against the 120 to 450 ps window of the interface:
+Capture at the header link, clean-6 (`make capture-report`), against the 120 to 450 ps window of the interface:
 
 | cluster | corner | insertion (ps) | spread (ps) | setup slack (ps) | hold slack (ps) |
 |---|---|---|---|---|---|
-| 0 | SS | **260.9 to 264.5** | 3.6 | 180.9 | 303.4 |
-| 1 | SS | **188.8 to 204.2** | 15.3 | 109.2 | 369.1 |
-| 2 | SS | **229.5 to 238.5** | 9.0 | 133.9 | 329.8 |
-| 3 | SS | **257.0 to 262.7** | 5.8 | 166.4 | 305.6 |
-| 0 | FF | **204.7 to 208.4** | 3.7 | 153.1 | 362.1 |
-| 1 | FF | 138.5 to 151.3 | 12.8 | 88.0 | 424.2 |
-| 2 | FF | 173.1 to 182.8 | 9.6 | 117.6 | 388.6 |
-| 3 | FF | **199.9 to 204.6** | 4.7 | 143.8 | 365.9 |
+| 0 | SS | 185.0 to 188.6 | 3.6 | 108.5 | 383.3 |
+| 1 | SS | 167.3 to 186.3 | 18.9 | 87.6 | 388.0 |
+| 2 | SS | 189.0 to 195.3 | 6.3 | 92.3 | 372.8 |
+| 3 | SS | **211.2 to 216.6** | 5.4 | 121.8 | 354.3 |
+| 0 | FF | 135.8 to 139.6 | 3.8 | 87.0 | 434.6 |
+| 1 | FF | **118.9** to 135.5 | 16.5 | 69.2 | 440.9 |
+| 2 | FF | 136.8 to 143.4 | 6.5 | 79.2 | 428.9 |
+| 3 | FF | 158.5 to 162.9 | 4.4 | 104.2 | 410.1 |
 
-Every capture path has slack in the window; the insertion misses its 120 to 200 ps band because the capture offsets
-lengthened the trunks (`runs/clean4.rst`). Clean-3, without offsets, had 163.0 to 184.1 ps at SS and 113.9 to 132.1 ps
-at FF.
+Every capture path has slack in the window. Clusters 0 and 2 sit inside the 120 to 200 ps band at both corners;
+cluster 1 starts 1.1 ps under it at FF and cluster 3 ends 16.6 ps over it at SS (`runs/clean6.rst`). Clean-3 had
+163.0 to 184.1 ps at SS and 113.9 to 132.1 ps at FF, clean-4 188.8 to 264.5 and 138.5 to 208.4 ps.
 
 ## Running it
 
@@ -103,11 +100,12 @@ rebuilds the block from the checkout to the routed GDS (`make final`), runs the 
 (`signoff run signoff/pru.toml`, modes `func` and `shift` at SS, TT and FF), then the project's own checks on the same
 database, and each own check once on a bad input. It exits with an error while any check misses. Run it with
 `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`, and from a checkout that has the locked targets beside it so that
-the sign-off compares them. From a clean clone (run clean-4, FLOW_THREADS 7 and ROUTE_THREADS 10) it took 1 h 57 min to
-the sign-off's verdict: 13 minutes to placement, 7 for the clock trees, 5 for global routing, 10 for the repair ahead of
-detailed routing, 41 for detailed routing (36.8 GB at its peak), 5 for the final stage and 36 for the sign-off run at
-eight jobs; the own checks and their bad cases took 14 minutes more. With `FLOW_ARGS=PRU_ECO=1` the ECO stage runs
-ahead of the filler cells; it is not part of the default flow (see Status).
+the sign-off compares them. From a clean clone (run clean-6, FLOW_THREADS 7 and ROUTE_THREADS 10) it took 3 h 9 min to
+the sign-off's verdict: 25 minutes to the clock trees, 4 for global routing, 13 for the repair ahead of detailed
+routing, 41 for detailed routing (36.4 GB at its peak), 63 for the ECO stage (39.4 GB), 5 for the final stage and 37 for
+the sign-off run at eight jobs; the own checks and their bad cases took 11 minutes more. The ECO stage runs ahead of
+the filler cells: it repairs with extracted parasitics and routes the changed nets again; `FLOW_ARGS=PRU_ECO=0` leaves
+it out.
 `make handoff` writes the hand-off views to `build/handoff/` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 both SDC files and the header link pin order) and reads each one back (`make handoff-check`, `runs/handoff.rst`).
 
@@ -165,39 +163,40 @@ in its commit message.
 
 ## Status
 
-Done: the flow from RTL to the routed GDS and `make signoff` from a clean clone beside the locked targets to the
-sign-off's verdict (run clean-4, `f5748a6`, 1 h 57 min), with `runs/signoff.csv` recorded, the own checks and their bad
-cases on the final database and netlist, the hand-off views read back, and the routed picture. In this round
-(`runs/clean4.rst`, `runs/clock_trials.rst`, the design review's closure table):
+Done: the flow from RTL to the routed GDS, ECO stage included, and `make signoff` from a clean clone beside the locked
+targets to the sign-off's verdict (run clean-6, `81ce0a9`, 3 h 9 min), with `runs/signoff.csv` recorded, the own checks
+and their bad cases on the final database and netlist, and the routed picture. In this round (`runs/clean6.rst`, the
+design review's closure table):
 
-- The outline is fixed as figures and meets the specification's new die-area goal (78,121 um2).
-- `core_clk` has a scripted distribution (plan, core_clk): insertion 218.0 to 302.9 ps at SS against 336.0 to 538.9 in
-  clean-2, skew 84.9 ps against 202.9, and every port register within its budget. The plan's distribution was reviewed
-  against the requirements before its first full run (findings CK-1 to CK-12).
-- Detailed routing converges to no violation: the two M4 spacing violations came from two stacked macros whose upper
-  pin sat 0.048 um from the lower macro, and the macros now step one M4 pitch apart.
-- Static IR drop from 2.99% to 2.06% (VSS) and 1.12% (VDD), with M5 pairs at every row end that a macro cuts off.
-- Setup passes at every corner.
-- The count by unit and why each unit is its size (plan, Size); the reset and crossing tests mapped rule by rule
-  (interface, Reset and crossing tests); the phase table on RTL and on the final netlist (`runs/phase.rst`); the hand-off
-  views with the M7 stripes open in the LEF, models without the driving cell and a read-back of each view
-  (`runs/handoff.rst`); the flow check's bad cases (`make flow-check-case`); CI in about 13 minutes.
+- Timing closes at every corner in both modes: setup +12.4 ps at SS, hold +1.2 ps at FF, no slew or capacitance over
+  Liberty's limits (clean-4: hold -21.4 ps, three slews over).
+- The ECO stage on the routed database is part of the flow and of `make signoff`. It had stalled in eco-4 because
+  legalisation moved clock gates and sent their clock nets back to the router; it now locks every cell but new and
+  resized ones and reroutes only the nets that changed. In clean-6 it took hold at FF from -7.5 to +1.2 ps with 274
+  buffers.
+- The forwarded-clock trunks are sized on the wire resistance they route with: clean-4's calibration read them at M6's
+  resistance, which the core_clk script had left set. Every port register now lies within its budget (clean-4: capture
+  flops up to 68.9 ps off the mean), and the forwarded-clock slew fell from 131.4 ps to 61.1 ps at worst.
+- `core_clk`'s tree is sized at M5's resistance too (trial V14: 64.5 ps wide at SS with global routes against 71.7).
+- Kept from earlier rounds: the outline fixed as figures (78,121 um2), routing with no violation in the route stage,
+  static drop 1.18% (VDD) and 1.89% (VSS), the count by unit (plan, Size), the reset and crossing tests, the phase table
+  (`runs/phase.rst`, on clean-4's netlist), the hand-off views and their read-back (`runs/handoff.rst`), CI in about 13
+  minutes.
 
 Open, each with its figure in `signoff/pending`:
 
-- Hold -21.4 ps at FF on `scan_in[12]` into a cluster-0 capture flop, and three pins of one scan connection over the
-  320 ps transition at SS (clean-4). Both were met with global-route parasitics ahead of detailed routing. The ECO stage
-  (`PRU_ECO=1`) is written for such misses, and it now routes again around a pin that loses its access point (DRT-1231).
-  On clean-4's database (run eco-4, `runs/clean4.rst`) it took hold at FF from -22.6 to -8.1 ps in its own view, but
-  its second routing stalled at 141 M1 and M2 violations, so it is not part of `make signoff`.
-- `core_clk` skew 84.9 ps at SS against 80: the earliest sink is an SRAM clock pin. The SRAM leaves now take early taps
-  (`edb871e`, trial V12), not yet routed.
-- The capture insertion window: clean-4's capture offsets lengthened the trunks and routing put the capture flops at up
-  to 264.5 ps at SS; without them (clean-3) clusters 1 and 3 sit 6 ps under 120 ps at FF. Three attempts have missed the
-  window, and the calibration needs routed figures. The same trunks put the capture flops up to 68.9 ps from their
-  clock's mean arrival in clean-4.
-- 28 forwarded-clock pins over 60 ps of slew at TT, the worst (131.4 ps) at a reset synchronizer; the leaves are now no wider than 20 um
-  (`0fef5c7`, trial V10), not yet routed.
+- Three forwarded-clock pins at up to 61.1 ps of slew at TT against 60, at synchronizer flops of cluster 3 (sign-off
+  `clocks`). A stronger or faster leaf driver for those flops is the fix, not yet made.
+- `core_clk` skew 86.3 ps at SS against 80 (own clock report; 67.7 ps at FF passes). The earliest sink is an SRAM clock
+  pin at 227.0 ps: routing took the SRAM leaves about 40 ps earlier than global routing had them, and the flops about
+  20, so the SRAM lead of 20 ps that the plan sets came out near 60. The lead has to allow for that, not yet done.
+- The capture insertion window (own capture report): clusters 0 and 2 inside at both corners, cluster 1 1.1 ps under
+  the floor at FF and cluster 3 16.6 ps over the ceiling at SS. Four attempts have missed it; a cluster's routed figure
+  moves 10 to 20 ps against the clock-tree stage's estimate from run to run, about as much as the window leaves.
+- In the ECO stage, detailed routing ends with 165 markers in its own count: 141 between rails and clock nets with the
+  tree's double-spacing rule that the stage did not touch, 24 on the new buffers' nets. The sign-off's `routing`
+  (which holds such nets to the LEF's spacing), `drc` and `lvs` pass; the markers are listed in `runs/clean6.rst`. The
+  stage also hit DRT-1231 on the same flop pin in eco-4 and clean-6 and routed the whole die twice (63 minutes).
 - The synthesized size of 70,945 cells stays well above the estimate of about 50,000 (plan, Size).
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.

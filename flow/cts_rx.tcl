@@ -40,7 +40,13 @@ foreach n {0 1 2 3} {
   set port_net [$port getNet]
 
   # Sinks of the builder's tree, down to the clock gates
+  # The builder's dummy loads (clkload*, an inverter with its output open)
+  # balanced the builder's own tree, which goes here, and are removed with it:
+  # kept as sinks, they landed on the new leaves, and in clean-6 a leaf of
+  # three synchronizer flops carried four of them (three CKINVDCx20) and drove
+  # 61.1 ps of slew at TT against 60.
   set buffers {}
+  set dummies {}
   set sinks {}
   set queue [list $port_net]
   while {[llength $queue]} {
@@ -51,6 +57,10 @@ foreach n {0 1 2 3} {
         continue
       }
       set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        lappend dummies $inst
+        continue
+      }
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend buffers $inst
         set out [[$inst findITerm Y] getNet]
@@ -68,6 +78,9 @@ foreach n {0 1 2 3} {
     if {$out ne "NULL"} {
       odb::dbNet_destroy $out
     }
+  }
+  foreach inst $dummies {
+    odb::dbInst_destroy $inst
   }
 
   # Leaf groups of capture flops, other flops and clock gates, each by height
@@ -181,8 +194,8 @@ foreach n {0 1 2 3} {
   $near setPlacementStatus PLACED
   $far setPlacementStatus PLACED
   lappend ::pru_trunks [list $n $far $x $y [lmap item $capture {lindex $item 1}]]
-  puts [format "cts_rx: rx_fclk%d, %d builder buffers removed, %d capture, %d other and %d clock-gate sinks on %d leaves" \
-    $n [llength $buffers] [llength $capture] [llength $other] [llength $gates] $leaf]
+  puts [format "cts_rx: rx_fclk%d, %d builder buffers and %d dummy loads removed, %d capture, %d other and %d clock-gate sinks on %d leaves" \
+    $n [llength $buffers] [llength $dummies] [llength $capture] [llength $other] [llength $gates] $leaf]
 }
 
 # Segment length per cluster, so that the capture flops sit in the middle of

@@ -198,3 +198,38 @@ To see what the ECO stage does, clean-6's routed database went through the final
 ``PRU_ECO=0`` and a sign-off run at four jobs, in a clean clone beside the locked targets. Its ``slack`` is open with
 hold -4.1 ps at FF in both modes (three endpoints of the merge's header prefetch, 5.6 ps in all), and ``electrical``
 passes: the ECO stage took hold at FF from -4.1 ps to +1.2 ps at the sign-off.
+
+Trial V15: the forwarded-clock slew after clean-6
+------------------------------------------------
+
+The leaf that drives the three pins over the slew limit in clean-6, ``rx_leaf3_5``, carries three read-pointer
+synchronizer flops and four of the tree builder's dummy loads (``clkload41`` to ``clkload44``: three CKINVDCx20 and a
+CKINVDCx11, each an inverter with its output open). The builder puts them on its own tree above the FIFO entries' clock
+gates to balance it; ``flow/cts_rx.tcl`` removes that tree's buffers and took every other cell on it for a sink, so the
+dummy loads went to the new leaves with the flops near them (clean-6: 38 on the forwarded-clock leaves, all four
+clusters). The trunk script now removes them with the builder's buffers. Trial V15 ran the clock-tree stage of that
+flow on clean-4's placed database at four threads, and measured clock-pin slew at SS with placement parasitics against
+V14 (the flow of clean-6) on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - V14: worst clock-pin slew at SS, pins over 45 ps
+     - V15
+   * - ``rx_fclk0``
+     - 33.3 ps, 0
+     - 33.3 ps, 0
+   * - ``rx_fclk1``
+     - 42.8 ps, 0
+     - 43.2 ps, 0
+   * - ``rx_fclk2``
+     - 49.0 ps, 40
+     - 48.8 ps, 39
+   * - ``rx_fclk3``
+     - 85.3 ps (a read-pointer synchronizer flop), 6
+     - 40.1 ps, 0
+
+The dummy loads removed were 8, 8, 15 and 7 per cluster. The change has not been routed. In V15 the calibration kept
+cluster 1's segment at 100 um with its middle 9 ps above its target, the nearest of its six rounds, as the estimate
+jumped between rounds.

@@ -227,4 +227,8 @@ SIGNOFF FAIL: 25 checks pass, and `slack`, `clocks`, `electrical` and `routing` 
 last is the pending row of that commit with nothing left under it, since detailed routing ended with no violation. What
 stays open and why is in Status above and in `signoff/pending`: hold at FF and three slews on scan connections, the
 forwarded clocks' capture window and port budgets, and `core_clk` skew at SS by 4.9 ps. The views of 1.0 are those of
-`make handoff` on clean-4's database (`runs/handoff.rst`), and the integration notes describe that block.
+`make handoff` on clean-4's database.
+
+Since then, `make handoff` has built and read back the views of clean-6's database (`runs/handoff.rst`), and the
+integration notes describe clean-6's block. No release has been cut from clean-6, and `signoff run --release` has not
+been run on it.

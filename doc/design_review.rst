@@ -263,6 +263,14 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - Open. The sign-off's ``routing`` (which holds such nets to the LEF's spacing), ``drc`` and ``lvs`` pass on
        clean-6. Taking the rule off the untouched nets ahead of the stage's routing is the next step, not yet run.
      - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6
+   * - CL-12
+     - In clean-6 three forwarded-clock pins had 61.1 ps of slew at TT against 60. Their leaf drove three synchronizer
+       flops and four of the tree builder's dummy loads (three CKINVDCx20), which the trunk script had taken for sinks
+       when it removed the builder's tree above the clock gates.
+     - moderate
+     - The trunk script removes the dummy loads with the builder's buffers (``a8de4cd``); trial V15: the clock's worst
+       pin at SS from 85.3 to 40.1 ps with placement parasitics.
+     - sign-off ``clocks`` (slew at TT) on the next run
    * - CL-11
      - In clean-6 the SRAM clock pins arrived at 227.0 to 273.9 ps at SS beside flops up to 313.2, skew 86.3 ps: routing
        took the SRAM leaves about 40 ps earlier than global routing had them (trial V14: 270.7 to 294.4 ps), the flops

@@ -625,7 +625,8 @@ on the capture flops' clock pins.
 What was not run
 ----------------
 
-- The figures are those of clean-6, whose flow is the committed one (``81ce0a9``).
+- The figures are those of clean-6 (``81ce0a9``). The committed flow differs from it in the forwarded-clock trees,
+  where the tree builder's dummy loads are now removed (``a8de4cd``), tried only in the clock-tree stage (trial V15).
 - No top has timed the block flat with its own paths, and no top has been placed or routed over the LEF. The
   reservation of the M7 stripes has been checked only on the block's own database and in the LEF read-back.
 - The timing models have not been compared with a flat timing of the netlist and SPEF, except on the header link

@@ -206,7 +206,7 @@ The leaf that drives the three pins over the slew limit in clean-6, ``rx_leaf3_5
 synchronizer flops and four of the tree builder's dummy loads (``clkload41`` to ``clkload44``: three CKINVDCx20 and a
 CKINVDCx11, each an inverter with its output open). The builder puts them on its own tree above the FIFO entries' clock
 gates to balance it; ``flow/cts_rx.tcl`` removes that tree's buffers and took every other cell on it for a sink, so the
-dummy loads went to the new leaves with the flops near them (clean-6: 38 on the forwarded-clock leaves, all four
+dummy loads went to the new leaves with the flops near them (clean-6: 34 on the forwarded-clock leaves, all four
 clusters). The trunk script now removes them with the builder's buffers. Trial V15 ran the clock-tree stage of that
 flow on clean-4's placed database at four threads, and measured clock-pin slew at SS with placement parasitics against
 V14 (the flow of clean-6) on the same placement:

@@ -23,7 +23,8 @@ threads, V2 and V8 also global routing, and V8 the repair ahead of detailed rout
 locked targets at the same thread counts, clean-6 with the ECO stage in the flow; clean-5 was stopped in the repair
 ahead of detailed routing. Clean-6b took clean-6's routed database through the final stage of the same commit without
 the ECO stage (``PRU_ECO=0``) and a sign-off run at four jobs. Trials V13 and V14 ran the clock-tree stage, global
-routing and the repair ahead of detailed routing on clean-4's placed database at four threads (:doc:`clean6`).
+routing and the repair ahead of detailed routing on clean-4's placed database at four threads, V15 the clock-tree stage
+alone (:doc:`clean6`).
 
 .. list-table::
    :header-rows: 1
@@ -296,5 +297,15 @@ routing and the repair ahead of detailed routing on clean-4's placed database at
      - -4.1 (FF, extracted)
      - 0
      - 0 (router)
+     - not read
+     - :doc:`clean6`
+   * - V15
+     - ``0306ff4``
+     - clock-tree stage of ``a8de4cd`` (the builder's dummy loads removed from the forwarded-clock trees) on clean-4's placed database
+     - not read
+     - not read
+     - not read
+     - not routed; worst rx_fclk3 clock-pin slew 40.1 ps at SS with placement parasitics (V14: 85.3)
+     - not routed
      - not read
      - :doc:`clean6`

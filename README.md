@@ -186,7 +186,9 @@ design review's closure table):
 Open, each with its figure in `signoff/pending`:
 
 - Three forwarded-clock pins at up to 61.1 ps of slew at TT against 60, at synchronizer flops of cluster 3 (sign-off
-  `clocks`). A stronger or faster leaf driver for those flops is the fix, not yet made.
+  `clocks`). Their leaf also drove four of the tree builder's dummy loads, which the trunk script had kept as sinks; it
+  now removes them (`a8de4cd`, trial V15: worst slew of that clock at SS 85.3 to 40.1 ps with placement parasitics),
+  not yet routed.
 - `core_clk` skew 86.3 ps at SS against 80 (own clock report; 67.7 ps at FF passes). The earliest sink is an SRAM clock
   pin at 227.0 ps: routing took the SRAM leaves about 40 ps earlier than global routing had them, and the flops about
   20, so the SRAM lead of 20 ps that the plan sets came out near 60. The lead has to allow for that, not yet done.

@@ -191,6 +191,13 @@ Own checks (``runs/clean6/own_checks.txt``):
 - Scan shift through all 16 chains (19,015 flops), four-state reset, layout check (SLVT 8.1%) and floorplan check pass;
   each check failed on its bad input.
 
+Release check on clean-6
+------------------------
+
+``signoff run signoff/pru.toml -j 8 --release`` on clean-6's database, in its clone with the pending rows of
+``c163f90`` (clean-6's) copied in, gave SIGNOFF FAIL: 28 passed, ``clocks`` failed on the three pins over 60 ps of slew
+at TT, and ``record`` compared the 19 figures of ``runs/signoff.csv`` and passed (``runs/clean6/release.txt``).
+
 Clean-6 without the ECO stage (clean-6b)
 ----------------------------------------
 

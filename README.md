@@ -191,7 +191,8 @@ Open, each with its figure in `signoff/pending`:
   not yet routed.
 - `core_clk` skew 86.3 ps at SS against 80 (own clock report; 67.7 ps at FF passes). The earliest sink is an SRAM clock
   pin at 227.0 ps: routing took the SRAM leaves about 40 ps earlier than global routing had them, and the flops about
-  20, so the SRAM lead of 20 ps that the plan sets came out near 60. The lead has to allow for that, not yet done.
+  20, so the SRAM pins came out further ahead of the flops than the plan's lead of 20 ps. The lead has to allow for
+  that, not yet done.
 - The capture insertion window (own capture report): clusters 0 and 2 inside at both corners, cluster 1 1.1 ps under
   the floor at FF and cluster 3 16.6 ps over the ceiling at SS. Four attempts have missed it; a cluster's routed figure
   moves 10 to 20 ps against the clock-tree stage's estimate from run to run, about as much as the window leaves.
@@ -232,5 +233,6 @@ forwarded clocks' capture window and port budgets, and `core_clk` skew at SS by 
 `make handoff` on clean-4's database.
 
 Since then, `make handoff` has built and read back the views of clean-6's database (`runs/handoff.rst`), and the
-integration notes describe clean-6's block. No release has been cut from clean-6, and `signoff run --release` has not
-been run on it.
+integration notes describe clean-6's block. `signoff run signoff/pru.toml --release` on clean-6's database, with
+clean-6's pending rows, gave SIGNOFF FAIL: 28 checks pass and `clocks` fails on the three forwarded-clock pins at
+61.1 ps of slew at TT (`runs/clean6/release.txt`). No release has been cut from clean-6.

@@ -528,7 +528,9 @@ drives the four quarters' nodes. A node sits at the point of its regions' box ne
 back, and the root sits at the pin. A wire longer than 100 um gets repeaters every 80 um or less along its L. On M6 a
 hop of 80 um costs about 35 ps at SS with a ``BUFx16f``, so the latest regions are seven stages from the pin. The
 regions near the pin arrive up to 130 ps early, and pads ahead of their drivers bring every region's mean flop arrival
-to the latest one's, in two measured rounds.
+to the latest one's, in two measured rounds. The script measures the tree with clock wires at M5's resistance, since
+the router put it mostly on M4 and M5 in run clean-4; trial V14 with global routes came out 64.5 ps wide at SS against
+71.7 ps measured at M6's.
 
 Groups of leaves and of flops are made by halving the longer side at its median until a group fits its size and span,
 and a group with members on both sides of a macro is halved again, since its wire would have to go round the macro. At
@@ -542,8 +544,9 @@ The leaf drivers then are sized toward the median arrival. A clone over two flop
 twenty, and a gate is slower than a buffer of the same drive. Each round moves every leaf whose flops' mean arrival lies
 over 5 ps from the median one size toward it, and a leaf early at the smallest size gets a ``BUFx2`` pad. A leaf whose
 flops see over 45 ps of slew at SS is sized up in any case, which keeps the clock pins under the 60 ps limit at TT.
-The clock-tree stage runs three rounds with placement estimates, and the repair ahead of detailed routing runs two more
-with the global routes, which differ most where a region's wire has to go round a macro.
+The clock-tree stage runs four rounds with placement estimates. Sizing again with the global routes, which differ most
+where a region's wire has to go round a macro, left the range as it was in trial V8, and the repair after it stopped on
+EST-0104, so the flow sizes in the clock-tree stage only.
 
 .. list-table:: Skew budget at SS with global-route parasitics
    :header-rows: 1

@@ -72,12 +72,20 @@ export POST_CTS_TCL           = $(PRU_ROOT)/flow/cts_post.tcl
 export PRU_TRUNK_SEGMENT      = 100
 # Offset of each cluster's capture window above the middle, in ps, for
 # routing's change against the clock-tree stage's estimate: the mean of what
-# clean-2 and clean-3 measured (6.0/-1.7/11.5/17.5 and 11.2/7.9/6.0/18.4 ps
-# below the estimate), both estimated with clock wires at M5's resistance.
-# Clean-4 took the same offsets but estimated the trunks at M6's (set by
-# flow/cts_core.tcl, now reset in flow/cts_post.tcl), lengthened them by 36 to
-# 44 um and routed the capture flops 55 to 70 ps above the estimate.
-export PRU_RX_ROUTED_OFFSET   = 8.6 3.1 8.8 18.0
+# clean-2, clean-3 and clean-6 measured (6.0/-1.7/11.5/17.5, 11.2/7.9/6.0/18.4
+# and 6.3/10.6/2.7/-9.7 ps below the estimate), all estimated with clock wires
+# at M5's resistance. Clean-4 took clean-2's offsets but estimated the trunks
+# at M6's (set by flow/cts_core.tcl, now reset in flow/cts_post.tcl),
+# lengthened them by 36 to 44 um and routed the capture flops 55 to 70 ps
+# above the estimate.
+export PRU_RX_ROUTED_OFFSET   = 7.8 5.6 6.7 8.7
+# Lead of the SRAM clock pins ahead of the median flop at SS, in ps, that the
+# clock-tree stage aims at with placement parasitics. Clean-6 aimed at 20: its
+# routed SRAM pins spread over 227.0 to 273.9 ps, ten of them ahead of the
+# earliest flop (236.8 ps), so the skew over all sinks was 86.3 ps against
+# the flops' own 76.4. Aiming 15 ps later puts every SRAM pin inside the
+# flops' range.
+export PRU_SRAM_LEAD          = 5
 export HOLD_SLACK_MARGIN      = 5
 
 # Routing. The first global route may end with overflow and still write its

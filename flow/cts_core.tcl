@@ -228,8 +228,9 @@ foreach group [pru_groups $items $leaf_size $leaf_span] {
 puts "cts_core: $count leaf drivers, $gate_leaves of them clock gates"
 
 # Each SRAM clock pin gets a leaf driver of its own, which the sizing below
-# sets 20 ps at SS ahead of the flops: the macros need the lead for hold,
-# and the SRAM pins count in the tree's skew
+# sets PRU_SRAM_LEAD ps at SS ahead of the flops: the macros need the lead
+# for hold, and the SRAM pins count in the tree's skew
+set ::pru_sram_lead [expr {double($::env(PRU_SRAM_LEAD))}]
 set nodes $leaves
 foreach entry $::pru_sram_clocks {
   set pin [[$block findInst [lindex $entry 0]] findITerm clk]
@@ -386,8 +387,8 @@ proc pru_arrival {inst pin} {
   }
   return [get_property $found arrival_max_rise]
 }
-# A region of SRAM leaves alone counts its pins 20 ps later, so that they
-# keep their lead
+# A region of SRAM leaves alone counts its pins PRU_SRAM_LEAD ps later, so
+# that they keep their lead
 proc pru_region_mean {driver} {
   set sum 0.0
   set n 0
@@ -405,7 +406,7 @@ proc pru_region_mean {driver} {
     set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
     foreach flop_pin [[[$leaf findITerm $output] getNet] getITerms] {
       if {[$flop_pin isInputSignal] && [string match fakeram* [[[$flop_pin getInst] getMaster] getName]]} {
-        set sram_sum [expr {$sram_sum + [pru_arrival [$flop_pin getInst] clk] + 20.0}]
+        set sram_sum [expr {$sram_sum + [pru_arrival [$flop_pin getInst] clk] + $::pru_sram_lead}]
         incr srams
       } elseif {[$flop_pin isInputSignal]} {
         set sum [expr {$sum + [pru_arrival [$flop_pin getInst] [[$flop_pin getMTerm] getName]]}]
@@ -494,7 +495,7 @@ for {set round 0} {$round < 3} {incr round} {
 puts "cts_core: $pads pads"
 
 # SRAM leaves then move to the tree net within 40 um whose driver's arrival,
-# with the wire to the leaf, comes nearest 20 ps ahead of the flops' median
+# with the wire to the leaf, comes nearest PRU_SRAM_LEAD ps ahead of the flops' median
 # less the leaf's own delay. On their region's net a late region took them
 # past the flops (trial V11: SRAM pins 252 to 329 ps at SS with global
 # routes against a flop median of 298).
@@ -517,7 +518,7 @@ foreach inst [$block getInsts] {
     expr {[$pin isInputSignal] ? [$pin getInst] : [continue]}
   }] 0]
   set own [expr {[pru_arrival $sram clk] - [pru_arrival $inst A]}]
-  set wanted [expr {$median - 20.0 - $own}]
+  set wanted [expr {$median - $::pru_sram_lead - $own}]
   lassign [$inst getLocation] x y
   set best ""
   foreach tap $taps {

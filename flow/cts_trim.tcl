@@ -4,7 +4,7 @@
 # twenty, and gates and buffers differ. Each round moves every leaf driver
 # whose flops' mean arrival at SS lies over 5 ps from the median one size
 # toward it; one that is early at the smallest size gets a pad. The leaf
-# driver of an SRAM clock pin aims 20 ps ahead of the median. Run again with
+# driver of an SRAM clock pin aims PRU_SRAM_LEAD ps ahead of the median. Run again with
 # the global routes ahead of detailed routing (trial V8), two rounds left
 # the range as it was (266 to 334 ps at SS) and the repair after them stopped
 # with EST-0104, so the clock-tree stage alone runs it.
@@ -53,7 +53,7 @@ proc pru_trim_leaves {rounds {parasitics placement}} {
     set iterm [sta::sta_to_db_pin $pin]
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
-      dict set leads [[$driver getInst] getName] 20.0
+      dict set leads [[$driver getInst] getName] [expr {double($::env(PRU_SRAM_LEAD))}]
     }
     if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $all_steps} {
       dict set leaves [[$driver getInst] getName] [$driver getInst]

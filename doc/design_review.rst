@@ -272,11 +272,15 @@ and the M7 stripes through it. The findings and what was done about them follow.
        pin at SS from 85.3 to 40.1 ps with placement parasitics.
      - sign-off ``clocks`` (slew at TT) on the next run
    * - CL-11
-     - In clean-6 the SRAM clock pins arrived at 227.0 to 273.9 ps at SS beside flops up to 313.2, skew 86.3 ps: routing
-       took the SRAM leaves about 40 ps earlier than global routing had them (trial V14: 270.7 to 294.4 ps), the flops
-       about 20.
+     - In clean-6 the SRAM clock pins arrived at 227.0 to 273.9 ps at SS beside flops at 236.8 to 313.2 (the clock
+       report's figures, OCV derates set aside), skew 86.3 ps over all sinks against 76.4 over the flops alone: ten SRAM
+       pins lay ahead of the earliest flop. Compared at the same derated figures as trial V14's global routes (same
+       placement and tree), routing took the earliest sinks of both kinds about 33 ps earlier and the latest about 6
+       (medians: SRAM pins 20, flops 25). A first reading compared the report's figures with V14's derated ones and
+       gave 40 ps for the SRAM leaves and 20 for the flops; that was wrong.
      - moderate
-     - Open: the SRAM lead has to allow for routing's change, not yet done.
+     - The clock-tree stage aims the SRAM pins 5 ps ahead of the median flop (``PRU_SRAM_LEAD``, ``472e679``), 15 ps
+       later than before, so that the earliest SRAM pins lie inside the flops' range.
      - own clock report on the next run
 
 Run clean-6, the run of record, shows where each stands. The die area meets its goal (CL-0). core_clk meets its

@@ -182,8 +182,12 @@ Own checks (``runs/clean6/own_checks.txt``):
 
 - Clock report: ``core_clk`` 227.0 to 313.2 ps at SS (skew 86.3 ps, a miss by 6.3) and 149.4 to 217.1 ps at FF (67.7,
   passes). The earliest sink is again an SRAM clock pin: the SRAM pins arrive at 227.0 to 273.9 ps, while with global
-  routes (trial V14) they read 270.7 to 294.4 ps beside flops at 282.4 to 335.2; routing took the SRAM leaves about 40
-  ps earlier and the flops about 20. The forwarded clocks' trees are 22.9 to 55.6 ps wide.
+  routes (trial V14) they read 270.7 to 294.4 ps beside flops at 282.4 to 335.2, figures with the SDC's 5% derate at
+  SS. The flops alone span 236.8 to 313.2 ps (76.4), so ten SRAM pins lie ahead of the earliest flop. At the same
+  derated figures, routing took the earliest sinks of both kinds about 33 ps earlier than V14 and the latest about 6
+  (medians: SRAM pins 20, flops 25). (Corrected after the run: this paragraph first compared the report's figures
+  with V14's derated ones and gave 40 ps for the SRAM leaves and 20 for the flops.) The forwarded clocks' trees are
+  22.9 to 55.6 ps wide.
 - Capture report: clusters 0 and 2 inside the window at both corners (185.0 to 195.3 ps at SS, 135.8 to 143.4 at FF);
   cluster 1 from 118.9 ps at FF (1.1 ps under the floor, spread 16.5 to 18.9 ps) and cluster 3 at 211.2 to 216.6 ps at
   SS (16.6 ps over the ceiling). Against the clock-tree stage's estimate, cluster 3 routed above it this time (clean-3:

@@ -190,9 +190,8 @@ Open, each with its figure in `signoff/pending`:
   now removes them (`a8de4cd`, trial V15: worst slew of that clock at SS 85.3 to 40.1 ps with placement parasitics),
   not yet routed.
 - `core_clk` skew 86.3 ps at SS against 80 (own clock report; 67.7 ps at FF passes). The earliest sink is an SRAM clock
-  pin at 227.0 ps: routing took the SRAM leaves about 40 ps earlier than global routing had them, and the flops about
-  20, so the SRAM pins came out further ahead of the flops than the plan's lead of 20 ps. The lead has to allow for
-  that, not yet done.
+  pin at 227.0 ps, and ten SRAM pins lie ahead of the earliest flop (236.8 ps); the flops alone span 76.4 ps. The
+  clock-tree stage now aims the SRAM pins 5 ps ahead of the median flop instead of 20 (`472e679`), not yet routed.
 - The capture insertion window (own capture report): clusters 0 and 2 inside at both corners, cluster 1 1.1 ps under
   the floor at FF and cluster 3 16.6 ps over the ceiling at SS. Four attempts have missed it; a cluster's routed figure
   moves 10 to 20 ps against the clock-tree stage's estimate from run to run, about as much as the window leaves.

@@ -113,6 +113,92 @@ proc pru_eco_signatures {} {
   return $sig
 }
 
+# Pins over their slew limit at any corner, read from the timer's own report
+# with the parasitics in force
+proc pru_eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# repair_design can find a violation and leave the net as it is: in the
+# dry runs on clean-7's database it reported the test enable of 58
+# clock-gate clones in the cell queue (a BUFx24) and inserted nothing, and
+# the sign-off's electrical check then failed five of its pins 0.8 to 2.2 ps
+# over 320 ps at FF. Each net that still drives a pin over its limit gets a
+# BUFx12f over the half of its loads farthest from the driver, placed at
+# their centre; the ECO's routing then routes both nets.
+proc pru_eco_split_slew {} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set nets [dict create]
+  foreach name [pru_eco_slew_violators] {
+    set slash [string last "/" $name]
+    # The timer prints bus indices bare; the database keeps them escaped
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      puts "ECO: no instance $inst_name in the database"
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+      }
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+    set sx 0
+    set sy 0
+    foreach item $far {
+      incr sx [lindex $item 2]
+      incr sy [lindex $item 3]
+    }
+    set inst [odb::dbInst_create $block $buffer "eco_slew_$count"]
+    set out [odb::dbNet_create $block "eco_slew_${count}_net"]
+    $out setSigType [$net getSigType]
+    foreach item $far {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $inst setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $inst setPlacementStatus PLACED
+    puts "ECO: net $name split, [llength $far] of [llength $loads] loads on eco_slew_$count"
+    incr count
+  }
+  return $count
+}
+
 set spef $::env(RESULTS_DIR)/5_eco_routed.spef
 file delete -force $spef
 pru_eco_extract $::env(RESULTS_DIR)/5_2_route.odb $spef
@@ -122,9 +208,10 @@ set setup_margin $::env(PRU_ECO_SETUP_MARGIN)
 set hold_margin $::env(PRU_ECO_HOLD_MARGIN)
 set need_setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set need_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
-puts "ECO repair needed: setup $need_setup hold $need_hold"
+set need_slew [expr {[llength [pru_eco_slew_violators]] > 0}]
+puts "ECO repair needed: setup $need_setup hold $need_hold slew $need_slew"
 
-if {$need_setup || $need_hold} {
+if {$need_setup || $need_hold || $need_slew} {
   set before [pru_eco_signatures]
   global_route -start_incremental
   # Buffers are neither removed nor inserted on setup paths: rebuffering
@@ -139,6 +226,19 @@ if {$need_setup || $need_hold} {
   }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -max_iterations 5000 -skip_buffer_removal -sequence "vt_swap,sizeup,swap" -verbose
+  # Hold buffers load the nets they hang on. In clean-7 they left five clock
+  # gates' test-enable pins in the cell queue 0.8 to 2.2 ps over the 320 ps
+  # limit at FF (a BUFx24 over 58 clones), which the sign-off's electrical
+  # check failed; the slew is read again after the hold repair, and any pin
+  # over its limit gets repair_design and hold repair once more.
+  set late_slew [pru_eco_slew_violators]
+  puts "ECO: [llength $late_slew] pins over their slew limit after the timing repair"
+  if {[llength $late_slew] && (![info exists ::env(PRU_ECO_SLEW)] || $::env(PRU_ECO_SLEW))} {
+    repair_design -verbose
+    pru_eco_split_slew
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+    puts "ECO: [llength [pru_eco_slew_violators]] pins over their slew limit after the repair"
+  }
 
   # Only new and resized cells are legalised; every other cell is locked in
   # place meanwhile. In eco-4 legalisation moved cells up to 19 um, among

@@ -208,10 +208,12 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - Capture insertion at FF 114.5 to 128.6 ps against the 120 ps floor in clusters 2 and 3 (clean-2), since the
        trunk calibration works on placement estimates and routing took the wire part down.
      - moderate
-     - Open: offsets from clean-2 and clean-3 fed back (CL-7); clean-6 has clusters 0 and 2 inside, cluster 1 1.1 ps
-       under at FF and cluster 3 16.6 ps over at SS. A cluster's routed figure moves 10 to 20 ps against the estimate
-       from run to run.
-     - own capture report on the run of record
+     - Offsets fed back, now the mean of clean-2's, clean-3's and clean-6's measures (CL-7, ``472e679``). Clean-6 had
+       clusters 0 and 2 inside; clean-7 and clean-8 have all four inside at both corners, the nearest ends 0.5 ps (cluster
+       3 at SS) and 0.8 ps (cluster 2 at FF) from the window's. A cluster's routed figure moves 10 to 20 ps against the
+       estimate from run to run, so the 10 ps that issue 12 aims to keep from each end is not held; cluster 1's spread
+       is CL-15.
+     - own capture report on clean-7 and clean-8 (pass)
    * - CL-4
      - Two M4 spacing violations in clean-2 and route-2. Link bank 0 sat on bank 1 and packet-table half 0 on half 1
        with no gap, and the upper macro's lowest pin (``rd_out[0]``) was 0.048 um from the lower macro's edge, which
@@ -260,9 +262,11 @@ and the M7 stripes through it. The findings and what was done about them follow.
        the tree's double-spacing rule that the stage had not touched and whose wires the route stage had left clean, 24
        on the new buffers' nets. It also met DRT-1231 on the same flop's ``SE`` pin as in eco-4 and routed the die twice.
      - moderate
-     - Open. The sign-off's ``routing`` (which holds such nets to the LEF's spacing), ``drc`` and ``lvs`` pass on
-       clean-6. Taking the rule off the untouched nets ahead of the stage's routing is the next step, not yet run.
-     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6
+     - Not changed. The sign-off's ``routing`` (which holds such nets to the LEF's spacing), ``drc`` and ``lvs`` pass
+       on clean-6. In clean-7 and clean-8 the stage met no DRT-1231 and its detailed routing ended with 0 violations
+       (606 and 608 nets routed again), in 30 minutes; the cause of clean-6's markers was not found, and taking the rule
+       off untouched nets was not tried.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6, clean-7 and clean-8
    * - CL-12
      - In clean-6 three forwarded-clock pins had 61.1 ps of slew at TT against 60. Their leaf drove three synchronizer
        flops and four of the tree builder's dummy loads (three CKINVDCx20), which the trunk script had taken for sinks
@@ -270,7 +274,7 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - moderate
      - The trunk script removes the dummy loads with the builder's buffers (``a8de4cd``); trial V15: the clock's worst
        pin at SS from 85.3 to 40.1 ps with placement parasitics.
-     - sign-off ``clocks`` (slew at TT) on the next run
+     - sign-off ``clocks`` on clean-7 and clean-8: every clock pin within 60 ps at TT
    * - CL-11
      - In clean-6 the SRAM clock pins arrived at 227.0 to 273.9 ps at SS beside flops at 236.8 to 313.2 (the clock
        report's figures, OCV derates set aside), skew 86.3 ps over all sinks against 76.4 over the flops alone: ten SRAM
@@ -281,14 +285,48 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - moderate
      - The clock-tree stage aims the SRAM pins 5 ps ahead of the median flop (``PRU_SRAM_LEAD``, ``472e679``), 15 ps
        later than before, so that the earliest SRAM pins lie inside the flops' range.
-     - own clock report on the next run
+     - own clock report on clean-7: SRAM pins 240.6 to 295.5 ps at SS inside the flops' 235.1 to 325.9; the skew is
+       now the flops' own (CL-14)
+   * - CL-13
+     - The ECO stage's view of a routed net that it changes is a placement estimate. In clean-7 its ``repair_design``
+       reported the test enable of 58 clock-gate clones in the cell queue (a ``BUFx24``, 147 um of wire) over its
+       slew limit once the hold buffers had loaded it, and left it as it was; the sign-off's ``electrical`` failed five
+       of its pins at 320.8 to 322.2 ps against 320 at FF. The same stage closed a clock-gating setup miss of -8.07 ps
+       at SS (the cell queue's entry-3 gate enable behind 249 um of wire that global routing had left at over +30 ps)
+       by buffering that net.
+     - serious
+     - The stage reads slew again after its timing repair, runs ``repair_design`` and, on a net still over its limit,
+       puts a ``BUFx12f`` over the farther half of its loads (``dfd869c``; dry run on clean-7's database: 29 of 58
+       loads moved, no pin over its limit).
+     - sign-off ``electrical`` on clean-8
+   * - CL-14
+     - In clean-7 ``core_clk``'s skew at SS is 90.8 ps over flops alone (235.1 to 325.9 ps). The latest flops are the
+       cell queue's gated entries under ``cts_core_region_1685``, a region that took two pads at the clock-tree stage
+       and whose ``ICGx5`` leaves (the largest clone) read 344 ps at SS with global routes (derated), about 30 ps over
+       the stage's estimate while the median moved 10; routing then took the top sinks about 6 ps earlier and the
+       median about 25.
+     - moderate
+     - Open. The pads and leaf sizes are set on placement estimates; setting them again on global routes (tried for the
+       leaves in trial V8, which left the range as it was) or splitting the cell queue's largest gate clones is the
+       next step, not run.
+     - own clock report on the run of record
+   * - CL-15
+     - Cluster 1's capture flops spread 18.7 ps at SS in clean-7 (18.9 in clean-6) against the 15 ps that issue 12 aims
+       at (the requirement's 25 ps is met). Its six capture leaves stand in a column 38 um tall fed from the trunk's
+       far buffer 30 um south of it, so they arrive in order of height; cluster 0's column is 21 um tall (4.4 ps).
+     - minor
+     - Open. Trial V16 trimmed the capture leaves toward their cluster's median on placement estimates; the estimates
+       moved 10 to 15 ps between legalisations and the step oscillated, so it was not committed (runs/clean7.rst).
+     - own capture report on the run of record
 
-Run clean-6, the run of record, shows where each stands. The die area meets its goal (CL-0). core_clk meets its
-insertion limit at both corners (227.0 to 313.2 ps at SS) and its port-register budget, and misses the skew limit by
-6.3 ps at SS with an SRAM clock pin as the earliest sink (CL-1, CL-11). Setup and hold pass at every corner in both
-modes after the ECO stage (CL-2, CL-8). The capture window holds in two clusters of four (CL-3, CL-7). Detailed
-routing ends with no violation in the route stage (CL-4; the ECO stage's own count is CL-10), and the drop is 1.89% on
-VSS and 1.18% on VDD (CL-5). ``lock`` was compared and passed (CL-6). Clean-4's figures are in runs/clean4.rst.
+Run clean-8, the run of record, shows where each stands: SIGNOFF PASS in both modes at every corner. The die area meets
+its goal (CL-0). core_clk meets its insertion limit at both corners (235.1 to 325.9 ps at SS) and its port-register
+budget, its SRAM pins lie inside the flops' range (CL-11), and it misses the skew limit at SS by 10.8 ps over the flops
+alone (CL-1, CL-14). Setup and hold pass at every corner in both modes after the ECO stage, and no pin exceeds a
+Liberty limit (CL-2, CL-8, CL-13). Every forwarded-clock pin is within the slew limit (CL-12), and the capture window
+holds in all four clusters with little margin (CL-3, CL-7, CL-15). Detailed routing ends with no violation in the route
+stage and in the ECO stage (CL-4, CL-10), and the drop is 1.94% on VSS and 1.17% on VDD (CL-5). ``lock`` was compared
+and passed (CL-6). Clean-6's figures are in runs/clean6.rst, clean-4's in runs/clean4.rst.
 
 The review of the core_clk distribution in the plan found the following. CK-1 and CK-3 changed the plan before its
 first full run; the rest are answered by the figures of the run of record or stay open as written.

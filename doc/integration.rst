@@ -6,11 +6,12 @@ the I/O die. The splitter sits to its north, the die-to-die PHY's receive slices
 the register host to its south. What the block does at its ports is in the interface specification. This note gives what
 the top needs to place, power, clock, constrain and test it.
 
-The block is not signed off. Figures of the routed block are those of run clean-6, the run of record, one
-``make signoff`` from a clean clone of ``81ce0a9`` with the ECO stage in the flow, unless a table names another source.
-Its verdict was SIGNOFF FAIL. Setup and hold pass at every corner in both modes, and no pin exceeds a Liberty limit.
-Three forwarded-clock pins exceed the 60 ps clock slew at TT by up to 1.1 ps, ``core_clk`` skew at SS is 86.3 ps
-against 80, and two header link clusters miss the capture insertion window (sections Clocks and Header link).
+The block passes the sign-off (SIGNOFF PASS in run clean-8) and is not signed off by its own checks: ``core_clk``'s
+skew at SS is 90.8 ps against 80 (section Clocks). Figures of the routed block are those of run clean-8, the run of
+record: ``make signoff`` in a clean clone of ``472e679`` (run clean-7) brought to ``dfd869c``, which ran the flow again
+from the ECO stage on clean-7's routed database and then the whole sign-off, unless a table names another source. Setup
+and hold pass at every corner in both modes, no pin exceeds a Liberty limit, every clock pin is within 60 ps of slew at
+TT, every port register is within its budget, and all four header link clusters hold the capture insertion window.
 
 Hand-off views
 --------------
@@ -206,11 +207,11 @@ Below the straps the block has its own via stacks down to M1 and M2 rails on eve
 M9 strap, M5 straps over the SRAMs that pick up the macros' M4 supply pins, and 13 M5 pairs at row ends that a macro's
 halo cuts off from the regular pairs. The M9 pair over each reserved M7 stripe has no stack and feeds only M8.
 
-The specification limits static IR drop to 3% on each rail. In clean-6 the sign-off measured the block with ideal
-supplies at its 36 M9 pin shapes of each net and the power of the workload run at TT, 149.7 mW. The drop was 1.18%
-(8.28 mV) on VDD and 1.89% (13.3 mV) on VSS. The SRAMs' power is their Liberty figure plus the specification's, so both
+The specification limits static IR drop to 3% on each rail. In clean-8 the sign-off measured the block with ideal
+supplies at its 36 M9 pin shapes of each net and the power of the workload run at TT, 149.5 mW. The drop was 1.17%
+(8.21 mV) on VDD and 1.94% (13.6 mV) on VSS. The SRAMs' power is their Liberty figure plus the specification's, so both
 drops are estimates. The drop of the top's grid down to these pins adds to the block's, and the levels share the limit.
-Clean-6's block leaves the top 1.82% (12.7 mV) on VDD and 1.11% (7.7 mV) on VSS.
+Clean-8's block leaves the top 1.83% (12.8 mV) on VDD and 1.06% (7.4 mV) on VSS.
 
 M7 reservation
 --------------
@@ -219,7 +220,7 @@ M7 runs north to south, and a third of its tracks over the block are kept free f
 feedthroughs over the slice row. The block carries twelve evenly spaced stripes of M7 routing blockage over the full
 height of the die, each a third of its 32.4 um period (about 10.8 um) wide. Stripe k (0 to 11) is centred at
 x = 18.36 + 32.4k um in die coordinates, and every free gap between stripes is about 21.6 um wide. The stripes hold
-2,025 M7 tracks, a third of the 6,075 across the core and 32.96% of the 6,143 across the die (layout check, clean-6).
+2,025 M7 tracks, a third of the 6,075 across the core and 32.96% of the 6,143 across the die (layout check, clean-8).
 
 Inside a stripe the block puts no wire or via on M7, and the layout check finds no signal shape there on the routed
 block. The grid's stacks between M5 and M8 are taken out there, so feedthroughs in a stripe see only the M8 straps
@@ -264,11 +265,11 @@ each other, 120 to 200 ps after the ``rx_fclkN`` pin, at both corners.
 
 The port budgets count from each clock's mean arrival at the block's registers, not from the clock pin. The top
 therefore balances its ``core_clk`` tree to the pin arrival plus that mean, and the timing models carry the block's
-insertion. The table gives clean-6's insertion over all sinks from the clock report, with the SDC's derates taken out,
+insertion. The table gives clean-8's insertion over all sinks from the clock report, with the SDC's derates taken out,
 and the mean arrival that the sign-off's clocks check takes as the reference of the port budgets, with the farthest port
 register from it.
 
-.. list-table:: Clock insertion in clean-6
+.. list-table:: Clock insertion in clean-8
    :header-rows: 1
 
    * - clock
@@ -279,48 +280,49 @@ register from it.
      - port registers off the mean, SS / TT / FF (ps)
    * - ``core_clk``
      - 16,659 (24 SRAM)
-     - 227.0 to 313.2
-     - 149.4 to 217.1
-     - 265.7 / 210.3 / 182.0
-     - 29.2 / 26.5 / 27.7
+     - 235.1 to 325.9
+     - 157.1 to 221.6
+     - 264.5 / 209.5 / 181.4
+     - 27.5 / 29.0 / 30.3
    * - ``rx_fclk0``
      - 660
-     - 155.7 to 195.2
-     - 111.8 to 139.6
-     - 183.5 / 142.5 / 119.1
-     - 31.4 / 17.5 / 16.6
+     - 150.3 to 196.3
+     - 108.3 to 136.8
+     - 182.0 / 140.9 / 117.7
+     - 32.5 / 18.2 / 15.0
    * - ``rx_fclk1``
      - 660
-     - 162.5 to 190.3
-     - 112.5 to 135.5
-     - 178.9 / 138.6 / 115.6
-     - 16.1 / 11.7 / 16.2
+     - 160.1 to 190.5
+     - 113.2 to 138.4
+     - 179.8 / 139.4 / 116.4
+     - 13.7 / 13.8 / 18.3
    * - ``rx_fclk2``
      - 660
-     - 162.1 to 195.3
-     - 103.5 to 143.4
-     - 172.1 / 133.0 / 110.9
-     - 17.5 / 24.7 / 28.2
+     - 157.4 to 182.1
+     - 99.9 to 132.1
+     - 165.9 / 127.4 / 105.8
+     - 11.3 / 19.3 / 22.7
    * - ``rx_fclk3``
      - 420
-     - 173.0 to 216.6
-     - 107.4 to 162.9
-     - 178.0 / 139.7 / 117.7
-     - 34.1 / 40.0 / 41.9
+     - 159.6 to 199.5
+     - 104.2 to 147.6
+     - 170.4 / 132.9 / 111.4
+     - 24.2 / 30.4 / 32.8
    * - ``reg_clk``
      - 90
-     - 60.8 to 65.4
-     - 37.3 to 41.3
-     - 61.6 / 46.6 / 38.5
-     - 2.5 / 2.2 / 2.1
+     - 60.8 to 66.7
+     - 37.3 to 42.7
+     - 61.8 / 46.8 / 38.8
+     - 2.9 / 2.8 / 2.8
 
-``core_clk`` meets its insertion limit at both corners and its skew at FF (67.7 ps), but its skew at SS is 86.3 ps, from
-an SRAM clock pin at 227.0 ps to a cell queue flop at 313.2 ps. Its 1,670 port registers lie within 29.2 ps of the mean,
-inside the 47.1 ps (5% of the period) that the sign-off allows, and so do the forwarded clocks' port registers, mainly
-the capture flops (41.9 ps at most, cluster 3 at FF). The header link is timed from the ``rx_fclkN`` pin, so these
-offsets do not change its window. Only the scan ports of chains 8 to 15 have their budgets counted from the forwarded
-clocks' means. The worst clock-pin slew at TT is 61.1 ps, at a read-pointer synchronizer flop of cluster 3, and three
-clock pins are over the 60 ps limit. Clean-4's figures are in runs/clean4.rst.
+``core_clk`` meets its insertion limit at both corners and its skew at FF (64.4 ps), but its skew at SS is 90.8 ps,
+from a flop of the aligner at 235.1 ps to a flop of the cell queue at 325.9 ps; the SRAM clock pins arrive at 240.6 to
+295.5 ps at SS, inside the flops' range. The sign-off holds the block to its port budgets, which count from each
+clock's mean arrival: the 1,670 ``core_clk`` port registers lie within 30.3 ps of the mean, inside the 47.1 ps (5% of
+the period) that the sign-off allows, and so do the forwarded clocks' port registers, mainly the capture flops
+(32.8 ps at most, cluster 3 at FF). The header link is timed from the ``rx_fclkN`` pin, so these offsets do not change
+its window. Only the scan ports of chains 8 to 15 have their budgets counted from the forwarded clocks' means. The
+worst clock-pin slew at TT is 44.7 ps (limit 60). Clean-6's figures are in runs/clean6.rst.
 
 Port timing
 -----------
@@ -374,8 +376,8 @@ In ``shift`` every budget is 40% of 5 ns (2.0 ns) against the mean arrival of th
 included, and each reset release is bounded by one shift period. The block's SDC drives every input from a
 ``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF.
 
-In clean-6 every port meets its budget for setup and hold at every corner in both modes. The worst setup slack of the
-block is +12.4 ps at SS and the worst hold slack +1.2 ps at FF, after the ECO stage; the top must not bring any input
+In clean-8 every port meets its budget for setup and hold at every corner in both modes. The worst setup slack of the
+block is +7.5 ps at SS and the worst hold slack +1.0 ps at FF, after the ECO stage; the top must not bring any input
 earlier than its budget's earliest edge.
 
 Header link
@@ -392,7 +394,7 @@ The capture report times every cluster's capture flops from the ``rx_fclkN`` pin
 spread are measured without the SDC's derates. Setup and hold slack are taken against the 120 to 450 ps window with the
 derates, the uncertainties and the flops' own setup and hold times.
 
-.. list-table:: Capture at the header link, clean-6
+.. list-table:: Capture at the header link, clean-8
    :header-rows: 1
 
    * - cluster
@@ -406,77 +408,77 @@ derates, the uncertainties and the flops' own setup and hold times.
    * - 0
      - SS
      - 129
-     - 185.0 to 188.6
-     - 3.6
-     - 108.5
-     - 383.3
+     - 181.1 to 185.5
+     - 4.4
+     - 104.8
+     - 386.6
      - yes
    * - 1
      - SS
      - 129
-     - 167.3 to 186.3
-     - 18.9
-     - 87.6
-     - 388.0
+     - 170.7 to 189.4
+     - 18.7
+     - 90.8
+     - 385.5
      - yes
    * - 2
      - SS
      - 129
-     - 189.0 to 195.3
-     - 6.3
-     - 92.3
-     - 372.8
+     - 171.6 to 182.1
+     - 10.5
+     - 81.5
+     - 389.7
      - yes
    * - 3
      - SS
      - 81
-     - 211.2 to 216.6
-     - 5.4
-     - 121.8
-     - 354.3
-     - **no**
+     - 193.8 to 199.5
+     - 5.7
+     - 104.6
+     - 372.4
+     - yes
    * - 0
      - FF
      - 129
-     - 135.8 to 139.6
-     - 3.8
-     - 87.0
-     - 434.6
+     - 132.2 to 136.8
+     - 4.6
+     - 84.2
+     - 437.5
      - yes
    * - 1
      - FF
      - 129
-     - 118.9 to 135.5
-     - 16.5
-     - 69.2
-     - 440.9
-     - **no**
+     - 122.1 to 138.4
+     - 16.3
+     - 72.2
+     - 438.2
+     - yes
    * - 2
      - FF
      - 129
-     - 136.8 to 143.4
-     - 6.5
-     - 79.2
-     - 428.9
+     - 120.8 to 132.1
+     - 11.4
+     - 68.6
+     - 441.9
      - yes
    * - 3
      - FF
      - 81
-     - 158.5 to 162.9
-     - 4.4
-     - 104.2
-     - 410.1
+     - 142.8 to 147.6
+     - 4.8
+     - 89.0
+     - 426.7
      - yes
 
 Cluster 3 has 81 capture flops, because synthesis removes the 48 that would hold the reserved bits [511:464], which no
-logic reads. Every cluster meets the 25 ps spread and has positive slack against the window at both corners, so the
-block captures any data that keeps to the 120 to 450 ps window. The run of record does not meet the specification's
-insertion window of 120 to 200 ps in two clusters: cluster 1 starts at 118.9 ps at FF and cluster 3 ends at 216.6 ps
-at SS. A top or PHY analysis that assumes capture 120 to 200 ps after the pin must use these figures instead.
+logic reads. Every cluster meets the 25 ps spread, has positive slack against the window at both corners, and lies
+inside the specification's insertion window of 120 to 200 ps at both corners, so the block captures any data that
+keeps to the 120 to 450 ps window. The margins are small: cluster 3 ends 0.5 ps under the ceiling at SS and cluster 2
+starts 0.8 ps over the floor at FF.
 
 The trunks are calibrated at the clock-tree stage against an estimate, with an offset per cluster for routing's change
-(runs/clean6.rst). A cluster's routed figure has moved 10 to 20 ps against that estimate from run to run, about as
-much as the window leaves between its SS ceiling and its FF floor.
+(runs/clean7.rst). A cluster's routed figure has moved 10 to 20 ps against that estimate from run to run, about as
+much as the window leaves between its SS ceiling and its FF floor, so a new layout of the block must be checked again.
 
 Resets and link restart
 -----------------------
@@ -542,14 +544,14 @@ of 128-byte packets at one beat per cycle. The interface gives the block's part,
 at most 16 cycles, and the partner's part, from ``hnd_credit`` to the first word that the credit lets through at the
 ``hdrN`` pins, at most 112 cycles. The top's wires and the splitter's registers on that path count in the partner's
 part. The bench's workload run sets the partner's part to 111 cycles and measures 1000 egress beats per 1000 cycles
-(clean-6's sign-off run).
+(clean-8's sign-off run).
 
 Scan and test controls
 ----------------------
 
 The block has 16 scan chains, one set per clock domain and edge, so no chain crosses a clock or an edge and none needs a
 lockup latch. ``scan_in[i]`` and ``scan_out[i]`` are on the south edge on M5, below the flops of chain i. The lengths
-and inversions below are those of the scan shift check on clean-6's final netlist. Of the 19,125 flops, 19,015 are on
+and inversions below are those of the scan shift check on clean-8's final netlist (the same as clean-6's). Of the 19,125 flops, 19,015 are on
 the chains, and the 110 flops of the synchronizers stay out.
 
 .. list-table::
@@ -625,17 +627,17 @@ on the capture flops' clock pins.
 What was not run
 ----------------
 
-- The figures are those of clean-6 (``81ce0a9``). The committed flow differs from it in the forwarded-clock trees,
-  where the tree builder's dummy loads are now removed (``a8de4cd``), tried only in the clock-tree stage (trial V15).
+- The figures are those of clean-8 (``dfd869c``), whose stages before the ECO stage ran in clean-7 (``472e679``) with
+  the same inputs; no clean clone of ``dfd869c`` has been taken through the whole flow.
 - No top has timed the block flat with its own paths, and no top has been placed or routed over the LEF. The
   reservation of the M7 stripes has been checked only on the block's own database and in the LEF read-back.
 - The timing models have not been compared with a flat timing of the netlist and SPEF, except on the header link
   (above). They do not cover ``shift``.
 - No IR analysis includes a top's grid. The block's figures assume ideal supplies at its M9 pins.
 - The clock report gives insertion at SS and FF only. At TT only the sign-off's mean arrival of each clock is known.
-- The ECO stage ran in clean-6 and repaired hold; its detailed routing ended with 165 markers in the router's own count,
-  141 of them on clock nets with a double-spacing rule that it kept as routed. The sign-off's routing, DRC and LVS
-  checks passed on the result (runs/clean6.rst).
+- The ECO stage ran in clean-8, closed a setup miss at SS and hold at FF and split one net over its slew limit; its
+  detailed routing ended with no violation in the router's own count, and the sign-off's routing, DRC and LVS checks
+  passed on the result (runs/clean7.rst).
 - That ``test_mode`` holds every synchronized reset inactive is not shown by any test run.
 - The sign-off's DRC deck ran on 160 of the die's 800 windows, and LVS traced metal and vias to the cells' pins without
   extracting devices, since the kit has no LVS deck.

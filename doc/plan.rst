@@ -565,8 +565,12 @@ EST-0104, so the flow sizes in the clock-tree stage only.
      - 46
 
 Each SRAM clock pin has a leaf driver of its own (a buffer) beside the leaves of its region, and the leaf sizing aims it
-20 ps at SS ahead of the median flop, about 12 ps at FF. The SRAM pins count in the tree's skew like any sink, so the
-lead is kept small. The macros need 50 ps of hold at every corner, since their views are typical-only, and the lead
+ahead of the median flop by a lead that ``PRU_SRAM_LEAD`` sets for the clock-tree stage's estimate, 5 ps at SS.
+The SRAM pins count in the tree's skew like any sink, so the lead is kept small. Runs clean-4 and clean-6 aimed
+at 20 ps; after routing, the SRAM pins of clean-6 spread over 227.0 to 273.9 ps at SS and ten of them lay ahead of the
+earliest flop (236.8 ps), so the skew over all sinks was 86.3 ps against the flops' 76.4. The figures below keep the
+20 ps of the first design as the case that the hold arithmetic was made for; a smaller lead costs a buffer more on
+some macro inputs. The macros need 50 ps of hold at every corner, since their views are typical-only, and the lead
 helps there: a path into a macro input has a hold slack of clock-to-Q plus wire plus lead, less the 50 ps and 8 ps of
 uncertainty. At FF a flop in the same region, with 30 ps (LVT) to 38 ps (RVT) of clock-to-Q, is then 8 to 16 ps short,
 and one from another region, whose common point with the macro lies in the top tree, another 15 to 30 ps for OCV and

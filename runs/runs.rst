@@ -24,7 +24,11 @@ locked targets at the same thread counts, clean-6 with the ECO stage in the flow
 ahead of detailed routing. Clean-6b took clean-6's routed database through the final stage of the same commit without
 the ECO stage (``PRU_ECO=0``) and a sign-off run at four jobs. Trials V13 and V14 ran the clock-tree stage, global
 routing and the repair ahead of detailed routing on clean-4's placed database at four threads, V15 the clock-tree stage
-alone (:doc:`clean6`).
+alone (:doc:`clean6`). Clean-7 is ``make signoff`` from a clean clone of ``472e679`` beside the locked targets at the
+same thread counts; clean-8 is ``make signoff`` in clean-7's clone brought to ``dfd869c``, which ran the flow again
+from the ECO stage on clean-7's routed database, then the whole sign-off and the own checks. Trial V16 ran the
+clock-tree stage of ``472e679`` with a capture-leaf trim on clean-4's placed database at four threads and was stopped
+(:doc:`clean7`).
 
 .. list-table::
    :header-rows: 1
@@ -309,3 +313,33 @@ alone (:doc:`clean6`).
      - not routed
      - not read
      - :doc:`clean6`
+   * - clean-7
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``472e679`` beside the locked targets, ECO stage in the flow: routed, GDS, whole sign-off run, own checks
+     - +7.2 (extracted)
+     - 0
+     - +0.96 (FF, extracted)
+     - 0
+     - 0 (router, route stage and ECO stage); deck: none judged
+     - 88,286 cells, 13,643 um2, SLVT 8.0%
+     - :doc:`clean7`
+   * - V16
+     - ``0306ff4``
+     - clock-tree stage of ``472e679`` with capture leaves trimmed toward their cluster's median, on clean-4's placed database; stopped after the trim
+     - not read
+     - not read
+     - not read
+     - not routed; capture-leaf means oscillated (cluster 2: 7.3, 19.5, 6.8, 18.5 and 13.9 ps wide)
+     - not routed
+     - not read
+     - :doc:`clean7`
+   * - clean-8
+     - ``0306ff4``
+     - ``make signoff`` in clean-7's clone brought to ``dfd869c``: the ECO stage and later again on clean-7's routed database, whole sign-off run, own checks (run of record)
+     - +7.5 (extracted)
+     - 0
+     - +1.0 (FF, extracted)
+     - 0
+     - 0 (router, route stage and ECO stage); deck: none judged
+     - 88,287 cells, 13,643 um2, SLVT 8.0%
+     - :doc:`clean7`

@@ -7,76 +7,80 @@ ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
 ![routed block](runs/route/final_small.png)
 
-The picture is the routed block of run clean-6 (`runs/route/final.png` at full size): cluster receivers and aligner in
+The picture is the routed block of run clean-8 (`runs/route/final.png` at full size): cluster receivers and aligner in
 the west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a channel that
 runs straight across the core, the 16 data macros in four slice groups with their channels, and the merge toward the
 east edge.
 
 ## Targets and results
 
-The design is **not signed off**. The run of record is clean-6, one `make signoff SIGNOFF_RECORD=--record` from a clean
-clone of `81ce0a9` beside the locked targets, with the ECO stage in the flow, 3 h 9 min to the sign-off's verdict
-(`runs/clean6.rst`, `runs/clean6/signoff.txt`, `runs/clean6/own_checks.txt`). Its verdict is SIGNOFF FAIL: 25 checks
-pass, `slack` and `electrical` fail only because their pending rows from clean-4 had nothing left under them (every
-timing and electrical item passed), and `clocks` stays open on three forwarded-clock pins at 61.1 ps of slew at TT
-against 60. Of the own checks, the clock report misses `core_clk` skew at SS by 6.3 ps and the capture report misses
-the window in two clusters; scan shift, reset, layout and floorplan checks pass. The layout and timing figures below are
-clean-6's (RTL `0306ff4`, flow `81ce0a9`) unless the row names another run, and `runs/signoff.csv` holds its recorded
-figures. Bench figures come from `make verify` and from the same checks inside clean-6's sign-off run.
+The sign-off command passes: run clean-8 gave **SIGNOFF PASS** (28 checks pass, none open, none failed) in both modes
+at SS, TT and FF, beside the locked targets. The design is still **not signed off** by the project's own checks: the
+clock report misses `core_clk` skew at SS (90.8 ps against 80), which stands in `signoff/pending`; scan shift, reset,
+capture, layout and floorplan checks pass. Clean-8 is `make signoff SIGNOFF_RECORD=--record` in the clean clone of run
+clean-7 (`472e679`) brought to `dfd869c`: the results of the ECO stage and later were removed, so the flow ran again
+from the ECO stage on clean-7's routed database (the stages before it have the same inputs in both commits), then the
+whole sign-off and the own checks (`runs/clean7.rst`, `runs/clean8/signoff.txt`, `runs/clean8/own_checks.txt`).
+Clean-7 itself, from a clean clone, gave SIGNOFF FAIL on five test-enable pins 0.8 to 2.2 ps over the slew limit at FF
+(`electrical`) and on its stale `clocks` row; `dfd869c` fixed the first and removed the second. No clean clone of
+`dfd869c` has been taken through the whole flow. The layout and timing figures below are clean-8's (RTL `0306ff4`)
+unless the row names another run, and `runs/signoff.csv` holds its recorded figures. Bench figures come from
+`make verify` and from the same checks inside clean-8's sign-off run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, clean-6 sign-off |
+| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, clean-8 sign-off |
 | header-buffer read to first egress beat, no contention | at most 7 cycles | 7 | `make latency-check` |
-| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, clean-6 sign-off |
+| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, clean-8 sign-off |
 | phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass on the RTL and on clean-4's final netlist | `make verify`, `make phase-gates` (`runs/phase.rst`) |
 | bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts` |
-| line and branch coverage | 90% each | 99.56%, 99.37% | clean-6 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | clean-6 sign-off, default draw (3 survivors below) |
-| gate-level bench on the synthesized and final netlists | every run passes | pass | clean-6 sign-off (`gatesim`) |
-| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, the clock-gate clones proved as enables | clean-6 sign-off (`equiv`, `rtl`) |
-| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-6 |
+| line and branch coverage | 90% each | 99.56%, 99.37% | clean-8 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | clean-8 sign-off, default draw (3 survivors below) |
+| gate-level bench on the synthesized and final netlists | every run passes | pass | clean-8 sign-off (`gatesim`) |
+| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, the clock-gate clones proved as enables | clean-8 sign-off (`equiv`, `rtl`) |
+| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-8 |
 | reset and crossing tests | each rule shown by a run | 8 of 10 runs pass, 2 listed misses | `make reset-cross` (interface, Reset and crossing tests) |
-| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-6 |
-| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | clean-6 sign-off (`size`); by unit in the plan, Size |
-| die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | clean-6 sign-off (`goals`) |
-| standard-cell area, final | 52% utilization at the start | 13,599 um2 | clean-6 sign-off |
-| SLVT share | at most 32% of cells | 8.1% (7,101 of 87,606) | `make layout-check`, clean-6 |
-| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-6 |
-| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-6 |
-| core_clk skew, SS / FF | at most 80 ps | **86.3** / 67.7 ps | `make clock-report`, clean-6 |
-| core_clk insertion, SS / FF | at most 350 ps | 227.0 to 313.2 / 149.4 to 217.1 ps | `make clock-report`, clean-6 |
-| capture flops per cluster, spread | within 25 ps | 3.6 to 18.9 ps (SS), 3.8 to 16.5 ps (FF) | `make capture-report`, clean-6 |
-| capture insertion, SS / FF | 120 to 200 ps | 167.3 to **216.6** / **118.9** to 162.9 ps | `make capture-report`, clean-6 |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 69.2 ps, hold 354.3 ps worst | `make capture-report`, clean-6 |
-| setup, func / shift, SS | no negative slack | +12.4 / +373.4 ps | clean-6 sign-off (`slack`) |
-| hold, func and shift, TT / FF | no negative slack | +8.5 / +1.2 ps (+1.2 from -7.5 by the ECO stage) | clean-6 sign-off (`slack`) |
-| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock | clean-6 sign-off (`clocks`) |
-| clock-pin slew at TT | at most 60 ps | **61.1 ps**, 3 forwarded-clock pins over, the worst at a read-pointer synchronizer | clean-6 sign-off (`clocks`) |
-| slew, capacitance, Liberty limits | none over | none over | clean-6 sign-off (`electrical`) |
-| global routing overflow | none | 0 | clean-6 |
-| detailed routing violations | none | 0 in the route stage; the sign-off's `routing` passes after the ECO stage (the router's own count there is 165, 141 of them between rails and double-spacing clock nets it kept, `runs/clean6.rst`) | clean-6 |
-| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | clean-6 sign-off (`drc`) |
-| LVS: pins, ports, opens, shorts, wells | none broken | pass | clean-6 sign-off (`lvs`) |
-| static IR drop | at most 3% | 1.18% VDD, 1.89% VSS (13.3 mV) | clean-6 sign-off (`ir`) |
-| power on the workload | none set | 149.7 mW | clean-6 sign-off (`power`) |
+| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-8 |
+| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | clean-8 sign-off (`size`); by unit in the plan, Size |
+| die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | clean-8 sign-off (`goals`) |
+| standard-cell area, final | 52% utilization at the start | 13,643 um2 | clean-8 sign-off |
+| SLVT share | at most 32% of cells | 8.0% (7,086 of 88,287) | `make layout-check`, clean-8 |
+| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-8 |
+| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-8 |
+| core_clk skew, SS / FF | at most 80 ps | **90.8** / 64.4 ps | `make clock-report`, clean-8 |
+| core_clk insertion, SS / FF | at most 350 ps | 235.1 to 325.9 / 157.1 to 221.6 ps | `make clock-report`, clean-8 |
+| capture flops per cluster, spread | within 25 ps | 4.4 to 18.7 ps (SS), 4.6 to 16.3 ps (FF) | `make capture-report`, clean-8 |
+| capture insertion, SS / FF | 120 to 200 ps | 170.7 to 199.5 / 120.8 to 147.6 ps | `make capture-report`, clean-8 |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 68.6 ps, hold 372.4 ps worst | `make capture-report`, clean-8 |
+| setup, func / shift, SS | no negative slack | +7.5 / +375.5 ps | clean-8 sign-off (`slack`) |
+| hold, func and shift, TT / FF | no negative slack | +9.3 / +1.0 ps (from -12.1 at FF by the ECO stage) | clean-8 sign-off (`slack`) |
+| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock, 32.8 ps at most | clean-8 sign-off (`clocks`) |
+| clock-pin slew at TT | at most 60 ps | 44.7 ps worst | clean-8 sign-off (`clocks`) |
+| slew, capacitance, Liberty limits | none over | none over | clean-8 sign-off (`electrical`) |
+| global routing overflow | none | 0 | clean-7 |
+| detailed routing violations | none | 0 in the route stage (clean-7) and in the ECO stage; the sign-off's `routing` passes | clean-8 |
+| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | clean-8 sign-off (`drc`) |
+| LVS: pins, ports, opens, shorts, wells | none broken | pass | clean-8 sign-off (`lvs`) |
+| static IR drop | at most 3% | 1.17% VDD, 1.94% VSS (13.6 mV) | clean-8 sign-off (`ir`) |
+| power on the workload | none set | 149.5 mW | clean-8 sign-off (`power`) |
 
-Capture at the header link, clean-6 (`make capture-report`), against the 120 to 450 ps window of the interface:
+Capture at the header link, clean-8 (`make capture-report`), against the 120 to 450 ps window of the interface:
 
 | cluster | corner | insertion (ps) | spread (ps) | setup slack (ps) | hold slack (ps) |
 |---|---|---|---|---|---|
-| 0 | SS | 185.0 to 188.6 | 3.6 | 108.5 | 383.3 |
-| 1 | SS | 167.3 to 186.3 | 18.9 | 87.6 | 388.0 |
-| 2 | SS | 189.0 to 195.3 | 6.3 | 92.3 | 372.8 |
-| 3 | SS | **211.2 to 216.6** | 5.4 | 121.8 | 354.3 |
-| 0 | FF | 135.8 to 139.6 | 3.8 | 87.0 | 434.6 |
-| 1 | FF | **118.9** to 135.5 | 16.5 | 69.2 | 440.9 |
-| 2 | FF | 136.8 to 143.4 | 6.5 | 79.2 | 428.9 |
-| 3 | FF | 158.5 to 162.9 | 4.4 | 104.2 | 410.1 |
+| 0 | SS | 181.1 to 185.5 | 4.4 | 104.8 | 386.6 |
+| 1 | SS | 170.7 to 189.4 | 18.7 | 90.8 | 385.5 |
+| 2 | SS | 171.6 to 182.1 | 10.5 | 81.5 | 389.7 |
+| 3 | SS | 193.8 to 199.5 | 5.7 | 104.6 | 372.4 |
+| 0 | FF | 132.2 to 136.8 | 4.6 | 84.2 | 437.5 |
+| 1 | FF | 122.1 to 138.4 | 16.3 | 72.2 | 438.2 |
+| 2 | FF | 120.8 to 132.1 | 11.4 | 68.6 | 441.9 |
+| 3 | FF | 142.8 to 147.6 | 4.8 | 89.0 | 426.7 |
 
-Every capture path has slack in the window. Clusters 0 and 2 sit inside the 120 to 200 ps band at both corners;
-cluster 1 starts 1.1 ps under it at FF and cluster 3 ends 16.6 ps over it at SS (`runs/clean6.rst`). Clean-3 had
-163.0 to 184.1 ps at SS and 113.9 to 132.1 ps at FF, clean-4 188.8 to 264.5 and 138.5 to 208.4 ps.
+Every capture path has slack in the window, and every cluster lies inside the 120 to 200 ps band at both corners, but
+with little to spare: cluster 3 ends 0.5 ps under the ceiling at SS and cluster 2 starts 0.8 ps over the floor at FF,
+against the 10 ps that issue 12 aims at, and cluster 1 spreads 18.7 ps against its aim of 15 (`runs/clean7.rst`).
+Clean-6 had cluster 1 1.1 ps under the floor at FF and cluster 3 16.6 ps over the ceiling at SS.
 
 ## Running it
 
@@ -100,12 +104,12 @@ rebuilds the block from the checkout to the routed GDS (`make final`), runs the 
 (`signoff run signoff/pru.toml`, modes `func` and `shift` at SS, TT and FF), then the project's own checks on the same
 database, and each own check once on a bad input. It exits with an error while any check misses. Run it with
 `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`, and from a checkout that has the locked targets beside it so that
-the sign-off compares them. From a clean clone (run clean-6, FLOW_THREADS 7 and ROUTE_THREADS 10) it took 3 h 9 min to
-the sign-off's verdict: 25 minutes to the clock trees, 4 for global routing, 13 for the repair ahead of detailed
-routing, 41 for detailed routing (36.4 GB at its peak), 63 for the ECO stage (39.4 GB), 5 for the final stage and 37 for
-the sign-off run at eight jobs; the own checks and their bad cases took 11 minutes more. The ECO stage runs ahead of
-the filler cells: it repairs with extracted parasitics and routes the changed nets again; `FLOW_ARGS=PRU_ECO=0` leaves
-it out.
+the sign-off compares them. From a clean clone (run clean-7, FLOW_THREADS 7 and ROUTE_THREADS 10) it took 2 h 44 min
+with the own checks and their bad cases: 23 minutes to the clock trees, 5 for global routing, 53 for the repair ahead
+of detailed routing and detailed routing (36.9 GB at its peak), 30 for the ECO stage (39.4 GB), 6 for the final stage,
+34 for the sign-off run at eight jobs and about 11 for the own checks. Run again from the ECO stage (clean-8) it took
+1 h 21 min. The ECO stage runs ahead of the filler cells: it repairs with extracted parasitics, splits a net that
+`repair_design` leaves over its slew limit, and routes the changed nets again; `FLOW_ARGS=PRU_ECO=0` leaves it out.
 `make handoff` writes the hand-off views to `build/handoff/` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 both SDC files and the header link pin order) and reads each one back (`make handoff-check`, `runs/handoff.rst`).
 
@@ -163,42 +167,37 @@ in its commit message.
 
 ## Status
 
-Done: the flow from RTL to the routed GDS, ECO stage included, and `make signoff` from a clean clone beside the locked
-targets to the sign-off's verdict (run clean-6, `81ce0a9`, 3 h 9 min), with `runs/signoff.csv` recorded, the own checks
-and their bad cases on the final database and netlist, and the routed picture. In this round (`runs/clean6.rst`, the
-design review's closure table):
+Done: the flow from RTL to the routed GDS, ECO stage included, and `make signoff` to SIGNOFF PASS beside the locked
+targets (run clean-8, `dfd869c`, run again from the ECO stage in clean-7's clean clone of `472e679`), with
+`runs/signoff.csv` recorded, the own checks and their bad cases on the final database and netlist, and the routed
+picture. In this round (`runs/clean7.rst`, the design review's closure table):
 
-- Timing closes at every corner in both modes: setup +12.4 ps at SS, hold +1.2 ps at FF, no slew or capacitance over
-  Liberty's limits (clean-4: hold -21.4 ps, three slews over).
-- The ECO stage on the routed database is part of the flow and of `make signoff`. It had stalled in eco-4 because
-  legalisation moved clock gates and sent their clock nets back to the router; it now locks every cell but new and
-  resized ones and reroutes only the nets that changed. In clean-6 it took hold at FF from -7.5 to +1.2 ps with 274
-  buffers.
-- The forwarded-clock trunks are sized on the wire resistance they route with: clean-4's calibration read them at M6's
-  resistance, which the core_clk script had left set. Every port register now lies within its budget (clean-4: capture
-  flops up to 68.9 ps off the mean), and the forwarded-clock slew fell from 131.4 ps to 61.1 ps at worst.
-- `core_clk`'s tree is sized at M5's resistance too (trial V14: 64.5 ps wide at SS with global routes against 71.7).
-- Kept from earlier rounds: the outline fixed as figures (78,121 um2), routing with no violation in the route stage,
-  static drop 1.18% (VDD) and 1.89% (VSS), the count by unit (plan, Size), the reset and crossing tests, the phase table
-  (`runs/phase.rst`, on clean-4's netlist), the hand-off views and their read-back (`runs/handoff.rst`), CI in about 13
-  minutes.
+- The forwarded-clock slew closes: the trunk script removes the tree builder's dummy loads (`a8de4cd`); worst clock-pin
+  slew at TT 44.7 ps (clean-6: 61.1 on three pins).
+- The SRAM clock pins lie inside the flops' range (240.6 to 295.5 ps at SS beside 235.1 to 325.9): the clock-tree stage
+  aims them 5 ps ahead of the median flop instead of 20 (`472e679`).
+- All four header link clusters hold the 120 to 200 ps capture window at both corners, with the capture offsets the
+  mean of three runs' measures (`472e679`).
+- The ECO stage closed a clock-gating setup miss of -8.1 ps at SS and hold of -12.1 ps at FF after routing, and now
+  reads slew again after its hold repair and splits a net that `repair_design` leaves over its limit (`dfd869c`; clean-7
+  failed `electrical` on five test-enable pins by up to 2.2 ps at FF). Its detailed routing ended with no violation,
+  in 30 minutes.
+- Kept from earlier rounds: the outline fixed as figures (78,121 um2), routing with no violation, static drop 1.17%
+  (VDD) and 1.94% (VSS), the count by unit (plan, Size), the reset and crossing tests, the phase table
+  (`runs/phase.rst`, on clean-4's netlist), CI in about 13 minutes.
 
 Open, each with its figure in `signoff/pending`:
 
-- Three forwarded-clock pins at up to 61.1 ps of slew at TT against 60, at synchronizer flops of cluster 3 (sign-off
-  `clocks`). Their leaf also drove four of the tree builder's dummy loads, which the trunk script had kept as sinks; it
-  now removes them (`a8de4cd`, trial V15: worst slew of that clock at SS 85.3 to 40.1 ps with placement parasitics),
-  not yet routed.
-- `core_clk` skew 86.3 ps at SS against 80 (own clock report; 67.7 ps at FF passes). The earliest sink is an SRAM clock
-  pin at 227.0 ps, and ten SRAM pins lie ahead of the earliest flop (236.8 ps); the flops alone span 76.4 ps. The
-  clock-tree stage now aims the SRAM pins 5 ps ahead of the median flop instead of 20 (`472e679`), not yet routed.
-- The capture insertion window (own capture report): clusters 0 and 2 inside at both corners, cluster 1 1.1 ps under
-  the floor at FF and cluster 3 16.6 ps over the ceiling at SS. Four attempts have missed it; a cluster's routed figure
-  moves 10 to 20 ps against the clock-tree stage's estimate from run to run, about as much as the window leaves.
-- In the ECO stage, detailed routing ends with 165 markers in its own count: 141 between rails and clock nets with the
-  tree's double-spacing rule that the stage did not touch, 24 on the new buffers' nets. The sign-off's `routing`
-  (which holds such nets to the LEF's spacing), `drc` and `lvs` pass; the markers are listed in `runs/clean6.rst`. The
-  stage also hit DRT-1231 on the same flop pin in eco-4 and clean-6 and routed the whole die twice (63 minutes).
+- `core_clk` skew 90.8 ps at SS against 80 (own clock report; 64.4 ps at FF passes). The flops alone set it now: the
+  latest are the cell queue's gated entries under one region driver that took two pads at the clock-tree stage and
+  whose largest gate clones came about 30 ps later with global routes than the stage estimated (design review CL-14).
+  Three attempts (clean-4 84.9 ps, clean-6 86.3, clean-7 and clean-8 90.8) have missed it.
+- Issue 12's aims for the capture window are not held although the check passes: 0.5 ps and 0.8 ps from the window's
+  ends against 10, and cluster 1's spread 18.7 ps against 15 (CL-15; trial V16's leaf trim oscillated and was not
+  committed).
+- The run of record ran again from the ECO stage; no clean clone of `dfd869c` has gone through the whole flow.
+- In clean-6 the ECO stage's detailed routing ended with 165 markers in its own count (CL-10); in clean-7 and clean-8 it
+  ended with none and met no DRT-1231, and the cause was not found.
 - The synthesized size of 70,945 cells stays well above the estimate of about 50,000 (plan, Size).
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.

@@ -42,16 +42,16 @@ that database is missing, and then runs ``make handoff-check``. Clean-6's views 
      - header link pin order with layer and position
 
 The LEF carries the block's own wires and shapes as obstructions, layer by layer, rather than covering each layer whole.
-It leaves the twelve reserved M7 stripes (below) open. Over them it has only the M8 and M9 supply straps, and clean-6's
-LEF has 3,418 M7 obstructions, none of them in a stripe.
+It leaves the twelve reserved M7 stripes (below) open. Over them it has only the M8 and M9 supply straps, and clean-8's
+LEF has 3,488 M7 obstructions, none of them in a stripe.
 
 Each timing model is written in a session of its own that loads only its corner's libraries, because with both corners
 loaded the fast model would carry the slow clock-to-output times. The session reads the SPEF, propagates the clocks and
 applies the ``func`` constraints without the SDC's driving cell, so the top's own drivers set the input transitions. The
 models therefore contain the block's clock insertion and describe the ``func`` mode only. They carry no OCV, because the
 model writer sets the SDC's derates aside. A top that times the block from the models must derate their arcs itself, or
-time the block flat from the netlist and SPEF with the block's SDC. On clean-6's header link the models give 7.0 to
-19.0 ps more setup slack and 10.1 to 11.2 ps more hold slack than the flat capture report with its 5% derate. Arcs
+time the block flat from the netlist and SPEF with the block's SDC. On clean-8's header link the models give 6.8 to
+15.6 ps more setup slack and 9.8 to 10.6 ps more hold slack than the flat capture report with its 5% derate. Arcs
 through an SRAM rest on the SRAM's typical-only view and are estimates.
 
 The kit has one set of extraction rules, which sign-off also uses at SS, TT and FF, so one SPEF serves both corners.
@@ -64,26 +64,26 @@ these cells to be empty.
 empty and on a SPEF of another design. OpenROAD reads the LEF beside the kit's LEFs and compares it with the routed
 database: size, every signal pin's layer and position, the open M7 stripes and the header pin order. OpenSTA reads both
 models around a top of one instance and times every port at the block's pins. KLayout compares the GDS outline with the
-LEF and lists the empty cells. All three passed on clean-6's views (``runs/handoff.rst``).
+LEF and lists the empty cells. All three passed on clean-8's views (``runs/handoff.rst``).
 
-.. list-table:: Timing models of clean-6, read back at the block's pins
+.. list-table:: Timing models of clean-8, read back at the block's pins
    :header-rows: 1
 
    * - ports
      - SS (ps)
      - FF (ps)
    * - core outputs, clock to output
-     - 357.2 to 536.8
-     - 226.5 to 341.0
+     - 358.1 to 526.8
+     - 227.1 to 332.4
    * - register outputs, clock to output
-     - 167.5 to 197.7
-     - 93.4 to 107.0
+     - 167.6 to 195.3
+     - 93.5 to 105.8
    * - ingress inputs, hold slack at the ``core_clk`` pin edge
-     - -156.1
-     - -137.2
+     - -155.5
+     - -136.8
    * - register inputs, hold slack at the ``reg_clk`` pin edge
      - -8.9
-     - -18.2
+     - -18.1
 
 A negative hold slack at the pin edge, taken as positive, is the least input delay that the top must give there. It
 comes from the block's own clock insertion, which the top covers when it balances its tree as described under Clocks.
@@ -94,9 +94,9 @@ Outline and pins
 The block is a 2:1 rectangle with the short edges west and east. The die is 393.120 by 198.720 um (78,121 um2). The core
 is 388.8 by 194.4 um, 720 rows of 0.27 um by 7,200 sites of 0.054 um, inside a 2.16 um margin on every side. These
 are fixed figures in the floorplan script, the core that 52% starting utilization gave the frozen netlist, so a change
-of cells or synthesis settings does not move the outline. Clean-4 and clean-6 were built with them.
+of cells or synthesis settings does not move the outline. Clean-4, clean-6, clean-7 and clean-8 were built with them.
 
-Pins lie on the die edge. Positions are pin centres in die coordinates, read from clean-6's LEF and layout check. They
+Pins lie on the die edge. Positions are pin centres in die coordinates, read from clean-8's LEF and layout check (the same as clean-6's). They
 are the same as in earlier runs.
 
 .. list-table::
@@ -138,7 +138,7 @@ routed database and lists all 524 pins north to south (columns ``order``, ``port
 ``order`` is 131N plus the position in the cluster. The PHY's receive slices should keep the same order, so that each
 cluster's data stays matched to its clock.
 
-.. list-table:: Header link clusters in clean-6
+.. list-table:: Header link clusters in clean-8
    :header-rows: 1
 
    * - cluster
@@ -164,7 +164,7 @@ The block has one supply, VDD, and its ground, VSS, and no ring. Its supply pins
 connects VDD and VSS to them from above. The M9 straps run the height of the core (y 2.151 to 196.569 um) and the M8
 straps its width (x 2.16 to 390.96 um).
 
-.. list-table:: Supply pins in clean-6's LEF
+.. list-table:: Supply pins in clean-8's LEF
    :header-rows: 1
 
    * - net

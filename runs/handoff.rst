@@ -1,11 +1,12 @@
-Hand-off views and their read-back, on clean-6's database
+Hand-off views and their read-back, on clean-8's database
 =========================================================
 
 ``make handoff`` writes the views that chip integration takes from the routed block, then reads each one back in the
-tool that the top would use (``make handoff-check``). The views and read-backs below are those of clean-6, the run of
-record. Its final database is the routed block of ``make signoff`` from a clean clone of ``81ce0a9``, and
-``make handoff`` was then run in the same clone, with the hand-off scripts of that commit. Clean-4's views were built
-and read back the same way; where a section below gives clean-4's or clean-2's figures, it names them.
+tool that the top would use (``make handoff-check``). The views and read-backs below are those of clean-8, the run of
+record. Its final database is the routed block of ``make signoff`` in clean-7's clean clone of ``472e679`` brought to
+``dfd869c`` and run again from the ECO stage, and ``make handoff`` was then run in the same clone, with the hand-off
+scripts of that commit. Clean-6's and clean-4's views were built and read back the same way; where a section below
+gives clean-6's, clean-4's or clean-2's figures, it names them.
 
 Views
 -----
@@ -82,7 +83,7 @@ also its supply pins. ::
     signal pin shapes by layer: M5 655 M4 525 M6 521
     power pin shapes by layer: M8 18 M9 36
     ground pin shapes by layer: M8 18 M9 36
-    obstructions by layer: LVTN 22551 LVTP 22558 RVTN 19436 RVTP 19439 SLVTN 5865 SLVTP 5864 M1 36 M2 1870 M3 7908 M4 10129 M5 5796 M6 4611 M7 3418 M8 36 M9 36
+    obstructions by layer: LVTN 22664 LVTP 22662 RVTN 19609 RVTP 19612 SLVTN 5854 SLVTP 5854 M1 36 M2 1886 M3 7884 M4 10201 M5 5902 M6 4549 M7 3488 M8 36 M9 36
     pins: all 1701 of the routed block, same layer and position
     M7 stripes: 12, open from V6 to V7; 48 obstructions over them on M8 and M9, all supply straps
     header pin order: 524 pins, north to south, as in pru.lef
@@ -96,16 +97,16 @@ constraints (120 to 450 ps after the ``rx_fclk`` edge), and the other ports are 
 slack is the time left to the top. ::
 
     netlist: 1701 port bits, all in the model, which also has 2 supply pins
-    cluster 0 slow: 129 inputs read, setup slack 115.5 ps, hold slack 399.3 ps
-    cluster 3 fast: 81 inputs read, setup slack 111.2 ps, hold slack 421.3 ps
-    ingress inputs slow: 522 checked, setup slack 756.7 ps, hold slack -156.1 ps at the clock edge
-    ingress inputs fast: 522 checked, setup slack 829.9 ps, hold slack -137.2 ps at the clock edge
-    register inputs slow: 48 checked, setup slack 3603.1 ps, hold slack -8.9 ps at the clock edge
-    register inputs fast: 48 checked, setup slack 3778.1 ps, hold slack -18.2 ps at the clock edge
-    core outputs slow: 534 timed, clock to output 357.2 to 536.8 ps
-    core outputs fast: 534 timed, clock to output 226.5 to 341.0 ps
-    register outputs slow: 33 timed, clock to output 167.5 to 197.7 ps
-    register outputs fast: 33 timed, clock to output 93.4 to 107.0 ps
+    cluster 0 slow: 129 inputs read, setup slack 111.6 ps, hold slack 402.5 ps
+    cluster 3 fast: 81 inputs read, setup slack 95.2 ps, hold slack 437.3 ps
+    ingress inputs slow: 522 checked, setup slack 754.5 ps, hold slack -155.5 ps at the clock edge
+    ingress inputs fast: 522 checked, setup slack 829.0 ps, hold slack -136.8 ps at the clock edge
+    register inputs slow: 48 checked, setup slack 3604.2 ps, hold slack -8.9 ps at the clock edge
+    register inputs fast: 48 checked, setup slack 3779.8 ps, hold slack -18.1 ps at the clock edge
+    core outputs slow: 534 timed, clock to output 358.1 to 526.8 ps
+    core outputs fast: 534 timed, clock to output 227.1 to 332.4 ps
+    register outputs slow: 33 timed, clock to output 167.6 to 195.3 ps
+    register outputs fast: 33 timed, clock to output 93.5 to 105.8 ps
     LIBERTY PASS
 
 A negative hold slack at the clock edge is the least input delay that the top must give, which the block's own clock
@@ -116,7 +117,7 @@ output is not below the SS model's.
 KLayout (``klayout -b``) opens the GDS and compares its outline with the LEF. ::
 
     top cell pru: 393.120 x 198.720 um from (0.000, 0.000), dbu 0.00025 um
-    229 cells, 1360491 instances in pru, 47 layers
+    219 cells, 1365955 instances in pru, 47 layers
     outline as in pru.lef (393.12 x 198.72 um)
     SRAMs: 24 instances of 3 empty cells (fakeram7_256x32, fakeram7_64x256, fakeram_256x128)
     GDS PASS
@@ -131,17 +132,16 @@ The header link from the models
 -------------------------------
 
 The models carry no OCV, because ``write_timing_model`` sets the SDC's derates aside. Against the flat capture report of
-clean-6 (extracted parasitics, 5% derate), they give 7 to 19 ps more setup slack at SS and 10 to 11 ps more hold slack
-at FF on the header link. The capture report itself fails on clean-6, because the capture clocks' insertion lies outside
-120 to 200 ps in cluster 3 at SS and in cluster 1 at FF. Its slacks, which are compared here, are all positive.
+clean-8 (extracted parasitics, 5% derate), they give 6.8 to 15.6 ps more setup slack at SS and 9.8 to 10.6 ps more hold
+slack at FF on the header link (clean-6: 7 to 19 and 10 to 11).
 
 ======= ======================== ======================== ======================== ========================
 cluster setup at SS, flat (ps)   setup at SS, model (ps)  hold at FF, flat (ps)    hold at FF, model (ps)
 ======= ======================== ======================== ======================== ========================
-0       108.5                    115.5                    434.6                    445.0
-1       87.6                     95.0                     440.9                    451.0
-2       92.3                     111.3                    428.9                    439.5
-3       121.8                    130.9                    410.1                    421.3
+0       104.8                    111.6                    437.5                    447.8
+1       90.8                     97.7                     438.2                    448.0
+2       81.5                     97.1                     441.9                    451.7
+3       104.6                    112.9                    426.7                    437.3
 ======= ======================== ======================== ======================== ========================
 
 A top that times the block from the models must therefore derate their arcs itself. The models' arcs through an SRAM
@@ -152,8 +152,8 @@ Bad input
 ---------
 
 ``make handoff-check-case`` copies the views into ``build/handoff_case/`` with ``pru.lef`` cut after 200,000 bytes
-and runs the read-back on them. On clean-6's views it failed the LEF read-back with ``miss: pru.lef does not read:
-ODB-0292`` and passed the other two, as the target requires. On clean-4's views, as on clean-2's, the cut fell at line 10,321, within the pin list,
+and runs the read-back on them. On clean-8's views, as on clean-6's, it failed the LEF read-back with ``miss: pru.lef
+does not read: ODB-0292`` and passed the other two, as the target requires. On clean-4's views, as on clean-2's, the cut fell at line 10,321, within the pin list,
 and OpenROAD rejected the file, the LEF read-back failed, and the other two passed, as the target requires::
 
     [WARNING ODB-0219] Error: ERROR (LEFPARS-1): Lef parser has encountered an error in file .../build/handoff_case/pru.lef at line 10321, on token ;.
@@ -168,7 +168,8 @@ named no port.
 Time
 ----
 
-On clean-6, ``make handoff`` took about 283 s at two threads from the copy of the GDS to the last read-back log, read
+On clean-8, ``make handoff`` took about 252 s at two threads from the copy of the GDS to the last read-back log, read
+from the times at which its views and logs were last written. On clean-6, ``make handoff`` took about 283 s at two threads from the copy of the GDS to the last read-back log, read
 from the times at which its views and logs were last written; the read-back was then run once more by itself.
 On clean-4, ``make handoff`` took about 287 s at two threads, from the copy of the GDS to the last read-back log, as
 read from the times at which its views and logs were last written. The abstract took 18 s, the SS model 121 s, the FF

@@ -161,4 +161,10 @@ no clock net. Scan shift through all 16 chains, four-state reset, capture report
 floorplan check pass; the clock report misses ``core_clk`` skew at SS (90.8 ps against 80; 64.4 at FF); each check
 failed on its bad input.
 
-@@RELEASE@@
+Release check on clean-8
+------------------------
+
+``signoff run signoff/pru.toml -j 8 --release`` on clean-8's database, in its clone at ``dfd869c`` after ``make
+signoff`` had recorded ``runs/signoff.csv``, gave SIGNOFF PASS: 29 passed, ``record`` compared the 19 figures and
+passed, nothing open (``runs/clean8/release.txt``). The release bars judge the sign-off's checks only; the own clock
+report's miss stands.

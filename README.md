@@ -230,7 +230,9 @@ stays open and why is in Status above and in `signoff/pending`: hold at FF and t
 forwarded clocks' capture window and port budgets, and `core_clk` skew at SS by 4.9 ps. The views of 1.0 are those of
 `make handoff` on clean-4's database.
 
-Since then, `make handoff` has built and read back the views of clean-6's database (`runs/handoff.rst`), and the
-integration notes describe clean-6's block. `signoff run signoff/pru.toml --release` on clean-6's database, with
-clean-6's pending rows, gave SIGNOFF FAIL: 28 checks pass and `clocks` fails on the three forwarded-clock pins at
-61.1 ps of slew at TT (`runs/clean6/release.txt`). No release has been cut from clean-6.
+Since then, `make handoff` has built and read back the views of clean-8's database (`runs/handoff.rst`), and the
+integration notes describe clean-8's block. `signoff run signoff/pru.toml --release` on clean-8's database, in its
+clone at `dfd869c` after `make signoff` had recorded `runs/signoff.csv`, gave **SIGNOFF PASS**: 29 checks pass, `record`
+among them with the 19 recorded figures compared (`runs/clean8/release.txt`). No release has been cut from clean-8:
+the own clock report still misses `core_clk` skew at SS, and the run was made again from the ECO stage rather than from
+a clean clone of its commit.

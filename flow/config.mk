@@ -72,13 +72,13 @@ export POST_CTS_TCL           = $(PRU_ROOT)/flow/cts_post.tcl
 export PRU_TRUNK_SEGMENT      = 100
 # Offset of each cluster's capture window above the middle, in ps, for
 # routing's change against the clock-tree stage's estimate: the mean of what
-# clean-2, clean-3 and clean-6 measured (6.0/-1.7/11.5/17.5, 11.2/7.9/6.0/18.4
-# and 6.3/10.6/2.7/-9.7 ps below the estimate), all estimated with clock wires
-# at M5's resistance. Clean-4 took clean-2's offsets but estimated the trunks
+# clean-2, clean-3, clean-6 and clean-8 measured (6.0/-1.7/11.5/17.5,
+# 11.2/7.9/6.0/18.4, 6.3/10.6/2.7/-9.7 and 9.0/16.3/15.2/-2.4 ps below the
+# estimate), all estimated with clock wires at M5's resistance. Clean-4 took clean-2's offsets but estimated the trunks
 # at M6's (set by flow/cts_core.tcl, now reset in flow/cts_post.tcl),
 # lengthened them by 36 to 44 um and routed the capture flops 55 to 70 ps
 # above the estimate.
-export PRU_RX_ROUTED_OFFSET   = 7.8 5.6 6.7 8.7
+export PRU_RX_ROUTED_OFFSET   = 8.1 8.3 8.9 6.0
 # Lead of the SRAM clock pins ahead of the median flop at SS, in ps, that the
 # clock-tree stage aims at with placement parasitics. Clean-6 aimed at 20: its
 # routed SRAM pins spread over 227.0 to 273.9 ps, ten of them ahead of the
@@ -86,6 +86,14 @@ export PRU_RX_ROUTED_OFFSET   = 7.8 5.6 6.7 8.7
 # the flops' own 76.4. Aiming 15 ps later puts every SRAM pin inside the
 # flops' range.
 export PRU_SRAM_LEAD          = 5
+# Routing's change of core_clk arrivals against the clock-tree stage's
+# estimate, in ps (routed minus estimated, at SS), for each branch below the
+# root of the core_clk tree in the order flow/cts_core.tcl makes them (west,
+# centre-west, south-east, north-east): the mean over each branch's region
+# drivers' inputs in clean-6 (-28.1/-10.6/-11.6/+5.3) and clean-8
+# (-29.4/-15.4/-12.2/+6.5), read from the clock-tree stage's database with
+# placement parasitics and from the final one with the sign-off parasitics.
+export PRU_CORE_ROUTED_OFFSET = -28.8 -13.0 -11.9 5.9
 export HOLD_SLACK_MARGIN      = 5
 
 # Routing. The first global route may end with overflow and still write its

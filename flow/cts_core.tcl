@@ -280,6 +280,9 @@ proc pru_tree {items depth} {
   }
   set name "cts_core_trunk${depth}_$::pru_count"
   incr ::pru_count
+  if {$depth == 0} {
+    set ::pru_branches [lmap child $children {[[lindex $child 2] getInst] getName}]
+  }
   set xs [lsort -real [lmap item $items {lindex $item 0}]]
   set ys [lsort -real [lmap item $items {lindex $item 1}]]
   set ::pru_box($name) [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
@@ -311,6 +314,65 @@ set root [[lindex $top 2] getInst]
 $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$block getCoreArea] yMin] + round(1.0 * $micron)}]
 [$root findITerm A] connect $root_net
 pru_embed $root
+
+# Routing's change against this stage's estimate is not alike over the die:
+# the region drivers' inputs routed 28 to 29 ps earlier than estimated under
+# the west branch of the top tree and 5 to 7 ps later under the north-east
+# one (clean-6 and clean-8, the same in both to 5 ps; the spread inside a
+# branch is 3 to 5 ps), as the router gives the long trunk wires other
+# layers than the M5 estimate. Clean-8's routed skew at SS was set by the
+# west regions, the earliest flops there 246.9 ps against 282.2 at global
+# route. Each branch below the root (in the order the split makes them:
+# west, centre-west, south-east, north-east) takes its measured change from
+# PRU_CORE_ROUTED_OFFSET, and every arrival that the balance and the leaf
+# sizing below compare is read with its branch's change added.
+set ::pru_core_offsets $::env(PRU_CORE_ROUTED_OFFSET)
+if {[llength $::pru_core_offsets] != [llength $::pru_branches]} {
+  utl::error FLW 945 "PRU_CORE_ROUTED_OFFSET has [llength $::pru_core_offsets] values for [llength $::pru_branches] branches"
+}
+foreach name $::pru_branches offset $::pru_core_offsets {
+  lassign $::pru_box($name) x0 y0 x1 y1
+  puts [format "cts_core: branch %s over (%.1f %.1f) to (%.1f %.1f), routed change %+.1f ps" $name \
+    [expr {$x0 / $micron}] [expr {$y0 / $micron}] [expr {$x1 / $micron}] [expr {$y1 / $micron}] $offset]
+}
+# The branch of a cell of the tree: its drivers upward, to a branch node
+proc pru_routed_offset {inst} {
+  set start [$inst getName]
+  if {[info exists ::pru_offset_of($start)]} {
+    return $::pru_offset_of($start)
+  }
+  set offset 0.0
+  set seen {}
+  while {$inst ne ""} {
+    set name [$inst getName]
+    if {[info exists ::pru_offset_of($name)]} {
+      set offset $::pru_offset_of($name)
+      break
+    }
+    set k [lsearch -exact $::pru_branches $name]
+    if {$k >= 0} {
+      set offset [lindex $::pru_core_offsets $k]
+      break
+    }
+    lappend seen $name
+    set input "NULL"
+    foreach pin {A CLK clk} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    set inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+  }
+  foreach name $seen {
+    set ::pru_offset_of($name) $offset
+  }
+  return $offset
+}
 
 # Repeaters on the top tree's long wires: a chain along the L from each
 # driver to each child farther than 100 um, one repeater every 80 um or less
@@ -414,11 +476,12 @@ proc pru_region_mean {driver} {
       }
     }
   }
+  set offset [pru_routed_offset $driver]
   if {$n == 0} {
     set ::pru_sram_only([$driver getName]) 1
-    return [expr {$sram_sum / $srams}]
+    return [expr {$sram_sum / $srams + $offset}]
   }
-  return [expr {$sum / $n}]
+  return [expr {$sum / $n + $offset}]
 }
 set drivers [lmap region $regions {[lindex $region 2] getInst}]
 set pads 0
@@ -453,7 +516,7 @@ for {set round 0} {$round < 3} {incr round} {
       set pad_delay [expr {$gained / $steps}]
     }
   }
-  puts [format "cts_core: round %d, region means %.1f to %.1f ps at SS, target %.1f, pad %.1f ps" \
+  puts [format "cts_core: round %d, region means with the routed change %.1f to %.1f ps at SS, target %.1f, pad %.1f ps" \
     $round [lindex $sorted 0] [lindex $sorted end] $target $pad_delay]
   if {$round == 0} {
     set latest [lindex $drivers [lsearch -real $means $target]]
@@ -499,15 +562,26 @@ puts "cts_core: $pads pads"
 # less the leaf's own delay. On their region's net a late region took them
 # past the flops (trial V11: SRAM pins 252 to 329 ps at SS with global
 # routes against a flop median of 298).
+# A pad's net is no tap: a pad is a BUFx4 balanced for its region alone, and
+# in clean-8 two SRAM leaves 31 and 33 um away on one of region 1685's four
+# pads took that pad from 22 to 42 ps at SS, which made the region's gated
+# flops the latest on the die (to 342.2 ps, 13.5 ps over any other region).
+# Arrivals are compared with their branch's routed change.
 set taps {}
 foreach inst [$block getInsts] {
-  if {![regexp {^cts_core_(region|pad|trunk|repeater)} [$inst getName]]} {
+  if {![regexp {^cts_core_(region|trunk|repeater)} [$inst getName]]} {
     continue
   }
   set out [[$inst findITerm Y] getNet]
-  lappend taps [list $out [pru_arrival $inst Y] [$inst getLocation]]
+  lappend taps [list $out [expr {[pru_arrival $inst Y] + [pru_routed_offset $inst]}] [$inst getLocation]]
 }
-set arrivals [lsort -real [lmap pin [all_registers -clock core_clk -clock_pins] {get_property $pin arrival_max_rise}]]
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  set offset [expr {$driver eq "NULL" ? 0.0 : [pru_routed_offset [$driver getInst]]}]
+  lappend arrivals [expr {[get_property $pin arrival_max_rise] + $offset}]
+}
+set arrivals [lsort -real $arrivals]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set moved 0
 foreach inst [$block getInsts] {

@@ -102,9 +102,17 @@ foreach n {0 1 2 3} {
   $trunk_net setSigType CLOCK
   set middle [odb::dbNet_create $block "rx_trunk${n}_segment"]
   $middle setSigType CLOCK
+  # The capture leaves hang on a buffer of their own at their centroid. Fed
+  # straight from the segment's end, cluster 1's leaves stood in a 38 um
+  # column north of the far buffer and its capture flops routed 18.7 ps
+  # apart at SS in clean-8 (each leaf within 3.5 ps, the leaves 15 ps apart
+  # along the column); cluster 0's 21 um column gave 3.6 ps.
+  set column [odb::dbNet_create $block "rx_trunk${n}_column"]
+  $column setSigType CLOCK
+  set capture_xy {}
   set leaf 0
   set leaf_ys {}
-  foreach group [list $capture $other $gates] driver_net [list $trunk_net $trunk_net $middle] \
+  foreach group [list $capture $other $gates] driver_net [list $column $trunk_net $middle] \
       kind {capture other gates} {
     if {![llength $group]} {
       continue
@@ -175,9 +183,26 @@ foreach n {0 1 2 3} {
       $buffer setLocation [expr {$sx / $size}] [expr {$sy / $size}]
       $buffer setPlacementStatus PLACED
       lappend leaf_ys [expr {$sy / $size}]
+      if {$kind eq "capture"} {
+        lappend capture_xy [list [expr {$sx / $size}] [expr {$sy / $size}]]
+      }
       incr leaf
     }
   }
+  if {[llength $capture_xy] == 0} {
+    utl::error FLW 946 "rx_fclk$n has no capture flops"
+  }
+  set cx 0
+  set cy 0
+  foreach xy $capture_xy {
+    incr cx [lindex $xy 0]
+    incr cy [lindex $xy 1]
+  }
+  set column_buffer [odb::dbInst_create $block $trunk_cell "rx_trunk${n}_column"]
+  [$column_buffer findITerm A] connect $trunk_net
+  [$column_buffer findITerm Y] connect $column
+  $column_buffer setLocation [expr {$cx / [llength $capture_xy]}] [expr {$cy / [llength $capture_xy]}]
+  $column_buffer setPlacementStatus PLACED
 
   # Trunk from the pin, out east and back to the leaves
   set box [[lindex [$port getBPins] 0] getBBox]

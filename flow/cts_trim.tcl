@@ -21,7 +21,8 @@ proc pru_pin_arrival {inst pin} {
   return [get_property $found arrival_max_rise]
 }
 
-# Mean arrival and worst slew over a leaf's flops
+# Mean arrival and worst slew over a leaf's flops, with the routed change of
+# its branch of the tree where flow/cts_core.tcl has set one
 proc pru_leaf_mean {leaf} {
   set output [expr {[string match ICG* [[$leaf getMaster] getName]] ? "GCLK" : "Y"}]
   set sum 0.0
@@ -34,7 +35,8 @@ proc pru_leaf_mean {leaf} {
       incr n
     }
   }
-  return [list [expr {$sum / $n}] $slew]
+  set offset [expr {[llength [info procs pru_routed_offset]] ? [pru_routed_offset $leaf] : 0.0}]
+  return [list [expr {$sum / $n + $offset}] $slew]
 }
 
 proc pru_trim_leaves {rounds {parasitics placement}} {

@@ -71,14 +71,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PRU_ROOT)/flow/cts_post.tcl
 export PRU_TRUNK_SEGMENT      = 100
 # Offset of each cluster's capture window above the middle, in ps, for
-# routing's change against the clock-tree stage's estimate: the mean of what
-# clean-2, clean-3, clean-6 and clean-8 measured (6.0/-1.7/11.5/17.5,
-# 11.2/7.9/6.0/18.4, 6.3/10.6/2.7/-9.7 and 9.0/16.3/15.2/-2.4 ps below the
-# estimate), all estimated with clock wires at M5's resistance. Clean-4 took clean-2's offsets but estimated the trunks
-# at M6's (set by flow/cts_core.tcl, now reset in flow/cts_post.tcl),
-# lengthened them by 36 to 44 um and routed the capture flops 55 to 70 ps
-# above the estimate.
-export PRU_RX_ROUTED_OFFSET   = 8.1 8.3 8.9 6.0
+# routing's change against the clock-tree stage's estimate. Clean-2, clean-3,
+# clean-6 and clean-8 measured 6.0/-1.7/11.5/17.5, 11.2/7.9/6.0/18.4,
+# 6.3/10.6/2.7/-9.7 and 9.0/16.3/15.2/-2.4 ps below the estimate, all with
+# clock wires at M5's resistance. Clean-8 (clean-7's trees) is the one run
+# whose trees had the builder's dummy loads removed (a8de4cd), so its
+# measures stand; the mean of the three earlier ones, which it took, put
+# cluster 3 within 0.5 ps of the 200 ps ceiling at SS. Clean-4 took clean-2's
+# offsets but estimated the trunks at M6's (set by flow/cts_core.tcl, now
+# reset in flow/cts_post.tcl), lengthened them by 36 to 44 um and routed the
+# capture flops 55 to 70 ps above the estimate.
+export PRU_RX_ROUTED_OFFSET   = 9.0 16.3 15.2 -2.4
+# Capture leaves that stand in a column taller than this (um) get a buffer of
+# their own at their centroid (flow/cts_rx.tcl): clusters 1 and 2 (38 and
+# 31 um), not 0 and 3 (21 and 11 um)
+export PRU_RX_COLUMN          = 25
 # Lead of the SRAM clock pins ahead of the median flop at SS, in ps, that the
 # clock-tree stage aims at with placement parasitics. Clean-6 aimed at 20: its
 # routed SRAM pins spread over 227.0 to 273.9 ps, ten of them ahead of the

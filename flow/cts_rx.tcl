@@ -102,17 +102,18 @@ foreach n {0 1 2 3} {
   $trunk_net setSigType CLOCK
   set middle [odb::dbNet_create $block "rx_trunk${n}_segment"]
   $middle setSigType CLOCK
-  # The capture leaves hang on a buffer of their own at their centroid. Fed
-  # straight from the segment's end, cluster 1's leaves stood in a 38 um
-  # column north of the far buffer and its capture flops routed 18.7 ps
-  # apart at SS in clean-8 (each leaf within 3.5 ps, the leaves 15 ps apart
-  # along the column); cluster 0's 21 um column gave 3.6 ps.
-  set column [odb::dbNet_create $block "rx_trunk${n}_column"]
-  $column setSigType CLOCK
-  set capture_xy {}
+  # Capture leaves in a column taller than PRU_RX_COLUMN um hang on a buffer
+  # of their own at their centroid. Fed straight from the segment's end,
+  # cluster 1's leaves stood in a 38 um column north of the far buffer and
+  # its capture flops routed 18.7 ps apart at SS in clean-8 (each leaf within
+  # 3.5 ps, the leaves 15 ps apart along the column); cluster 0's 21 um column
+  # gave 4.4 ps. The buffer widens the window between the latest arrival at
+  # SS and the earliest at FF by about 7 ps in the estimate (trial W2), so a
+  # short column keeps the leaves on the far buffer.
+  set capture_leaves {}
   set leaf 0
   set leaf_ys {}
-  foreach group [list $capture $other $gates] driver_net [list $column $trunk_net $middle] \
+  foreach group [list $capture $other $gates] driver_net [list $trunk_net $trunk_net $middle] \
       kind {capture other gates} {
     if {![llength $group]} {
       continue
@@ -184,25 +185,37 @@ foreach n {0 1 2 3} {
       $buffer setPlacementStatus PLACED
       lappend leaf_ys [expr {$sy / $size}]
       if {$kind eq "capture"} {
-        lappend capture_xy [list [expr {$sx / $size}] [expr {$sy / $size}]]
+        lappend capture_leaves $buffer
       }
       incr leaf
     }
   }
-  if {[llength $capture_xy] == 0} {
+  if {[llength $capture_leaves] == 0} {
     utl::error FLW 946 "rx_fclk$n has no capture flops"
   }
-  set cx 0
-  set cy 0
-  foreach xy $capture_xy {
-    incr cx [lindex $xy 0]
-    incr cy [lindex $xy 1]
+  set ys [lsort -integer [lmap buffer $capture_leaves {lindex [$buffer getLocation] 1}]]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / $micron}]
+  if {$height > $::env(PRU_RX_COLUMN)} {
+    set column [odb::dbNet_create $block "rx_trunk${n}_column"]
+    $column setSigType CLOCK
+    set column_buffer [odb::dbInst_create $block $trunk_cell "rx_trunk${n}_column"]
+    set cx 0
+    set cy 0
+    foreach buffer $capture_leaves {
+      lassign [$buffer getLocation] x y
+      incr cx $x
+      incr cy $y
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $column
+    }
+    [$column_buffer findITerm A] connect $trunk_net
+    [$column_buffer findITerm Y] connect $column
+    $column_buffer setLocation [expr {$cx / [llength $capture_leaves]}] [expr {$cy / [llength $capture_leaves]}]
+    $column_buffer setPlacementStatus PLACED
+    puts [format "cts_rx: rx_fclk%d capture leaves over %.1f um, on a buffer at their centroid" $n $height]
+  } else {
+    puts [format "cts_rx: rx_fclk%d capture leaves over %.1f um, on the far buffer" $n $height]
   }
-  set column_buffer [odb::dbInst_create $block $trunk_cell "rx_trunk${n}_column"]
-  [$column_buffer findITerm A] connect $trunk_net
-  [$column_buffer findITerm Y] connect $column
-  $column_buffer setLocation [expr {$cx / [llength $capture_xy]}] [expr {$cy / [llength $capture_xy]}]
-  $column_buffer setPlacementStatus PLACED
 
   # Trunk from the pin, out east and back to the leaves
   set box [[lindex [$port getBPins] 0] getBBox]

@@ -28,7 +28,12 @@ alone (:doc:`clean6`). Clean-7 is ``make signoff`` from a clean clone of ``472e6
 same thread counts; clean-8 is ``make signoff`` in clean-7's clone brought to ``dfd869c``, which ran the flow again
 from the ECO stage on clean-7's routed database, then the whole sign-off and the own checks. Trial V16 ran the
 clock-tree stage of ``472e679`` with a capture-leaf trim on clean-4's placed database at four threads and was stopped
-(:doc:`clean7`).
+(:doc:`clean7`). Trials W1 and W2 ran the clock-tree stage, global routing and the repair ahead of detailed routing on
+clean-7's placed database at four threads, W1 with the ``core_clk`` changes of ``e49304c`` alone (stopped in the
+repair), W2 with the whole commit; W3 ran the clock-tree stage of ``8adb494`` alone on the same database.
+Clean-9 is ``make signoff`` from a clean clone of ``050f850`` beside the locked targets at the same thread counts as
+clean-7; clean-10, from a clean clone of ``e49304c``, was stopped at detailed routing when ``8adb494`` followed, and
+clean-11 is ``make signoff`` from a clean clone of ``8adb494`` (:doc:`clean11`).
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +348,33 @@ clock-tree stage of ``472e679`` with a capture-leaf trim on clean-4's placed dat
      - 0 (router, route stage and ECO stage); deck: none judged
      - 88,287 cells, 13,643 um2, SLVT 8.0%
      - :doc:`clean7`
+   * - W1
+     - ``0306ff4``
+     - clock-tree stage and global routing of ``e49304c`` without its forwarded-clock change, on clean-7's placed database; stopped in the repair ahead of detailed routing
+     - -56.0 (global routes, before repair)
+     - -1,861
+     - -4.1 (global routes, before repair)
+     - 0
+     - not routed
+     - not read
+     - :doc:`clean11`
+   * - W2
+     - ``0306ff4``
+     - clock-tree stage of ``e49304c``, global routing and the repair ahead of detailed routing on clean-7's placed database; stopped at detailed routing
+     - -56.0 before repair, +30.3 after it (global routes)
+     - -1,841 before repair
+     - +14.9 after the repair (global routes; -4.0 after its first hold pass)
+     - 0
+     - not routed
+     - not read
+     - :doc:`clean11`
+   * - clean-9
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``050f850`` beside the locked targets, the whole flow with the ECO stage, whole sign-off run, own checks
+     - +7.5 (extracted)
+     - 0
+     - +1.0 (FF, extracted)
+     - 0
+     - 0 (router, route stage and ECO stage); deck: none judged
+     - 88,287 cells, 13,643 um2, SLVT 8.0%
+     - :doc:`clean11`

@@ -19,6 +19,7 @@ source $::env(PRU_ROOT)/flow/cts_sram.tcl
 # below). It is set here again so that the trunks do not depend on it.
 set_wire_rc -clock -layer M5
 source $::env(PRU_ROOT)/flow/cts_rx.tcl
+source $::env(PRU_ROOT)/flow/net_names.tcl
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency

@@ -196,7 +196,7 @@ foreach n {0 1 2 3} {
   set ys [lsort -integer [lmap buffer $capture_leaves {lindex [$buffer getLocation] 1}]]
   set height [expr {([lindex $ys end] - [lindex $ys 0]) / $micron}]
   if {$height > $::env(PRU_RX_COLUMN)} {
-    set column [odb::dbNet_create $block "rx_trunk${n}_column"]
+    set column [odb::dbNet_create $block "rx_trunk${n}_column_clk"]
     $column setSigType CLOCK
     set column_buffer [odb::dbInst_create $block $trunk_cell "rx_trunk${n}_column"]
     set cx 0

@@ -458,7 +458,11 @@ C = (80 - 15 - 20) / 0.9 = 50 ps and W = 130 - 50 = 80 ps.
 
 Each tree is a scripted trunk from the ``rx_fclkN`` pin with three LVT buffer levels (a ``BUFx16f`` at the pin, one at
 the far end of the trunk, and ``BUFx8`` leaf drivers over groups of about 20 flops) of about 17 ps each at FF, and two
-wire segments between them, out to the far buffer and back to the leaves. By
+wire segments between them, out to the far buffer and back to the leaves. Where the capture flops' leaves stand in a
+column taller than 25 um (``PRU_RX_COLUMN``; clusters 1 and 2, 38 and 31 um), they hang on one more ``BUFx16f`` at
+their centroid (``8adb494``): fed straight from the far buffer, cluster 1's leaves arrived in order of height and spread
+18.7 ps at SS in clean-8. The extra buffer widens the estimate's window between the latest arrival at SS and the
+earliest at FF by about 7 ps, so clusters 0 and 3 (21 and 12 um) keep their leaves on the far buffer. By
 Elmore's estimate with the kit's M4 figures (20.3 ohm and 0.19 fF per um) a segment of length l adds
 0.5 x r x c x l x l, about 0.0019 ps per um2, so 40 ps takes about 145 um, folded within the cluster's quarter of the west
 band. The header buffer macros face clusters 1 and 2 from the east, so each segment runs 40 um east and then along the
@@ -530,7 +534,13 @@ hop of 80 um costs about 35 ps at SS with a ``BUFx16f``, so the latest regions a
 regions near the pin arrive up to 130 ps early, and pads ahead of their drivers bring every region's mean flop arrival
 to the latest one's, in two measured rounds. The script measures the tree with clock wires at M5's resistance, since
 the router put it mostly on M4 and M5 in run clean-4; trial V14 with global routes came out 64.5 ps wide at SS against
-71.7 ps measured at M6's.
+71.7 ps measured at M6's. Routing does not change the estimate alike over the die: under the west branch of the root
+the region drivers' inputs routed 28 to 29 ps earlier than estimated and under the north-east branch 5 to 7 ps later, in
+clean-6 and clean-8 alike within 5 ps, with 3 to 5 ps of spread inside a branch (the root's run west routes partly on
+M6). ``PRU_CORE_ROUTED_OFFSET`` gives each branch's measured change, in the order the split makes the branches (west,
+centre-west, south-east, north-east), and the pad rounds, the SRAM taps and the leaf sizing compare arrivals with it
+added (``e49304c``); without it clean-8's west regions were the earliest flops, 35 ps ahead of their global-route
+figure.
 
 Groups of leaves and of flops are made by halving the longer side at its median until a group fits its size and span,
 and a group with members on both sides of a macro is halved again, since its wire would have to go round the macro. At
@@ -565,7 +575,10 @@ EST-0104, so the flow sizes in the clock-tree stage only.
      - 46
 
 Each SRAM clock pin has a leaf driver of its own (a buffer) beside the leaves of its region, and the leaf sizing aims it
-ahead of the median flop by a lead that ``PRU_SRAM_LEAD`` sets for the clock-tree stage's estimate, 5 ps at SS.
+ahead of the median flop by a lead that ``PRU_SRAM_LEAD`` sets for the clock-tree stage's estimate, 5 ps at SS. After
+the pads, each such leaf moves to the region, trunk or repeater net within 40 um whose arrival fits the lead best; a
+pad's net is no tap, since a pad is a ``BUFx4`` balanced for its region alone (in clean-8 two SRAM leaves on one pad
+took it from 22 to 42 ps and made that region's flops the latest on the die).
 The SRAM pins count in the tree's skew like any sink, so the lead is kept small. Runs clean-4 and clean-6 aimed
 at 20 ps; after routing, the SRAM pins of clean-6 spread over 227.0 to 273.9 ps at SS and ten of them lay ahead of the
 earliest flop (236.8 ps), so the skew over all sinks was 86.3 ps against the flops' 76.4. The figures below keep the

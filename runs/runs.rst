@@ -32,8 +32,11 @@ clock-tree stage of ``472e679`` with a capture-leaf trim on clean-4's placed dat
 clean-7's placed database at four threads, W1 with the ``core_clk`` changes of ``e49304c`` alone (stopped in the
 repair), W2 with the whole commit; W3 ran the clock-tree stage of ``8adb494`` alone on the same database.
 Clean-9 is ``make signoff`` from a clean clone of ``050f850`` beside the locked targets at the same thread counts as
-clean-7; clean-10, from a clean clone of ``e49304c``, was stopped at detailed routing when ``8adb494`` followed, and
-clean-11 is ``make signoff`` from a clean clone of ``8adb494`` (:doc:`clean11`).
+clean-7; clean-10, from a clean clone of ``e49304c``, was stopped at detailed routing when ``8adb494`` followed;
+clean-11, from a clean clone of ``8adb494``, was stopped in its ECO stage once its parasitics were seen to drop the
+nodes of two forwarded-clock nets; clean-12, from a clean clone of ``affae18``, was cut off by the machine's shutdown in
+its ECO stage's detailed routing, and clean-13 is ``make signoff`` from a clean clone of ``affae18`` on a new machine
+(:doc:`clean11`).
 
 .. list-table::
    :header-rows: 1
@@ -377,4 +380,44 @@ clean-11 is ``make signoff`` from a clean clone of ``8adb494`` (:doc:`clean11`).
      - 0
      - 0 (router, route stage and ECO stage); deck: none judged
      - 88,287 cells, 13,643 um2, SLVT 8.0%
+     - :doc:`clean11`
+   * - W3
+     - ``0306ff4``
+     - clock-tree stage of ``8adb494`` alone on clean-7's placed database; stopped after the stage
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`clean11`
+   * - clean-10
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``e49304c``; stopped at the start of detailed routing when ``8adb494`` followed (the same database as trial W2 up to there)
+     - +30.3 (global routes, after repair)
+     - 0
+     - +14.9 (global routes, after repair)
+     - 0
+     - not routed
+     - not read
+     - :doc:`clean11`
+   * - clean-11
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``8adb494``; routed, stopped in the ECO stage's detailed routing (parasitics of two nets broken, design review CL-16)
+     - -2.9 (SS, ECO stage's reading before repair)
+     - -4.5
+     - +0.8 (FF, same)
+     - 0
+     - 0 (router, route stage); ECO stage stopped at 132
+     - not read
+     - :doc:`clean11`
+   * - clean-12
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``affae18``; routed, cut off by the machine's shutdown in the ECO stage's detailed routing
+     - -2.9 (SS, ECO stage's reading before repair)
+     - not read
+     - +0.8 (FF, same)
+     - 0
+     - 0 (router, route stage); ECO stage cut off at 132
+     - not read
      - :doc:`clean11`

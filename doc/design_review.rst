@@ -213,7 +213,8 @@ and the M7 stripes through it. The findings and what was done about them follow.
        3 at SS) and 0.8 ps (cluster 2 at FF) from the window's. A cluster's routed figure moves 10 to 20 ps against the
        estimate from run to run, so the 10 ps that issue 12 aims to keep from each end is not held; cluster 1's spread
        is CL-15.
-     - own capture report on clean-7 and clean-8 (pass)
+     - own capture report on clean-7 and clean-8 (pass); clean-13 fails at SS, clusters 1 and 2 at 213.0 and 210.2 ps
+       over the 200 ps ceiling, since the column buffer of CL-15 came with clean-8's far-buffer offsets (open)
    * - CL-4
      - Two M4 spacing violations in clean-2 and route-2. Link bank 0 sat on bank 1 and packet-table half 0 on half 1
        with no gap, and the upper macro's lowest pin (``rd_out[0]``) was 0.048 um from the lower macro's edge, which
@@ -265,8 +266,11 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - Not changed. The sign-off's ``routing`` (which holds such nets to the LEF's spacing), ``drc`` and ``lvs`` pass
        on clean-6. In clean-7 and clean-8 the stage met no DRT-1231 and its detailed routing ended with 0 violations
        (606 and 608 nets routed again), in 30 minutes; the cause of clean-6's markers was not found, and taking the rule
-       off untouched nets was not tried.
-     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6, clean-7 and clean-8
+       off untouched nets was not tried. Clean-13 met DRT-1231 on the same flop's ``SE`` pin a third time (no cell that
+       its ECO added stands within 9 um of that flop), routed again and ended with 132 markers: 130 of clean-6's kind
+       and two M2 shorts at the output pins of two new hold buffers. Open: why that pin loses its access point only
+       when the stage routes again, and why the second routing keeps the two shorts.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6, clean-7, clean-8 and clean-13
    * - CL-12
      - In clean-6 three forwarded-clock pins had 61.1 ps of slew at TT against 60. Their leaf drove three synchronizer
        flops and four of the tree builder's dummy loads (three CKINVDCx20), which the trunk script had taken for sinks
@@ -306,20 +310,36 @@ and the M7 stripes through it. The findings and what was done about them follow.
        the stage's estimate while the median moved 10; routing then took the top sinks about 6 ps earlier and the
        median about 25.
      - moderate
-     - Open. The pads and leaf sizes are set on placement estimates; setting them again on global routes (tried for the
-       leaves in trial V8, which left the range as it was) or splitting the cell queue's largest gate clones is the
-       next step, not run.
-     - own clock report on the run of record
+     - Causes read on clean-8's database (runs/clean11.rst): a pad of that region carried two SRAM leaves hung after
+       the pad balance (42.3 ps against 22 to 25), and the west branch of the top tree routed about 29 ps earlier than
+       estimated, the north-east about 6 ps later. Pads are no SRAM taps any more, and the balance adds each branch's
+       measured routed change, ``PRU_CORE_ROUTED_OFFSET`` (``e49304c``).
+     - own clock report on clean-13: skew 47.6 ps at SS (256.2 to 303.8 ps) and 44.8 ps at FF, PASS
    * - CL-15
      - Cluster 1's capture flops spread 18.7 ps at SS in clean-7 (18.9 in clean-6) against the 15 ps that issue 12 aims
        at (the requirement's 25 ps is met). Its six capture leaves stand in a column 38 um tall fed from the trunk's
        far buffer 30 um south of it, so they arrive in order of height; cluster 0's column is 21 um tall (4.4 ps).
      - minor
-     - Open. Trial V16 trimmed the capture leaves toward their cluster's median on placement estimates; the estimates
-       moved 10 to 15 ps between legalisations and the step oscillated, so it was not committed (runs/clean7.rst).
-     - own capture report on the run of record
+     - Where the leaves' column is over 25 um tall (clusters 1 and 2), they hang on a ``BUFx16f`` at their centroid
+       (``8adb494``). Trial V16 before it trimmed the leaves on placement estimates and oscillated (runs/clean7.rst).
+     - own capture report on clean-13: spreads 4.4 to 10.6 ps at SS and 4.6 to 8.5 at FF (cluster 1 8.9 at SS); the
+       window itself fails at SS (CL-3)
+   * - CL-16
+     - In clean-11 the ECO stage's reading of the extracted parasitics warned 574 times (STA-1652) that pins such as
+       ``rx_trunk2_column:102`` were not found: ``8adb494`` had given the capture column's buffer and its net one name,
+       and the reader, which takes NAME:N for a pin of instance NAME where such an instance exists, dropped the inner
+       nodes of the nets of clusters 1 and 2, so their capture flops were timed without that wire.
+     - moderate
+     - The column's net is ``rx_trunk${n}_column_clk`` (``affae18``), and the clock-tree stage stops with FLW-0947 on
+       any net named like an instance (``flow/net_names.tcl``; it fails on clean-11's clock-tree database with 2 nets
+       and passes on clean-9's).
+     - clean-13: no STA-1652 in the ECO stage or the sign-off's parasitics; own capture report
 
-Run clean-8, the run of record, shows where each stands: SIGNOFF PASS in both modes at every corner. The die area meets
+Run clean-13 (``make signoff`` from a clean clone of ``affae18``, runs/clean11.rst) closes CL-14 (``core_clk`` skew
+47.6 ps at SS and 44.8 at FF) and CL-15's spread, and breaks CL-3's window at SS in clusters 1 and 2; setup +6.2 ps at
+SS and hold +3.1 ps at FF, static drop 1.17% on VDD and 2.34% on VSS. The paragraph below describes clean-8.
+
+Run clean-8, the run of record before it, shows where each stands: SIGNOFF PASS in both modes at every corner. The die area meets
 its goal (CL-0). core_clk meets its insertion limit at both corners (235.1 to 325.9 ps at SS) and its port-register
 budget, its SRAM pins lie inside the flops' range (CL-11), and it misses the skew limit at SS by 10.8 ps over the flops
 alone (CL-1, CL-14). Setup and hold pass at every corner in both modes after the ECO stage, and no pin exceeds a

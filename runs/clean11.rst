@@ -1,4 +1,4 @@
-Runs clean-9 to clean-11, clock-tree trials W1 to W3
+Runs clean-9 to clean-13, clock-tree trials W1 to W3
 ====================================================
 
 Clean-8 passed the sign-off command, but it was ``make signoff`` rerun from the ECO stage in clean-7's clone, and its
@@ -148,3 +148,53 @@ ECO stage read the same -2.89 ps of setup at SS and +0.83 ps of hold at FF as cl
 instances, rerouted 26 nets and was in the third iteration of its detailed routing (181, then 132 markers) when the
 machine was shut down. Its folder did not survive, so clean-13 runs the same commit from a clean clone again.
 
+Clean-13: the run of record
+---------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` from a clean clone of ``affae18`` beside the locked targets, the whole flow at
+the Makefile's thread counts (7, and 10 for routing), on a new machine of the same kind (15 cores, 48 GB and a 24 GB
+swap file); CI on ``affae18`` ran beside it for its first 20 minutes. The stages took: clock tree 14 min, global route
+7.5 min, route 1 h 37 min (of which the repair ahead of detailed routing 23 min), ECO 1 h 29 min, final 8.5 min.
+
+- Clock-tree stage: the name check passed (no net named like an instance).
+- Repair ahead of detailed routing, with global routes: setup -56.0 ps before, +30.3 after (75 slew buffers, 15 setup
+  buffers); hold -4.1 before, 5,524 and then 106 hold buffers, +14.88 after; no overflow.
+- Route stage: detailed routing 25,761, 2,890, 1,548, 40, 3, 3 and 0 violations.
+- ECO stage, with extracted parasitics: before, setup -2.89 ps at SS and hold +0.83 ps at FF; no STA-1652. The repair
+  put in hold buffers and swapped one pin, 25 instances added or changed and 26 nets sent back to the router. The
+  stage printed "wires removed: 0": a dry run of the same stage on the route stage's database (``::pru_eco_dry``, with
+  a count of routed nets added) shows 91,818 nets with wires before the repair and 91,804 after it, so the repair
+  itself had taken away the wires of the nets it changed and each of the 26 had none left to remove.
+- ECO detailed routing: 181 and 132 violations, then DRT-1231 on the ``SE`` pin of
+  ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[3].u_entry.q[5]``, the same flop as in eco-4 and clean-6, on a
+  net the stage had not touched. The stage removed that cell's five wires and routed again: 313, 264 and then 132
+  violations in each of the last six of its eight passes, and it ended there. Of the 132 (``5_eco_drc.rpt``), 130 are
+  M1 and M2 spacing between a supply rail and the forwarded-clock gates' outputs and ``reg_clk``'s root, nets with the
+  tree's double-spacing rule that the ECO did not route again, as in clean-6 (CL-10), and two are M2 shorts at the
+  output pins of two new hold buffers (``hold30678`` beside ``u_merge.beat_data[368]``, ``hold30670`` beside
+  ``_051326_``). After routing the stage read setup +6.16 ps at SS and hold +3.06 ps at FF.
+
+Own clock and capture reports on clean-13's final database and SPEF, run by hand while the sign-off was still running
+(``make clock-report capture-report PHYS_OUT=build/checks_early``, the same scripts and database as ``make signoff``
+runs after the sign-off; ``runs/clean13/own_checks.txt``):
+
+- ``core_clk``: skew 47.6 ps at SS (insertion 256.2 to 303.8 ps, SRAM pins 256.2 to 296.4) and 44.8 ps at FF (169.6 to
+  214.4): **CLOCKS PASS** at both corners, against clean-8's 90.8 ps at SS. The two causes read on clean-8's database
+  are gone: the latest flop is now ``u_merge.u_cell_queue.held_data[213]`` at 303.8 ps, and the earliest sink is an
+  SRAM pin (``u_link.u_header_buffer.g_half[0]``).
+- Capture: **CAPTURE FAIL** at SS, PASS at FF. Clusters 1 and 2 end at 213.0 and 210.2 ps at SS, over the 200 ps
+  ceiling (clean-8: 189.4 and 182.1); clusters 0 and 3 end at 188.2 and 185.0. Every spread is within 15 ps at both
+  corners (largest 10.6 ps, cluster 2 at SS; cluster 1 8.9 against clean-8's 18.7), and every capture path keeps
+  setup and hold slack in the window (setup 75.5 ps, hold 357.8 ps at worst). The offsets that ``8adb494`` took for
+  clusters 1 and 2 (16.3 and 15.2 ps, routed below the clock-tree stage's estimate) were measured on clean-8, whose
+  capture leaves hung on the far buffer; with the column buffer the leaves' wires are short, and routing took clean-13's
+  latest capture flops 11.0 and 13.3 ps below their global-route figures of clean-11 (224.0 and 223.5), not enough.
+  The next step is to measure the column trees' own offsets on clean-13 and aim with them; not run.
+
+Sign-off (``runs/clean13/signoff.txt``): **SIGNOFF PASS**, 28 checks, none open or failed, ``lock`` compared and
+passed. Setup +6.2 ps at SS and hold +3.1 ps at FF (func; TT hold +16.0, shift setup +389.2 at SS), cell area
+13,645.3 um2, static drop 1.17% on VDD and 2.34% on VSS, 149.8 mW on the workload (``runs/signoff.csv``, recorded by
+this run). The sign-off took 94 minutes at four jobs. The own checks that ``make signoff`` runs after it (scan shift,
+reset, clock and capture reports again, layout and floorplan checks, the bad cases) had not ended when the session
+handed in and are not recorded; so the block is not signed off by the project's own checks, the capture report
+failing at SS.

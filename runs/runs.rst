@@ -421,3 +421,14 @@ its ECO stage's detailed routing, and clean-13 is ``make signoff`` from a clean 
      - 0 (router, route stage); ECO stage cut off at 132
      - not read
      - :doc:`clean11`
+   * - clean-13
+     - ``0306ff4``
+     - ``make signoff`` from a clean clone of ``affae18`` beside the locked targets, the whole flow with the ECO stage, sign-off, own checks; own clock report PASS (``core_clk`` skew 47.6 ps at SS), capture report FAIL at SS (clusters 1 and 2 at 213.0 and 210.2 ps)
+     - +6.2 (extracted)
+     - 0
+     - +3.1 (FF, extracted)
+     - 0
+     - 0 (router, route stage); 132 (router, ECO stage); sign-off ``routing`` and ``lvs`` pass
+     - 13,645
+     - :doc:`clean11`
+

@@ -7,25 +7,22 @@ ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
 ![routed block](runs/route/final_small.png)
 
-The picture is the routed block of run clean-8 (`runs/route/final.png` at full size): cluster receivers and aligner in
+The picture is the routed block of run clean-13 (`runs/route/final.png` at full size): cluster receivers and aligner in
 the west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a channel that
 runs straight across the core, the 16 data macros in four slice groups with their channels, and the merge toward the
 east edge.
 
 ## Targets and results
 
-The sign-off command passes: run clean-8 gave **SIGNOFF PASS** (28 checks pass, none open, none failed) in both modes
-at SS, TT and FF, beside the locked targets. The design is still **not signed off** by the project's own checks: the
-clock report misses `core_clk` skew at SS (90.8 ps against 80), which stands in `signoff/pending`; scan shift, reset,
-capture, layout and floorplan checks pass. Clean-8 is `make signoff SIGNOFF_RECORD=--record` in the clean clone of run
-clean-7 (`472e679`) brought to `dfd869c`: the results of the ECO stage and later were removed, so the flow ran again
-from the ECO stage on clean-7's routed database (the stages before it have the same inputs in both commits), then the
-whole sign-off and the own checks (`runs/clean7.rst`, `runs/clean8/signoff.txt`, `runs/clean8/own_checks.txt`).
-Clean-7 itself, from a clean clone, gave SIGNOFF FAIL on five test-enable pins 0.8 to 2.2 ps over the slew limit at FF
-(`electrical`) and on its stale `clocks` row; `dfd869c` fixed the first and removed the second. No clean clone of
-`dfd869c` has been taken through the whole flow. The layout and timing figures below are clean-8's (RTL `0306ff4`)
-unless the row names another run, and `runs/signoff.csv` holds its recorded figures. Bench figures come from
-`make verify` and from the same checks inside clean-8's sign-off run.
+The sign-off command passes: run clean-13, `make signoff SIGNOFF_RECORD=--record` from a clean clone of `affae18`
+beside the locked targets through the whole flow with the ECO stage, gave **SIGNOFF PASS** (28 checks pass, none open,
+none failed) in both modes at SS, TT and FF, and `runs/signoff.csv` holds its recorded figures
+(`runs/clean13/signoff.txt`, `runs/clean11.rst`). The design is still **not signed off** by the project's own checks:
+the capture report fails at SS, where header link clusters 1 and 2 end at 213.0 and 210.2 ps against the 200 ps
+ceiling; the clock report passes, with `core_clk` skew 47.6 ps at SS and 44.8 at FF (`runs/clean13/own_checks.txt`).
+The other own checks (scan shift, reset, layout, floorplan) had not ended in clean-13 when its session handed in; the
+figures of those rows below are clean-8's (same RTL `0306ff4`), and so are rows that name clean-8. Rows that name
+clean-13 come from it; bench figures come from `make verify` and the same checks inside the sign-off runs.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -47,40 +44,40 @@ unless the row names another run, and `runs/signoff.csv` holds its recorded figu
 | SLVT share | at most 32% of cells | 8.0% (7,086 of 88,287) | `make layout-check`, clean-8 |
 | M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-8 |
 | pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-8 |
-| core_clk skew, SS / FF | at most 80 ps | **90.8** / 64.4 ps | `make clock-report`, clean-8 |
-| core_clk insertion, SS / FF | at most 350 ps | 235.1 to 325.9 / 157.1 to 221.6 ps | `make clock-report`, clean-8 |
-| capture flops per cluster, spread | within 25 ps | 4.4 to 18.7 ps (SS), 4.6 to 16.3 ps (FF) | `make capture-report`, clean-8 |
-| capture insertion, SS / FF | 120 to 200 ps | 170.7 to 199.5 / 120.8 to 147.6 ps | `make capture-report`, clean-8 |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 68.6 ps, hold 372.4 ps worst | `make capture-report`, clean-8 |
-| setup, func / shift, SS | no negative slack | +7.5 / +375.5 ps | clean-8 sign-off (`slack`) |
-| hold, func and shift, TT / FF | no negative slack | +9.3 / +1.0 ps (from -12.1 at FF by the ECO stage) | clean-8 sign-off (`slack`) |
+| core_clk skew, SS / FF | at most 80 ps | 47.6 / 44.8 ps | `make clock-report`, clean-13 |
+| core_clk insertion, SS / FF | at most 350 ps | 256.2 to 303.8 / 169.6 to 214.4 ps | `make clock-report`, clean-13 |
+| capture flops per cluster, spread | within 25 ps | 4.4 to 10.6 ps (SS), 4.6 to 8.5 ps (FF) | `make capture-report`, clean-13 |
+| capture insertion, SS / FF | 120 to 200 ps | 179.5 to **213.0** / 129.9 to 150.2 ps | `make capture-report`, clean-13 |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 75.5 ps, hold 357.8 ps worst | `make capture-report`, clean-13 |
+| setup, func / shift, SS | no negative slack | +6.2 / +389.2 ps | clean-13 sign-off (`slack`) |
+| hold, func and shift, TT / FF | no negative slack | +16.0 / +3.1 ps (from +0.8 at FF by the ECO stage) | clean-13 sign-off (`slack`) |
 | port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock, 32.8 ps at most | clean-8 sign-off (`clocks`) |
 | clock-pin slew at TT | at most 60 ps | 44.7 ps worst | clean-8 sign-off (`clocks`) |
 | slew, capacitance, Liberty limits | none over | none over | clean-8 sign-off (`electrical`) |
 | global routing overflow | none | 0 | clean-7 |
-| detailed routing violations | none | 0 in the route stage (clean-7) and in the ECO stage; the sign-off's `routing` passes | clean-8 |
+| detailed routing violations | none | 0 in the route stage; 132 in the router's own count after the ECO stage (open); the sign-off's `routing` and `lvs` pass | clean-13 |
 | DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | clean-8 sign-off (`drc`) |
 | LVS: pins, ports, opens, shorts, wells | none broken | pass | clean-8 sign-off (`lvs`) |
-| static IR drop | at most 3% | 1.17% VDD, 1.94% VSS (13.6 mV) | clean-8 sign-off (`ir`) |
-| power on the workload | none set | 149.5 mW | clean-8 sign-off (`power`) |
+| static IR drop | at most 3% | 1.17% VDD, 2.34% VSS (16.4 mV) | clean-13 sign-off (`ir`) |
+| power on the workload | none set | 149.8 mW | clean-13 sign-off (`power`) |
 
-Capture at the header link, clean-8 (`make capture-report`), against the 120 to 450 ps window of the interface:
+Capture at the header link, clean-13 (`make capture-report`), against the 120 to 450 ps window of the interface:
 
 | cluster | corner | insertion (ps) | spread (ps) | setup slack (ps) | hold slack (ps) |
 |---|---|---|---|---|---|
-| 0 | SS | 181.1 to 185.5 | 4.4 | 104.8 | 386.6 |
-| 1 | SS | 170.7 to 189.4 | 18.7 | 90.8 | 385.5 |
-| 2 | SS | 171.6 to 182.1 | 10.5 | 81.5 | 389.7 |
-| 3 | SS | 193.8 to 199.5 | 5.7 | 104.6 | 372.4 |
-| 0 | FF | 132.2 to 136.8 | 4.6 | 84.2 | 437.5 |
-| 1 | FF | 122.1 to 138.4 | 16.3 | 72.2 | 438.2 |
-| 2 | FF | 120.8 to 132.1 | 11.4 | 68.6 | 441.9 |
-| 3 | FF | 142.8 to 147.6 | 4.8 | 89.0 | 426.7 |
+| 0 | SS | 183.8 to 188.2 | 4.4 | 107.0 | 383.7 |
+| 1 | SS | 204.1 to **213.0** | 8.9 | 118.3 | 360.8 |
+| 2 | SS | 199.6 to **210.2** | 10.6 | 104.8 | 357.8 |
+| 3 | SS | 179.5 to 185.0 | 5.5 | 89.3 | 387.8 |
+| 0 | FF | 134.8 to 139.4 | 4.6 | 86.5 | 434.8 |
+| 1 | FF | 143.4 to 150.2 | 6.7 | 90.7 | 426.1 |
+| 2 | FF | 140.0 to 148.5 | 8.5 | 81.8 | 423.3 |
+| 3 | FF | 129.9 to 134.5 | 4.6 | 75.5 | 440.5 |
 
-Every capture path has slack in the window, and every cluster lies inside the 120 to 200 ps band at both corners, but
-with little to spare: cluster 3 ends 0.5 ps under the ceiling at SS and cluster 2 starts 0.8 ps over the floor at FF,
-against the 10 ps that issue 12 aims at, and cluster 1 spreads 18.7 ps against its aim of 15 (`runs/clean7.rst`).
-Clean-6 had cluster 1 1.1 ps under the floor at FF and cluster 3 16.6 ps over the ceiling at SS.
+Every capture path has slack in the window and every spread is within 15 ps, but clusters 1 and 2 end over the 200 ps
+ceiling at SS: their capture leaves now hang on a buffer at their centroid (`8adb494`), which took cluster 1's spread
+from 18.7 to 8.9 ps, and the routed offsets that aim them were measured on clean-8's trees without it (design review
+CL-3, CL-15). Clean-8 had every cluster inside, 0.5 and 0.8 ps from the ends.
 
 ## Running it
 
@@ -167,37 +164,26 @@ in its commit message.
 
 ## Status
 
-Done: the flow from RTL to the routed GDS, ECO stage included, and `make signoff` to SIGNOFF PASS beside the locked
-targets (run clean-8, `dfd869c`, run again from the ECO stage in clean-7's clean clone of `472e679`), with
-`runs/signoff.csv` recorded, the own checks and their bad cases on the final database and netlist, and the routed
-picture. In this round (`runs/clean7.rst`, the design review's closure table):
+Done: the flow from RTL to the routed GDS, ECO stage included, and `make signoff` from a clean clone to SIGNOFF PASS
+beside the locked targets (run clean-13, `affae18`), with `runs/signoff.csv` recorded and the routed picture. In this
+round (`runs/clean11.rst`, the design review's closure table):
 
-- The forwarded-clock slew closes: the trunk script removes the tree builder's dummy loads (`a8de4cd`); worst clock-pin
-  slew at TT 44.7 ps (clean-6: 61.1 on three pins).
-- The SRAM clock pins lie inside the flops' range (240.6 to 295.5 ps at SS beside 235.1 to 325.9): the clock-tree stage
-  aims them 5 ps ahead of the median flop instead of 20 (`472e679`).
-- All four header link clusters hold the 120 to 200 ps capture window at both corners, with the capture offsets the
-  mean of three runs' measures (`472e679`).
-- The ECO stage closed a clock-gating setup miss of -8.1 ps at SS and hold of -12.1 ps at FF after routing, and now
-  reads slew again after its hold repair and splits a net that `repair_design` leaves over its limit (`dfd869c`; clean-7
-  failed `electrical` on five test-enable pins by up to 2.2 ps at FF). Its detailed routing ended with no violation,
-  in 30 minutes.
-- Kept from earlier rounds: the outline fixed as figures (78,121 um2), routing with no violation, static drop 1.17%
-  (VDD) and 1.94% (VSS), the count by unit (plan, Size), the reset and crossing tests, the phase table
-  (`runs/phase.rst`, on clean-4's netlist), CI in about 13 minutes.
+- `core_clk` skew closes: 47.6 ps at SS and 44.8 at FF (clean-8: 90.8 and 64.4). Pads are no SRAM taps any more, and
+  the balance adds each top-tree branch's measured routed change (`e49304c`; CL-14).
+- Cluster 1's capture spread goes from 18.7 to 8.9 ps with a column buffer (`8adb494`; CL-15), and the clock-tree stage
+  stops on a net named like an instance, which had broken two nets' parasitics in clean-11 (`affae18`; CL-16).
+- Kept: the outline fixed as figures (78,121 um2), routing with no violation in the route stage, static drop 1.17%
+  (VDD) and 2.34% (VSS), the count by unit (plan, Size), the reset and crossing tests, the phase table
+  (`runs/phase.rst`, on clean-4's netlist). CI ran in 20.5 minutes on this machine (`affae18`, beside clean-13).
 
 Open, each with its figure in `signoff/pending`:
 
-- `core_clk` skew 90.8 ps at SS against 80 (own clock report; 64.4 ps at FF passes). The flops alone set it now: the
-  latest are the cell queue's gated entries under one region driver that took two pads at the clock-tree stage and
-  whose largest gate clones came about 30 ps later with global routes than the stage estimated (design review CL-14).
-  Three attempts (clean-4 84.9 ps, clean-6 86.3, clean-7 and clean-8 90.8) have missed it.
-- Issue 12's aims for the capture window are not held although the check passes: 0.5 ps and 0.8 ps from the window's
-  ends against 10, and cluster 1's spread 18.7 ps against 15 (CL-15; trial V16's leaf trim oscillated and was not
-  committed).
-- The run of record ran again from the ECO stage; no clean clone of `dfd869c` has gone through the whole flow.
-- In clean-6 the ECO stage's detailed routing ended with 165 markers in its own count (CL-10); in clean-7 and clean-8 it
-  ended with none and met no DRT-1231, and the cause was not found.
+- The capture report fails at SS: clusters 1 and 2 end at 213.0 and 210.2 ps against 200 (CL-3). The column trees need
+  offsets of their own, measured on clean-13; not run.
+- The ECO stage's detailed routing met DRT-1231 on one flop's `SE` pin again and ended with 132 markers in the router's
+  count, two of them M2 shorts at new hold buffers' outputs; the sign-off's `routing` and `lvs` pass (CL-10).
+- Clean-13's own checks after the sign-off (scan shift, reset, layout, floorplan and the bad cases) had not ended when
+  the session handed in; their rows above are clean-8's.
 - The synthesized size of 70,945 cells stays well above the estimate of about 50,000 (plan, Size).
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.
@@ -235,4 +221,5 @@ integration notes describe clean-8's block. `signoff run signoff/pru.toml --rele
 clone at `dfd869c` after `make signoff` had recorded `runs/signoff.csv`, gave **SIGNOFF PASS**: 29 checks pass, `record`
 among them with the 19 recorded figures compared (`runs/clean8/release.txt`). No release has been cut from clean-8:
 the own clock report still misses `core_clk` skew at SS, and the run was made again from the ECO stage rather than from
-a clean clone of its commit.
+a clean clone of its commit. Clean-13's database has had no `--release` run and no `make handoff`; the hand-off views
+and the integration notes are still clean-8's.

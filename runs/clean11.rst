@@ -176,7 +176,7 @@ swap file); CI on ``affae18`` ran beside it for its first 20 minutes. The stages
 
 Own clock and capture reports on clean-13's final database and SPEF, run by hand while the sign-off was still running
 (``make clock-report capture-report PHYS_OUT=build/checks_early``, the same scripts and database as ``make signoff``
-runs after the sign-off; ``runs/clean13/own_checks.txt``):
+runs after the sign-off, whose own run later gave the same lines; ``runs/clean13/own_checks.txt``):
 
 - ``core_clk``: skew 47.6 ps at SS (insertion 256.2 to 303.8 ps, SRAM pins 256.2 to 296.4) and 44.8 ps at FF (169.6 to
   214.4): **CLOCKS PASS** at both corners, against clean-8's 90.8 ps at SS. The two causes read on clean-8's database
@@ -194,7 +194,7 @@ runs after the sign-off; ``runs/clean13/own_checks.txt``):
 Sign-off (``runs/clean13/signoff.txt``): **SIGNOFF PASS**, 28 checks, none open or failed, ``lock`` compared and
 passed. Setup +6.2 ps at SS and hold +3.1 ps at FF (func; TT hold +16.0, shift setup +389.2 at SS), cell area
 13,645.3 um2, static drop 1.17% on VDD and 2.34% on VSS, 149.8 mW on the workload (``runs/signoff.csv``, recorded by
-this run). The sign-off took 94 minutes at four jobs. The own checks that ``make signoff`` runs after it (scan shift,
-reset, clock and capture reports again, layout and floorplan checks, the bad cases) had not ended when the session
-handed in and are not recorded; so the block is not signed off by the project's own checks, the capture report
-failing at SS.
+this run). The sign-off took 94 minutes at four jobs. The own checks that ``make signoff`` runs after it gave scan shift,
+reset, clock report, layout and floorplan PASS and the capture report FAIL at SS, with the figures of the reports run
+by hand (``runs/clean13/own_checks.txt``; SLVT 8.2%, 7,226 of 88,311 cells); the bad inputs had not ended when the
+session handed in and are not recorded. So the block is not signed off by the project's own checks.

@@ -20,9 +20,9 @@ none failed) in both modes at SS, TT and FF, and `runs/signoff.csv` holds its re
 (`runs/clean13/signoff.txt`, `runs/clean11.rst`). The design is still **not signed off** by the project's own checks:
 the capture report fails at SS, where header link clusters 1 and 2 end at 213.0 and 210.2 ps against the 200 ps
 ceiling; the clock report passes, with `core_clk` skew 47.6 ps at SS and 44.8 at FF (`runs/clean13/own_checks.txt`).
-The other own checks (scan shift, reset, layout, floorplan) had not ended in clean-13 when its session handed in; the
-figures of those rows below are clean-8's (same RTL `0306ff4`), and so are rows that name clean-8. Rows that name
-clean-13 come from it; bench figures come from `make verify` and the same checks inside the sign-off runs.
+Scan shift, reset, layout and floorplan checks pass in clean-13; its run of the checks' bad inputs had not ended when
+the session handed in and is not recorded. Rows that name clean-13 come from it; rows that name clean-8 (same RTL
+`0306ff4`) were not read again; bench figures come from `make verify` and the same checks inside the sign-off runs.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -35,13 +35,13 @@ clean-13 come from it; bench figures come from `make verify` and the same checks
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | clean-8 sign-off, default draw (3 survivors below) |
 | gate-level bench on the synthesized and final netlists | every run passes | pass | clean-8 sign-off (`gatesim`) |
 | final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, the clock-gate clones proved as enables | clean-8 sign-off (`equiv`, `rtl`) |
-| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-8 |
+| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-13 |
 | reset and crossing tests | each rule shown by a run | 8 of 10 runs pass, 2 listed misses | `make reset-cross` (interface, Reset and crossing tests) |
-| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-8 |
+| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-13 |
 | synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | clean-8 sign-off (`size`); by unit in the plan, Size |
 | die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | clean-8 sign-off (`goals`) |
-| standard-cell area, final | 52% utilization at the start | 13,643 um2 | clean-8 sign-off |
-| SLVT share | at most 32% of cells | 8.0% (7,086 of 88,287) | `make layout-check`, clean-8 |
+| standard-cell area, final | 52% utilization at the start | 13,645 um2 | clean-13 sign-off |
+| SLVT share | at most 32% of cells | 8.2% (7,226 of 88,311) | `make layout-check`, clean-13 |
 | M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-8 |
 | pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-8 |
 | core_clk skew, SS / FF | at most 80 ps | 47.6 / 44.8 ps | `make clock-report`, clean-13 |
@@ -182,8 +182,8 @@ Open, each with its figure in `signoff/pending`:
   offsets of their own, measured on clean-13; not run.
 - The ECO stage's detailed routing met DRT-1231 on one flop's `SE` pin again and ended with 132 markers in the router's
   count, two of them M2 shorts at new hold buffers' outputs; the sign-off's `routing` and `lvs` pass (CL-10).
-- Clean-13's own checks after the sign-off (scan shift, reset, layout, floorplan and the bad cases) had not ended when
-  the session handed in; their rows above are clean-8's.
+- Clean-13's run of the own checks' bad inputs (`make signoff-cases`) had not ended when the session handed in and is
+  not recorded (each was seen to fail in clean-9).
 - The synthesized size of 70,945 cells stays well above the estimate of about 50,000 (plan, Size).
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.

@@ -74,14 +74,18 @@ export PRU_TRUNK_SEGMENT      = 100
 # routing's change against the clock-tree stage's estimate. Clean-2, clean-3,
 # clean-6 and clean-8 measured 6.0/-1.7/11.5/17.5, 11.2/7.9/6.0/18.4,
 # 6.3/10.6/2.7/-9.7 and 9.0/16.3/15.2/-2.4 ps below the estimate, all with
-# clock wires at M5's resistance. Clean-8 (clean-7's trees) is the one run
-# whose trees had the builder's dummy loads removed (a8de4cd), so its
-# measures stand; the mean of the three earlier ones, which it took, put
-# cluster 3 within 0.5 ps of the 200 ps ceiling at SS. Clean-4 took clean-2's
-# offsets but estimated the trunks at M6's (set by flow/cts_core.tcl, now
-# reset in flow/cts_post.tcl), lengthened them by 36 to 44 um and routed the
-# capture flops 55 to 70 ps above the estimate.
-export PRU_RX_ROUTED_OFFSET   = 9.0 16.3 15.2 -2.4
+# clock wires at M5's resistance, and all on trees without the capture column
+# below. Clean-4 took clean-2's offsets but estimated the trunks at M6's (set
+# by flow/cts_core.tcl, now reset in flow/cts_post.tcl), lengthened them by 36
+# to 44 um and routed the capture flops 55 to 70 ps above the estimate.
+# Clean-13, the first routed run with the column on clusters 1 and 2, aimed
+# with clean-8's offsets and routed the middle (latest at SS plus earliest at
+# FF, halved, as the capture report reads them) 7.4, -1.7, 0.3 and 0.3 ps
+# below the stage's estimate (168.9, 176.5, 175.4 and 157.7 ps estimated;
+# 161.5, 178.2, 175.1 and 157.5 routed): the column's short net left clusters
+# 1 and 2 none of the drop that clean-8's long leaf nets had, and they ended
+# 13.0 and 10.2 ps over the 200 ps ceiling. These offsets are clean-13's.
+export PRU_RX_ROUTED_OFFSET   = 7.4 -1.7 0.3 0.3
 # Capture leaves that stand in a column taller than this (um) get a buffer of
 # their own at their centroid (flow/cts_rx.tcl): clusters 1 and 2 (38 and
 # 31 um), not 0 and 3 (21 and 11 um)

@@ -267,9 +267,21 @@ and the M7 stripes through it. The findings and what was done about them follow.
        on clean-6. In clean-7 and clean-8 the stage met no DRT-1231 and its detailed routing ended with 0 violations
        (606 and 608 nets routed again), in 30 minutes; the cause of clean-6's markers was not found, and taking the rule
        off untouched nets was not tried. Clean-13 met DRT-1231 on the same flop's ``SE`` pin a third time (no cell that
-       its ECO added stands within 9 um of that flop), routed again and ended with 132 markers: 130 of clean-6's kind
-       and two M2 shorts at the output pins of two new hold buffers. Open: why that pin loses its access point only
-       when the stage routes again, and why the second routing keeps the two shorts.
+       its ECO added stands within 9 um of that flop), routed again and ended with 132 markers: 130 spacing markers
+       and two M2 shorts at the output pins of two new hold buffers. Read from clean-13's marker list (the box of each
+       spacing marker spans the gap): 113 of the spacing markers lie between a supply rail and a net with the double-
+       spacing rule, 41 on M1 at 0.018 um, 71 on M2 at 0.027 (a via's landing beside the rail) and one on M1 at 0.025,
+       all at or over the LEF's minimum spacing of 0.018 um on M1 and M2 and under the rule's 0.036; 14 more are
+       between such a net and a signal net or a flop at 0.018 um across the box, two inside a forwarded-clock gate
+       between the cell's own shapes and its output net (0.007 um), and one 0.001 um wide box between ``net17145`` and
+       a gated-clock net, not read further. The router first counts them in its first pass over the whole die, on
+       wires that the route stage had left with none, and the DRT-1231 came in its third pass, in cluster 1's write
+       entries, among the gated-clock nets that carry most of these markers. In the final database's DEF the two
+       nets of each short have no M2 wire that meets: on the marker's track the hold buffer's output net ends at
+       x 378.513 um and the other net starts at 378.657 (``net30677``), and 55.557 against 55.845 (``net30669``), with
+       the marker's box in that gap; via enclosures and the cells' own shapes were not read. Open: the cause of the
+       pin's lost access; not tried: taking the double-spacing rule off the nets that the stage does not route again,
+       ahead of its detailed routing.
      - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6, clean-7, clean-8 and clean-13
    * - CL-12
      - In clean-6 three forwarded-clock pins had 61.1 ps of slew at TT against 60. Their leaf drove three synchronizer

@@ -169,9 +169,11 @@ swap file); CI on ``affae18`` ran beside it for its first 20 minutes. The stages
   ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[3].u_entry.q[5]``, the same flop as in eco-4 and clean-6, on a
   net the stage had not touched. The stage removed that cell's five wires and routed again: 313, 264 and then 132
   violations in each of the last six of its eight passes, and it ended there. Of the 132 (``5_eco_drc.rpt``), 130 are
-  M1 and M2 spacing between a supply rail and the forwarded-clock gates' outputs and ``reg_clk``'s root, nets with the
-  tree's double-spacing rule that the ECO did not route again, as in clean-6 (CL-10), and two are M2 shorts at the
-  output pins of two new hold buffers (``hold30678`` beside ``u_merge.beat_data[368]``, ``hold30670`` beside
+  M1 and M2 spacing markers on nets with the tree's double-spacing rule that the ECO did not route again (the
+  forwarded-clock gates' outputs and ``reg_clk``'s root), as in clean-6 (CL-10): read again from the list, 113 of them
+  against a supply rail at 0.018 to 0.027 um (the LEF's minimum is 0.018, the rule's 0.036), 14 against a signal net or
+  a flop, two inside a clock gate and one 0.001 um wide; and two are M2 shorts at the output pins of two new hold
+  buffers (``hold30678`` beside ``u_merge.beat_data[368]``, ``hold30670`` beside
   ``_051326_``). After routing the stage read setup +6.16 ps at SS and hold +3.06 ps at FF.
 
 Own clock and capture reports on clean-13's final database and SPEF, run by hand while the sign-off was still running
@@ -197,4 +199,10 @@ passed. Setup +6.2 ps at SS and hold +3.1 ps at FF (func; TT hold +16.0, shift s
 this run). The sign-off took 94 minutes at four jobs. The own checks that ``make signoff`` runs after it gave scan shift,
 reset, clock report, layout and floorplan PASS and the capture report FAIL at SS, with the figures of the reports run
 by hand (``runs/clean13/own_checks.txt``; SLVT 8.2%, 7,226 of 88,311 cells); the bad inputs had not ended when the
-session handed in and are not recorded. So the block is not signed off by the project's own checks.
+session handed in. So the block is not signed off by the project's own checks.
+
+The bad inputs were run afterwards in the same clone on the same database (``make signoff-cases``, exit status 0,
+``runs/clean13/cases.txt``): the broken scan chain, the reset-X case, the clock report with one SRAM clock pin
+disconnected, the capture report with a narrowed window (setup -131.7 to -160.7 ps at SS) and the layout check's bad
+database each failed with the miss lines they must show. ``make handoff`` in the same clone wrote the hand-off views of
+clean-13 and read them back: LEF, Liberty and GDS PASS (clusters' setup slack 97.9 to 127.9 ps at SS in the models).

@@ -93,7 +93,8 @@ which takes seconds, without the resizing and timing repair of `make place`. The
 checks: unconstrained endpoints, constraints that match nothing, illegal macros or cells, unconnected supplies,
 `signoff run --early` on the placed database, the floorplan check with its bad database, and a scan shift through all 16
 chains of the placed netlist with a broken chain that must fail. CI keeps within seven threads and takes about 13 minutes
-from a clean clone, where the full placement and its checks in sequence took about 30.
+from a clean clone on the earlier machine and 20 to 22 on the present one (1,227 s for `affae18` beside a flow run, 1,281 s
+for CI's own run of `95439d8`), where the full placement and its checks in sequence took about 30.
 
     make signoff
 

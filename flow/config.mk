@@ -143,6 +143,10 @@ endif
 export PRU_DETAIL_PAD               = $(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 export PRU_ECO_SETUP_MARGIN         = 5
 export PRU_ECO_HOLD_MARGIN          = 5
+# 1 takes the tree's double-spacing rule off the routed nets that the ECO
+# stage does not route again, for its detailed routing only (flow/eco.tcl;
+# design review CL-10). Not yet run in a routed ECO.
+export PRU_ECO_FREE_NDR            ?= 0
 
 # Timing was repaired at both corners after the clock trees (setup +0.6 ps).
 # Repair with global-route parasitics reached 18,000 of 101,000 nets in 20

@@ -324,6 +324,26 @@ if {$need_setup || $need_hold || $need_slew} {
   # the stage's log is read for it; the net's wires go and routing starts
   # again, at most four times.
   set log [lindex [lsort [glob -nocomplain $::env(LOG_DIR)/5_3_fillcell*.log]] end]
+
+  # With PRU_ECO_FREE_NDR = 1, routed nets that the stage does not route
+  # again lose the tree's double-spacing rule while the router runs, and get
+  # it back after. In clean-13 the router, reading the route stage's clean
+  # wires again, counted 130 spacing markers on such nets in its first pass
+  # over the die (113 to a rail at 0.018 to 0.027 um: at or over the LEF's
+  # minimum of 0.018, under the rule's 0.036), spent its passes on them and
+  # ended with them. The rule's width is the layer's own, so the wires keep
+  # their shapes. Not yet run in a routed ECO: off by default.
+  set ruled {}
+  if {[info exists ::env(PRU_ECO_FREE_NDR)] && $::env(PRU_ECO_FREE_NDR)} {
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && ![dict exists $dirty [$net getName]] && [$net getWire] ne "NULL"} {
+        lappend ruled [list $net $rule]
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
+  puts "ECO: double-spacing rule taken off [llength $ruled] routed nets for detailed routing"
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
       detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
@@ -362,6 +382,10 @@ if {$need_setup || $need_hold || $need_slew} {
       error "ECO: detailed routing stopped on DRT-1231 and no wire of its pins was left to remove"
     }
     puts "ECO: DRT-1231 on [llength [lsort -unique $pins]] pins, $cleared wires of their cells removed, routing again"
+  }
+  foreach item $ruled {
+    lassign $item net rule
+    $net setNonDefaultRule $rule
   }
   if {![design_is_routed]} {
     error "ECO: the design has unrouted nets after the ECO's detailed routing"

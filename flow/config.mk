@@ -147,6 +147,10 @@ export PRU_ECO_HOLD_MARGIN          = 5
 # stage does not route again, for its detailed routing only (flow/eco.tcl;
 # design review CL-10). Not yet run in a routed ECO.
 export PRU_ECO_FREE_NDR            ?= 0
+# Last misses after the ECO stage, mended by threshold-voltage swaps alone in
+# the final stage (flow/eco_vt.tcl); PRU_ECO_VT = 0 leaves it out
+export PRU_ECO_VT                  ?= 1
+export PRE_FINAL_REPORT_TCL         = $(PRU_ROOT)/flow/eco_vt.tcl
 
 # Timing was repaired at both corners after the clock trees (setup +0.6 ps).
 # Repair with global-route parasitics reached 18,000 of 101,000 nets in 20

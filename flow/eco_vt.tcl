@@ -164,7 +164,9 @@ proc pru_eco_vt_pass {setup_target hold_target} {
 
 set_propagated_clock [all_clocks]
 # The flow-only exception of flow/eco.tcl: scan inputs shift at the shift
-# mode's 5 ns, so their setup at the core_clk period is left out here
+# mode's 5 ns, so their setup at the core_clk period is left out here. It
+# stays in this session (OpenROAD has no reset_path); the final stage writes
+# no constraints from it (6_final.sdc is a copy of the route stage's)
 set scan_inputs {}
 foreach register [all_registers -edge_triggered] {
   set pin [get_pins -quiet -of_objects $register -filter "name == SI"]
@@ -175,4 +177,3 @@ foreach register [all_registers -edge_triggered] {
 set_false_path -setup -to $scan_inputs
 pru_vt_extract $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco_vt.spef
 pru_eco_vt_pass $::env(PRU_ECO_SETUP_MARGIN) $::env(PRU_ECO_HOLD_MARGIN)
-reset_path -setup -to $scan_inputs

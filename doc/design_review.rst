@@ -214,7 +214,11 @@ and the M7 stripes through it. The findings and what was done about them follow.
        estimate from run to run, so the 10 ps that issue 12 aims to keep from each end is not held; cluster 1's spread
        is CL-15.
      - own capture report on clean-7 and clean-8 (pass); clean-13 fails at SS, clusters 1 and 2 at 213.0 and 210.2 ps
-       over the 200 ps ceiling, since the column buffer of CL-15 came with clean-8's far-buffer offsets (open)
+       over the 200 ps ceiling, since the column buffer of CL-15 came with clean-8's far-buffer offsets; clean-14,
+       aimed with offsets measured on clean-13's own trees (``f466269``), passes at both corners: 178.3 to 191.1 ps at
+       SS and 121.1 to 136.9 at FF, the nearest ends 1.1 ps (cluster 2 at FF) and 8.9 ps (cluster 1 at SS) from the
+       window's. Clusters 1 and 2 span 67.0 and 68.7 ps from their earliest flop at FF to their latest at SS, so no
+       aim keeps them 10 ps from both ends of the 80 ps window (pending)
    * - CL-4
      - Two M4 spacing violations in clean-2 and route-2. Link bank 0 sat on bank 1 and packet-table half 0 on half 1
        with no gap, and the upper macro's lowest pin (``rd_out[0]``) was 0.048 um from the lower macro's edge, which
@@ -279,10 +283,11 @@ and the M7 stripes through it. The findings and what was done about them follow.
        entries, among the gated-clock nets that carry most of these markers. In the final database's DEF the two
        nets of each short have no M2 wire that meets: on the marker's track the hold buffer's output net ends at
        x 378.513 um and the other net starts at 378.657 (``net30677``), and 55.557 against 55.845 (``net30669``), with
-       the marker's box in that gap; via enclosures and the cells' own shapes were not read. Open: the cause of the
-       pin's lost access; not tried: taking the double-spacing rule off the nets that the stage does not route again,
-       ahead of its detailed routing.
-     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6, clean-7, clean-8 and clean-13
+       the marker's box in that gap; via enclosures and the cells' own shapes were not read. Clean-14 met DRT-1231 on
+       the same pin a fourth time and ended with 148 markers of the same kinds (130 to rails at 0.017 to 0.027 um, two
+       M2 shorts). Open: the cause of the pin's lost access. ``871c8c7`` adds ``PRU_ECO_FREE_NDR``, which takes the
+       double-spacing rule off the nets that the stage does not route again for its detailed routing; not yet run.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6, clean-7, clean-8, clean-13 and clean-14
    * - CL-12
      - In clean-6 three forwarded-clock pins had 61.1 ps of slew at TT against 60. Their leaf drove three synchronizer
        flops and four of the tree builder's dummy loads (three CKINVDCx20), which the trunk script had taken for sinks
@@ -346,6 +351,22 @@ and the M7 stripes through it. The findings and what was done about them follow.
        any net named like an instance (``flow/net_names.tcl``; it fails on clean-11's clock-tree database with 2 nets
        and passes on clean-9's).
      - clean-13: no STA-1652 in the ECO stage or the sign-off's parasitics; own capture report
+   * - CL-17
+     - In clean-14 the ECO stage's routed result read setup -7.46 ps at SS and hold -2.13 ps at FF, where its repair had
+       estimated +6.39 and +5.07 with placement parasitics on the nets it changed, and the sign-off's ``slack`` failed
+       with the same figures: four clock gates' enables in the cell queue behind a chain of six buffers, and an SRAM's
+       write data behind a new hold buffer. A second routed repair would cost another detailed routing of the die.
+     - serious
+     - The final stage mends the last misses by threshold-voltage swaps alone, which change no wire
+       (``flow/eco_vt.tcl``, ``03118dc``): cells on the worst setup path go to SLVT where their pins' hold slack allows,
+       cells and the launching flop on the worst hold path go to RVT where their pins' setup slack allows. On clean-14
+       it made six swaps (setup +9.72 ps, hold +5.07 ps on its paths).
+     - sign-off ``slack`` on clean-14 after the pass: setup +9.7 ps at SS, hold +2.3 ps at FF (on an input port's path;
+       the pass had read +5.07 on its worst path with the flow's constraints), every corner in both modes
+
+Run clean-14 (``make signoff`` in a clean clone from the clock-tree stage on clean-13's placement, its final stage
+and sign-off again at ``1d72eec``, runs/clean14.rst) closes CL-3's window at both corners (the 10 ps aim stays
+pending) and CL-17, with SIGNOFF PASS and every own check passing; CL-10 stays open.
 
 Run clean-13 (``make signoff`` from a clean clone of ``affae18``, runs/clean11.rst) closes CL-14 (``core_clk`` skew
 47.6 ps at SS and 44.8 at FF) and CL-15's spread, and breaks CL-3's window at SS in clusters 1 and 2; setup +6.2 ps at

@@ -6,9 +6,14 @@ the I/O die. The splitter sits to its north, the die-to-die PHY's receive slices
 the register host to its south. What the block does at its ports is in the interface specification. This note gives what
 the top needs to place, power, clock, constrain and test it.
 
-The block passes the sign-off (SIGNOFF PASS in run clean-8) and is not signed off by its own checks: ``core_clk``'s
-skew at SS is 90.8 ps against 80 (section Clocks). Figures of the routed block are those of run clean-8, the run of
-record: ``make signoff`` in a clean clone of ``472e679`` (run clean-7) brought to ``dfd869c``, which ran the flow again
+The run of record is now clean-14 (``1d72eec``): SIGNOFF PASS with every own check passing, ``core_clk`` skew 46.6 ps
+at SS, capture insertion 178.3 to 191.1 ps at SS and 121.1 to 136.9 at FF, setup +9.7 ps at SS and hold +2.3 ps at
+FF (README, ``runs/clean14.rst``); its hand-off views were written and read back (``runs/handoff.rst``). This note was
+not brought to it: every figure below is clean-8's unless a table names another source, and the top should take the
+port timing from clean-14's views.
+
+Clean-8 passed the sign-off (SIGNOFF PASS) and was not signed off by its own checks: ``core_clk``'s skew at SS was
+90.8 ps against 80 (section Clocks). Figures of the routed block are those of run clean-8, the run of record then: ``make signoff`` in a clean clone of ``472e679`` (run clean-7) brought to ``dfd869c``, which ran the flow again
 from the ECO stage on clean-7's routed database and then the whole sign-off, unless a table names another source. Setup
 and hold pass at every corner in both modes, no pin exceeds a Liberty limit, every clock pin is within 60 ps of slew at
 TT, every port register is within its budget, and all four header link clusters hold the capture insertion window.

@@ -1,12 +1,40 @@
-Hand-off views and their read-back, on clean-8's database
-=========================================================
+Hand-off views and their read-back, on clean-14's database
+==========================================================
 
 ``make handoff`` writes the views that chip integration takes from the routed block, then reads each one back in the
-tool that the top would use (``make handoff-check``). The views and read-backs below are those of clean-8, the run of
-record. Its final database is the routed block of ``make signoff`` in clean-7's clean clone of ``472e679`` brought to
-``dfd869c`` and run again from the ECO stage, and ``make handoff`` was then run in the same clone, with the hand-off
-scripts of that commit. Clean-6's and clean-4's views were built and read back the same way; where a section below
-gives clean-6's, clean-4's or clean-2's figures, it names them.
+tool that the top would use (``make handoff-check``). The views of record are clean-14's: ``make handoff`` in the
+clone of run clean-14 at ``1d72eec`` on its final database, after its sign-off, with the hand-off scripts of that
+commit; their read-back follows in the section Clean-14. The sections after it keep the figures of clean-8 (the routed
+block of ``make signoff`` in clean-7's clone, run again from the ECO stage at ``dfd869c``) and of earlier runs, each
+named where it is given.
+
+Clean-14
+--------
+
+``make handoff`` took 448 s at two threads beside the end of the sign-off and its own checks, from the copy of the GDS
+to the last read-back log, read from the times at which its views and logs were last written. Every read-back passed.
+The abstract: 393.120 x 198.720 um, 1,701 signal pins (1,118 input, 583 output), all of the routed block's at the same
+layer and position, the 12 M7 stripes open from V6 to V7 with only the M8 and M9 supply straps over them, the header
+pin order as in ``pru.lef``: **LEF PASS**. The timing models, read as the two corners of one session around
+``pru.v``'s ports::
+
+    cluster 0 slow: 129 inputs read, setup slack 108.7 ps, hold slack 405.2 ps
+    cluster 1 slow: 129 inputs read, setup slack 107.3 ps, hold slack 398.9 ps
+    cluster 2 slow: 129 inputs read, setup slack 107.6 ps, hold slack 395.8 ps
+    cluster 3 slow: 81 inputs read, setup slack 99.9 ps, hold slack 400.7 ps
+    cluster 2 fast: 129 inputs read, setup slack 75.4 ps, hold slack 453.5 ps
+    ingress inputs slow: 522 checked, setup slack 760.5 ps, hold slack -189.9 ps at the clock edge
+    ingress inputs fast: 522 checked, setup slack 846.4 ps, hold slack -158.4 ps at the clock edge
+    register inputs fast: 48 checked, setup slack 3781.7 ps, hold slack -18.2 ps at the clock edge
+    core outputs slow: 534 timed, clock to output 364.3 to 558.8 ps
+    core outputs fast: 534 timed, clock to output 232.9 to 351.7 ps
+    register outputs slow: 33 timed, clock to output 167.7 to 195.4 ps
+    register outputs fast: 33 timed, clock to output 93.5 to 106.0 ps
+    LIBERTY PASS
+
+The GDS: top cell ``pru`` 393.120 x 198.720 um, 24 SRAM instances of three empty cells, outline as in the LEF: **GDS
+PASS**. The bad input (``make handoff-check-case``, the LEF cut after 200,000 bytes) failed the LEF read-back with
+``miss: pru.lef does not read: ODB-0292`` and passed the other two, as the target requires.
 
 Views
 -----

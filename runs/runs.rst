@@ -36,7 +36,8 @@ clean-7; clean-10, from a clean clone of ``e49304c``, was stopped at detailed ro
 clean-11, from a clean clone of ``8adb494``, was stopped in its ECO stage once its parasitics were seen to drop the
 nodes of two forwarded-clock nets; clean-12, from a clean clone of ``affae18``, was cut off by the machine's shutdown in
 its ECO stage's detailed routing, and clean-13 is ``make signoff`` from a clean clone of ``affae18`` on a new machine
-(:doc:`clean11`).
+(:doc:`clean11`). Clean-14 is ``make signoff`` in a clean clone of ``f466269`` whose build started from clean-13's
+synthesis, floorplan and placement; its final stage and sign-off ran again at ``1d72eec`` (:doc:`clean14`).
 
 .. list-table::
    :header-rows: 1
@@ -431,4 +432,24 @@ its ECO stage's detailed routing, and clean-13 is ``make signoff`` from a clean 
      - 0 (router, route stage); 132 (router, ECO stage); sign-off ``routing`` and ``lvs`` pass
      - 13,645
      - :doc:`clean11`
+   * - clean-14 (ECO result)
+     - ``0306ff4``
+     - ``make signoff`` in a clean clone of ``f466269`` beside the locked targets, from the clock-tree stage on clean-13's placement; routed with the ECO stage; sign-off stopped once ``slack`` failed (17 checks reported)
+     - -7.5 (extracted)
+     - -25.6 (ECO stage's reading)
+     - -2.1 (FF, extracted)
+     - 0
+     - 0 (router, route stage); 148 (router, ECO stage); sign-off ``lvs`` pass
+     - 13,645
+     - :doc:`clean14`
+   * - clean-14
+     - ``0306ff4``
+     - the same clone at ``1d72eec``: final stage again with the threshold-voltage pass (six swaps), sign-off, own checks; capture report PASS at both corners, clock report PASS
+     - +9.7 (extracted)
+     - 0
+     - +2.3 (FF, extracted)
+     - 0
+     - 0 (router, route stage); 148 (router, ECO stage); sign-off ``routing``, ``drc`` and ``lvs`` pass
+     - 13,646
+     - :doc:`clean14`
 

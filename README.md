@@ -7,22 +7,25 @@ ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
 ![routed block](runs/route/final_small.png)
 
-The picture is the routed block of run clean-13 (`runs/route/final.png` at full size): cluster receivers and aligner in
+The picture is the routed block of run clean-14 (`runs/route/final.png` at full size): cluster receivers and aligner in
 the west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a channel that
 runs straight across the core, the 16 data macros in four slice groups with their channels, and the merge toward the
 east edge.
 
 ## Targets and results
 
-The sign-off command passes: run clean-13, `make signoff SIGNOFF_RECORD=--record` from a clean clone of `affae18`
-beside the locked targets through the whole flow with the ECO stage, gave **SIGNOFF PASS** (28 checks pass, none open,
-none failed) in both modes at SS, TT and FF, and `runs/signoff.csv` holds its recorded figures
-(`runs/clean13/signoff.txt`, `runs/clean11.rst`). The design is still **not signed off** by the project's own checks:
-the capture report fails at SS, where header link clusters 1 and 2 end at 213.0 and 210.2 ps against the 200 ps
-ceiling; the clock report passes, with `core_clk` skew 47.6 ps at SS and 44.8 at FF (`runs/clean13/own_checks.txt`).
-Scan shift, reset, layout and floorplan checks pass in clean-13; its run of the checks' bad inputs had not ended when
-the session handed in and is not recorded. Rows that name clean-13 come from it; rows that name clean-8 (same RTL
+The sign-off command passes and so do the project's own checks: run clean-14, `make signoff SIGNOFF_RECORD=--record`
+in a clean clone beside the locked targets, gave **SIGNOFF PASS** (28 checks pass, none open, none failed) in both
+modes at SS, TT and FF, and `runs/signoff.csv` holds its recorded figures (`runs/clean14/signoff.txt`,
+`runs/clean14.rst`). Its build started from clean-13's synthesis, floorplan and placement, whose inputs had not
+changed, and ran from the clock-tree stage at `f466269` (capture offsets measured on clean-13's own trees); its final
+stage and sign-off ran again at `1d72eec` with the threshold-voltage pass that mends the ECO stage's last misses. The
+own checks on its database: capture report and clock report pass at SS and FF (`core_clk` skew 46.6 ps at SS and
+46.4 at FF; capture 178.3 to 191.1 ps at SS and 121.1 to 136.9 at FF), and scan shift, reset, layout and floorplan
+checks pass (`runs/clean14/own_checks.txt`). Rows that name clean-14 come from it; rows that name clean-8 (same RTL
 `0306ff4`) were not read again; bench figures come from `make verify` and the same checks inside the sign-off runs.
+Two aims of the closure issue stay open in `signoff/pending`: 10 ps from each end of the capture window (cluster 2's
+earliest flop at FF is 1.1 ps over the floor) and a clean router count after the ECO stage's detailed routing.
 
 | target | specification | measured | where |
 |---|---|---|---|
@@ -35,49 +38,50 @@ the session handed in and is not recorded. Rows that name clean-13 come from it;
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | clean-8 sign-off, default draw (3 survivors below) |
 | gate-level bench on the synthesized and final netlists | every run passes | pass | clean-8 sign-off (`gatesim`) |
 | final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, the clock-gate clones proved as enables | clean-8 sign-off (`equiv`, `rtl`) |
-| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-13 |
+| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-14 |
 | reset and crossing tests | each rule shown by a run | 8 of 10 runs pass, 2 listed misses | `make reset-cross` (interface, Reset and crossing tests) |
-| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-13 |
+| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-14 |
 | synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | clean-8 sign-off (`size`); by unit in the plan, Size |
 | die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | clean-8 sign-off (`goals`) |
-| standard-cell area, final | 52% utilization at the start | 13,645 um2 | clean-13 sign-off |
-| SLVT share | at most 32% of cells | 8.2% (7,226 of 88,311) | `make layout-check`, clean-13 |
+| standard-cell area, final | 52% utilization at the start | 13,646 um2 | clean-14 sign-off |
+| SLVT share | at most 32% of cells | 8.2% (7,227 of 88,322) | `make layout-check`, clean-14 |
 | M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-8 |
 | pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-8 |
-| core_clk skew, SS / FF | at most 80 ps | 47.6 / 44.8 ps | `make clock-report`, clean-13 |
-| core_clk insertion, SS / FF | at most 350 ps | 256.2 to 303.8 / 169.6 to 214.4 ps | `make clock-report`, clean-13 |
-| capture flops per cluster, spread | within 25 ps | 4.4 to 10.6 ps (SS), 4.6 to 8.5 ps (FF) | `make capture-report`, clean-13 |
-| capture insertion, SS / FF | 120 to 200 ps | 179.5 to **213.0** / 129.9 to 150.2 ps | `make capture-report`, clean-13 |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 75.5 ps, hold 357.8 ps worst | `make capture-report`, clean-13 |
-| setup, func / shift, SS | no negative slack | +6.2 / +389.2 ps | clean-13 sign-off (`slack`) |
-| hold, func and shift, TT / FF | no negative slack | +16.0 / +3.1 ps (from +0.8 at FF by the ECO stage) | clean-13 sign-off (`slack`) |
+| core_clk skew, SS / FF | at most 80 ps | 46.6 / 46.4 ps | `make clock-report`, clean-14 |
+| core_clk insertion, SS / FF | at most 350 ps | 256.6 to 303.2 / 169.6 to 216.0 ps | `make clock-report`, clean-14 |
+| capture flops per cluster, spread | within 25 ps | 4.4 to 10.6 ps (SS), 4.6 to 8.5 ps (FF) | `make capture-report`, clean-14 |
+| capture insertion, SS / FF | 120 to 200 ps | 178.3 to 191.1 / 121.1 to 136.9 ps | `make capture-report`, clean-14 |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 64.4 ps, hold 379.6 ps worst | `make capture-report`, clean-14 |
+| setup, func / shift, SS | no negative slack | +9.7 / +385.5 ps | clean-14 sign-off (`slack`) |
+| hold, func and shift, TT / FF | no negative slack | +15.4 / +2.3 ps (the ECO stage left -2.1 at FF, the final stage's swaps mended it) | clean-14 sign-off (`slack`) |
 | port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock, 32.8 ps at most | clean-8 sign-off (`clocks`) |
 | clock-pin slew at TT | at most 60 ps | 44.7 ps worst | clean-8 sign-off (`clocks`) |
 | slew, capacitance, Liberty limits | none over | none over | clean-8 sign-off (`electrical`) |
 | global routing overflow | none | 0 | clean-7 |
-| detailed routing violations | none | 0 in the route stage; 132 in the router's own count after the ECO stage (open); the sign-off's `routing` and `lvs` pass | clean-13 |
+| detailed routing violations | none | 0 in the route stage; 148 in the router's own count after the ECO stage (open); the sign-off's `routing` and `lvs` pass | clean-14 |
 | DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | clean-8 sign-off (`drc`) |
 | LVS: pins, ports, opens, shorts, wells | none broken | pass | clean-8 sign-off (`lvs`) |
-| static IR drop | at most 3% | 1.17% VDD, 2.34% VSS (16.4 mV) | clean-13 sign-off (`ir`) |
-| power on the workload | none set | 149.8 mW | clean-13 sign-off (`power`) |
+| static IR drop | at most 3% | 1.17% VDD, 2.34% VSS (16.4 mV) | clean-14 sign-off (`ir`) |
+| power on the workload | none set | 149.8 mW | clean-14 sign-off (`power`) |
 
-Capture at the header link, clean-13 (`make capture-report`), against the 120 to 450 ps window of the interface:
+Capture at the header link, clean-14 (`make capture-report`), against the 120 to 450 ps window of the interface:
 
 | cluster | corner | insertion (ps) | spread (ps) | setup slack (ps) | hold slack (ps) |
 |---|---|---|---|---|---|
-| 0 | SS | 183.8 to 188.2 | 4.4 | 107.0 | 383.7 |
-| 1 | SS | 204.1 to **213.0** | 8.9 | 118.3 | 360.8 |
-| 2 | SS | 199.6 to **210.2** | 10.6 | 104.8 | 357.8 |
-| 3 | SS | 179.5 to 185.0 | 5.5 | 89.3 | 387.8 |
-| 0 | FF | 134.8 to 139.4 | 4.6 | 86.5 | 434.8 |
-| 1 | FF | 143.4 to 150.2 | 6.7 | 90.7 | 426.1 |
-| 2 | FF | 140.0 to 148.5 | 8.5 | 81.8 | 423.3 |
-| 3 | FF | 129.9 to 134.5 | 4.6 | 75.5 | 440.5 |
+| 0 | SS | 178.3 to 182.8 | 4.4 | 102.0 | 389.5 |
+| 1 | SS | 182.8 to 191.1 | 8.3 | 99.2 | 383.0 |
+| 2 | SS | 179.3 to 189.8 | 10.6 | 87.0 | 379.6 |
+| 3 | SS | 181.9 to 187.7 | 5.8 | 91.2 | 385.2 |
+| 0 | FF | 129.8 to 134.4 | 4.6 | 82.0 | 440.0 |
+| 1 | FF | 124.1 to 130.3 | 6.3 | 72.8 | 446.4 |
+| 2 | FF | 121.1 to 129.6 | 8.5 | 64.4 | 443.4 |
+| 3 | FF | 132.1 to 136.9 | 4.8 | 77.2 | 438.1 |
 
-Every capture path has slack in the window and every spread is within 15 ps, but clusters 1 and 2 end over the 200 ps
-ceiling at SS: their capture leaves now hang on a buffer at their centroid (`8adb494`), which took cluster 1's spread
-from 18.7 to 8.9 ps, and the routed offsets that aim them were measured on clean-8's trees without it (design review
-CL-3, CL-15). Clean-8 had every cluster inside, 0.5 and 0.8 ps from the ends.
+Every cluster is inside the window at both corners, with every spread within 15 ps and every capture path with slack.
+The clock-tree stage aimed them with offsets measured on clean-13's own trees (`f466269`, design review CL-3); the
+routed middles came 0.1 to 4.4 ps under the aim, so cluster 2's earliest flop at FF stands 1.1 ps over the floor and
+cluster 1's latest at SS 8.9 ps under the ceiling. Clusters 1 and 2 span 67.0 and 68.7 ps from their earliest flop at
+FF to their latest at SS, so no aim keeps them 10 ps from both ends (pending).
 
 ## Running it
 
@@ -108,6 +112,8 @@ of detailed routing and detailed routing (36.9 GB at its peak), 30 for the ECO s
 34 for the sign-off run at eight jobs and about 11 for the own checks. Run again from the ECO stage (clean-8) it took
 1 h 21 min. The ECO stage runs ahead of the filler cells: it repairs with extracted parasitics, splits a net that
 `repair_design` leaves over its slew limit, and routes the changed nets again; `FLOW_ARGS=PRU_ECO=0` leaves it out.
+The final stage then mends what misses are left by threshold-voltage swaps alone, which change no wire
+(`flow/eco_vt.tcl`; `FLOW_ARGS=PRU_ECO_VT=0` leaves it out).
 `make handoff` writes the hand-off views to `build/handoff/` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 both SDC files and the header link pin order) and reads each one back (`make handoff-check`, `runs/handoff.rst`).
 
@@ -165,26 +171,29 @@ in its commit message.
 
 ## Status
 
-Done: the flow from RTL to the routed GDS, ECO stage included, and `make signoff` from a clean clone to SIGNOFF PASS
-beside the locked targets (run clean-13, `affae18`), with `runs/signoff.csv` recorded and the routed picture. In this
-round (`runs/clean11.rst`, the design review's closure table):
+Done: the flow from RTL to the routed GDS, ECO stage and final threshold-voltage pass included, and `make signoff`
+to SIGNOFF PASS beside the locked targets with every own check passing (run clean-14), with `runs/signoff.csv`
+recorded and the routed picture. In this round (`runs/clean14.rst`, the design review's closure table):
 
-- `core_clk` skew closes: 47.6 ps at SS and 44.8 at FF (clean-8: 90.8 and 64.4). Pads are no SRAM taps any more, and
-  the balance adds each top-tree branch's measured routed change (`e49304c`; CL-14).
-- Cluster 1's capture spread goes from 18.7 to 8.9 ps with a column buffer (`8adb494`; CL-15), and the clock-tree stage
-  stops on a net named like an instance, which had broken two nets' parasitics in clean-11 (`affae18`; CL-16).
-- Kept: the outline fixed as figures (78,121 um2), routing with no violation in the route stage, static drop 1.17%
-  (VDD) and 2.34% (VSS), the count by unit (plan, Size), the reset and crossing tests, the phase table
-  (`runs/phase.rst`, on clean-4's netlist). CI ran in 20.5 minutes on this machine (`affae18`, beside clean-13).
+- The capture window closes at both corners: the clock-tree stage aims the column trees of clusters 1 and 2 with
+  offsets measured on clean-13's own trees (`f466269`; CL-3), and clusters 1 and 2 end at 191.1 and 189.8 ps at SS
+  (clean-13: 213.0 and 210.2).
+- The ECO stage's routed result missed setup by 7.46 ps at SS and hold by 2.13 ps at FF in clean-14; the final stage
+  now mends such misses by threshold-voltage swaps alone, which change no wire (`flow/eco_vt.tcl`, `03118dc`; CL-17):
+  six swaps in clean-14.
+- Kept: `core_clk` skew (46.6 ps at SS, 46.4 at FF; CL-14), the outline fixed as figures (78,121 um2), routing with no
+  violation in the route stage, the count by unit (plan, Size), the reset and crossing tests, the phase table
+  (`runs/phase.rst`, on clean-4's netlist). Clean-13's bad inputs and hand-off views were run and read back after it
+  (`runs/clean13/cases.txt`). CI ran in 19 minutes on this machine (`2cfe82e`, beside the route stage of clean-14).
 
 Open, each with its figure in `signoff/pending`:
 
-- The capture report fails at SS: clusters 1 and 2 end at 213.0 and 210.2 ps against 200 (CL-3). The column trees need
-  offsets of their own, measured on clean-13; not run.
-- The ECO stage's detailed routing met DRT-1231 on one flop's `SE` pin again and ended with 132 markers in the router's
-  count, two of them M2 shorts at new hold buffers' outputs; the sign-off's `routing` and `lvs` pass (CL-10).
-- Clean-13's run of the own checks' bad inputs (`make signoff-cases`) had not ended when the session handed in and is
-  not recorded (each was seen to fail in clean-9).
+- Issue 12's aim of 10 ps from each end of the capture window: cluster 2's earliest flop at FF is 1.1 ps over the
+  120 ps floor, and clusters 1 and 2 span more than the 60 ps that the aim leaves (CL-3).
+- The ECO stage's detailed routing met DRT-1231 on one flop's `SE` pin a fourth time and ended with 148 markers in the
+  router's count, 130 of them spacings to the rails under the clock nets' double-spacing rule and over the LEF's
+  minimum, two M2 shorts at new hold buffers' outputs; the sign-off's `routing` and `lvs` pass (CL-10).
+  `PRU_ECO_FREE_NDR` (`871c8c7`) is not yet run.
 - The synthesized size of 70,945 cells stays well above the estimate of about 50,000 (plan, Size).
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.

@@ -103,9 +103,9 @@ design review). The sign-off ran at eight jobs, where clean-13's ran at four.
   M3 at 0.017), 13 between such nets and signal nets or cells at 0.018, three inside clock gates at 0.007 and two M2
   shorts, the pattern of clean-13. The stage took 1 h 25 min (39.5 GB at its peak).
 - After routing, the stage read setup **-7.46 ps** at SS and hold **-2.13 ps** at FF on its own extraction: the routed
-  result read worse than the repair's estimate (setup -3.17 before the repair). The misses: four clock gates' enables of the cell
-  queue's entry 1 (``u_merge.u_cell_queue.g_entry[1].u_gate.u_icg_leaf20`` to ``23``), behind a chain of six buffers
-  from ``u_merge.u_egress_skid.beat_ready``, and the packet table's ``wd_in[18]`` behind the new hold buffer
+  result read worse than the repair's estimate (setup -3.17 before the repair). The misses: four clock gates' enables of
+  the cell queue's entry 1 (``u_merge.u_cell_queue.g_entry[1].u_gate.u_icg_leaf20`` to ``23``), behind a chain of six
+  buffers from ``u_merge.u_egress_skid.beat_ready``, and the packet table's ``wd_in[18]`` behind the new hold buffer
   ``hold30670``.
 - Final stage and a first sign-off of that database (``make signoff``, stopped once the result below was known, 17
   checks reported): ``slack`` FAIL with the ECO stage's own figures, setup -7.46 ps at SS in ``func`` (4 of 42,260
@@ -149,7 +149,10 @@ Own checks on the same database, netlist and SPEF, from ``make signoff`` after t
 
 The same clock and capture reports, run by hand on the final database while the sign-off was still running
 (``make clock-report capture-report PHYS_OUT=build/checks_early``), gave the same lines. The bad inputs
-(``make signoff-cases``, ``runs/clean14/cases.txt``): TODO
+(``make signoff-cases``, which ``make signoff`` ran after the own checks, ``runs/clean14/cases.txt``): the
+broken scan chain, the reset-X case, the clock report with one SRAM clock pin disconnected, the capture report with a
+narrowed window (setup -148.0 to -163.0 ps at SS) and the layout check's bad database each failed with the miss lines
+they must show, and ``make signoff`` ended without an error.
 
 ``make handoff`` in the same clone wrote clean-14's hand-off views and read them back: LEF, Liberty and GDS PASS, and
 the cut LEF failed as it must (``runs/handoff.rst``). ``make route-image`` drew ``runs/route/final.png``.

@@ -22,8 +22,9 @@ changed, and ran from the clock-tree stage at `f466269` (capture offsets measure
 stage and sign-off ran again at `1d72eec` with the threshold-voltage pass that mends the ECO stage's last misses. The
 own checks on its database: capture report and clock report pass at SS and FF (`core_clk` skew 46.6 ps at SS and
 46.4 at FF; capture 178.3 to 191.1 ps at SS and 121.1 to 136.9 at FF), and scan shift, reset, layout and floorplan
-checks pass (`runs/clean14/own_checks.txt`). Rows that name clean-14 come from it; rows that name clean-8 (same RTL
-`0306ff4`) were not read again; bench figures come from `make verify` and the same checks inside the sign-off runs.
+checks pass (`runs/clean14/own_checks.txt`); each own check fails on its bad input (`runs/clean14/cases.txt`). Rows
+that name clean-14 come from it; rows that name clean-8 (same RTL `0306ff4`) were not read again; bench figures come
+from `make verify` and the same checks inside the sign-off runs.
 Two aims of the closure issue stay open in `signoff/pending`: 10 ps from each end of the capture window (cluster 2's
 earliest flop at FF is 1.1 ps over the floor) and a clean router count after the ECO stage's detailed routing.
 
@@ -191,8 +192,9 @@ Open, each with its figure in `signoff/pending`:
 - Issue 12's aim of 10 ps from each end of the capture window: cluster 2's earliest flop at FF is 1.1 ps over the
   120 ps floor, and clusters 1 and 2 span more than the 60 ps that the aim leaves (CL-3).
 - The ECO stage's detailed routing met DRT-1231 on one flop's `SE` pin a fourth time and ended with 148 markers in the
-  router's count, 130 of them spacings to the rails under the clock nets' double-spacing rule and over the LEF's
-  minimum, two M2 shorts at new hold buffers' outputs; the sign-off's `routing` and `lvs` pass (CL-10).
+  router's count, 130 of them spacings to the rails under the clock nets' double-spacing rule (129 at or over the
+  LEF's minimum, one M3 marker 0.017 um across), two M2 shorts at new hold buffers' outputs; the sign-off's `routing`,
+  `drc` and `lvs` pass (CL-10).
   `PRU_ECO_FREE_NDR` (`871c8c7`) is not yet run.
 - The synthesized size of 70,945 cells stays well above the estimate of about 50,000 (plan, Size).
 

@@ -185,7 +185,7 @@ recorded and the routed picture. In this round (`runs/clean14.rst`, the design r
 - Kept: `core_clk` skew (46.6 ps at SS, 46.4 at FF; CL-14), the outline fixed as figures (78,121 um2), routing with no
   violation in the route stage, the count by unit (plan, Size), the reset and crossing tests, the phase table
   (`runs/phase.rst`, on clean-4's netlist). Clean-13's bad inputs and hand-off views were run and read back after it
-  (`runs/clean13/cases.txt`). CI ran in 21 minutes on this machine (`a95ea51`, beside clean-14's own checks).
+  (`runs/clean13/cases.txt`). CI ran in 21 minutes on this machine (`a95ea51`, after clean-14's sign-off).
 
 Open, each with its figure in `signoff/pending`:
 

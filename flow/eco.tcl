@@ -1,18 +1,9 @@
 # ECO stage on the routed database, ahead of the filler cells
 # (PRE_FILLCELL_TCL, so that it can be run again without detailed routing).
-# Timing is read with extracted parasitics at each corner. Where setup or
-# hold misses remain, they are repaired, the new and changed cells are
-# legalised, the wires of every net whose pins were touched are removed, and
-# detailed routing routes those nets again with the rest left in place.
-#
-# Extraction runs in a session of its own on a copy of the database: it
-# rewrites every wire of the database it reads in path order and drops the
-# router's patch rectangles (clean-2's net _001679_ went from 57 wire codes
-# with 2 patches to 29 with none). Run in this session (run eco-2), it left
-# every untouched net with violations, so that detailed routing counted
-# 1,411,306 at 40% of its first pass, and once every wire was routed again
-# the patches were missing from the result (27,218 V1.M2.EN.2 markers on the
-# deck, 22 M2 shapes lost in the GDS).
+# Threshold-voltage swaps, which change no wire, come first. Only what they
+# leave under PRU_ECO_ROUTE_FLOOR goes to a repair with buffers and sizing,
+# whose new and changed cells are legalised and whose nets alone are routed
+# again.
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -32,34 +23,7 @@ foreach register [all_registers -edge_triggered] {
 }
 set_false_path -setup -to $scan_inputs
 
-# Extraction with the platform's rules, in a child session on the database
-# file given. ASAP7 has one set of rules, so both corners read the same
-# parasitics, each by its own read_spef.
-proc pru_eco_extract {odb spef} {
-  set script [file rootname $spef]_extract.tcl
-  set out [open $script w]
-  puts $out "# Written by flow/eco.tcl: extraction of $odb in a session of its own"
-  puts $out "read_liberty [lindex $::env(WC_NLDM_LIB_FILES) 0]"
-  puts $out "read_db $odb"
-  puts $out "source $::env(PRU_ROOT)/flow/layer_rc.tcl"
-  puts $out "define_process_corner -ext_model_index 0 X"
-  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $out "write_spef $spef"
-  close $out
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  exec $openroad -exit -no_init -threads [ord::thread_count] $script > [file rootname $spef]_extract.log 2>@1
-  if {![file exists $spef]} {
-    error "ECO: extraction of $odb wrote no $spef"
-  }
-  # Placement estimates first, so that the nets that repair changes are
-  # estimated from placement, not from the global routes kept in the database
-  # (which no longer match the routed wires: RSZ-0074); then the extracted
-  # parasitics over them
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
+source $::env(PRU_ROOT)/flow/vt_swap.tcl
 
 proc pru_eco_slack {corner min_max} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
@@ -71,27 +35,6 @@ proc pru_eco_report {label} {
       worst hold slack [format %.2f [pru_eco_slack $corner min]]"
   }
   report_tns
-}
-
-# The footprint of a master: its size and the shapes of its pins. A swap
-# between threshold flavours keeps it, so the wires on the cell's pins stay
-# valid; in a dry run on clean-4's database a signature by master name sent
-# seven clock nets of swapped flops back to the router.
-proc pru_eco_footprint {master} {
-  if {![info exists ::pru_eco_footprints($master)]} {
-    set m [[ord::get_db] findMaster $master]
-    set shapes [list [$m getWidth] [$m getHeight]]
-    foreach mterm [$m getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
-      }
-    }
-    set ::pru_eco_footprints($master) $shapes
-  }
-  return $::pru_eco_footprints($master)
 }
 
 # A signature of each instance: footprint, place, orientation and the nets on
@@ -128,13 +71,10 @@ proc pru_eco_slew_violators {} {
   return [lsort -unique $pins]
 }
 
-# repair_design can find a violation and leave the net as it is: in the
-# dry runs on clean-7's database it reported the test enable of 58
-# clock-gate clones in the cell queue (a BUFx24) and inserted nothing, and
-# the sign-off's electrical check then failed five of its pins 0.8 to 2.2 ps
-# over 320 ps at FF. Each net that still drives a pin over its limit gets a
-# BUFx12f over the half of its loads farthest from the driver, placed at
-# their centre; the ECO's routing then routes both nets.
+# repair_design can report a slew violation and leave the net as it is (a
+# BUFx24 driving 58 clock-gate test enables). Each net that still drives a
+# pin over its limit gets a BUFx12f over the half of its loads farthest from
+# the driver, placed at their centre.
 proc pru_eco_split_slew {} {
   set block [ord::get_db_block]
   set buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -204,33 +144,31 @@ file delete -force $spef
 pru_eco_extract $::env(RESULTS_DIR)/5_2_route.odb $spef
 pru_eco_report "before"
 
+# Threshold-voltage swaps
 set setup_margin $::env(PRU_ECO_SETUP_MARGIN)
 set hold_margin $::env(PRU_ECO_HOLD_MARGIN)
-set need_setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
-set need_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
+pru_eco_vt_pass $setup_margin $hold_margin
+
+# Routed repair for what the swaps leave
+set floor $::env(PRU_ECO_ROUTE_FLOOR)
+set need_setup [expr {$::pru_eco_vt_setup < $floor}]
+set need_hold [expr {$::pru_eco_vt_hold < $floor}]
 set need_slew [expr {[llength [pru_eco_slew_violators]] > 0}]
-puts "ECO repair needed: setup $need_setup hold $need_hold slew $need_slew"
+puts "ECO routed repair needed: setup $need_setup hold $need_hold slew $need_slew"
 
 if {$need_setup || $need_hold || $need_slew} {
   set before [pru_eco_signatures]
   global_route -start_incremental
-  # Buffers are neither removed nor inserted on setup paths: rebuffering
-  # builds its trees from the global routes kept in the database, which no
-  # longer match the routed wires (RSZ-0074). Threshold swaps, sizing and pin
-  # swaps serve setup; hold buffers go in as usual.
-  # Slew and capacitance first: after routing, long scan connections break
-  # Liberty's transition limit at SS. PRU_ECO_SLEW = 0 leaves this out, which
-  # keeps the rerouting small (route-2: 2,346 nets against 17,797).
+  # No rebuffering on setup paths: it builds its trees from the global
+  # routes kept in the database, which no longer match the routed wires
+  # (RSZ-0074). PRU_ECO_SLEW = 0 leaves the slew repair out.
   if {![info exists ::env(PRU_ECO_SLEW)] || $::env(PRU_ECO_SLEW)} {
     repair_design -verbose
   }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -max_iterations 5000 -skip_buffer_removal -sequence "vt_swap,sizeup,swap" -verbose
-  # Hold buffers load the nets they hang on. In clean-7 they left five clock
-  # gates' test-enable pins in the cell queue 0.8 to 2.2 ps over the 320 ps
-  # limit at FF (a BUFx24 over 58 clones), which the sign-off's electrical
-  # check failed; the slew is read again after the hold repair, and any pin
-  # over its limit gets repair_design and hold repair once more.
+  # Hold buffers load the nets they hang on, so slew is read again and any
+  # pin over its limit gets a second slew and hold repair.
   set late_slew [pru_eco_slew_violators]
   puts "ECO: [llength $late_slew] pins over their slew limit after the timing repair"
   if {[llength $late_slew] && (![info exists ::env(PRU_ECO_SLEW)] || $::env(PRU_ECO_SLEW))} {
@@ -240,13 +178,8 @@ if {$need_setup || $need_hold || $need_slew} {
     puts "ECO: [llength [pru_eco_slew_violators]] pins over their slew limit after the repair"
   }
 
-  # Only new and resized cells are legalised; every other cell is locked in
-  # place meanwhile. In eco-4 legalisation moved cells up to 19 um, among
-  # them forwarded-clock gates and clock buffers: their clock nets, which
-  # carry the tree's double-spacing rule, were routed again, and detailed
-  # routing stalled at 141 M1 and M2 spacing markers, every one of them
-  # between such a clock net and a supply rail, with hold at -8.1 ps at FF
-  # against +5.1 in the repair's estimate.
+  # Legalise new and resized cells only. Moved clock gates and clock
+  # buffers would send double-spaced clock nets back to the router.
   set repaired [pru_eco_signatures]
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -266,9 +199,8 @@ if {$need_setup || $need_hold || $need_slew} {
 
   # A new, removed, moved or resized cell sends every net on its pins back
   # to the router; a cell left in place sends only the nets that changed on
-  # its pins, old and new (a hold buffer on a flop's SI pin leaves its clock
-  # net routed: in a dry run on clean-4's database the whole cell's nets sent
-  # seven clock nets, an SRAM's among them, back to the router)
+  # its pins, so that a hold buffer on an SI pin leaves the flop's clock net
+  # routed
   set dirty [dict create]
   set moved 0
   foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
@@ -319,20 +251,16 @@ if {$need_setup || $need_hold || $need_slew} {
   global_connect
 
   # Detailed routing can stop with DRT-1231 on a pin of a net that the ECO
-  # did not touch, whose access the moved cells took away (eco-3: an SI pin
-  # beside new hold buffers). The router names the pin only in the log, so
-  # the stage's log is read for it; the net's wires go and routing starts
-  # again, at most four times.
+  # did not touch. The router names the pin only in the log, so the log is
+  # read, the wires of that cell's nets go and routing starts again, at most
+  # four times.
   set log [lindex [lsort [glob -nocomplain $::env(LOG_DIR)/5_3_fillcell*.log]] end]
 
-  # With PRU_ECO_FREE_NDR = 1, routed nets that the stage does not route
-  # again lose the tree's double-spacing rule while the router runs, and get
-  # it back after. In clean-13 the router, reading the route stage's clean
-  # wires again, counted 130 spacing markers on such nets in its first pass
-  # over the die (113 to a rail at 0.018 to 0.027 um: at or over the LEF's
-  # minimum of 0.018, under the rule's 0.036), spent its passes on them and
-  # ended with them. The rule's width is the layer's own, so the wires keep
-  # their shapes. Not yet run in a routed ECO: off by default.
+  # With PRU_ECO_FREE_NDR = 1, routed nets that are not routed again lose
+  # the tree's double-spacing rule while the router runs and get it back
+  # after. Reading the route stage's wires again, the router counts rail
+  # spacings under the rule's 0.036 um (over the LEF's 0.018) as markers.
+  # The rule's width is the layer's own, so the wires keep their shapes.
   set ruled {}
   if {[info exists ::env(PRU_ECO_FREE_NDR)] && $::env(PRU_ECO_FREE_NDR)} {
     foreach net [$block getNets] {

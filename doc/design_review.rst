@@ -211,7 +211,7 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - Offsets fed back, now the mean of clean-2's, clean-3's and clean-6's measures (CL-7, ``472e679``). Clean-6 had
        clusters 0 and 2 inside; clean-7 and clean-8 have all four inside at both corners, the nearest ends 0.5 ps (cluster
        3 at SS) and 0.8 ps (cluster 2 at FF) from the window's. A cluster's routed figure moves 10 to 20 ps against the
-       estimate from run to run, so the 10 ps that issue 12 aims to keep from each end is not held; cluster 1's spread
+       estimate from run to run, so the flow's aim of 10 ps from each end is not held; cluster 1's spread
        is CL-15.
      - own capture report on clean-7 and clean-8 (pass); clean-13 fails at SS, clusters 1 and 2 at 213.0 and 210.2 ps
        over the 200 ps ceiling, since the column buffer of CL-15 came with clean-8's far-buffer offsets; clean-14,
@@ -333,8 +333,8 @@ and the M7 stripes through it. The findings and what was done about them follow.
        measured routed change, ``PRU_CORE_ROUTED_OFFSET`` (``e49304c``).
      - own clock report on clean-13: skew 47.6 ps at SS (256.2 to 303.8 ps) and 44.8 ps at FF, PASS
    * - CL-15
-     - Cluster 1's capture flops spread 18.7 ps at SS in clean-7 (18.9 in clean-6) against the 15 ps that issue 12 aims
-       at (the requirement's 25 ps is met). Its six capture leaves stand in a column 38 um tall fed from the trunk's
+     - Cluster 1's capture flops spread 18.7 ps at SS in clean-7 (18.9 in clean-6) against the plan's 15 ps (the
+       requirement's 25 ps is met). Its six capture leaves stand in a column 38 um tall fed from the trunk's
        far buffer 30 um south of it, so they arrive in order of height; cluster 0's column is 21 um tall (4.4 ps).
      - minor
      - Where the leaves' column is over 25 um tall (clusters 1 and 2), they hang on a ``BUFx16f`` at their centroid

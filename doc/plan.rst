@@ -434,8 +434,8 @@ Every capture flop of a cluster must see an insertion of 120 to 200 ps at both S
 25 ps of each other. Cell delay at SS is 1.7 to 1.9 times that at FF, while wire delay is the same at both corners. With
 W the wire part, C the cell part at FF and s the spread over the cluster's flops at SS, the earliest flop at FF and the
 latest at SS give W + C >= 120 and W + 1.9 C + s <= 200, so 0.9 C <= 80 - s. A tree of cells alone (W = 0) would need
-C >= 120 ps at FF, which is 204 to 228 ps at SS. We plan s = 15 ps and keep 10 ps from each end of the window, so
-C = (80 - 15 - 20) / 0.9 = 50 ps and W = 130 - 50 = 80 ps.
+C >= 120 ps at FF, which is 204 to 228 ps at SS. We plan s = 15 ps, and the flow aims to keep 10 ps from each end of
+the window, so C = (80 - 15 - 20) / 0.9 = 50 ps and W = 130 - 50 = 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +475,23 @@ about 100 ps at SS, so the gates' leaf driver hangs on the start of the segment:
 flops' insertion, the half-cycle path from the capture flops into the FIFO sees little skew, and the capture flops lie
 near their clock's mean sink arrival (4 to 13 ps from it at SS in trial rx-1, against 83 to 116 ps with the gates on
 the trunk's end in clean-1's clock-tree stage).
+
+How far a tree can stand from both ends follows from how its insertion scales between the corners. Take r as the tree's
+latest capture arrival at FF over its latest at SS, and s_FF as its capture flops' spread at FF. A tree whose latest
+flop at SS stands m under 200 ps has its earliest flop at FF at r (200 - m) - s_FF, which must stand m over 120 ps. The
+most that a tree can hold at both ends is therefore::
+
+    m = (200 r - 120 - s_FF) / (1 + r)
+
+Taken over the earliest flops instead, with s_SS the spread at SS, the same bound reads
+m = (200 r - 120 - r s_SS) / (1 + r). The planned split above (138 ps at FF against 190 ps at SS, r = 0.73, s_FF = 8 ps)
+gives m = 10.0 ps, which is the flow's aim. The routed trees scale further apart. In run clean-14 the latest capture
+flop at FF over the latest at SS came to 0.68 for clusters 1 and 2, whose capture leaves hang on the column buffer, and
+to 0.73 and 0.74 for clusters 3 and 0 (own capture report at both corners). With r = 0.68 a tree with no spread holds at
+most (200 x 0.68 - 120) / 1.68 = 9.5 ps from each end, and the FF spreads of clusters 1 and 2 (6.3 and 8.5 ps) bring
+their bounds down to 6.0 and 4.8 ps. No offset can keep those two clusters 10 ps from both ends, while clusters 0 and 3
+could hold 12 to 13 ps. The margin that each cluster holds in the release run is given in the README's list of known
+weaknesses.
 
 core_clk
 ~~~~~~~~

@@ -1,12 +1,8 @@
 # core_clk distribution, built by script ahead of the tree builder
 
-# The builder's tree took twelve buffer levels and about 250 ps at SS before
-# the first clock gate, and balanced the gated branches coarsely. This tree
-# has fixed levels: leaf drivers (a buffer, or a clone of the clock gate for
-# gated flops) over compact groups of flops, region drivers over groups of
-# leaves and the SRAM clock pins, a top tree from the pin to the regions with
-# repeaters on its long wires, and delay pads ahead of the early regions.
-# The builder then runs only on the other clocks' nets.
+# The tree has fixed levels, because the builder's own tree put about 250 ps
+# of buffers ahead of the first clock gate at SS and balanced the gated
+# branches coarsely. The builder runs only on the other clocks' nets.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::pru_block $block
@@ -315,17 +311,11 @@ $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$block getCo
 [$root findITerm A] connect $root_net
 pru_embed $root
 
-# Routing's change against this stage's estimate is not alike over the die:
-# the region drivers' inputs routed 28 to 29 ps earlier than estimated under
-# the west branch of the top tree and 5 to 7 ps later under the north-east
-# one (clean-6 and clean-8, the same in both to 5 ps; the spread inside a
-# branch is 3 to 5 ps), as the router gives the long trunk wires other
-# layers than the M5 estimate. Clean-8's routed skew at SS was set by the
-# west regions, the earliest flops there 246.9 ps against 282.2 at global
-# route. Each branch below the root (in the order the split makes them:
-# west, centre-west, south-east, north-east) takes its measured change from
-# PRU_CORE_ROUTED_OFFSET, and every arrival that the balance and the leaf
-# sizing below compare is read with its branch's change added.
+# Routed change per branch
+# Routing moves the arrivals by a different amount under each branch of the
+# top tree, because the router puts the long trunk wires on other layers than
+# the M5 estimate. Every arrival that the balance and the leaf sizing below
+# compare is read with its branch's change from PRU_CORE_ROUTED_OFFSET added.
 set ::pru_core_offsets $::env(PRU_CORE_ROUTED_OFFSET)
 if {[llength $::pru_core_offsets] != [llength $::pru_branches]} {
   utl::error FLW 945 "PRU_CORE_ROUTED_OFFSET has [llength $::pru_core_offsets] values for [llength $::pru_branches] branches"
@@ -420,13 +410,10 @@ foreach inst [$block getInsts] {
 }
 puts "cts_core: $repeaters repeaters on the top tree"
 
-# A legal tree to measure, with clock wires at M5's resistance: the tree
-# routes mostly on M4 and M5 (clean-4: region and lower trunk nets almost
-# wholly, the top trunk's 170 um half on M6). With global routes, the tree
-# sized at M5's came out 64.5 ps wide at SS and 41.5 at FF (trial V14),
-# against 71.7 and 56.2 ps sized at M6's (trial V13, same placement). The
-# clones' enables fan out over their gate's whole branch (up to 90 clones
-# over 200 um), so their nets are buffered here.
+# Legal tree to measure
+# Clock wires are estimated at M5's resistance, because the tree routes mostly
+# on M4 and M5. The clones' enables are buffered here, because each fans out
+# over its gate's whole branch (up to 90 clones over 200 um).
 set_wire_rc -clock -layer M5
 set_propagated_clock [get_clocks core_clk]
 detailed_placement
@@ -558,14 +545,10 @@ for {set round 0} {$round < 3} {incr round} {
 puts "cts_core: $pads pads"
 
 # SRAM leaves then move to the tree net within 40 um whose driver's arrival,
-# with the wire to the leaf, comes nearest PRU_SRAM_LEAD ps ahead of the flops' median
-# less the leaf's own delay. On their region's net a late region took them
-# past the flops (trial V11: SRAM pins 252 to 329 ps at SS with global
-# routes against a flop median of 298).
-# A pad's net is no tap: a pad is a BUFx4 balanced for its region alone, and
-# in clean-8 two SRAM leaves 31 and 33 um away on one of region 1685's four
-# pads took that pad from 22 to 42 ps at SS, which made the region's gated
-# flops the latest on the die (to 342.2 ps, 13.5 ps over any other region).
+# with the wire to the leaf, comes nearest PRU_SRAM_LEAD ps ahead of the
+# flops' median less the leaf's own delay, because a late region would take
+# them past the flops. Pad nets are no taps, because a pad is a BUFx4 balanced
+# for its region alone and an SRAM leaf on it makes that region late.
 # Arrivals are compared with their branch's routed change.
 set taps {}
 foreach inst [$block getInsts] {

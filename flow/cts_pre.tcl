@@ -17,10 +17,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts_pre: [llength $::pru_sram_clocks] SRAM clock pins set aside"
 
-# Clock gates of core_clk at a stronger drive: the RTL's ICGx1 drives the root
-# buffer of its gated branch and took up to 110 ps at SS there (trial U2);
-# ICGx3 in SLVT takes about 20. The FIFO entries' gates of the forwarded
-# clocks keep theirs, since flow/cts_rx.tcl calibrates those trunks.
+# Clock gates of core_clk at a stronger drive, because the RTL's ICGx1 takes
+# up to 110 ps at SS into its gated branch and ICGx3 in SLVT about 20. The
+# FIFO entries' gates of the forwarded clocks keep theirs, because
+# flow/cts_rx.tcl calibrates those trunks.
 set db [ord::get_db]
 set strong [$db findMaster ICGx3_ASAP7_75t_SL]
 set swapped 0

@@ -1,15 +1,9 @@
 # Forwarded-clock trees: the builder's buffers make way for a scripted trunk
 
-# Cell delay at SS is nearly twice that at FF while wire delay is the same at
-# both, so the 120 to 200 ps window holds at both corners only with part of
-# the insertion in wire (plan, forwarded-clock trees). Each cluster gets a
-# buffer at its pin, a second one a segment away, and leaf buffers
-# back beside the flops. The trees below the FIFO entries' clock gates stay
-# as the builder made them and add about 100 ps at SS, so the gates' leaf
-# hangs on the segment's start and the flops' leaves on its end: on the
-# trunk's end (route-2) the capture flops were 63 to 92 ps early against
-# the cluster's mean sink arrival, at the segment's start 4 to 13 ps
-# (trial rx-1 on clean-1's placement, SS).
+# Part of each tree's insertion is put in wire, because cell delay at SS is
+# nearly twice that at FF while wire delay is the same at both. The clock
+# gates' leaf hangs on the segment's start and the flops' leaves on its end,
+# because the builder's trees below the gates add about 100 ps at SS.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -40,11 +34,8 @@ foreach n {0 1 2 3} {
   set port_net [$port getNet]
 
   # Sinks of the builder's tree, down to the clock gates
-  # The builder's dummy loads (clkload*, an inverter with its output open)
-  # balanced the builder's own tree, which goes here, and are removed with it:
-  # kept as sinks, they landed on the new leaves, and in clean-6 a leaf of
-  # three synchronizer flops carried four of them (three CKINVDCx20) and drove
-  # 61.1 ps of slew at TT against 60.
+  # The builder's dummy loads (clkload*) go with its tree, because kept as
+  # sinks they land on the new leaves and overload them.
   set buffers {}
   set dummies {}
   set sinks {}
@@ -103,13 +94,10 @@ foreach n {0 1 2 3} {
   set middle [odb::dbNet_create $block "rx_trunk${n}_segment"]
   $middle setSigType CLOCK
   # Capture leaves in a column taller than PRU_RX_COLUMN um hang on a buffer
-  # of their own at their centroid. Fed straight from the segment's end,
-  # cluster 1's leaves stood in a 38 um column north of the far buffer and
-  # its capture flops routed 18.7 ps apart at SS in clean-8 (each leaf within
-  # 3.5 ps, the leaves 15 ps apart along the column); cluster 0's 21 um column
-  # gave 4.4 ps. The buffer widens the window between the latest arrival at
-  # SS and the earliest at FF by about 7 ps in the estimate (trial W2), so a
-  # short column keeps the leaves on the far buffer.
+  # of their own at their centroid, because fed along a tall column they
+  # arrive far apart. A short column stays on the far buffer, because the
+  # extra buffer widens the span from the earliest arrival at FF to the latest
+  # at SS by about 7 ps.
   set capture_leaves {}
   set leaf 0
   set leaf_ys {}
@@ -119,10 +107,9 @@ foreach n {0 1 2 3} {
       continue
     }
     # The capture flops stand in a column beside the pins and are cut by
-    # height. The other flops spread over the band (the reset synchronizer
-    # at its west edge), and cut by height alone a leaf drove flops 40 um
-    # away at 163 ps of slew at TT (run clean-3), so each height band is
-    # halved again into leaves no wider or taller than 20 um.
+    # height. The other flops spread over the band (the reset synchronizer at
+    # its west edge), so each height band is halved again into leaves no wider
+    # or taller than 20 um to keep the leaf slew down.
     set group [lsort -integer -index 0 $group]
     set cuts {}
     set count [expr {max(1, round(double([llength $group]) / $leaf_size))}]
@@ -236,12 +223,11 @@ foreach n {0 1 2 3} {
     $n [llength $buffers] [llength $dummies] [llength $capture] [llength $other] [llength $gates] $leaf]
 }
 
-# Segment length per cluster, so that the capture flops sit in the middle of
-# the window, legalized each round: nominal insertion (derates taken out) of 160 ps midway between
-# the latest at SS and the earliest at FF. A few rounds of placement
-# estimates settle it; the clock report judges the routed result. Routing
-# took each cluster's middle below the estimate by the offset that
-# PRU_RX_ROUTED_OFFSET gives, so the estimate aims that much higher.
+# Segment length per cluster
+# The capture flops' middle (nominal insertion with derates taken out, midway
+# between the latest at SS and the earliest at FF) is aimed at 160 ps plus
+# the cluster's PRU_RX_ROUTED_OFFSET, because routing moves it down by about
+# that much. The clock report judges the routed result.
 proc pru_capture_window {pins} {
   set late 0
   set early 1e9
@@ -257,10 +243,9 @@ set best [dict create]
 foreach trunk $::pru_trunks {
   dict set lengths [lindex $trunk 0] [expr {double($::env(PRU_TRUNK_SEGMENT))}]
 }
-# The estimate moves by up to 14 ps for 5 um of segment once the leaves are
-# legalised again (clean-3: cluster 1 at 93, 98 and 93 um read 153.5, 167.2
-# and 153.5 ps against 160), so the rounds do not settle on their own: each
-# cluster keeps the length whose round came nearest its target.
+# Each cluster keeps the length whose round came nearest its target, because
+# legalising the leaves again moves the estimate by up to 14 ps for 5 um of
+# segment and the rounds do not settle on their own.
 for {set round 0} {$round < 7} {incr round} {
   set last [expr {$round == 6}]
   foreach trunk $::pru_trunks {

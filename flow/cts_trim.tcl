@@ -3,11 +3,10 @@
 # A clone of a clock gate over two flops is 15 ps faster than one over
 # twenty, and gates and buffers differ. Each round moves every leaf driver
 # whose flops' mean arrival at SS lies over 5 ps from the median one size
-# toward it; one that is early at the smallest size gets a pad. The leaf
-# driver of an SRAM clock pin aims PRU_SRAM_LEAD ps ahead of the median. Run again with
-# the global routes ahead of detailed routing (trial V8), two rounds left
-# the range as it was (266 to 334 ps at SS) and the repair after them stopped
-# with EST-0104, so the clock-tree stage alone runs it.
+# toward it, and one that is early at the smallest size gets a pad. The leaf
+# driver of an SRAM clock pin aims PRU_SRAM_LEAD ps ahead of the median.
+# Only the clock-tree stage runs it, because with global routes it leaves the
+# range as it was and the repair after it stops with EST-0104.
 proc pru_pin_arrival {inst pin} {
   set name [$inst getName]
   set found [get_pins -quiet "$name/$pin"]

@@ -18,11 +18,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 
-# The outline is fixed as figures: the 2:1 core that 52% starting utilization
-# gave the frozen netlist (run clean-2: 39,330 um2 of cells and macros), in
-# whole rows and sites, so that cloned clock gates, buffers or a synthesis
-# setting cannot move it. The die is the core plus the margin on each side:
-# 393.120 x 198.720 um, 78,121 um2 (the specification's goal: 78,000 to 78,250).
+# The outline is fixed in whole rows and sites, so that cloned clock gates,
+# buffers or a synthesis setting cannot move it. It is the 2:1 core that 52%
+# starting utilization gives the frozen netlist, plus the margin on each side
+# (393.120 x 198.720 um, 78,121 um2 against the specification's 78,000 to
+# 78,250).
 set site_width 0.054
 set row_height 0.270
 set rows 720

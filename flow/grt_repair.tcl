@@ -1,7 +1,7 @@
-# Timing repair with global-route parasitics, ahead of detailed routing.
-# To clear the channel mouths, the global router sends some long nets far
-# round the centre macros (one 93 um connection took about 550 um and lost
-# 500 ps at SS), which the placement estimate cannot foresee.
+# Timing repair with global-route parasitics, ahead of detailed routing
+
+# The global router sends some long nets far round the centre macros to clear
+# the channel mouths, which the placement estimate cannot foresee.
 
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -11,8 +11,7 @@ set_placement_padding -global \
 
 # Scan inputs only shift, at the shift mode's 5 ns, so their setup at the
 # core_clk period is left out here. Hold repair then meets no setup bound on
-# them; the last pass at the clock-tree stage stalled on scan inputs for
-# lack of it.
+# them, which would otherwise stall it.
 set scan_inputs {}
 foreach register [all_registers -edge_triggered] {
   set pin [get_pins -quiet -of_objects $register -filter "name == SI"]
@@ -27,12 +26,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Route-2 lost 78 ps of setup at SS and 17 ps of hold at FF between these
-# parasitics and the routed ones, and had 4,927 pins over Liberty's 320 ps
-# slew at SS: scan flops' QN outputs driving functional loads and the next
-# scan input over long wires (worst 572 ps), the worst setup path among
-# them. So slew and capacitance are repaired here with the global routes,
-# with a margin, and setup and hold with margins that cover that loss.
+# Slew and capacitance are repaired here with the global routes, and setup
+# and hold with margins, because timing drops between these parasitics and
+# the routed ones and long scan wires break the slew limit.
 set ::env(SLEW_MARGIN) $::env(PRU_GRT_SLEW_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) $::env(PRU_GRT_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(PRU_GRT_HOLD_MARGIN)
@@ -43,11 +39,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper -setup -max_iterations 5000
-# Hold in three passes. In clean-1 the first three passes (1,340 iterations)
-# took the shortfall against the margin from 5,514 to 99 ps; the fourth
-# added 3,851 buffers for 4 ps more and a fifth had begun, well past
-# -max_iterations, when the run was stopped. One endpoint at -9.5 ps did not
-# move in any pass.
+# Hold in three passes, because later passes add thousands of buffers for a
+# few ps
 repair_timing_helper -hold -max_passes 3
 detailed_placement
 
@@ -57,11 +50,8 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 global_connect
 
-# Until the incremental route ends, the nets that the repair touched carry
-# estimates, not routes. In trial scan-2b setup read +27.0 ps after detailed
-# placement and -82.0 ps once the touched nets were routed (a net of an
-# ingress input's hold chain went from 1.0 to 5.1 fF), so the repair runs a
-# second round on the routed nets.
+# Second round on the routed nets, because until the incremental route ends
+# the nets that the repair touched carry estimates, not routes
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -1,8 +1,7 @@
 # No net may share its name with an instance. A parasitics file names a
 # net's inner nodes NET:N and an instance's pins INST:PIN, so a reader that
-# finds an instance of that name looks for a pin N on it and drops the node:
-# in clean-11 the nets rx_trunk1_column and rx_trunk2_column, named like
-# their drivers, lost 574 nodes in the ECO stage's reading (STA-1652).
+# finds an instance of that name looks for a pin N on it and drops the node
+# (STA-1652).
 proc pru_check_net_names {} {
   set block [ord::get_db_block]
   set clashes {}

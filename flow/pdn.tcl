@@ -26,10 +26,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 \
 
 # Row ends beside the macros. A macro's halo cuts the rows off, and the
 # nearest pair can be most of a channel away, or inside a reserved stripe,
-# where it feeds the rails only. In clean-2 a 57 uW clock buffer at such an
-# end, 8.8 um of rail from its pair, set the drop of both nets. So an end of
-# 40 rows or more with no fed pair within 2.5 um gets a pair of its own, moved
-# out beside the stripe if the end lies in one.
+# where it feeds the rails only. An end of 40 rows or more with no fed pair
+# within 2.5 um gets a pair of its own, moved out beside the stripe if the end
+# lies in one, because a clock buffer on a long unfed rail sets the drop.
 set period [expr {($core_x1 - $core_x0) / $::pru_reserved_stripes}]
 set stripes {}
 for {set k 0} {$k < $::pru_reserved_stripes} {incr k} {
@@ -93,11 +92,9 @@ foreach pair $pairs {
 }
 puts "pdn: [llength $pairs] M5 pairs at row ends, at [lmap x [lsort -real $pairs] {format %.1f $x}] um"
 
-# M8 every 40 rows. The M5 to M8 stacks leave M6 pads as tall as the M8
-# strap is wide, and the deck's M6.W.2 allows M6 at most 0.64 um tall. At
-# 1.6 um each of route-2's 2,622 stacks had a 1.536 um pad (272 M6.W.2
-# markers on the 160 windows the deck ran on). At 0.6 um the strap centres
-# stay where they were.
+# M8 every 40 rows. The straps are 0.6 um wide, because the M5 to M8 stacks
+# leave M6 pads as tall as the strap is wide and the deck's M6.W.2 allows M6
+# at most 0.64 um tall.
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 4.8 -pitch 10.8 -offset 3.2
 
 # Via stacks. The default cut arrays between M6 and M7 and between M8 and M9

@@ -70,8 +70,8 @@ buffers for 4 ps more, and a fifth had passed iteration 5,580, beyond the 5,000 
 run was stopped as not converging. One endpoint, ``u_merge.u_cell_queue.g_entry[4].entry_data[461]`` (scan input), stayed
 at -9.5 ps through every pass. The flow now repairs setup, then hold in at most three passes (``e10d6cd``).
 
-Clean-1 did not reach detailed routing, so no sign-off verdict came from it; issue 3's one ``make signoff`` from a
-clean checkout is still to be run.
+Clean-1 did not reach detailed routing, so no sign-off verdict came from it, and ``make signoff`` from a clean
+checkout is still to be run.
 
 Trial rx-1: clock gates of the FIFO entries on the trunk's start
 -----------------------------------------------------------------
@@ -179,7 +179,7 @@ capturing flops sit away from ``core_clk``'s mean arrival, which is the clocks l
 Next
 ----
 
-- Run ``make signoff`` from a clean clone of the current commit to its verdict (issue 3); the repair ahead of detailed
+- Run ``make signoff`` from a clean clone of the current commit to its verdict; the repair ahead of detailed
   routing leaves about -10 ps of setup on global-route parasitics for the ECO stage or a third round.
 - Bring the ingress port registers' clock arrival toward ``core_clk``'s mean and shorten the SRAM tap nets of
   ``flow/cts_sram.tcl``.

@@ -142,7 +142,7 @@ Own checks on the same database, netlist and SPEF, from ``make signoff`` after t
   both corners (clean-13: 47.6 and 44.8).
 - Capture report: CAPTURE PASS at both corners, with the figures of the route stage's reading above to within 0.1 ps:
   latest at SS 182.8, 191.1, 189.8 and 187.7 ps, earliest at FF 129.8, 124.1, 121.1 and 132.1 ps, spreads 4.4 to 10.6
-  ps, setup slack 64.4 ps and hold slack 379.6 ps at worst. Issue 12's aim of 10 ps from each end is not held (cluster
+  ps, setup slack 64.4 ps and hold slack 379.6 ps at worst. The flow's aim of 10 ps from each end is not held (cluster
   2 at FF 1.1 ps over the floor; pending).
 - Layout check: SLVT 7,227 of 88,322 cells (8.2%), the M7 stripes, layers and pins: LAYOUT PASS.
 - Floorplan check on the run's own placement: FLOORPLAN PASS.

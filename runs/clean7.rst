@@ -110,7 +110,7 @@ both corners; clock report misses at SS.
 - Capture report: every cluster inside 120 to 200 ps at both corners: 181.1 to 185.5, 170.7 to 189.4, 171.6 to 182.1
   and 193.8 to 199.5 ps at SS; 132.2 to 136.8, 122.1 to 138.4, 120.8 to 132.1 and 142.8 to 147.6 ps at FF. The
   nearest ends are 0.5 ps (cluster 3 at SS) and 0.8 ps (cluster 2 at FF) from the window's; the spreads are 4.4 to
-  18.7 ps, cluster 1 over the 15 ps that issue 12 aims at.
+  18.7 ps, cluster 1 over the plan's 15 ps.
 
 ECO dry runs on clean-7's routed database
 -----------------------------------------

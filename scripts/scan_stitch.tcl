@@ -73,10 +73,8 @@ proc serpentine {insts} {
     set row [expr {int($y / $band)}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  # By band, then along it; lsort is stable, so the band sort goes last.
-  # With the two sorts the other way round (up to route-2 and clean-1) the
-  # order was by x alone, and neighbours in a chain lay anywhere in the
-  # core's height: 47 um a link on average, 0.9 m of wire in all.
+  # By band, then along it. The band sort goes last, because lsort is
+  # stable and the other order sorts by x alone.
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
@@ -130,9 +128,8 @@ dict for {key insts} $groups {
 }
 
 # The net behind an input port's buffer. Placement buffers only the ports
-# that have loads, so a scan input without one gets its own here (route-2
-# had scan_in[8] and scan_in[12] to scan_in[15] straight into logic); it is
-# placed beside its pin below.
+# that have loads, so a scan input without one gets its own here, placed
+# beside its pin below.
 proc port_net {name} {
   set net [[$::block findBTerm $name] getNet]
   set loads [$net getITerms]

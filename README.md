@@ -25,7 +25,7 @@ own checks on its database: capture report and clock report pass at SS and FF (`
 checks pass (`runs/clean14/own_checks.txt`); each own check fails on its bad input (`runs/clean14/cases.txt`). Rows
 that name clean-14 come from it; rows that name clean-8 (same RTL `0306ff4`) were not read again; bench figures come
 from `make verify` and the same checks inside the sign-off runs.
-Two aims of the closure issue stay open in `signoff/pending`: 10 ps from each end of the capture window (cluster 2's
+Two aims of the flow stay open in `signoff/pending`: 10 ps from each end of the capture window (cluster 2's
 earliest flop at FF is 1.1 ps over the floor) and a clean router count after the ECO stage's detailed routing.
 
 | target | specification | measured | where |
@@ -189,8 +189,8 @@ recorded and the routed picture. In this round (`runs/clean14.rst`, the design r
 
 Open, each with its figure in `signoff/pending`:
 
-- Issue 12's aim of 10 ps from each end of the capture window: cluster 2's earliest flop at FF is 1.1 ps over the
-  120 ps floor, and clusters 1 and 2 span more than the 60 ps that the aim leaves (CL-3).
+- The flow's aim of 10 ps from each end of the 120 to 200 ps capture window: cluster 2's earliest flop at FF is 1.1 ps
+  over the 120 ps floor, and clusters 1 and 2 span more than the 60 ps that the aim leaves (CL-3).
 - The ECO stage's detailed routing met DRT-1231 on one flop's `SE` pin a fourth time and ended with 148 markers in the
   router's count, 130 of them spacings to the rails under the clock nets' double-spacing rule (129 at or over the
   LEF's minimum, one M3 marker 0.017 um across), two M2 shorts at new hold buffers' outputs; the sign-off's `routing`,

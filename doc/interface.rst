@@ -481,7 +481,8 @@ low. Every input port behind a reset is ignored, and every ready and valid outpu
        ever. A new access may start in the first ``reg_clk`` cycle after the release. Register contents are kept.
 
 Resets may also be applied together and in any order. ``test_mode`` high holds every synchronized reset inactive for
-scan.
+scan. The synchronizers still take their reset inputs in test mode, so a reset input that is low when ``test_mode`` falls,
+or was released fewer than three edges of its clock before, asserts its synchronized reset at once.
 
 The minimum low time covers what a reset has to clear. The synchronizer asserts at once, the logic behind it is cleared
 at the first rising edge of its clock, and the release takes three rising edges. A level that leaves the domain must
@@ -636,8 +637,8 @@ The build takes 69 s on two threads, and the ten runs take 19 s one after anothe
      - ``make reset-x``
      - pass
    * - ``test_mode`` holds every synchronized reset inactive
-     - not run here
-     -
+     - ``make reset-test-mode`` (below)
+     - pass, each of the six synchronized resets high at all 32 edges of its clock with its reset input low
 
 The sweeps reached every step of each transfer. In each of ``fifo_rx`` and ``fifo_core`` a reset fell 8 times before
 the slice was sampled, 8 times between sampling and the FIFO write, 10 times before the first ``core_clk`` stage took the
@@ -645,6 +646,59 @@ new pointer, 16 times in each of the two stages and 38 times after the aligner c
 request before, during and after its acknowledges, the four-cycle pointer hold, the release with its acknowledges still
 high, falling and low, and the drain. In ``register``, 15 of the 56 core resets fell while the access was still in
 flight, that is before ``reg_ack`` rose.
+
+Test mode
+~~~~~~~~~
+
+Each synchronizer drives its last stage ORed with ``test_mode``, so in test mode its output stays high while its three
+stages still take the reset. ``make reset-test-mode`` shows this on the RTL, four-state under Icarus with
+``tb/reset/reset_test_mode_tb.sv`` as its top, in about 11 s. After power-up it pulses each reset input alone with
+``test_mode`` low, the core last. It then raises ``test_mode`` with ``scan_en`` low, pulses each input alone and then all
+six together, and lowers ``test_mode`` again. Every pulse is 16 cycles of its own clock. The six synchronizer outputs are
+read by hierarchy and judged at each rising edge of their own clock and at any change, so a fall between edges is seen.
+The checks at the ports show that the logic behind each synchronizer never saw the reset.
+
+.. list-table:: Checks of the test mode run
+   :header-rows: 1
+
+   * - check
+     - judged
+     - trials
+     - result
+   * - ``held.core_rst_n_sync``, ``held.rx_rst_n_sync0`` to ``3``, ``held.reg_rst_n_sync``
+     - in test mode the synchronized reset is high at each edge of its clock with its input low, and at every change
+     - 33 each
+     - pass
+   * - ``reached``
+     - the three stages of the pulsed synchronizer are cleared at the end of each pulse in test mode
+     - 12
+     - pass
+   * - ``reference``
+     - with ``test_mode`` low a pulse asserts its own synchronized reset at once and no other
+     - 12
+     - pass
+   * - ``core_ports``
+     - a beat offered in a core pulse moves and its handle returns before the pulse ends, and ``ING_PACKETS`` counts
+       every beat after each pulse
+     - 9
+     - pass
+   * - ``cluster_ports``
+     - ``REALIGNS`` is unchanged after each pulse and ``hnd_restart`` stays low in test mode
+     - 8
+     - pass
+   * - ``register_ports``
+     - a read of ``ID`` started in a register pulse is acknowledged before the pulse ends
+     - 2
+     - pass
+   * - ``status``
+     - ``STATUS`` reads 0x4 (ingress ready, no restart, no quarantine) after the quarantine and after each pulse
+     - 8
+     - pass
+   * - ``leave``
+     - ``test_mode`` falls ten ``reg_clk`` cycles after the last release and asserts no reset, and ``STATUS`` and
+       ``ING_PACKETS`` are unchanged
+     - 3
+     - pass
 
 Misses
 ~~~~~~
@@ -668,8 +722,10 @@ Bad inputs
 ~~~~~~~~~~
 
 ``make reset-cross-case`` removes the reset of ``ing_ready`` and expects ``ports_in_reset`` of ``alone`` to fail (10
-beats taken at later edges of a core reset). Every other check was seen to fail once on a changed copy of the RTL or
-with a fault plusarg of the testbench.
+beats taken at later edges of a core reset). ``make reset-test-mode-case`` ties the ``test_mode`` input of cluster 3's
+synchronizer low and expects ``held.rx_rst_n_sync3`` to fail and every other held check to pass. It fails 34 of 37, and
+``cluster_ports`` and ``status`` fail after it because the cluster reset starts a realignment. Every other check was
+seen to fail once on a changed copy of the RTL or with a fault plusarg of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -701,6 +757,15 @@ with a fault plusarg of the testbench.
    * - ``cluster_reset_alone``
      - ``+reset_fault=stop_egress``, the MAC holds egress off during each cluster reset
      - 4 of 4
+   * - ``reached``
+     - cluster 3's synchronizer fed with ``rx_rst_n3`` ORed with ``test_mode``
+     - 2 of 12
+   * - ``reference``
+     - the reset inputs of clusters 2 and 3 swapped at their synchronizers
+     - 4 of 12
+   * - ``core_ports``, ``register_ports``, ``status``, ``leave``
+     - no synchronizer ORs in ``test_mode``
+     - 9 of 9, 2 of 2, 7 of 8, 2 of 3
 
 The ``minimum_together`` check, one register read in the first cycle after all resets, was not seen failing on its own.
 A register port that does not wait for an old acknowledge to fall before its next request passes ``alone`` and

@@ -5,7 +5,8 @@ NETLIST ?= build/flow/results/asap7/pru/base/6_final.v
 SCAN_SIMULATOR ?= verilator
 SCAN_THREADS ?= 2
 
-.PHONY: scan-shift scan-shift-case reset-x reset-x-case reset-cross reset-cross-case
+.PHONY: scan-shift scan-shift-case reset-x reset-x-case reset-test-mode reset-test-mode-case reset-cross \
+  reset-cross-case
 
 # Cell models from the kit's Liberty, one flavor set at the slow corner. The
 # integrated clock gate has no function there and comes from tb/scan.
@@ -56,6 +57,34 @@ reset-x-case:
 	! vvp -n $(CHECKS_SIM)/reset_case/reset_x.vvp > $(CHECKS_SIM)/reset_case/reset_x.log 2>&1
 	cat $(CHECKS_SIM)/reset_case/reset_x.log
 	grep -q "^RESET X FAIL" $(CHECKS_SIM)/reset_case/reset_x.log
+
+# Every reset input asserted with test_mode high, judged at the six synchronizers (Icarus)
+RESET_TEST_MODE_BENCH = $(wildcard tb/models/fakeram*.v) tb/models/ICGx1_ASAP7_75t_R.v tb/reset/reset_test_mode_tb.sv
+RESET_TEST_MODE_ICARUS = iverilog -g2012 -gsupported-assertions -s reset_test_mode_tb
+
+reset-test-mode:
+	mkdir -p $(CHECKS_SIM)/test_mode
+	$(RESET_TEST_MODE_ICARUS) -o $(CHECKS_SIM)/test_mode/test_mode.vvp $(RESET_RTL) $(RESET_TEST_MODE_BENCH) \
+	  > $(CHECKS_SIM)/test_mode/compile.log 2>&1 \
+	  || { grep -v "constant selects" $(CHECKS_SIM)/test_mode/compile.log; echo "RESET TEST MODE FAIL"; exit 1; }
+	vvp -n $(CHECKS_SIM)/test_mode/test_mode.vvp > $(CHECKS_SIM)/test_mode/test_mode.log 2>&1; status=$$?; \
+	  grep "^RESET TEST MODE" $(CHECKS_SIM)/test_mode/test_mode.log; \
+	  test $$status -eq 0 && grep -q "^RESET TEST MODE PASS" $(CHECKS_SIM)/test_mode/test_mode.log
+
+# Cluster 3's synchronizer without test_mode must fail its own held check and only that one
+reset-test-mode-case:
+	mkdir -p $(CHECKS_SIM)/test_mode_case
+	sed -f tests/cases/reset_test_mode_hold.sed rtl/pru.sv > $(CHECKS_SIM)/test_mode_case/pru.sv
+	! cmp -s rtl/pru.sv $(CHECKS_SIM)/test_mode_case/pru.sv
+	$(RESET_TEST_MODE_ICARUS) -o $(CHECKS_SIM)/test_mode_case/test_mode.vvp \
+	  $(subst rtl/pru.sv,$(CHECKS_SIM)/test_mode_case/pru.sv,$(RESET_RTL)) $(RESET_TEST_MODE_BENCH) \
+	  > $(CHECKS_SIM)/test_mode_case/compile.log 2>&1 \
+	  || { grep -v "constant selects" $(CHECKS_SIM)/test_mode_case/compile.log; exit 1; }
+	! vvp -n $(CHECKS_SIM)/test_mode_case/test_mode.vvp > $(CHECKS_SIM)/test_mode_case/test_mode.log 2>&1
+	grep "^RESET TEST MODE" $(CHECKS_SIM)/test_mode_case/test_mode.log
+	grep -q "^RESET TEST MODE CHECK held.rx_rst_n_sync3 FAIL" $(CHECKS_SIM)/test_mode_case/test_mode.log
+	test $$(grep -c "^RESET TEST MODE CHECK held\..* FAIL" $(CHECKS_SIM)/test_mode_case/test_mode.log) -eq 1
+	grep -q "^RESET TEST MODE FAIL" $(CHECKS_SIM)/test_mode_case/test_mode.log
 
 # Reset and crossing tests, run through the top-level bench under Verilator.
 # A name with a number starts from a random state with that seed.

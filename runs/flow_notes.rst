@@ -241,6 +241,29 @@ extraction now runs in a child session (:doc:`clean2`). Eco-4, on clean-4's data
 and sent their clock nets back to the router, which stalled at 141 spacing markers. Cells are now locked except new and
 resized ones, and only the changed nets are routed again (:doc:`clean4`).
 
+An extraction rewrites every wire of the database it reads and drops the router's patches. In eco-2, clean-2's net
+``_001679_`` went from 57 wire codes with 2 patches to 29 with none, detailed routing then counted 1,411,306 markers at
+40% of its first pass, and once every wire was routed again 22 M2 shapes were missing from the GDS and the deck found
+27,218 V1.M2.EN.2 markers (:doc:`clean2`).
+
+Slew is repaired first, because long scan connections break Liberty's transition limit at SS after routing. Leaving it
+out (``PRU_ECO_SLEW=0``) kept route-2's rerouting to 2,346 nets against 17,797 (:doc:`route2`). In clean-7 the new hold
+buffers left five clock-gate test-enable pins of the cell queue 0.8 to 2.2 ps over the 320 ps limit at FF, behind a
+BUFx24 over 58 clones that ``repair_design`` reported and left alone, and the sign-off's electrical check failed them.
+The stage reads slew again after the hold repair and splits such a net with a BUFx12f of its own (:doc:`clean7`).
+
+A cell left in place sends only its changed nets to the router. In a dry run on clean-4's database, sending every net
+of a touched cell sent seven clock nets, an SRAM's among them, back to the router (:doc:`clean4`). DRT-1231 stopped the
+ECO's detailed routing on an ``SI`` pin beside new hold buffers in eco-3, and on the ``SE`` pin of
+``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[3].u_entry.q[5]`` in eco-4, clean-6, clean-13 and clean-14. In
+clean-13 the router, reading the route stage's clean wires again, counted 130 spacing markers on nets with the tree's
+double-spacing rule in its first pass (113 to a rail at 0.018 to 0.027 um, at or over the LEF's 0.018 and under the
+rule's 0.036), which ``PRU_ECO_FREE_NDR`` addresses (:doc:`clean11`).
+
+Clean-14's ECO stage read setup -7.46 ps and hold -2.13 ps after its routing. On that database the final stage's pass
+of four swaps to SLVT on a clock-gate enable chain and the hold path's launching flop to RVT gave +9.72 and +3.36 ps.
+The ECO stage swaps flavors first since then (:doc:`eco_order`).
+
 Parasitics and net names
 ------------------------
 

@@ -1,0 +1,63 @@
+Post-route repair ordered by what it disturbs
+=============================================
+
+Clean-14's ECO stage repaired the route stage's misses with hold buffers and sizing, estimated the changed nets from
+placement, and routed them again. It put in 28 hold buffers, sent 60 nets back to the router, met DRT-1231 on the
+``SE`` pin of ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[3].u_entry.q[5]`` and ended with 148 markers in the
+router's count. The routed result read worse than the repair's estimate, and the final stage's six threshold-voltage
+swaps then mended it with no wire changed (:doc:`clean14`).
+
+Since ``6a057ed`` the stage swaps flavors first. A setup miss at SS takes the cells of its worst path to SLVT where
+hold has room, and a hold miss at FF takes its cells, the launching flop included, to RVT where setup has room. A
+flavor swap keeps the footprint and every pin shape, so the routed wires stay valid. Buffers, sizing and routing are
+tried only where a slack is still under ``PRU_ECO_ROUTE_FLOOR`` (0 ps) afterwards.
+
+Dry run on clean-14's route stage
+---------------------------------
+
+In eco-5 we ran the stage of ``6a057ed`` on clean-14's ``5_2_route.odb`` (four threads) with the routed repair held
+back, wrote the database, and read it again in a new session with its own extraction. Figures are the flow's, with the
+sign-off parasitics' rules at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - setup at SS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+     - cells changed
+     - nets routed again
+     - router's markers
+   * - route stage
+     - -3.17
+     - -8.44
+     - -0.37
+     - 
+     - 
+     - 0
+   * - clean-14's ECO stage
+     - -7.46
+     - 
+     - -2.13
+     - 28 buffers added, 30 changed
+     - 60
+     - 148
+   * - eco-5, swaps first
+     - +7.30
+     - 0.00
+     - +5.04
+     - 37 swaps
+     - 0
+     - 0 (no routing)
+
+The four setup swaps sit on the enable chain of the cell queue's entry 1 clock gates
+(``u_merge.u_cell_queue.g_entry[1].u_gate.u_icg_leaf21/ENA``): an INVx4 and three buffers to SLVT. The 33 hold swaps
+took 27 scan flops from LVT to RVT, most of them launching into the egress skid and the merge's stage registers, and two
+AO21 and four buffers ahead of SRAM address and write-data pins to RVT. After the swaps the routed repair was not
+needed (``ECO routed repair needed: setup 0 hold 0 slew 0``), and no slew or capacitance limit was broken. The swaps
+took four minutes with the extraction, and the check two.
+
+The router is not run again, so its count after the last routing is the route stage's. DRT-1231 on the ``SE`` pin
+above came only from ECO routing. Its cause is still open (design review CL-10), and ``PRU_ECO_FREE_NDR`` is written
+for the case where the routed repair is needed.

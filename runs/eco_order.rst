@@ -61,3 +61,38 @@ took four minutes with the extraction, and the check two.
 The router is not run again, so its count after the last routing is the route stage's. DRT-1231 on the ``SE`` pin
 above came only from ECO routing. Its cause is still open (design review CL-10), and ``PRU_ECO_FREE_NDR`` is written
 for the case where the routed repair is needed.
+
+The routed repair with the double-spacing rule taken off
+--------------------------------------------------------
+
+Eco-6 ran clean-14's ECO stage as it was at ``ed0ba9a`` (hold buffers and sizing with placement estimates, then
+detailed routing of the changed nets) on the same ``5_2_route.odb`` at eight threads, with ``PRU_ECO_FREE_NDR=1``: the
+38 routed nets with the tree's double-spacing rule that the stage did not route again lost the rule for its detailed
+routing and got it back after. The repair was clean-14's (58 instances added or changed, 60 nets routed again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - router's count after each pass
+     - DRT-1231
+     - markers at the end
+     - stage time
+     - peak memory
+   * - clean-14, rule kept
+     - 249, 148, then after DRT-1231 397, 302, 302, 150, 148
+     - on the ``SE`` pin above
+     - 148
+     - 1 h 25 min
+     - 39.5 GB
+   * - eco-6, rule taken off
+     - 104, 3, 3, 0
+     - none
+     - 0 (``5_eco_drc.rpt`` empty)
+     - 35 min
+     - 38.1 GB
+
+With the rule off, the rail spacings that clean-14's router counted on untouched nets were gone and the ``SE`` pin kept
+its access. The timing after routing was clean-14's (setup -7.46 ps at SS, hold -2.14 at FF), since the repair itself
+was the same, which is why the stage now swaps flavors before it adds a buffer. ``PRU_ECO_FREE_NDR`` stays off by
+default in release 1.0's flow, whose ECO stage routes nothing.

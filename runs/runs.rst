@@ -38,7 +38,8 @@ nodes of two forwarded-clock nets; clean-12, from a clean clone of ``affae18``, 
 its ECO stage's detailed routing, and clean-13 is ``make signoff`` from a clean clone of ``affae18`` on a new machine
 (:doc:`clean11`). Clean-14 is ``make signoff`` in a clean clone of ``f466269`` whose build started from clean-13's
 synthesis, floorplan and placement; its final stage and sign-off ran again at ``1d72eec`` (:doc:`clean14`). Eco-5 ran
-the ECO stage of ``6a057ed`` on clean-14's route-stage database at four threads, without routing (:doc:`eco_order`). The flow
+the ECO stage of ``6a057ed`` on clean-14's route-stage database at four threads, without routing, and eco-6 the ECO
+stage of ``ed0ba9a`` with ``PRU_ECO_FREE_NDR=1`` on the same database at eight threads (:doc:`eco_order`). The flow
 settings that these runs chose, and the figures behind each, are gathered by stage in :doc:`flow_notes`.
 
 .. list-table::

@@ -96,3 +96,30 @@ With the rule off, the rail spacings that clean-14's router counted on untouched
 its access. The timing after routing was clean-14's (setup -7.46 ps at SS, hold -2.14 at FF), since the repair itself
 was the same, which is why the stage now swaps flavors before it adds a buffer. ``PRU_ECO_FREE_NDR`` stays off by
 default in release 1.0's flow, whose ECO stage routes nothing.
+
+Why the ``SE`` pin lost its access
+----------------------------------
+
+No wire with the double-spacing rule comes near the pin. Read on clean-14's ``5_2_route.odb``, the flop is an
+``SDFHx1_ASAP7_75t_L`` at (60.750, 128.790) um, flipped (MX), and none of its five nets carries a rule; the flop's
+clock is a leaf net, and leaves get none. Its ``SE`` pin is an M2 strap from x 60.961 to 61.979 um with an M1 leg at
+each end, and its one stored access point is on M1 at the east end (61.965, 128.979). The net ``net19446`` reaches the
+pin on M2 from the west and ends on the strap at x 60.981. Of the 60 nets routed within 1 um of the pin, none is ruled,
+and the nearest ruled shapes lie about 2.7 um away.
+
+The router's repair passes work in boxes of 7 by 7 gcells of 0.570 um, shifted from pass to pass, and a box takes in a
+pin where a wire end of its net inside the box lands on it, keeps only the pin's access points inside the box, and
+stops with DRT-1231 when none is left. A box with no marker at the start of a pass is skipped first. In the second pass,
+shifted by five gcells, one box ends at x 60.990: the wire end at 60.981 lies inside it and the access point at 61.965
+outside, and the log's error comes in that pass. With the rule kept, six of the rail spacing markers on the ruled
+``gated_clk`` trunks of cluster 1's write entries lie in that box, for example VDD against
+``clknet_0_...g_entry[0].u_entry.gated_clk`` at (58.986, 130.959), so the box runs and stops on the pin. With the rule
+taken off there is no marker, the box is skipped, and the pin is never taken in. The box edges were computed from the
+gcell grid and the router's default shifts, not printed by a run, and the full list of the pin's access points could
+not be read from the database's scripting interface.
+
+So the fix lies with the markers, not at the pin. A padding or a blockage around the flop would change nothing, since
+no ruled wire is near it, and removing ``net19446``'s wire ahead of routing mends only this pin. ``PRU_ECO_FREE_NDR=1``
+takes the markers away. New ECO wires then keep the LEF's spacing of 0.018 um to the 38 ruled nets rather than the
+rule's 0.036, which the extraction after the ECO accounts for. The retry on DRT-1231 stays as a fallback, because any
+wire that ends on a pin away from its access points can be cut by a box the same way.

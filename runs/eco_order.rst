@@ -101,7 +101,7 @@ Why the ``SE`` pin lost its access
 ----------------------------------
 
 No wire with the double-spacing rule comes near the pin. Read on clean-14's ``5_2_route.odb``, the flop is an
-``SDFHx1_ASAP7_75t_L`` at (60.750, 128.790) um, flipped (MX), and none of its five nets carries a rule; the flop's
+``SDFHx1_ASAP7_75t_L`` at (60.750, 128.790) um, flipped (MX), and none of its five nets carries a rule. The flop's
 clock is a leaf net, and leaves get none. Its ``SE`` pin is an M2 strap from x 60.961 to 61.979 um with an M1 leg at
 each end, and its one stored access point is on M1 at the east end (61.965, 128.979). The net ``net19446`` reaches the
 pin on M2 from the west and ends on the strap at x 60.981. Of the 60 nets routed within 1 um of the pin, none is ruled,

@@ -116,7 +116,9 @@ of detailed routing and detailed routing (36.9 GB at its peak), 30 for the ECO s
 The final stage then mends what misses are left by threshold-voltage swaps alone, which change no wire
 (`flow/eco_vt.tcl`; `FLOW_ARGS=PRU_ECO_VT=0` leaves it out).
 `make handoff` writes the hand-off views to `build/handoff/` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
-both SDC files and the header link pin order) and reads each one back (`make handoff-check`, `runs/handoff.rst`).
+the stand-alone SDC of each mode at SS and FF, the flow's two SDC files and the header link pin order) and reads each
+one back (`make handoff-check`, `runs/handoff.rst`). It needs the sign-off's output in `build/signoff/pru`, which
+`make signoff` leaves there.
 
 Other targets: `make bench`, `make verify`, `make model` (the Murphi models, outside CI, needs Debian's `rumur`),
 `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make grt`, `make route`, `make final`,
@@ -136,6 +138,7 @@ where something it needs is missing, and has a `-case` target that runs it on a 
 |---|---|---|
 | `make scan-shift` | every chain shifts a pattern through, every scan flop on one chain | a gate-level netlist (`NETLIST=`), Verilator |
 | `make reset-x` | no control output unknown after each reset | the RTL, Icarus, four-state |
+| `make reset-test-mode` | with `test_mode` high, every synchronized reset stays inactive while each reset input, and all together, is asserted | the RTL, Icarus |
 | `make latency-check` | header-buffer read to first egress beat at most 7 cycles without contention | the RTL, Verilator |
 | `make transcripts` | bench transcripts agree with the Python reference model | bench logs |
 | `make clock-report` | core_clk skew at most 80 ps and insertion at most 350 ps at SS and FF; every tree reported | routed database, SPEF |
@@ -145,7 +148,7 @@ where something it needs is missing, and has a `-case` target that runs it on a 
 | `make flow-check` | no unconstrained endpoint, no constraint that matches nothing, no illegal macro or cell, no unconnected supply (`make flow-check-case`, 8 minutes, outside CI) | placed database, SDC |
 | `make reset-cross` | each reset alone and together at its minimum length, in mid-traffic and in each cycle of a transfer between clocks; no port accepting a transfer in reset | the RTL, Verilator |
 | `make verify` phase table | at eight phase offsets of each forwarded clock, no header word lost, duplicated or reordered (`make phase-case`; `make phase-gates` on a netlist) | bench logs |
-| `make handoff-check` | each hand-off view reads back in the tool that integration would use (OpenROAD, OpenSTA, KLayout) | `build/handoff/` |
+| `make handoff-check` | each hand-off view reads back in the tool that integration would use (OpenROAD, OpenSTA, KLayout); each stand-alone SDC, timed flat on the hand-off netlist and SPEF in OpenSTA, gives the sign-off's port delays exactly and its worst setup and hold within 0.5 ps (`make handoff-sdc-case`) | `build/handoff/`, the sign-off's output in `build/signoff/pru` |
 
 Insertion and skew are taken at each corner's nominal delays (the SDC's 5% derates taken out); slacks keep the derates.
 The SDC sets no limit on clock slew, so the clock report checks none. `make rx-arrival-report` is a report, not a check:

@@ -285,9 +285,16 @@ and the M7 stripes through it. The findings and what was done about them follow.
        x 378.513 um and the other net starts at 378.657 (``net30677``), and 55.557 against 55.845 (``net30669``), with
        the marker's box in that gap; via enclosures and the cells' own shapes were not read. Clean-14 met DRT-1231 on
        the same pin a fourth time and ended with 148 markers of the same kinds (130 to rails at 0.017 to 0.027 um, two
-       M2 shorts). Open: the cause of the pin's lost access. ``871c8c7`` adds ``PRU_ECO_FREE_NDR``, which takes the
-       double-spacing rule off the nets that the stage does not route again for its detailed routing; not yet run.
-     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6, clean-7, clean-8, clean-13 and clean-14
+       M2 shorts). ``871c8c7`` adds ``PRU_ECO_FREE_NDR``, which takes the double-spacing rule off the nets that the
+       stage does not route again for its detailed routing. Eco-6 ran clean-14's ECO stage with it on clean-14's route
+       stage: 104, 3, 3 and 0 violations, no DRT-1231, 35 minutes (runs/eco_order.rst). The pin's access was lost to
+       a repair box of the router's second pass whose edge cut the pin between the net's wire end and the pin's one
+       access point; that box ran only because the rule's rail markers lay in it, and no ruled wire comes within
+       2.7 um of the pin. Since ``6a057ed`` the stage swaps flavors first and routes only what the swaps leave, so in
+       release 1.0's flow it routes nothing and the router's count after the last routing is the route stage's.
+       ``PRU_ECO_FREE_NDR`` stays off in that flow.
+     - sign-off ``routing``, ``drc`` and ``lvs`` on clean-6, clean-7, clean-8, clean-13 and clean-14; eco-6's router
+       count
    * - CL-12
      - In clean-6 three forwarded-clock pins had 61.1 ps of slew at TT against 60. Their leaf drove three synchronizer
        flops and four of the tree builder's dummy loads (three CKINVDCx20), which the trunk script had taken for sinks
@@ -362,7 +369,28 @@ and the M7 stripes through it. The findings and what was done about them follow.
        cells and the launching flop on the worst hold path go to RVT where their pins' setup slack allows. On clean-14
        it made six swaps (setup +9.72 ps, hold +5.07 ps on its paths).
      - sign-off ``slack`` on clean-14 after the pass: setup +9.7 ps at SS, hold +2.3 ps at FF (on an input port's path;
-       the pass had read +5.07 on its worst path with the flow's constraints), every corner in both modes
+       the pass had read +5.07 on its worst path with the flow's constraints), every corner in both modes. Since
+       ``6a057ed`` the ECO stage itself swaps flavors before it adds a buffer; on clean-14's route stage (eco-5) 37
+       swaps gave setup +7.30 ps and hold +5.04 with no wire changed
+   * - CL-18
+     - Detailed routing takes about 33 ps of setup and 15 ps of hold off the figures that the repair ahead of it works
+       to (clean-14: setup +30.04 to -3.17 ps at SS, hold +14.88 to -0.37 at FF). Setup is lost in the data wires of
+       long buffered nets with many sinks (wire arcs +16.3 ps on paths with the same pins, mostly coupling), hold in
+       the ``core_clk`` tree, whose branches the global-route estimate still spreads over 24 ps by the offsets that aim
+       them while the routed branches agree to 5 ps. The estimate's layer RC is not the cause (runs/route_loss.rst).
+     - moderate
+     - Not changed in release 1.0, whose run of record routes as clean-14 did; the ECO stage's swaps close the rest.
+       For the next flow: a late derate of 1.15 on data net delays in the repair's session (predicted +3.8 ps of setup
+       after routing), and the branches' routed-to-estimated ratios applied to their clock in the repair, whose trial
+       on all four branches did not yet apply as intended.
+     - none routed; the predictions are read on clean-14's netlist
+
+Run rel-1, release 1.0's run of record (``make signoff`` from an empty build folder in a clean clone of ``c02b4ee``,
+runs/rel1.rst), gives SIGNOFF PASS with every own check passing, setup +7.3 ps at SS and hold +2.3 ps at FF. Its ECO
+stage made 37 swaps and routed nothing, so the router's count after its last routing is zero and CL-10 no longer
+arises in the release flow, though the rule's markers would come back with a routed repair unless
+``PRU_ECO_FREE_NDR`` is set. CL-18 stays open for the next flow. The capture window holds at both corners, with
+cluster 2 1.2 ps over the floor at FF (CL-3).
 
 Run clean-14 (``make signoff`` in a clean clone from the clock-tree stage on clean-13's placement, its final stage
 and sign-off again at ``1d72eec``, runs/clean14.rst) closes CL-3's window at both corners (the 10 ps aim stays

@@ -1,12 +1,68 @@
-Hand-off views and their read-back, on clean-14's database
-==========================================================
+Hand-off views and their read-back
+==================================
 
 ``make handoff`` writes the views that chip integration takes from the routed block, then reads each one back in the
-tool that the top would use (``make handoff-check``). The views of record are clean-14's: ``make handoff`` in the
-clone of run clean-14 at ``1d72eec`` on its final database, after its sign-off, with the hand-off scripts of that
-commit; their read-back follows in the section Clean-14. The sections after it keep the figures of clean-8 (the routed
-block of ``make signoff`` in clean-7's clone, run again from the ECO stage at ``dfd869c``) and of earlier runs, each
-named where it is given.
+tool that the top would use (``make handoff-check``). The views of record are release 1.0's: ``make handoff`` on the
+final database of run rel-1, after its sign-off, in a clone of ``0f36891`` whose build folder was rel-1's. That commit
+adds the stand-alone SDC files and their read-back to the hand-off scripts and changes nothing that ``make signoff``
+reads. Their read-back follows in the section Rel-1. The sections after it keep the figures of clean-14, clean-8 and
+earlier runs, each named where it is given.
+
+Rel-1
+-----
+
+``make handoff`` took 21 min at two threads beside the ``--release`` run, from 22:24 to 22:45 UTC, and every read-back
+passed. The abstract: 393.120 x 198.720 um, 1,701 signal pins (1,118 input, 583 output), all of the routed block's at
+the same layer and position, the 12 M7 stripes open from V6 to V7 with only the M8 and M9 supply straps over them, the
+header pin order as in ``pru.lef``: **LEF PASS**. The timing models, read as the two corners of one session around
+``pru.v``'s ports::
+
+    cluster 0 slow: 129 inputs read, setup slack 108.7 ps, hold slack 405.2 ps
+    cluster 0 fast: 129 inputs read, setup slack 87.0 ps, hold slack 450.3 ps
+    cluster 1 slow: 129 inputs read, setup slack 107.2 ps, hold slack 399.0 ps
+    cluster 1 fast: 129 inputs read, setup slack 78.1 ps, hold slack 456.2 ps
+    cluster 2 slow: 129 inputs read, setup slack 107.7 ps, hold slack 395.7 ps
+    cluster 2 fast: 129 inputs read, setup slack 75.5 ps, hold slack 453.4 ps
+    cluster 3 slow: 81 inputs read, setup slack 100.0 ps, hold slack 400.7 ps
+    cluster 3 fast: 81 inputs read, setup slack 83.3 ps, hold slack 448.1 ps
+    ingress inputs slow: 522 checked, setup slack 760.5 ps, hold slack -189.9 ps at the clock edge
+    ingress inputs fast: 522 checked, setup slack 846.4 ps, hold slack -158.4 ps at the clock edge
+    register inputs slow: 48 checked, setup slack 3604.8 ps, hold slack -8.8 ps at the clock edge
+    register inputs fast: 48 checked, setup slack 3781.5 ps, hold slack -18.1 ps at the clock edge
+    core outputs slow: 534 timed, clock to output 364.3 to 558.8 ps
+    core outputs fast: 534 timed, clock to output 232.9 to 351.7 ps
+    register outputs slow: 33 timed, clock to output 167.5 to 195.0 ps
+    register outputs fast: 33 timed, clock to output 93.4 to 105.7 ps
+    LIBERTY PASS
+
+The GDS: top cell ``pru`` 393.120 x 198.720 um, 24 SRAM instances of three empty cells, outline as in the LEF: **GDS
+PASS**.
+
+The stand-alone SDC files (``pru_func_slow.sdc``, ``pru_func_fast.sdc``, ``pru_shift_slow.sdc``,
+``pru_shift_fast.sdc``) are written by ``scripts/handoff_sdc.tcl`` in one session per mode and corner. Each takes the
+flow's SDC of its mode, drops the line that sources the sign-off tool's SDC procedures and the ideal-clock section
+that needs ``clock_tree_built``, and names the reference pin of each port budget, the register clock pin nearest its
+clock's mean arrival at that corner, with its latency in a comment. The reference pins differ by corner, so there is
+one file per corner. The read-back (``scripts/handoff_sdc_check.tcl``) times the hand-off netlist and SPEF flat in
+OpenSTA with the file alone, the kit's libraries with the sign-off's own copies of the sequential ones, the SRAM views,
+on-chip variation and the sign-off's recovery, removal and gated-clock checks. It requires the port delays as read to
+equal the sign-off's exactly and the worst setup and hold to lie within 0.5 ps of the sign-off's. Both sessions time
+the same netlist, parasitics and constraints, so only the timer's arithmetic may differ, and 0.5 ps is well under the
+smallest slack::
+
+    func SS: 3378 port delays as sign-off's, setup +7.301 ps (sign-off +7.301), hold +14.885 ps (sign-off +14.885)
+    func FF: 3378 port delays as sign-off's, setup +64.453 ps (sign-off +64.453), hold +2.267 ps (sign-off +2.267)
+    shift SS: 3378 port delays as sign-off's, setup +385.586 ps (sign-off +385.586), hold +14.885 ps (sign-off +14.885)
+    shift FF: 3378 port delays as sign-off's, setup +430.345 ps (sign-off +430.345), hold +2.267 ps (sign-off +2.267)
+    SDC PASS
+
+The bad inputs (``make handoff-sdc-case``, run by ``make handoff``): ``pru_func_fast.sdc`` without the ingress
+inputs' hold budget failed with ``miss: 1042 of sign-off's 3378 port delays missing, 1042 others``, and
+``pru_func_slow.sdc`` without its derates failed with setup +67.012 ps against +7.301 and ``miss: worst slack more
+than 0.5 ps from sign-off's``. The LEF cut after 200,000 bytes (``make handoff-check-case``)
+failed the LEF read-back with ``miss: pru.lef does not read: ODB-0292`` and passed the Liberty, GDS and SDC
+read-backs, as the target requires. The four stand-alone files and ``header_pins.csv`` of rel-1 are kept in
+``runs/rel1/handoff/``.
 
 Clean-14
 --------
@@ -54,6 +110,8 @@ file                contents                                                    
 ``pru.spef``        extracted parasitics                                         the flow's final stage (copied)
 ``pru_func.sdc``    constraints of the ``func`` mode                             ``constraints/`` (copied)
 ``pru_shift.sdc``   constraints of the ``shift`` mode                            ``constraints/`` (copied)
+``pru_MODE_CORNER`` constraints of ``func`` or ``shift`` at SS (``slow``) or FF    ``scripts/handoff_sdc.tcl``, one
+``.sdc``            (``fast``), reference pins named, nothing sourced            session per mode and corner
 ``header_pins.csv`` header link pin order, north to south                        ``scripts/pin_order.py``
 =================== ============================================================ ======================================
 

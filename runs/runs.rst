@@ -39,7 +39,9 @@ its ECO stage's detailed routing, and clean-13 is ``make signoff`` from a clean 
 (:doc:`clean11`). Clean-14 is ``make signoff`` in a clean clone of ``f466269`` whose build started from clean-13's
 synthesis, floorplan and placement; its final stage and sign-off ran again at ``1d72eec`` (:doc:`clean14`). Eco-5 ran
 the ECO stage of ``6a057ed`` on clean-14's route-stage database at four threads, without routing, and eco-6 the ECO
-stage of ``ed0ba9a`` with ``PRU_ECO_FREE_NDR=1`` on the same database at eight threads (:doc:`eco_order`). The flow
+stage of ``ed0ba9a`` with ``PRU_ECO_FREE_NDR=1`` on the same database at eight threads (:doc:`eco_order`). Rel-1,
+release 1.0's run of record, is ``make signoff`` from an empty build folder in a clean clone of ``c02b4ee`` beside the
+locked targets at the same thread counts as clean-7 (:doc:`rel1`). The flow
 settings that these runs chose, and the figures behind each, are gathered by stage in :doc:`flow_notes`.
 
 .. list-table::
@@ -456,3 +458,34 @@ settings that these runs chose, and the figures behind each, are gathered by sta
      - 13,646
      - :doc:`clean14`
 
+   * - eco-5
+     - ``0306ff4``
+     - ECO stage of ``6a057ed`` on clean-14's route-stage database, swaps first, no routing; read again in a new session
+     - +7.3 (flow's extraction)
+     - 0
+     - +5.0 (FF, flow's extraction)
+     - 0
+     - none routed
+     - 
+     - :doc:`eco_order`
+   * - eco-6
+     - ``0306ff4``
+     - ECO stage of ``ed0ba9a`` with ``PRU_ECO_FREE_NDR=1`` on clean-14's route-stage database
+     - -7.5 (flow's extraction)
+     - 
+     - -2.1 (FF, flow's extraction)
+     - 0
+     - 0 (router, ECO stage)
+     - 
+     - :doc:`eco_order`
+   * - rel-1
+     - ``0306ff4``
+     - ``make signoff`` from an empty build folder in a clean clone of ``c02b4ee`` beside the locked targets: release
+       1.0's run of record; SIGNOFF PASS, every own check passing
+     - +7.3 (extracted)
+     - 0
+     - +2.3 (FF, extracted)
+     - 0
+     - 0 (router, route stage; the ECO stage routed nothing); sign-off ``routing``, ``drc`` and ``lvs`` pass
+     - 13,644
+     - :doc:`rel1`

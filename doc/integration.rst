@@ -6,23 +6,19 @@ the I/O die. The splitter sits to its north, the die-to-die PHY's receive slices
 the register host to its south. What the block does at its ports is in the interface specification. This note gives what
 the top needs to place, power, clock, constrain and test it.
 
-The run of record is now clean-14 (``1d72eec``): SIGNOFF PASS with every own check passing, ``core_clk`` skew 46.6 ps
-at SS, capture insertion 178.3 to 191.1 ps at SS and 121.1 to 136.9 at FF, setup +9.7 ps at SS and hold +2.3 ps at
-FF (README, ``runs/clean14.rst``); its hand-off views were written and read back (``runs/handoff.rst``). This note was
-not brought to it: every figure below is clean-8's unless a table names another source, and the top should take the
-port timing from clean-14's views.
-
-Clean-8 passed the sign-off (SIGNOFF PASS) and was not signed off by its own checks: ``core_clk``'s skew at SS was
-90.8 ps against 80 (section Clocks). Figures of the routed block are those of run clean-8, the run of record then: ``make signoff`` in a clean clone of ``472e679`` (run clean-7) brought to ``dfd869c``, which ran the flow again
-from the ECO stage on clean-7's routed database and then the whole sign-off, unless a table names another source. Setup
-and hold pass at every corner in both modes, no pin exceeds a Liberty limit, every clock pin is within 60 ps of slew at
-TT, every port register is within its budget, and all four header link clusters hold the capture insertion window.
+Every figure here comes from run rel-1, the run of record of release 1.0, in which ``make signoff`` built the block from
+an empty build folder in a clean clone of ``c02b4ee``. It gave SIGNOFF PASS (28 checks pass, none fail) in both modes at
+SS, TT and FF, and every one of the project's own checks passed on the same database. Setup and hold pass at every
+corner in both modes, no pin exceeds a Liberty limit, every clock pin is within 60 ps of slew at TT, every port register
+is within its budget, and all four header link clusters hold the capture insertion window.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database of the flow into ``build/handoff/``, running the flow first if
-that database is missing, and then runs ``make handoff-check``. Clean-6's views were built this way.
+``make handoff`` builds the views from the final database of the flow into ``build/handoff/``, reads each one back
+(``make handoff-check``) and shows the SDC read-back failing on its two bad inputs (``make handoff-sdc-case``). Rel-1's
+views were built this way at ``0f36891`` on rel-1's final database, because the stand-alone SDC files and their
+read-back came after ``c02b4ee``. Every read-back passed, and both bad inputs failed as they must.
 
 .. list-table::
    :header-rows: 1
@@ -34,60 +30,153 @@ that database is missing, and then runs ``make handoff-check``. Clean-6's views 
    * - ``pru.lef``
      - abstract with outline, signal pins, supply pins and obstructions
    * - ``pru_slow.lib``
-     - timing model at SS, 0.63 V, 100 C
+     - timing model of the ``func`` mode at SS, 0.63 V, 100 C
    * - ``pru_fast.lib``
-     - timing model at FF
+     - timing model of the ``func`` mode at FF
    * - ``pru.v``
      - routed netlist, scan chains included
    * - ``pru.spef``
      - parasitics of the routed block
+   * - ``pru_func_slow.sdc``, ``pru_func_fast.sdc``
+     - constraints of the ``func`` mode at SS and at FF, to be read by the top
+   * - ``pru_shift_slow.sdc``, ``pru_shift_fast.sdc``
+     - constraints of the ``shift`` mode at SS and at FF, to be read by the top
    * - ``pru_func.sdc``, ``pru_shift.sdc``
-     - constraints of the ``func`` and ``shift`` modes
+     - the flow's own constraints of both modes, as the sign-off reads them
    * - ``header_pins.csv``
      - header link pin order with layer and position
 
 The LEF carries the block's own wires and shapes as obstructions, layer by layer, rather than covering each layer whole.
-It leaves the twelve reserved M7 stripes (below) open. Over them it has only the M8 and M9 supply straps, and clean-8's
-LEF has 3,488 M7 obstructions, none of them in a stripe.
+It leaves the twelve reserved M7 stripes (below) open. Over them it has only the M8 and M9 supply straps, and rel-1's
+LEF has 3,423 M7 obstructions, none of them in a stripe.
+
+The kit has one set of extraction rules, which sign-off also uses at SS, TT and FF, so one SPEF serves both corners. The
+kit has no layout for its SRAMs, so the GDS holds them as empty cells (``fakeram_256x128``, ``fakeram7_256x32``,
+``fakeram7_64x256``). A top that streams out the block must allow exactly these cells to be empty.
+
+Constraints for the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A top reads the four stand-alone SDC files, one for each mode and corner. Each one reads on its own in OpenSTA or
+OpenROAD once the libraries are loaded, and needs nothing else. Times are in ps and loads in fF, the units of the kit's
+libraries, so a top whose first library has other units must convert them. The flow's ``pru_func.sdc`` and
+``pru_shift.sdc`` cannot be read that way. They source the SDC procedures of the installed sign-off command, which pick
+the reference pin of each port budget on the timed database, and ``pru_func.sdc`` needs the Tcl variable
+``clock_tree_built`` set to 1 on a routed netlist, or it puts the ideal 120 ps latency of the clock-tree stage on the
+capture flops' clock pins. The timing models cover ``func`` only, so the ``shift`` files with the netlist and SPEF are
+how the top times the block in its ``shift`` mode.
+
+``scripts/handoff_sdc.tcl`` runs those procedures on the routed block in one session per corner, as the sign-off does,
+and writes the register clock pin that they choose into the file by name. The chosen pin is the one nearest the clock's
+mean arrival at the block's registers, so it differs between SS and FF. Each file lists its pins at its head with their
+early and late clock latency. Both modes pick the same pins at a corner. In rel-1 they are:
+
+.. list-table:: Reference pins of the port budgets in rel-1
+   :header-rows: 1
+
+   * - clock
+     - SS pin
+     - SS latency (ps)
+     - FF pin
+     - FF latency (ps)
+   * - ``core_clk``
+     - ``u_merge.u_cell_queue.g_entry[1].entry_data[308]$_DFF_P_/CLK``
+     - 258.7 to 299.0
+     - ``u_link.u_aligner.u_word.q[169]$_DFF_P_/CLK``
+     - 177.1 to 204.7
+   * - ``rx_fclk0``
+     - ``u_link.g_cluster[0].u_cluster_rx.u_write.g_entry[3].u_entry.q[96]$_DFF_P_/CLK``
+     - 165.4 to 195.5
+     - ``u_link.g_cluster[0].u_cluster_rx.u_write.g_entry[1].u_entry.q[121]$_DFF_P_/CLK``
+     - 107.6 to 125.5
+   * - ``rx_fclk1``
+     - ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[3].u_entry.q[115]$_DFF_P_/CLK``
+     - 162.8 to 193.0
+     - ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[3].u_entry.q[124]$_DFF_P_/CLK``
+     - 104.3 to 121.9
+   * - ``rx_fclk2``
+     - ``u_link.g_cluster[2].u_cluster_rx.u_write.g_entry[2].u_entry.q[111]$_DFF_P_/CLK``
+     - 149.4 to 179.7
+     - ``u_link.g_cluster[2].u_cluster_rx.u_write.g_entry[3].u_entry.q[104]$_DFF_P_/CLK``
+     - 94.7 to 111.7
+   * - ``rx_fclk3``
+     - ``u_link.g_cluster[3].u_cluster_rx.u_write.capture_data[68]$_DFF_N_/CLK``
+     - 152.3 to 177.8
+     - ``u_link.g_cluster[3].u_cluster_rx.u_write.u_read_pointer_sync.q[1]$_DFF_P_/CLK``
+     - 96.8 to 112.3
+   * - ``reg_clk``
+     - ``u_regs.request_data[29]$_DFFE_PP_/CLK``
+     - 56.5 to 66.5
+     - ``u_regs.reg_rdata[26]$_SDFFE_PN0P_/CLK``
+     - 35.6 to 41.4
+
+``make handoff-check`` reads each stand-alone file back in OpenSTA. It times ``pru.v`` and ``pru.spef`` flat with the
+file alone, the kit's libraries of the corner (the sign-off's own copies where it has them, in which the clock gates'
+clock arcs carry no when condition), the SRAM views, on-chip variation, and recovery, removal and gated-clock checks on.
+Every port delay it then reads must equal the sign-off's, and its worst setup and hold must lie within 0.5 ps of the
+sign-off's.
+
+.. list-table:: Read-back of the stand-alone constraints, rel-1
+   :header-rows: 1
+
+   * - file
+     - port delays as the sign-off's
+     - worst setup, read back / sign-off (ps)
+     - worst hold, read back / sign-off (ps)
+   * - ``pru_func_slow.sdc``
+     - 3,378 of 3,378
+     - +7.3 / +7.3
+     - +14.9 / +14.9
+   * - ``pru_func_fast.sdc``
+     - 3,378 of 3,378
+     - +64.5 / +64.5
+     - +2.3 / +2.3
+   * - ``pru_shift_slow.sdc``
+     - 3,378 of 3,378
+     - +385.6 / +385.6
+     - +14.9 / +14.9
+   * - ``pru_shift_fast.sdc``
+     - 3,378 of 3,378
+     - +430.3 / +430.3
+     - +2.3 / +2.3
+
+In every session the read-back equals the sign-off to 0.001 ps.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a session of its own that loads only its corner's libraries, because with both corners
 loaded the fast model would carry the slow clock-to-output times. The session reads the SPEF, propagates the clocks and
 applies the ``func`` constraints without the SDC's driving cell, so the top's own drivers set the input transitions. The
 models therefore contain the block's clock insertion and describe the ``func`` mode only. They carry no OCV, because the
 model writer sets the SDC's derates aside. A top that times the block from the models must derate their arcs itself, or
-time the block flat from the netlist and SPEF with the block's SDC. On clean-8's header link the models give 6.8 to
-15.6 ps more setup slack and 9.8 to 10.6 ps more hold slack than the flat capture report with its 5% derate. Arcs
-through an SRAM rest on the SRAM's typical-only view and are estimates.
+time the block flat from the netlist and SPEF with the stand-alone SDC. On rel-1's header link the models give 6.7 to
+20.6 ps more setup slack at SS and 9.8 to 10.3 ps more hold slack at FF than the flat capture report with its 5% derate.
+Arcs through an SRAM rest on the SRAM's typical-only view and are estimates.
 
-The kit has one set of extraction rules, which sign-off also uses at SS, TT and FF, so one SPEF serves both corners.
-Scan shift is covered by the netlist and SPEF with ``pru_shift.sdc``, which the top reads to time the block flat in its
-``shift`` mode, as sign-off does. The kit has no layout for its SRAMs, so the GDS holds them as empty cells
-(``fakeram_256x128``, ``fakeram7_256x32``, ``fakeram7_64x256``). A top that streams out the block must allow exactly
-these cells to be empty.
+``make handoff-check`` fails on a view that is missing or empty and on a SPEF of another design. OpenSTA reads both
+models around a top of one instance and times every port at the block's pins. OpenROAD reads the LEF beside the kit's
+LEFs and compares it with the routed database: size, every signal pin's layer and position, the open M7 stripes and the
+header pin order. KLayout compares the GDS outline with the LEF and lists the empty cells. All three passed on rel-1's
+views.
 
-``make handoff-check`` reads each view back in the tool that the top would use, and fails on a view that is missing or
-empty and on a SPEF of another design. OpenROAD reads the LEF beside the kit's LEFs and compares it with the routed
-database: size, every signal pin's layer and position, the open M7 stripes and the header pin order. OpenSTA reads both
-models around a top of one instance and times every port at the block's pins. KLayout compares the GDS outline with the
-LEF and lists the empty cells. All three passed on clean-8's views (``runs/handoff.rst``).
-
-.. list-table:: Timing models of clean-8, read back at the block's pins
+.. list-table:: Timing models of rel-1, read back at the block's pins
    :header-rows: 1
 
    * - ports
      - SS (ps)
      - FF (ps)
    * - core outputs, clock to output
-     - 358.1 to 526.8
-     - 227.1 to 332.4
+     - 364.3 to 558.8
+     - 232.9 to 351.7
    * - register outputs, clock to output
-     - 167.6 to 195.3
-     - 93.5 to 105.8
+     - 167.5 to 195.0
+     - 93.4 to 105.7
    * - ingress inputs, hold slack at the ``core_clk`` pin edge
-     - -155.5
-     - -136.8
+     - -189.9
+     - -158.4
    * - register inputs, hold slack at the ``reg_clk`` pin edge
-     - -8.9
+     - -8.8
      - -18.1
 
 A negative hold slack at the pin edge, taken as positive, is the least input delay that the top must give there. It
@@ -97,12 +186,11 @@ Outline and pins
 ----------------
 
 The block is a 2:1 rectangle with the short edges west and east. The die is 393.120 by 198.720 um (78,121 um2). The core
-is 388.8 by 194.4 um, 720 rows of 0.27 um by 7,200 sites of 0.054 um, inside a 2.16 um margin on every side. These
-are fixed figures in the floorplan script, the core that 52% starting utilization gave the frozen netlist, so a change
-of cells or synthesis settings does not move the outline. Clean-4, clean-6, clean-7 and clean-8 were built with them.
+is 388.8 by 194.4 um, 720 rows of 0.27 um by 7,200 sites of 0.054 um, inside a 2.16 um margin on every side. These are
+fixed figures in the floorplan script, the core that 52% starting utilization gave the frozen netlist, so a change of
+cells or synthesis settings does not move the outline.
 
-Pins lie on the die edge. Positions are pin centres in die coordinates, read from clean-8's LEF and layout check (the same as clean-6's). They
-are the same as in earlier runs.
+Pins lie on the die edge. Positions are pin centres in die coordinates, read from rel-1's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -119,31 +207,32 @@ are the same as in earlier runs.
      - M5
      - 534
      - ``ing_data`` slice S (bits 128S to 128S+127, bit 128S furthest west) at 0.096 um over the channel of slice group
-       S (x 162.5 to 325.1 um in all), ``ing_*`` control and ``hnd_*`` at 0.192 um over the centre band (x 103.5 to
-       107.6 um)
+       S (x 162.5 to 325.1 um in all), ``ing_*`` control and ``hnd_*`` at 0.192 um over the centre band
+       (x 103.5 to 107.6 um)
    * - east
      - M4, M6
      - 522
-     - ``egr_data[0]`` at the north (y 174.4 um) to ``egr_data[511]`` at the south (y 24.3 um) at 0.288 um, with the
-       controls between bits 255 and 256
+     - ``egr_data[0]`` at the north (y 174.4 um) to ``egr_data[511]`` at the south (y 24.3 um) at
+       0.288 um, with the controls between bits 255 and 256
    * - south
      - M5
      - 121
-     - register port at 0.192 um (x 97.5 to 113.6 um), ``core_clk`` at x 196.572 um, then ``core_rst_n``,
-       ``scan_en`` and ``test_mode``, and each chain's ``scan_in`` and ``scan_out`` below the flops of its chain
+     - register port at 0.192 um (x 97.5 to 113.6 um), ``core_clk`` at x 196.572 um, then
+       ``core_rst_n``, ``scan_en`` and ``test_mode``, and each chain's ``scan_in`` and ``scan_out`` below the flops of
+       its chain
 
 West and east pins alternate between M4 at even positions and M6 at odd ones, so each layer has a pin every 0.384 um on
 the west edge and every 0.576 um on the east edge.
 
-The header link's pin order is part of the hand-off. Within cluster N the pins run north to south as
-``hdrN_data[0]`` to ``hdrN_data[63]``, ``hdrN_frame``, ``rx_fclkN``, ``rx_rst_nN``, then ``hdrN_data[64]`` to
-``hdrN_data[127]``. The clock is at position 65, the middle of the group, and the group is centred on its quarter of the
-edge, which puts ``rx_fclkN`` at (7 - 2N) / 8 of the die height from the south. ``header_pins.csv`` is read from the
-routed database and lists all 524 pins north to south (columns ``order``, ``port``, ``layer``, ``x_um``, ``y_um``), so
-``order`` is 131N plus the position in the cluster. The PHY's receive slices should keep the same order, so that each
-cluster's data stays matched to its clock.
+The header link's pin order is part of the hand-off. Within cluster N the pins run north to south as ``hdrN_data[0]`` to
+``hdrN_data[63]``, ``hdrN_frame``, ``rx_fclkN``, ``rx_rst_nN``, then ``hdrN_data[64]`` to ``hdrN_data[127]``. The clock
+is at position 65, the middle of the group, and the group is centred on its quarter of the edge, which puts ``rx_fclkN``
+at (7 - 2N) / 8 of the die height from the south. ``header_pins.csv`` is read from the routed database and lists all 524
+pins north to south (columns ``order``, ``port``, ``layer``, ``x_um``, ``y_um``), so ``order`` is 131N plus the position
+in the cluster. The PHY's receive slices should keep the same order, so that each cluster's data stays matched to its
+clock.
 
-.. list-table:: Header link clusters in clean-8
+.. list-table:: Header link clusters in rel-1
    :header-rows: 1
 
    * - cluster
@@ -169,7 +258,7 @@ The block has one supply, VDD, and its ground, VSS, and no ring. Its supply pins
 connects VDD and VSS to them from above. The M9 straps run the height of the core (y 2.151 to 196.569 um) and the M8
 straps its width (x 2.16 to 390.96 um).
 
-.. list-table:: Supply pins in clean-8's LEF
+.. list-table:: Supply pins in rel-1's LEF
    :header-rows: 1
 
    * - net
@@ -212,11 +301,11 @@ Below the straps the block has its own via stacks down to M1 and M2 rails on eve
 M9 strap, M5 straps over the SRAMs that pick up the macros' M4 supply pins, and 13 M5 pairs at row ends that a macro's
 halo cuts off from the regular pairs. The M9 pair over each reserved M7 stripe has no stack and feeds only M8.
 
-The specification limits static IR drop to 3% on each rail. In clean-8 the sign-off measured the block with ideal
-supplies at its 36 M9 pin shapes of each net and the power of the workload run at TT, 149.5 mW. The drop was 1.17%
-(8.21 mV) on VDD and 1.94% (13.6 mV) on VSS. The SRAMs' power is their Liberty figure plus the specification's, so both
-drops are estimates. The drop of the top's grid down to these pins adds to the block's, and the levels share the limit.
-Clean-8's block leaves the top 1.83% (12.8 mV) on VDD and 1.06% (7.4 mV) on VSS.
+The specification limits static IR drop to 3% on each rail. In rel-1 the sign-off measured the block with ideal supplies
+at its 36 M9 pin shapes of each net and the power of the workload run at TT, 149.8 mW. The drop was 1.17% (8.21 mV) on
+VDD and 2.34% (16.4 mV) on VSS. The SRAMs' power is their Liberty figure plus the specification's, so both drops are
+estimates. The drop of the top's grid down to these pins adds to the block's, and the levels share the limit. Rel-1's
+block leaves the top 1.83% (12.8 mV) on VDD and 0.66% (4.6 mV) on VSS.
 
 M7 reservation
 --------------
@@ -225,11 +314,11 @@ M7 runs north to south, and a third of its tracks over the block are kept free f
 feedthroughs over the slice row. The block carries twelve evenly spaced stripes of M7 routing blockage over the full
 height of the die, each a third of its 32.4 um period (about 10.8 um) wide. Stripe k (0 to 11) is centred at
 x = 18.36 + 32.4k um in die coordinates, and every free gap between stripes is about 21.6 um wide. The stripes hold
-2,025 M7 tracks, a third of the 6,075 across the core and 32.96% of the 6,143 across the die (layout check, clean-8).
+2,025 M7 tracks, a third of the 6,075 across the core and 32.96% of the 6,143 across the die (layout check, rel-1).
 
 Inside a stripe the block puts no wire or via on M7, and the layout check finds no signal shape there on the routed
-block. The grid's stacks between M5 and M8 are taken out there, so feedthroughs in a stripe see only the M8 straps
-above them and the block's own routing on M6 and below. The LEF leaves the stripes open from V6 to V7, as the read-back
+block. The grid's stacks between M5 and M8 are taken out there, so feedthroughs in a stripe see only the M8 straps above
+them and the block's own routing on M6 and below. The LEF leaves the stripes open from V6 to V7, as the read-back
 checks.
 
 Clocks
@@ -268,13 +357,11 @@ core_clk) to every core flop and all 24 SRAM clock pins, and the specification a
 of at most 350 ps at SS and FF. Each forwarded-clock tree must bring the capture flops of its cluster within 25 ps of
 each other, 120 to 200 ps after the ``rx_fclkN`` pin, at both corners.
 
-The port budgets count from each clock's mean arrival at the block's registers, not from the clock pin. The top
-therefore balances its ``core_clk`` tree to the pin arrival plus that mean, and the timing models carry the block's
-insertion. The table gives clean-8's insertion over all sinks from the clock report, with the SDC's derates taken out,
-and the mean arrival that the sign-off's clocks check takes as the reference of the port budgets, with the farthest port
-register from it.
+The table gives rel-1's insertion over all sinks from the clock report, with the SDC's derates taken out, the mean
+arrival that the sign-off takes as the reference of the port budgets, and how far the farthest port register lies from
+that mean.
 
-.. list-table:: Clock insertion in clean-8
+.. list-table:: Clock insertion in rel-1
    :header-rows: 1
 
    * - clock
@@ -285,49 +372,69 @@ register from it.
      - port registers off the mean, SS / TT / FF (ps)
    * - ``core_clk``
      - 16,659 (24 SRAM)
-     - 235.1 to 325.9
-     - 157.1 to 221.6
-     - 264.5 / 209.5 / 181.4
-     - 27.5 / 29.0 / 30.3
+     - 256.6 to 303.2
+     - 169.6 to 216.0
+     - 278.9 / 220.7 / 190.9
+     - 18.1 / 16.5 / 19.9
    * - ``rx_fclk0``
      - 660
-     - 150.3 to 196.3
-     - 108.3 to 136.8
-     - 182.0 / 140.9 / 117.7
-     - 32.5 / 18.2 / 15.0
+     - 148.1 to 194.7
+     - 106.5 to 134.4
+     - 180.5 / 139.6 / 116.5
+     - 33.2 / 18.8 / 13.8
    * - ``rx_fclk1``
      - 660
-     - 160.1 to 190.5
-     - 113.2 to 138.4
-     - 179.8 / 139.4 / 116.4
-     - 13.7 / 13.8 / 18.3
+     - 133.5 to 191.0
+     - 93.2 to 130.2
+     - 177.9 / 136.4 / 113.1
+     - 9.0 / 12.6 / 14.1
    * - ``rx_fclk2``
      - 660
-     - 157.4 to 182.1
-     - 99.9 to 132.1
-     - 165.9 / 127.4 / 105.8
-     - 11.3 / 19.3 / 22.7
+     - 126.3 to 189.9
+     - 87.3 to 129.6
+     - 164.6 / 125.0 / 103.2
+     - 36.4 / 22.4 / 23.0
    * - ``rx_fclk3``
      - 420
-     - 159.6 to 199.5
-     - 104.2 to 147.6
-     - 170.4 / 132.9 / 111.4
-     - 24.2 / 30.4 / 32.8
+     - 148.7 to 187.7
+     - 101.7 to 136.9
+     - 165.1 / 128.1 / 107.0
+     - 18.3 / 24.1 / 26.5
    * - ``reg_clk``
      - 90
-     - 60.8 to 66.7
-     - 37.3 to 42.7
-     - 61.8 / 46.8 / 38.8
-     - 2.9 / 2.8 / 2.8
+     - 60.7 to 65.3
+     - 37.2 to 41.3
+     - 61.5 / 46.5 / 38.5
+     - 2.5 / 2.2 / 2.1
 
-``core_clk`` meets its insertion limit at both corners and its skew at FF (64.4 ps), but its skew at SS is 90.8 ps,
-from a flop of the aligner at 235.1 ps to a flop of the cell queue at 325.9 ps; the SRAM clock pins arrive at 240.6 to
-295.5 ps at SS, inside the flops' range. The sign-off holds the block to its port budgets, which count from each
-clock's mean arrival: the 1,670 ``core_clk`` port registers lie within 30.3 ps of the mean, inside the 47.1 ps (5% of
-the period) that the sign-off allows, and so do the forwarded clocks' port registers, mainly the capture flops
-(32.8 ps at most, cluster 3 at FF). The header link is timed from the ``rx_fclkN`` pin, so these offsets do not change
-its window. Only the scan ports of chains 8 to 15 have their budgets counted from the forwarded clocks' means. The
-worst clock-pin slew at TT is 44.7 ps (limit 60). Clean-6's figures are in runs/clean6.rst.
+``core_clk`` meets its limits at both corners, with a skew of 46.6 ps at SS and 46.4 ps at FF. Its SRAM clock pins
+arrive at 256.6 to 297.6 ps at SS and 172.9 to 203.0 ps at FF. The 1,670 ``core_clk`` port registers lie within 19.9 ps
+of the mean, inside the 47.1 ps (5% of the period) that the sign-off allows, and so do the forwarded clocks' port
+registers (36.4 ps at most). The header link is timed from the ``rx_fclkN`` pin, so these offsets do not change its
+window. In ``func`` only the scan ports of chains 8 to 15 have their budgets counted from the forwarded clocks'
+reference pins. The worst clock-pin slew at TT is 45.8 ps (limit 60).
+
+Balancing the top's tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the reference pin of each clock, a register clock pin inside the block at the clock's mean
+arrival, not from the block's clock pin. For the top, the block's ``core_clk`` pin is therefore a sink whose registers
+see the edge 278.9 ps later at SS, 220.7 ps at TT and 190.9 ps at FF. The top's tree must reach that pin earlier than
+its own registers by these figures, as it would for a macro with that much clock tree inside. The timing models carry
+this insertion inside their arcs, so a top timed from them sees its effect without any latency set on the pin. With
+``reg_clk`` the same holds for 61.5 ps at SS and 38.5 ps at FF, which its 2.0 ns budgets absorb easily.
+
+The block's insertion scales by 0.68 from SS to FF. Where the top's own tree scales differently, one balance point
+cannot serve both corners, and the difference comes off the port margins below. For example, a top whose own tree scales
+by 0.60 and that is balanced at SS brings its registers' edge 23.6 ps ahead of the block's reference at FF. Its launches
+into the block then arrive that much earlier, which comes off the hold margin of the block's inputs, where hold is
+thinnest. Balanced at FF instead, its edge comes 39.3 ps late at SS, which comes off the setup margin of the same inputs
+(+49.3 ps on the ingress inputs). The top's tree to the pin should therefore scale like the block's, and the top should
+check both corners flat.
+
+The forwarded clocks come with their data from the PHY, and the block times the header link from the ``rx_fclkN`` pin
+edge. The top must not buffer an ``rx_fclkN`` without giving its cluster's 129 inputs the same delay. Route each clock
+with its inputs as one matched group.
 
 Port timing
 -----------
@@ -335,7 +442,7 @@ Port timing
 Every budget below is the part of the period that the top takes, counted from the reference clock edge. For an input it
 is the latest arrival at the block's pin, and the earliest is the edge itself (minimum delay 0). For an output it is
 what the top's path from the pin to its register may take, setup included, and the top asks no hold time beyond the
-edge. The reference is the mean arrival of the port's clock at the block's registers, except on the header link.
+edge. The reference is the arrival of the port's clock at its reference pin, except on the header link.
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +484,146 @@ edge. The reference is the mean arrival of the port's clock at the block's regis
      - none
      - release within one period of the reset's own clock
 
-In ``shift`` every budget is 40% of 5 ns (2.0 ns) against the mean arrival of the port's clock, the header link
+In ``shift`` every budget is 40% of 5 ns (2.0 ns) against the reference pin of the port's clock, the header link
 included, and each reset release is bounded by one shift period. The block's SDC drives every input from a
-``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF.
+``BUFx4_ASAP7_75t_R`` and loads every output with 4 fF. ``scan_en`` and ``test_mode`` are held constant by case analysis
+in each mode, so no path from them is timed, and the top must keep them static while the block runs in either mode.
 
-In clean-8 every port meets its budget for setup and hold at every corner in both modes. The worst setup slack of the
-block is +7.5 ps at SS and the worst hold slack +1.0 ps at FF, after the ECO stage; the top must not bring any input
-earlier than its budget's earliest edge.
+Margins at the top
+------------------
+
+The margin that the top has is the slack that the block leaves inside its budgets. We read it from a flat timing in
+OpenSTA of ``pru.v`` and ``pru.spef`` with each stand-alone SDC, read as ``make handoff-check`` reads it (the kit's
+libraries with the sign-off's copies, the SRAM views, on-chip variation, recovery, removal and gated-clock checks), and
+take the worst path from or to each group of ports. The worst setup and hold of these sessions equal the sign-off's
+(table above). A positive figure is time that the top may spend beyond its budget, and a negative one would be a
+violation inside the block.
+
+.. list-table:: Margin inside the budgets, rel-1, ``func`` unless named
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ingress from the splitter
+     - ``ing_valid``, ``ing_data``, ``ing_sop``, ``ing_eop``, ``ing_empty``
+     - +49.3
+     - +2.3
+   * - ingress ready
+     - ``ing_ready``
+     - +276.3
+     - +112.1
+   * - handle return and credits
+     - ``hnd_valid``, ``hnd_handle``, ``hnd_credit``, ``hnd_restart``
+     - +187.3
+     - +83.5
+   * - egress ready from the MAC
+     - ``egr_ready``
+     - +79.0
+     - +8.8
+   * - egress to the MAC
+     - ``egr_valid``, ``egr_data``, ``egr_sop``, ``egr_eop``, ``egr_empty``
+     - +270.5
+     - +30.9
+   * - register port inputs
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - +1511.2
+     - +13.9
+   * - register port outputs
+     - ``reg_ack``, ``reg_rdata``
+     - +1822.2
+     - +45.4
+   * - header link, cluster 0
+     - ``hdr0_data``, ``hdr0_frame``
+     - +102.0
+     - +440.0
+   * - header link, cluster 1
+     - ``hdr1_data``, ``hdr1_frame``
+     - +99.1
+     - +446.4
+   * - header link, cluster 2
+     - ``hdr2_data``, ``hdr2_frame``
+     - +87.1
+     - +443.4
+   * - header link, cluster 3
+     - ``hdr3_data``, ``hdr3_frame``
+     - +91.3
+     - +438.1
+   * - scan inputs
+     - ``scan_in``
+     - +197.8
+     - +13.1
+   * - scan outputs
+     - ``scan_out``
+     - +191.7
+     - +27.9
+   * - scan inputs, ``shift``
+     - ``scan_in``
+     - +2727.3
+     - +13.1
+   * - scan outputs, ``shift``
+     - ``scan_out``
+     - +2721.2
+     - +27.9
+   * - reset release (recovery)
+     - ``core_rst_n``, ``rx_rst_nN``, ``reg_rst_n``
+     - +896.1
+     - not timed
+
+.. list-table:: Margin by capture clock, rel-1, ``func``, internal paths and ports together
+   :header-rows: 1
+
+   * - clock
+     - setup at SS (ps)
+     - worst setup path
+     - hold at FF (ps)
+     - worst hold path
+   * - ``core_clk``
+     - +7.3
+     - internal, a clock gate's enable in ``u_merge.u_cell_queue``
+     - +2.3
+     - from ``ing_data[390]``, a data input in ``u_cell_core.u_ingress``
+   * - ``rx_fclk0``
+     - +63.0
+     - internal, a clock gate's enable in ``u_link.g_cluster[0]``
+     - +12.3
+     - internal, a scan input in ``u_link.g_cluster[0]``
+   * - ``rx_fclk1``
+     - +53.7
+     - internal, a clock gate's enable in ``u_link.g_cluster[1]``
+     - +13.1
+     - from ``scan_in[9]``, a scan input in ``u_link.g_cluster[1]``
+   * - ``rx_fclk2``
+     - +49.3
+     - internal, a clock gate's enable in ``u_link.g_cluster[2]``
+     - +13.7
+     - internal, a scan input in ``u_link.g_cluster[2]``
+   * - ``rx_fclk3``
+     - +60.9
+     - internal, a clock gate's enable in ``u_link.g_cluster[3]``
+     - +12.2
+     - internal, a scan input in ``u_link.g_cluster[3]``
+   * - ``reg_clk``
+     - +1511.2
+     - from ``reg_req``, a data input in ``u_regs``
+     - +13.9
+     - from ``reg_addr[12]``, a data input in ``u_regs``
+
+The figures hold with the SDC's ``BUFx4_ASAP7_75t_R`` on every input and 4 fF on every output. Setup has room on every
+interface. The least is on the ingress inputs, +49.3 ps at SS. The block's own worst setup, +7.3 ps on ``core_clk``,
+lies inside the block at a clock gate's enable in ``u_merge.u_cell_queue``, where the top does not reach.
+
+Hold at FF is thin on the ingress inputs. The worst is +2.3 ps, from ``ing_data[390]`` into the ingress flop
+``u_cell_core.u_ingress.g_slice[3].second_slice[6]``, which is also the block's worst hold. At FF 54 endpoints have less
+than 6 ps of hold, 43 of them behind an ``ing_data`` port and 11 inside the block. Of the other inputs, ``egr_ready``
+has +8.8 ps, the scan inputs +13.1 ps and the register inputs +13.9 ps.
+
+The sign-off tool's notes on closing (section asap7, at 20,000 cells and more) report a block's hold reading 4 to 6 ps
+worse in a flat timing inside a top than alone, where the top's own tree, drivers and loads replace the block's
+assumptions. The margins above do not cover that. The top must therefore
+leave that margin, by bringing the ingress inputs at least 6 ps after the reference edge (a minimum input delay of 6 ps
+where the block's SDC has 0), or time the block flat inside the top with its own tree and drivers and repair hold there.
 
 Header link
 -----------
@@ -399,7 +639,7 @@ The capture report times every cluster's capture flops from the ``rx_fclkN`` pin
 spread are measured without the SDC's derates. Setup and hold slack are taken against the 120 to 450 ps window with the
 derates, the uncertainties and the flops' own setup and hold times.
 
-.. list-table:: Capture at the header link, clean-8
+.. list-table:: Capture at the header link, rel-1
    :header-rows: 1
 
    * - cluster
@@ -413,84 +653,85 @@ derates, the uncertainties and the flops' own setup and hold times.
    * - 0
      - SS
      - 129
-     - 181.1 to 185.5
+     - 178.3 to 182.8
      - 4.4
-     - 104.8
-     - 386.6
+     - 102.0
+     - 389.5
      - yes
    * - 1
      - SS
      - 129
-     - 170.7 to 189.4
-     - 18.7
-     - 90.8
-     - 385.5
+     - 182.7 to 191.0
+     - 8.3
+     - 99.1
+     - 383.1
      - yes
    * - 2
      - SS
      - 129
-     - 171.6 to 182.1
-     - 10.5
-     - 81.5
-     - 389.7
+     - 179.3 to 189.9
+     - 10.6
+     - 87.1
+     - 379.5
      - yes
    * - 3
      - SS
      - 81
-     - 193.8 to 199.5
-     - 5.7
-     - 104.6
-     - 372.4
+     - 182.0 to 187.7
+     - 5.8
+     - 91.3
+     - 385.1
      - yes
    * - 0
      - FF
      - 129
-     - 132.2 to 136.8
+     - 129.8 to 134.4
      - 4.6
-     - 84.2
-     - 437.5
+     - 81.9
+     - 440.0
      - yes
    * - 1
      - FF
      - 129
-     - 122.1 to 138.4
-     - 16.3
-     - 72.2
-     - 438.2
+     - 124.0 to 130.2
+     - 6.3
+     - 72.7
+     - 446.4
      - yes
    * - 2
      - FF
      - 129
-     - 120.8 to 132.1
-     - 11.4
-     - 68.6
-     - 441.9
+     - 121.2 to 129.6
+     - 8.5
+     - 64.5
+     - 443.4
      - yes
    * - 3
      - FF
      - 81
-     - 142.8 to 147.6
+     - 132.1 to 136.9
      - 4.8
-     - 89.0
-     - 426.7
+     - 77.3
+     - 438.1
      - yes
 
 Cluster 3 has 81 capture flops, because synthesis removes the 48 that would hold the reserved bits [511:464], which no
 logic reads. Every cluster meets the 25 ps spread, has positive slack against the window at both corners, and lies
-inside the specification's insertion window of 120 to 200 ps at both corners, so the block captures any data that
-keeps to the 120 to 450 ps window. The margins are small: cluster 3 ends 0.5 ps under the ceiling at SS and cluster 2
-starts 0.8 ps over the floor at FF.
+inside the specification's insertion window of 120 to 200 ps at both corners, so the block captures any data that keeps
+to the 120 to 450 ps window. The margins are small. Cluster 1 ends 9.0 ps under the ceiling at SS and cluster 2 starts
+1.2 ps over the floor at FF.
 
-The trunks are calibrated at the clock-tree stage against an estimate, with an offset per cluster for routing's change
-(runs/clean7.rst). A cluster's routed figure has moved 10 to 20 ps against that estimate from run to run, about as
-much as the window leaves between its SS ceiling and its FF floor, so a new layout of the block must be checked again.
+The trunks are calibrated at the clock-tree stage against an estimate, with an offset per cluster for routing's change,
+measured on the routed trees of run clean-13 (plan, section Forwarded-clock trees). A cluster's routed figure has moved
+10 to 20 ps against that estimate when its tree changed, about as much as the window leaves between its SS ceiling and
+its FF floor, so a new layout of the block must be checked again.
 
 Resets and link restart
 -----------------------
 
 Each reset is asserted asynchronously and released in step with its own clock by one of the six reset synchronizers at
 the top of the block, each of three flops. Its clock must run while it is low. ``test_mode`` holds the six synchronized
-resets inactive.
+resets inactive, which ``make reset-test-mode`` shows on the RTL (interface specification, section Test mode).
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +766,8 @@ that the top must allow for until they are resolved.
   in reset. The splitter, the MAC and the register host should therefore take nothing at that edge as delivered, or the
   top should assert a reset only while the ports it affects are idle.
 - A register access can be acknowledged across a core reset. When ``core_rst_n`` falls 6 to 14 ``core_clk`` cycles after
-  ``reg_req`` rises, the core has already taken the access, and ``reg_ack`` can rise while the core is still in reset.
-  A write acknowledged this way has been undone by the reset, and a read returns the value from before it. The register
+  ``reg_req`` rises, the core has already taken the access, and ``reg_ack`` can rise while the core is still in reset. A
+  write acknowledged this way has been undone by the reset, and a read returns the value from before it. The register
   host should not count on an access that overlaps a core reset, and should repeat it after the reset.
 
 The block raises ``hnd_restart`` during a core reset and after it, and for every realignment of the clusters. A
@@ -541,23 +782,23 @@ Credits
 
 Header words are sent against 64 credits, one for each word of the header buffer. The block returns one on
 ``hnd_credit`` for each framed word that it receives outside a restart, except a word that found the buffer full, once
-the word has left the header buffer or been discarded. ``hnd_credit`` and ``hnd_restart`` leave on the north edge
-(x 107.4 and 107.6 um) and must reach the link partner through the splitter on a path that needs no header traffic.
+the word has left the header buffer or been discarded. ``hnd_credit`` and ``hnd_restart`` leave on the north edge (x
+107.4 and 107.6 um) and must reach the link partner through the splitter on a path that needs no header traffic.
 
 The loop must close within 128 core cycles, because 64 credits then carry one header every two cycles, the header rate
 of 128-byte packets at one beat per cycle. The interface gives the block's part, from a word at the pins to its credit,
 at most 16 cycles, and the partner's part, from ``hnd_credit`` to the first word that the credit lets through at the
 ``hdrN`` pins, at most 112 cycles. The top's wires and the splitter's registers on that path count in the partner's
 part. The bench's workload run sets the partner's part to 111 cycles and measures 1000 egress beats per 1000 cycles
-(clean-8's sign-off run).
+(rel-1's sign-off).
 
 Scan and test controls
 ----------------------
 
 The block has 16 scan chains, one set per clock domain and edge, so no chain crosses a clock or an edge and none needs a
 lockup latch. ``scan_in[i]`` and ``scan_out[i]`` are on the south edge on M5, below the flops of chain i. The lengths
-and inversions below are those of the scan shift check on clean-8's final netlist (the same as clean-6's). Of the 19,125 flops, 19,015 are on
-the chains, and the 110 flops of the synchronizers stay out.
+and inversions below are those of the scan shift check on rel-1's final netlist. Of the 19,125 flops, 19,015 are on the
+chains, and the 110 flops of the synchronizers stay out.
 
 .. list-table::
    :header-rows: 1
@@ -611,38 +852,87 @@ synchronized resets inactive and ``scan_en`` enables every clock gate through it
 operation. The longest chain needs 2,369 cycles, 11.8 us per load. Chains 12 to 15 capture on the falling edge, and
 their scan ports are timed against it.
 
-Constraints at the top
-----------------------
+What the top keeps of the block's constraints
+---------------------------------------------
 
-The top times the block in two modes, ``func`` and ``shift``, as the two SDC files do. Its constraints must carry over
-the clocks and uncertainties above, ``scan_en`` and ``test_mode`` held low in ``func`` and high in ``shift``, the header
-link window, and the bound of one period on each reset release.
+The top times the block in two modes, ``func`` and ``shift``, at SS and FF, with the stand-alone file of each mode and
+corner. When it writes its own constraints around the block rather than reading the files as they stand, it must keep
+the following, each of which the block's figures assume.
 
-Every crossing between clocks is inside the block, and every synchronous port is timed on exactly one clock. The block's
-constraints bound the crossings (``rx_fclkN`` and ``core_clk`` each way, ``reg_clk`` and ``core_clk`` each way) to one
-period of the destination clock with no hold check. When the top times the netlist and SPEF rather than the models, it
-keeps these bounds and limits them to the block's instance. A false path or asynchronous clock group between these
-clocks at the top takes precedence over the bounds and would drop them.
+.. list-table::
+   :header-rows: 1
 
-Both SDC files source the SDC procedures of the installed sign-off command (``/opt/signoff/sdc.tcl``), which take as
-the reference of each port budget the register clock pin nearest the mean arrival. Before ``pru_func.sdc`` is read on the
-routed netlist, the Tcl variable ``clock_tree_built`` must be set to 1. Otherwise the file puts the ideal 120 ps latency
-on the capture flops' clock pins.
+   * - constraint
+     - ``func``
+     - ``shift``
+     - why
+   * - clocks
+     - ``core_clk`` and ``rx_fclk0`` to ``rx_fclk3`` at 941 ps, ``reg_clk`` at 4 ns
+     - all six at 5 ns
+     - the block is closed at these periods
+   * - uncertainty
+     - 28 ps setup, 8 ps hold, every clock
+     - the same
+     - the block's slacks were taken with it, so it must cover the top's jitter at the pins
+   * - clock propagation
+     - every clock propagated
+     - the same
+     - the figures are those of the routed trees, and no ideal latency stands for them
+   * - derates
+     - 0.95 early and 1.05 late on cell and net delay, 0.90 and 1.10 on the SRAMs' cells
+     - the same
+     - the 5% OCV of the sign-off, doubled on the SRAMs because their views are typical only
+   * - case analysis
+     - ``scan_en`` and ``test_mode`` at 0
+     - ``scan_en`` and ``test_mode`` at 1
+     - ``func`` times the paths of operation with scan and the reset bypass off, ``shift`` the chains with every clock
+       gate enabled
+   * - port budgets
+     - the input and output delays of the Port timing table, with the reference pin of the corner
+     - 2.0 ns max and 0 min on every port, with the reference pin of the corner
+     - the block's port paths were closed against them
+   * - header link window
+     - 120 ps min and 450 ps max from the ``rx_fclkN`` pin
+     - 2.0 ns max and 0 min from the reference pin
+     - the PHY's launch window, timed at the pin because clock and data arrive together
+   * - drivers and loads
+     - ``BUFx4_ASAP7_75t_R`` on every input, 4 fF on every output
+     - the same
+     - the block's input slews and output loads were closed with them, so a weaker driver or a heavier load needs a flat
+       timing
+   * - reset release
+     - ``set_max_delay -ignore_clock_latency`` of one period of the reset's clock from each reset port, no hold
+     - one shift period, no hold
+     - the synchronizers absorb removal, and release must settle within a period
+   * - receive crossings
+     - ``rx_fclkN`` to ``core_clk`` and back, one destination period, no hold
+     - one shift period, no hold
+     - Johnson-coded pointers cross through two-stage synchronizers, and a word is read only after its pointer
+   * - register handshake
+     - ``reg_clk`` to ``core_clk`` and back, one destination period, no hold
+     - one shift period, no hold
+     - request and acknowledge pass synchronizers, and the data stays stable while they are up
+
+The block has no multicycle path. The sign-off counts 28 exceptions over 2,520 endpoints, each with a written reason,
+and finds none that matches no path. Every crossing between clocks is inside the block, and every synchronous port is
+timed on exactly one clock. When the top times the netlist and SPEF, it keeps the bounds on the crossings and limits
+them to the block's instance. A false path or asynchronous clock group between these clocks at the top takes precedence
+over the bounds and would drop them, so the top's own exceptions between ``core_clk``, ``rx_fclkN`` and ``reg_clk`` must
+name its own logic only.
 
 What was not run
 ----------------
 
-- The figures are those of clean-8 (``dfd869c``), whose stages before the ECO stage ran in clean-7 (``472e679``) with
-  the same inputs; no clean clone of ``dfd869c`` has been taken through the whole flow.
-- No top has timed the block flat with its own paths, and no top has been placed or routed over the LEF. The
-  reservation of the M7 stripes has been checked only on the block's own database and in the LEF read-back.
+- No top has timed the block flat with its own paths, and no top has been placed or routed over the LEF. The reservation
+  of the M7 stripes has been checked only on the block's own database and in the LEF read-back.
+- The margins above are the block's alone, with the SDC's drivers and loads at its pins. The 4 to 6 ps by which a flat
+  timing inside a top can read hold worse is not in them.
 - The timing models have not been compared with a flat timing of the netlist and SPEF, except on the header link
   (above). They do not cover ``shift``.
 - No IR analysis includes a top's grid. The block's figures assume ideal supplies at its M9 pins.
 - The clock report gives insertion at SS and FF only. At TT only the sign-off's mean arrival of each clock is known.
-- The ECO stage ran in clean-8, closed a setup miss at SS and hold at FF and split one net over its slew limit; its
-  detailed routing ended with no violation in the router's own count, and the sign-off's routing, DRC and LVS checks
-  passed on the result (runs/clean7.rst).
-- That ``test_mode`` holds every synchronized reset inactive is not shown by any test run.
+- The ECO stage of rel-1 made 37 threshold-voltage swaps, needed no routed repair and routed no net, and the final
+  stage's pass found nothing more to swap. The block's wires are therefore those of the route stage, whose detailed
+  routing ended with no violation, and the sign-off's routing, DRC and LVS checks passed on the result.
 - The sign-off's DRC deck ran on 160 of the die's 800 windows, and LVS traced metal and vias to the cells' pins without
   extracting devices, since the kit has no LVS deck.

@@ -7,82 +7,79 @@ ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
 ![routed block](runs/route/final_small.png)
 
-The picture is the routed block of run clean-14 (`runs/route/final.png` at full size): cluster receivers and aligner in
-the west band, the header-buffer, link-memory and packet-table macros in the centre, north and south of a channel that
-runs straight across the core, the 16 data macros in four slice groups with their channels, and the merge toward the
-east edge.
+The picture is the routed block of release 1.0's run of record, rel-1 (`runs/route/final.png` at full size): cluster
+receivers and aligner in the west band, the header-buffer, link-memory and packet-table macros in the centre, north
+and south of a channel that runs straight across the core, the 16 data macros in four slice groups with their
+channels, and the merge toward the east edge.
 
 ## Targets and results
 
-The sign-off command passes and so do the project's own checks: run clean-14, `make signoff SIGNOFF_RECORD=--record`
-in a clean clone beside the locked targets, gave **SIGNOFF PASS** (28 checks pass, none open, none failed) in both
-modes at SS, TT and FF, and `runs/signoff.csv` holds its recorded figures (`runs/clean14/signoff.txt`,
-`runs/clean14.rst`). Its build started from clean-13's synthesis, floorplan and placement, whose inputs had not
-changed, and ran from the clock-tree stage at `f466269` (capture offsets measured on clean-13's own trees); its final
-stage and sign-off ran again at `1d72eec` with the threshold-voltage pass that mends the ECO stage's last misses. The
-own checks on its database: capture report and clock report pass at SS and FF (`core_clk` skew 46.6 ps at SS and
-46.4 at FF; capture 178.3 to 191.1 ps at SS and 121.1 to 136.9 at FF), and scan shift, reset, layout and floorplan
-checks pass (`runs/clean14/own_checks.txt`); each own check fails on its bad input (`runs/clean14/cases.txt`). Rows
-that name clean-14 come from it; rows that name clean-8 (same RTL `0306ff4`) were not read again; bench figures come
-from `make verify` and the same checks inside the sign-off runs.
-Two aims of the flow stay open in `signoff/pending`: 10 ps from each end of the capture window (cluster 2's
-earliest flop at FF is 1.1 ps over the floor) and a clean router count after the ECO stage's detailed routing.
+Release 1.0 is signed off. Its run of record, rel-1, is `make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8` from
+an empty build folder in a clean clone of `c02b4ee` beside the locked targets, with no stage carried over or run again
+by hand. It gave **SIGNOFF PASS** (28 checks pass, none open, none failed) in both modes at SS, TT and FF, every own
+check passed and each failed on its bad input, and `runs/signoff.csv` holds its recorded figures (`runs/rel1.rst`,
+`runs/rel1/`). `signoff run signoff/pru.toml --release` on the same database, with nothing open, gave **SIGNOFF PASS** (29 checks,
+`record` among them with the 19 recorded figures compared; `runs/rel1/release.txt`). Every row below comes
+from rel-1 except where the last column names another source: the transcripts and the latency check are not part of
+`make signoff` and come from CI on `0f36891` (same RTL and bench), and `make reset-cross` was run by hand on the
+release commit's RTL.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, clean-8 sign-off |
-| header-buffer read to first egress beat, no contention | at most 7 cycles | 7 | `make latency-check` |
-| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, clean-8 sign-off |
-| phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass on the RTL and on clean-4's final netlist | `make verify`, `make phase-gates` (`runs/phase.rst`) |
-| bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts` |
-| line and branch coverage | 90% each | 99.56%, 99.37% | clean-8 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | clean-8 sign-off, default draw (3 survivors below) |
-| gate-level bench on the synthesized and final netlists | every run passes | pass | clean-8 sign-off (`gatesim`) |
-| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, the clock-gate clones proved as enables | clean-8 sign-off (`equiv`, `rtl`) |
-| control outputs after each reset, four-state | none unknown | none | `make reset-x`, clean-14 |
-| reset and crossing tests | each rule shown by a run | 8 of 10 runs pass, 2 listed misses | `make reset-cross` (interface, Reset and crossing tests) |
-| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of clean-14 |
-| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | clean-8 sign-off (`size`); by unit in the plan, Size |
-| die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | clean-8 sign-off (`goals`) |
-| standard-cell area, final | 52% utilization at the start | 13,646 um2 | clean-14 sign-off |
-| SLVT share | at most 32% of cells | 8.2% (7,227 of 88,322) | `make layout-check`, clean-14 |
-| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, clean-8 |
-| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, clean-8 |
-| core_clk skew, SS / FF | at most 80 ps | 46.6 / 46.4 ps | `make clock-report`, clean-14 |
-| core_clk insertion, SS / FF | at most 350 ps | 256.6 to 303.2 / 169.6 to 216.0 ps | `make clock-report`, clean-14 |
-| capture flops per cluster, spread | within 25 ps | 4.4 to 10.6 ps (SS), 4.6 to 8.5 ps (FF) | `make capture-report`, clean-14 |
-| capture insertion, SS / FF | 120 to 200 ps | 178.3 to 191.1 / 121.1 to 136.9 ps | `make capture-report`, clean-14 |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 64.4 ps, hold 379.6 ps worst | `make capture-report`, clean-14 |
-| setup, func / shift, SS | no negative slack | +9.7 / +385.5 ps | clean-14 sign-off (`slack`) |
-| hold, func and shift, TT / FF | no negative slack | +15.4 / +2.3 ps (the ECO stage left -2.1 at FF, the final stage's swaps mended it) | clean-14 sign-off (`slack`) |
-| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock, 32.8 ps at most | clean-8 sign-off (`clocks`) |
-| clock-pin slew at TT | at most 60 ps | 44.7 ps worst | clean-8 sign-off (`clocks`) |
-| slew, capacitance, Liberty limits | none over | none over | clean-8 sign-off (`electrical`) |
-| global routing overflow | none | 0 | clean-7 |
-| detailed routing violations | none | 0 in the route stage; 148 in the router's own count after the ECO stage (open); the sign-off's `routing` and `lvs` pass | clean-14 |
-| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | clean-8 sign-off (`drc`) |
-| LVS: pins, ports, opens, shorts, wells | none broken | pass | clean-8 sign-off (`lvs`) |
-| static IR drop | at most 3% | 1.17% VDD, 2.34% VSS (16.4 mV) | clean-14 sign-off (`ir`) |
-| power on the workload | none set | 149.8 mW | clean-14 sign-off (`power`) |
+| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, rel-1 sign-off |
+| header-buffer read to first egress beat, no contention | at most 7 cycles | 7 | `make latency-check`, CI |
+| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, rel-1 sign-off |
+| phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass on the RTL and on the synthesized and final netlists | rel-1 sign-off (`bench`, `gatesim`) |
+| bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts`, CI |
+| line and branch coverage | 90% each | 99.56%, 99.37% | rel-1 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | rel-1 sign-off, default draw (3 survivors below) |
+| gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | rel-1 sign-off (`gatesim`) |
+| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, 19,125 and 19,401 registers | rel-1 sign-off (`equiv`, `rtl`) |
+| control outputs after each reset, four-state | none unknown | none | `make reset-x`, rel-1 |
+| synchronized resets held inactive by `test_mode` | every reset input, alone and together | 6 of 6 synchronizers | `make reset-test-mode`, rel-1 |
+| reset and crossing tests | each rule shown by a run | 8 of 10 runs pass, 2 listed misses (below) | `make reset-cross` (interface, Reset and crossing tests) |
+| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of rel-1 |
+| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | rel-1 sign-off (`size`); by unit in the plan, Size |
+| die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | rel-1 sign-off (`goals`) |
+| standard-cell area, final | 52% utilization at the start | 13,644 um2 | rel-1 sign-off |
+| SLVT share | at most 32% of cells | 8.2% (7,225 of 88,294) | `make layout-check`, rel-1 |
+| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, rel-1 |
+| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, rel-1 |
+| core_clk skew, SS / FF | at most 80 ps | 46.6 / 46.4 ps | `make clock-report`, rel-1 |
+| core_clk insertion, SS / FF | at most 350 ps | 256.6 to 303.2 / 169.6 to 216.0 ps | `make clock-report`, rel-1 |
+| capture flops per cluster, spread | within 25 ps | 4.4 to 10.6 ps (SS), 4.6 to 8.5 ps (FF) | `make capture-report`, rel-1 |
+| capture insertion, SS / FF | 120 to 200 ps | 178.3 to 191.0 / 121.2 to 136.9 ps | `make capture-report`, rel-1 |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 64.5 ps, hold 379.5 ps worst | `make capture-report`, rel-1 |
+| setup, func / shift, SS | no negative slack | +7.3 / +385.6 ps | rel-1 sign-off (`slack`) |
+| hold, func and shift, TT / FF | no negative slack | +14.9 / +2.3 ps | rel-1 sign-off (`slack`) |
+| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock, 36.4 ps at most | rel-1 sign-off (`clocks`) |
+| clock-pin slew at TT | at most 60 ps | 45.8 ps worst | rel-1 sign-off (`clocks`) |
+| slew, capacitance, Liberty limits | none over | none over (worst slew 310 ps at FF against 320) | rel-1 sign-off (`electrical`) |
+| global routing overflow | none | 0 | rel-1 |
+| detailed routing violations | none | 0 in the router's count after its last routing (the route stage; the ECO stage routed nothing) | rel-1 (`5_route_drc.rpt`), sign-off `routing` |
+| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | rel-1 sign-off (`drc`) |
+| LVS: pins, ports, opens, shorts, wells | none broken | pass | rel-1 sign-off (`lvs`) |
+| static IR drop | at most 3% | 1.17% VDD, 2.34% VSS (16.4 mV) | rel-1 sign-off (`ir`) |
+| power on the workload | none set | 149.8 mW | rel-1 sign-off (`power`) |
 
-Capture at the header link, clean-14 (`make capture-report`), against the 120 to 450 ps window of the interface:
+Capture at the header link, rel-1 (`make capture-report`), against the 120 to 450 ps window of the interface. The
+margin is the distance of the cluster's insertion from the nearer end of the 120 to 200 ps window at either corner.
 
-| cluster | corner | insertion (ps) | spread (ps) | setup slack (ps) | hold slack (ps) |
-|---|---|---|---|---|---|
-| 0 | SS | 178.3 to 182.8 | 4.4 | 102.0 | 389.5 |
-| 1 | SS | 182.8 to 191.1 | 8.3 | 99.2 | 383.0 |
-| 2 | SS | 179.3 to 189.8 | 10.6 | 87.0 | 379.6 |
-| 3 | SS | 181.9 to 187.7 | 5.8 | 91.2 | 385.2 |
-| 0 | FF | 129.8 to 134.4 | 4.6 | 82.0 | 440.0 |
-| 1 | FF | 124.1 to 130.3 | 6.3 | 72.8 | 446.4 |
-| 2 | FF | 121.1 to 129.6 | 8.5 | 64.4 | 443.4 |
-| 3 | FF | 132.1 to 136.9 | 4.8 | 77.2 | 438.1 |
+| cluster | corner | insertion (ps) | spread (ps) | setup slack (ps) | hold slack (ps) | margin in the window (ps) |
+|---|---|---|---|---|---|---|
+| 0 | SS | 178.3 to 182.8 | 4.4 | 102.0 | 389.5 | 17.2 |
+| 1 | SS | 182.7 to 191.0 | 8.3 | 99.1 | 383.1 | 9.0 |
+| 2 | SS | 179.3 to 189.9 | 10.6 | 87.1 | 379.5 | 10.1 |
+| 3 | SS | 182.0 to 187.7 | 5.8 | 91.3 | 385.1 | 12.3 |
+| 0 | FF | 129.8 to 134.4 | 4.6 | 81.9 | 440.0 | 9.8 |
+| 1 | FF | 124.0 to 130.2 | 6.3 | 72.7 | 446.4 | 4.0 |
+| 2 | FF | 121.2 to 129.6 | 8.5 | 64.5 | 443.4 | 1.2 |
+| 3 | FF | 132.1 to 136.9 | 4.8 | 77.3 | 438.1 | 12.1 |
 
-Every cluster is inside the window at both corners, with every spread within 15 ps and every capture path with slack.
-The clock-tree stage aimed them with offsets measured on clean-13's own trees (`f466269`, design review CL-3); the
-routed middles came 0.1 to 4.4 ps under the aim, so cluster 2's earliest flop at FF stands 1.1 ps over the floor and
-cluster 1's latest at SS 8.9 ps under the ceiling. Clusters 1 and 2 span 67.0 and 68.7 ps from their earliest flop at
-FF to their latest at SS, so no aim keeps them 10 ps from both ends (pending).
+Every cluster is inside the window at both corners. Cluster 2 holds 1.2 ps at FF, cluster 1 4.0 ps, cluster 0 9.8 ps
+and cluster 3 12.1 ps. The plan (Forwarded-clock trees) shows why no aim does much better for clusters 1 and 2: their
+FF insertion is 0.68 of their SS insertion, so even a tree with no spread could stand only 9.5 ps from each end, and
+their spreads bring that to 6.0 and 4.8 ps.
 
 ## Running it
 
@@ -90,16 +87,17 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command's function checks (`signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants`,
-with line and branch coverage of at least 90% and the mutant bars), checks every bench transcript against the Python
-reference model, and runs the header-buffer read to egress latency check and the four-state reset check, each also shown
-failing on a bad input. Beside these it takes the flow through global placement (`make gplace`) and legalizes the result,
-which takes seconds, without the resizing and timing repair of `make place`. The placed block is then held to the flow's
-checks: unconstrained endpoints, constraints that match nothing, illegal macros or cells, unconnected supplies,
-`signoff run --early` on the placed database, the floorplan check with its bad database, and a scan shift through all 16
-chains of the placed netlist with a broken chain that must fail. CI keeps within seven threads and takes about 13 minutes
-from a clean clone on the earlier machine and 20 to 22 on the present one (1,227 s for `affae18` beside a flow run, 1,281 s
-for CI's own run of `95439d8`), where the full placement and its checks in sequence took about 30.
+It runs the sign-off command's function checks
+(`signoff run signoff/pru.toml --only lock,design,bench,coverage,mutants`, with line and branch coverage of at least
+90% and the mutant bars), checks every bench transcript against the Python reference model, and runs the header-buffer read to egress latency check, the
+four-state reset check and the test-mode reset check, each also shown failing on a bad input. Beside these it takes the
+flow through global placement (`make gplace`) and legalizes the result, which takes seconds, without the resizing and
+timing repair of `make place`. The placed block is then held to the flow's checks: unconstrained endpoints, constraints
+that match nothing, illegal macros or cells, unconnected supplies, `signoff run --early` on the placed database, the
+floorplan check with its bad database, and a scan shift through all 16 chains of the placed netlist with a broken chain
+that must fail. CI keeps within seven threads and takes 15 to 22 minutes from a clean clone on the present machine
+(881 s for `0f36891` at low priority beside rel-1's detailed routing, 1,302 s for CI's own run of the previous landing),
+where the full placement and its checks in sequence took about 30.
 
     make signoff
 
@@ -107,13 +105,14 @@ rebuilds the block from the checkout to the routed GDS (`make final`), runs the 
 (`signoff run signoff/pru.toml`, modes `func` and `shift` at SS, TT and FF), then the project's own checks on the same
 database, and each own check once on a bad input. It exits with an error while any check misses. Run it with
 `SIGNOFF_RECORD=--record` to renew `runs/signoff.csv`, and from a checkout that has the locked targets beside it so that
-the sign-off compares them. From a clean clone (run clean-7, FLOW_THREADS 7 and ROUTE_THREADS 10) it took 2 h 44 min
-with the own checks and their bad cases: 23 minutes to the clock trees, 5 for global routing, 53 for the repair ahead
-of detailed routing and detailed routing (36.9 GB at its peak), 30 for the ECO stage (39.4 GB), 6 for the final stage,
-34 for the sign-off run at eight jobs and about 11 for the own checks. Run again from the ECO stage (clean-8) it took
-1 h 21 min. The ECO stage runs ahead of the filler cells: it repairs with extracted parasitics, splits a net that
-`repair_design` leaves over its slew limit, and routes the changed nets again; `FLOW_ARGS=PRU_ECO=0` leaves it out.
-The final stage then mends what misses are left by threshold-voltage swaps alone, which change no wire
+the sign-off compares them. From an empty build folder (run rel-1, FLOW_THREADS 7 and ROUTE_THREADS 10, on a
+15-core machine) it took 2 h 36 min with the own checks and their bad cases: 15 minutes to placement, 9 for the
+clock trees, 5 for global routing, 51 for the repair ahead of detailed routing and detailed routing (37.0 GB at its
+peak), 2 for the ECO stage, 8 for the final stage and the GDS, 45 for the sign-off run at eight jobs and 15 for
+the own checks and their bad cases. The ECO stage runs ahead of the filler cells on extracted parasitics. It mends
+setup and hold first by threshold-voltage swaps, which keep every footprint and change no wire, and only what they
+leave under 0 ps goes on to sizing, hold buffers and detailed routing of the changed nets (`PRU_ECO_ROUTE_FLOOR`;
+`FLOW_ARGS=PRU_ECO=0` leaves the stage out). The final stage runs the same swap pass once more on the filled database
 (`flow/eco_vt.tcl`; `FLOW_ARGS=PRU_ECO_VT=0` leaves it out).
 `make handoff` writes the hand-off views to `build/handoff/` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 the stand-alone SDC of each mode at SS and FF, the flow's two SDC files and the header link pin order) and reads each
@@ -175,31 +174,31 @@ in its commit message.
 
 ## Status
 
-Done: the flow from RTL to the routed GDS, ECO stage and final threshold-voltage pass included, and `make signoff`
-to SIGNOFF PASS beside the locked targets with every own check passing (run clean-14), with `runs/signoff.csv`
-recorded and the routed picture. In this round (`runs/clean14.rst`, the design review's closure table):
+Release 1.0 is cut (below). The flow takes the frozen RTL to the routed GDS, and `make signoff` from an empty build
+folder ends in SIGNOFF PASS with every own check passing. Since clean-14, the run of record before it, the ECO stage
+swaps threshold voltages before it adds a buffer (`runs/eco_order.rst`), so in rel-1 it routed nothing and the
+router's count after its last routing is zero. The hand-off views now include SDC files that stand alone
+(`runs/handoff.rst`), and `make reset-test-mode` shows that `test_mode` holds every synchronized reset inactive.
 
-- The capture window closes at both corners: the clock-tree stage aims the column trees of clusters 1 and 2 with
-  offsets measured on clean-13's own trees (`f466269`; CL-3), and clusters 1 and 2 end at 191.1 and 189.8 ps at SS
-  (clean-13: 213.0 and 210.2).
-- The ECO stage's routed result missed setup by 7.46 ps at SS and hold by 2.13 ps at FF in clean-14; the final stage
-  now mends such misses by threshold-voltage swaps alone, which change no wire (`flow/eco_vt.tcl`, `03118dc`; CL-17):
-  six swaps in clean-14.
-- Kept: `core_clk` skew (46.6 ps at SS, 46.4 at FF; CL-14), the outline fixed as figures (78,121 um2), routing with no
-  violation in the route stage, the count by unit (plan, Size), the reset and crossing tests, the phase table
-  (`runs/phase.rst`, on clean-4's netlist). Clean-13's bad inputs and hand-off views were run and read back after it
-  (`runs/clean13/cases.txt`). CI ran in 21 minutes on this machine (`a95ea51`, after clean-14's sign-off).
+Known weaknesses, each with its figure:
 
-Open, each with its figure in `signoff/pending`:
-
-- The flow's aim of 10 ps from each end of the 120 to 200 ps capture window: cluster 2's earliest flop at FF is 1.1 ps
-  over the 120 ps floor, and clusters 1 and 2 span more than the 60 ps that the aim leaves (CL-3).
-- The ECO stage's detailed routing met DRT-1231 on one flop's `SE` pin a fourth time and ended with 148 markers in the
-  router's count, 130 of them spacings to the rails under the clock nets' double-spacing rule (129 at or over the
-  LEF's minimum, one M3 marker 0.017 um across), two M2 shorts at new hold buffers' outputs; the sign-off's `routing`,
-  `drc` and `lvs` pass (CL-10).
-  `PRU_ECO_FREE_NDR` (`871c8c7`) is not yet run.
+- The capture window is met with little room in clusters 1 and 2. Cluster 2's earliest capture flop at FF stands
+  1.2 ps over the 120 ps floor and cluster 1's 4.0 ps, while clusters 0 and 3 hold 9.8 and 12.1 ps (table above).
+  With FF insertion 0.68 of SS insertion, these two trees can hold at most 6.0 and 4.8 ps from both ends (plan,
+  Forwarded-clock trees), so a top that adds skew between a cluster's data and its clock has almost none to spend.
+- Hold at FF is +2.3 ps at worst, on ingress input paths (`ing_data[390]`, `ing_data[283]`) against their port
+  budget. The sign-off tool's notes on closing report a block's hold reading 4 to 6 ps worse timed flat inside a top
+  than alone, so the integration notes ask the top to keep that margin at the ingress inputs or to time the block flat
+  and repair hold there.
+- Routing takes about 33 ps of setup and 15 ps of hold off the repair's global-route estimate, so the route stage
+  lands at -3.17 ps of setup and -0.37 ps of hold and the ECO stage's swaps close the rest (37 swaps). The causes are
+  known (`runs/route_loss.rst`, design review CL-18) and the fix for the next flow is not routed yet.
+- Should the ECO stage need its routed repair, the router keeps the clock nets' double-spacing rule on nets it does not
+  route again. In clean-14 that left 148 markers and lost one pin's access (DRT-1231); with `PRU_ECO_FREE_NDR=1` the
+  same repair routed to zero (eco-6), but that setting stays off in release 1.0's flow (CL-10).
 - The synthesized size of 70,945 cells stays well above the estimate of about 50,000 (plan, Size).
+- The DR-4 test leans on the allocator's bank order to leave free cells in one bank, which the ports cannot confirm.
+  The hand-off timing models cover the `func` mode only, so shift is timed on the netlist and SPEF.
 
 Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.
 
@@ -213,28 +212,27 @@ Listed misses: three mutants of the default draw survive, and each is equivalent
   register loads that data in the first cycle after release. No write can meet the read (ingress is in reset, then in
   quarantine), and the first real read reloads the register before any cell goes to the merge.
 
-Two runs of `make reset-cross` fail and stay as listed misses (interface, Reset and crossing tests): a port takes a
-transfer at the first clock edge of a reset, since its ready and valid flops reset synchronously, and a register access
-that meets a core reset can be acknowledged after the core has undone it. The RTL is frozen, and neither has been
-changed.
-
-The DR-4 test leans on the allocator's bank order to leave free cells in one bank, which the ports cannot confirm. The
-hand-off timing models cover the `func` mode only, so shift is timed on the netlist and SPEF.
+Two runs of `make reset-cross` fail and stay as listed misses in release 1.0 (interface, Reset and crossing tests).
+In `ports`, an ingress beat, an egress beat and `reg_ack` are taken at the first clock edge after a reset input falls,
+since the ready and valid outputs are flops with a synchronous reset (`ports_first_edge`, 12 of 167). In `register`,
+a register access that meets a core reset 6 to 14 cycles in can be acknowledged while the core is still in reset
+(`ack_after_core_reset`, 9 of 56), and its outcome can be lost (`register_outcome_over_core_reset`, 5 of 56: writes
+undone by the reset, and a read that returns the value from before it). The RTL
+is frozen, so neither is changed here. Both break the specification's rule that no port accepts a transfer while the
+logic behind it is in reset, and they are to be fixed by a functional ECO on release 1.0's routed database.
 
 ## Release 1.0
 
-Release 1.0 is the hand-off of run clean-4 (`f5748a6`) as it stands, and the block is **not signed off**.
-`signoff run signoff/pru.toml --release` on clean-4's database, where the release bars leave nothing open, gave
-SIGNOFF FAIL: 25 checks pass, and `slack`, `clocks`, `electrical` and `routing` fail (`runs/clean4/release.txt`). The
-last is the pending row of that commit with nothing left under it, since detailed routing ended with no violation. What
-stays open and why is in Status above and in `signoff/pending`: hold at FF and three slews on scan connections, the
-forwarded clocks' capture window and port budgets, and `core_clk` skew at SS by 4.9 ps. The views of 1.0 are those of
-`make handoff` on clean-4's database.
+| item | release 1.0 |
+|---|---|
+| release commit | `c02b4ee` (flow, constraints, RTL frozen at `0306ff4`, benches and own checks) |
+| run of record | rel-1: `make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8` from an empty build folder in a clean clone of `c02b4ee` beside the locked targets (`runs/rel1.rst`) |
+| verdict | SIGNOFF PASS, 28 checks; every own check passes and fails on its bad input (`runs/rel1/`) |
+| release bars | `signoff run signoff/pru.toml --release` on rel-1's database: SIGNOFF PASS, 29 checks, `record` comparing the 19 figures of `runs/signoff.csv` (`runs/rel1/release.txt`) |
+| hand-off views | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC of `func` and `shift` at SS and FF, the flow's SDC, header link pin order; every read-back passes, and each stand-alone SDC times the netlist and SPEF flat in OpenSTA to the sign-off's port delays and worst slacks (`runs/handoff.rst`; the SDC files and pin order in `runs/rel1/handoff/`) |
+| open | the known weaknesses and listed misses above; nothing in `signoff/pending` |
 
-Since then, `make handoff` has built and read back the views of clean-8's database (`runs/handoff.rst`), and the
-integration notes describe clean-8's block. `signoff run signoff/pru.toml --release` on clean-8's database, in its
-clone at `dfd869c` after `make signoff` had recorded `runs/signoff.csv`, gave **SIGNOFF PASS**: 29 checks pass, `record`
-among them with the 19 recorded figures compared (`runs/clean8/release.txt`). No release has been cut from clean-8:
-the own clock report still misses `core_clk` skew at SS, and the run was made again from the ECO stage rather than from
-a clean clone of its commit. Clean-13's database has had no `--release` run and no `make handoff`; the hand-off views
-and the integration notes are still clean-8's.
+The hand-off views were written by `make handoff` at `0f36891`, which adds the stand-alone SDC files and
+their read-back and changes nothing that `make signoff` reads, on rel-1's routed database in its own build folder.
+`make route-image` drew `runs/route/final.png` from the same database. The integration notes (doc/integration.rst)
+describe the released block.

@@ -66,6 +66,14 @@ the reference pin of each port budget on the timed database, and ``pru_func.sdc`
 capture flops' clock pins. The timing models cover ``func`` only, so the ``shift`` files with the netlist and SPEF are
 how the top times the block in its ``shift`` mode.
 
+The kit's sequential libraries give the clock gate's clock arcs a when condition on its enables, and OpenSTA then
+passes no rising edge through a gate whose enable or test enable is held at 1, as ``scan_en`` is in ``shift``. The
+registers behind such gates lose their clock, and the top would time them not at all. The sign-off times the block
+with copies of those libraries whose ICG clock arcs carry no when condition, and so do the SDC generator and the
+read-back below. Generated with the kit's files as they are, the ``shift`` files named other reference pins than the
+sign-off's (3,208 of the 3,378 port delays differed, in a trial on clean-14's views). A top must therefore time the
+block with such copies of the sequential libraries.
+
 ``scripts/handoff_sdc.tcl`` runs those procedures on the routed block in one session per corner, as the sign-off does,
 and writes the register clock pin that they choose into the file by name. The chosen pin is the one nearest the clock's
 mean arrival at the block's registers, so it differs between SS and FF. Each file lists its pins at its head with their

@@ -383,7 +383,8 @@ and the M7 stripes through it. The findings and what was done about them follow.
        For the next flow: a late derate of 1.15 on data net delays in the repair's session (predicted +3.8 ps of setup
        after routing), and the branches' routed-to-estimated ratios applied to their clock in the repair, whose trial
        on all four branches did not yet apply as intended.
-     - none routed; the predictions are read on clean-14's netlist
+     - trial grt-8: the setup derate routed on rel-1's global-route database landed at setup +25.02 ps and hold
+       +1.01 ps after routing (runs/route_loss.rst); the hold fix is not routed
 
 Run rel-1, release 1.0's run of record (``make signoff`` from an empty build folder in a clean clone of ``c02b4ee``,
 runs/rel1.rst), gives SIGNOFF PASS with every own check passing, setup +7.3 ps at SS and hold +2.3 ps at FF. Its ECO

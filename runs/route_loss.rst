@@ -118,10 +118,55 @@ Neither change is in the flow of release 1.0. Its run of record routes exactly a
 changes every path that routing then reads, so a fix is judged only by a routed run. The route stage lands at -3.17 and
 -0.37 ps there, and the ECO stage's threshold-voltage swaps close it with no wire changed (:doc:`eco_order`).
 
+Trial grt-8: the setup derate routed
+------------------------------------
+
+Grt-8 ran the route stage of ``c02b4ee`` (the repair ahead of detailed routing, then detailed routing at ten threads)
+on rel-1's global-route database, which equals clean-14's, with one line added to the repair's script: ``set_timing_derate
+-late -data -net_delay 1.15`` after the clocks are propagated. The routed database was then extracted and read in a
+new session without the derate, as the ECO stage reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - rel-1 (as clean-14)
+     - grt-8
+   * - setup repair
+     - 15 buffers, 99 cells resized (79 to another flavor), 5 pin swaps
+     - 18 buffers, 105 cells resized (81 to another flavor), 5 pin swaps, 1 clone
+   * - hold repair
+     - 5,521 and 105 buffers
+     - 5,521 and 105 buffers
+   * - repair's estimate at its end, setup / hold (ps)
+     - +30.04 / +14.88
+     - +30.34 (with the derate) / +14.88
+   * - detailed routing, violations per pass
+     - 25,673, 2,859, 1,435, 26, 0
+     - 25,469, 2,963, 1,373, 36, 1, 0
+   * - routed, extracted, setup at SS (ps)
+     - -3.17 (cell queue entry 1 enables)
+     - **+25.02** (the same enables)
+   * - routed, extracted, hold at FF (ps)
+     - -0.37 (``u_merge.stage1_header[58]``)
+     - **+1.01** (the same endpoint)
+   * - stage time, peak memory
+     - 50 min 41 s, 37.0 GB
+     - 1 h 9 min 43 s (beside CI), 36.8 GB
+
+With the derate the repair saw the enable chains of the cell queue's clock gates that routing would slow, and routing
+then landed 25 ps inside the setup target instead of 3 ps outside it, better than the +3.8 ps predicted from the loss
+over clean-14's worst 200 endpoints. Hold landed at +1.01 ps on the same endpoint as before, without any change to the
+hold side. The difference from -0.37 ps comes from routing that moved with the new repair, not from a fix, so the
+hold estimate is still to be mended. No ECO stage, final stage or sign-off was run on grt-8.
+
+The derate is not in release 1.0's flow, whose run of record had routed before grt-8 ran. It is the setup fix for the
+next flow change.
+
 Not done
 --------
 
-Nothing was routed with either fix, so every figure after routing in the last section is a prediction from clean-14's
-netlist. Why routed wire delays rise while per-net totals fall is explained only in part: the wire's own Elmore delay
+The hold fix was not routed, and its figures after routing are predictions from clean-14's netlist; the setup fix was
+routed once (grt-8) without the stages after routing. Why routed wire delays rise while per-net totals fall is explained only in part: the wire's own Elmore delay
 from driver to critical sink changes by -0.7 ps on the 60 worst net-sink pairs, where the timer's wire arcs change by
 +5.8 ps, which leaves pin loads on a more resistive path and the place of the coupling as the likely reasons.

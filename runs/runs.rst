@@ -41,7 +41,8 @@ synthesis, floorplan and placement; its final stage and sign-off ran again at ``
 the ECO stage of ``6a057ed`` on clean-14's route-stage database at four threads, without routing, and eco-6 the ECO
 stage of ``ed0ba9a`` with ``PRU_ECO_FREE_NDR=1`` on the same database at eight threads (:doc:`eco_order`). Rel-1,
 release 1.0's run of record, is ``make signoff`` from an empty build folder in a clean clone of ``c02b4ee`` beside the
-locked targets at the same thread counts as clean-7 (:doc:`rel1`). The flow
+locked targets at the same thread counts as clean-7 (:doc:`rel1`). Grt-8 ran the route stage of ``c02b4ee`` with a
+data net derate in the repair on rel-1's global-route database (:doc:`route_loss`). The flow
 settings that these runs chose, and the figures behind each, are gathered by stage in :doc:`flow_notes`.
 
 .. list-table::
@@ -489,3 +490,14 @@ settings that these runs chose, and the figures behind each, are gathered by sta
      - 0 (router, route stage; the ECO stage routed nothing); sign-off ``routing``, ``drc`` and ``lvs`` pass
      - 13,644
      - :doc:`rel1`
+   * - grt-8
+     - ``0306ff4``
+     - route stage of ``c02b4ee`` on rel-1's global-route database with a late data net derate of 1.15 in the repair
+       ahead of detailed routing, at ten threads; extracted and read in a new session
+     - +25.0 (flow's extraction)
+     - 0
+     - +1.0 (FF, flow's extraction)
+     - 0
+     - 0 (router, route stage)
+     - 
+     - :doc:`route_loss`

@@ -96,7 +96,8 @@ timing repair of `make place`. The placed block is then held to the flow's check
 that match nothing, illegal macros or cells, unconnected supplies, `signoff run --early` on the placed database, the
 floorplan check with its bad database, and a scan shift through all 16 chains of the placed netlist with a broken chain
 that must fail. CI keeps within seven threads and takes 15 to 22 minutes from a clean clone on the present machine
-(881 s for `0f36891` at low priority beside rel-1's detailed routing, 1,302 s for CI's own run of the previous landing),
+(1,051 s for `ae13be4`, 881 s for `0f36891` at low priority beside rel-1's detailed routing, 1,302 s for CI's own run
+of the previous landing),
 where the full placement and its checks in sequence took about 30.
 
     make signoff
@@ -192,7 +193,9 @@ Known weaknesses, each with its figure:
   and repair hold there.
 - Routing takes about 33 ps of setup and 15 ps of hold off the repair's global-route estimate, so the route stage
   lands at -3.17 ps of setup and -0.37 ps of hold and the ECO stage's swaps close the rest (37 swaps). The causes are
-  known (`runs/route_loss.rst`, design review CL-18) and the fix for the next flow is not routed yet.
+  known (`runs/route_loss.rst`, design review CL-18). For setup, a data net derate of 1.15 in the repair's estimate
+  took the routed result to +25.02 ps in trial grt-8, which is not in release 1.0's flow; for hold the fix is not
+  routed yet.
 - Should the ECO stage need its routed repair, the router keeps the clock nets' double-spacing rule on nets it does not
   route again. In clean-14 that left 148 markers and lost one pin's access (DRT-1231); with `PRU_ECO_FREE_NDR=1` the
   same repair routed to zero (eco-6), but that setting stays off in release 1.0's flow (CL-10).

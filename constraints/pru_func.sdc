@@ -95,15 +95,28 @@ for {set i 0} {$i < 16} {incr i} {
   set_output_delay {*}$outside {*}$edge -min 0 [get_ports "scan_out[$i]"]
 }
 
-# Resets are asserted asynchronously and reach only the reset synchronizers.
-# Release has to settle within one period of the destination clock, and
-# removal is not timed because the synchronizer absorbs it.
+# Resets are asserted asynchronously and reach the reset synchronizers and
+# the output gates below. Release has to settle within one period of the
+# destination clock, and removal is not timed because the synchronizer
+# absorbs it.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
+
+# Reset to ready and valid outputs. A reset input gates the ready and valid
+# outputs behind it, so they fall with it and do not wait for the clock edge
+# at which the synchronized reset clears their flops. The block keeps the
+# path from the reset pin to the output pin within 300 ps, and the port's
+# output budget comes on top.
+set reset_to_output 300
+set_max_delay [expr {$reset_to_output + 0.40 * $core_period}] -from [get_ports core_rst_n] -to [get_ports ing_ready]
+set_max_delay [expr {$reset_to_output + 0.45 * $core_period}] -from [get_ports core_rst_n] \
+  -to [get_ports {hnd_valid hnd_credit}]
+set_max_delay [expr {$reset_to_output + 0.50 * $core_period}] -from [get_ports core_rst_n] -to [get_ports egr_valid]
+set_max_delay [expr {$reset_to_output + 2000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
 # Receive crossings. Johnson-coded write pointers and FIFO words go into
 # core_clk, read pointers and the FIFO clear handshake come back. The pointers pass

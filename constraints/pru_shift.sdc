@@ -67,12 +67,21 @@ for {set i 0} {$i < 16} {incr i} {
   set_output_delay {*}$outside {*}$edge -min 0 [get_ports "scan_out[$i]"]
 }
 
-# Resets are asserted asynchronously and reach only the reset synchronizers,
-# whose outputs test_mode holds inactive. Release has to settle within one
-# shift period, and removal is not timed because the synchronizer absorbs it.
+# Resets are asserted asynchronously and reach the reset synchronizers and
+# the output gates, all of which test_mode holds inactive. Release has to
+# settle within one shift period, and removal is not timed because the
+# synchronizer absorbs it.
 set reset_ports [get_ports {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3 reg_rst_n}]
 set_max_delay -ignore_clock_latency $shift_period -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# Reset to ready and valid outputs, held open by test_mode in this mode. The
+# paths keep the functional mode's 300 ps from pin to pin, with the port's
+# output budget on top.
+set reset_to_output 300
+set_max_delay [expr {$reset_to_output + $budget}] -from [get_ports core_rst_n] \
+  -to [get_ports {ing_ready hnd_valid hnd_credit egr_valid}]
+set_max_delay [expr {$reset_to_output + $budget}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 
 # Receive crossings. Johnson-coded write pointers and FIFO words go into core_clk,
 # read pointers and the FIFO clear handshake come back, each through a

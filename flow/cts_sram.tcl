@@ -1,12 +1,11 @@
 # SRAM clock pins onto the core tree, at the lead that the plan derives
 
-# The macros need 50 ps of hold at every corner and start the longest paths,
-# so their clocks should arrive 45 ps (SS) ahead of the flops' median (plan,
-# core_clk). Each takes the free-running tree net whose driver's arrival,
-# plus the wire to the pin, comes nearest that target.
+# Each macro clock pin left to this script takes the free-running tree net
+# whose driver's arrival, plus the wire to the pin, comes nearest
+# PRU_SRAM_LEAD ps (SS) ahead of the flops' median, the lead of the core tree.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set sram_lead 45.0
+set sram_lead [expr {double($::env(PRU_SRAM_LEAD))}]
 
 proc pru_pin_centre {iterm} {
   set box [$iterm getBBox]

@@ -112,6 +112,35 @@ module pru
     .rst_n_out (reg_rst_n_sync)
   );
 
+  // Core reset as the register port sees it
+  logic core_rst_n_reg;
+
+  pru_reset_sync u_core_reset_reg (
+    .clk       (reg_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_reg)
+  );
+
+  // Ready and valid outputs. The synchronized resets clear their flops only at
+  // the next clock edge, so each output is also gated by its reset input and
+  // falls as soon as that reset is asserted.
+  logic ing_ready_internal;
+  logic hnd_valid_internal;
+  logic hnd_credit_internal;
+  logic egr_valid_internal;
+  logic reg_ack_internal;
+  logic core_ports_enable;
+  logic reg_port_enable;
+
+  assign core_ports_enable = core_rst_n | test_mode;
+  assign reg_port_enable = reg_rst_n | test_mode;
+  assign ing_ready = ing_ready_internal & core_ports_enable;
+  assign hnd_valid = hnd_valid_internal & core_ports_enable;
+  assign hnd_credit = hnd_credit_internal & core_ports_enable;
+  assign egr_valid = egr_valid_internal & core_ports_enable;
+  assign reg_ack = reg_ack_internal & reg_port_enable;
+
   // Link to cell core
   logic                   desc_valid;
   logic [HANDLE_BITS-1:0] desc_handle;
@@ -163,12 +192,12 @@ module pru
     .rst_n         (core_rst_n_sync),
     .scan_en       (scan_en),
     .ing_valid     (ing_valid),
-    .ing_ready     (ing_ready),
+    .ing_ready     (ing_ready_internal),
     .ing_data      (ing_data),
     .ing_sop       (ing_sop),
     .ing_eop       (ing_eop),
     .ing_empty     (ing_empty),
-    .hnd_valid     (hnd_valid),
+    .hnd_valid     (hnd_valid_internal),
     .hnd_handle    (hnd_handle),
     .quarantine    (quarantine),
     .aging_hold    (aging_hold),
@@ -219,7 +248,7 @@ module pru
     .hdr2_frame      (hdr2_frame),
     .hdr3_data       (hdr3_data),
     .hdr3_frame      (hdr3_frame),
-    .hnd_credit      (hnd_credit),
+    .hnd_credit      (hnd_credit_internal),
     .hnd_restart     (hnd_restart),
     .quarantine      (quarantine),
     .aging_hold      (aging_hold),
@@ -258,7 +287,7 @@ module pru
     .cell_eop      (cell_eop),
     .cell_bytes    (cell_bytes),
     .cell_credit   (cell_credit),
-    .egr_valid     (egr_valid),
+    .egr_valid     (egr_valid_internal),
     .egr_ready     (egr_ready),
     .egr_data      (egr_data),
     .egr_sop       (egr_sop),
@@ -270,8 +299,9 @@ module pru
   pru_regs u_regs (
     .reg_clk         (reg_clk),
     .reg_rst_n       (reg_rst_n_sync),
+    .core_rst_n_reg  (core_rst_n_reg),
     .reg_req         (reg_req),
-    .reg_ack         (reg_ack),
+    .reg_ack         (reg_ack_internal),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),
@@ -294,7 +324,7 @@ module pru
     .credits_owed    (credits_owed),
     .restart         (restart),
     .quarantine      (quarantine),
-    .ing_ready       (ing_ready),
+    .ing_ready       (ing_ready_internal),
     .aging_enable    (aging_enable),
     .aging_period    (aging_period)
   );

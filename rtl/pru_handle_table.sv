@@ -72,6 +72,8 @@ module pru_handle_table
   logic                         release_last;
   logic [HANDLE_BITS-1:0]       release_last_handle;
   logic                         quiet;
+  logic                         scrub_taking;
+  logic                         scrub_checking;
 
   logic                         hold;
   logic                         pass_active;
@@ -143,12 +145,17 @@ module pru_handle_table
 
   // Scrub visit in three steps: the handle at the scrub pointer is sampled, marked or
   // reclaimed in the next cycle, and the pointer moves on in the cycle after. Neither of
-  // the first two steps runs while a take is on its way to the table, so the sample is
-  // still current, and the mark or reclaim also waits for a cycle without a check, so a
-  // handle under query is never reclaimed before the aligner's take arrives.
+  // the first two steps runs while a take of that handle is on its way to the table, so
+  // the sample is still current, and the mark or reclaim also waits while that handle is
+  // checked, so a handle under query is never reclaimed before the aligner's take
+  // arrives. Takes of other handles only keep the mark or reclaim out of take_last
+  // cycles, which own the event decoder.
   assign hold = aging_hold || !aging_enable;
-  assign quiet = pass_active && !hold && !take_valid && !take_last;
-  assign visit = quiet && sample_valid && !check_valid && !reclaim_valid;
+  assign quiet = pass_active && !hold;
+  assign scrub_taking = (take_valid && take_handle == scrub_pointer)
+                     || (take_last && take_last_handle == scrub_pointer);
+  assign scrub_checking = check_valid && check_handle == scrub_pointer;
+  assign visit = quiet && sample_valid && !take_last && !scrub_taking && !scrub_checking && !reclaim_valid;
   assign writing = (open_valid && open_handle == scrub_pointer)
                 || (close_valid && close_handle == scrub_pointer)
                 || (head_sop && head_handle == scrub_pointer)
@@ -162,7 +169,7 @@ module pru_handle_table
       sample_valid <= 1'b0;
       visited <= 1'b0;
     end else begin
-      sample_valid <= quiet && !visited && !visit;
+      sample_valid <= quiet && !scrub_taking && !visited && !visit;
       visited <= visit;
     end
   end

@@ -2,13 +2,17 @@
 // core side through a four-phase handshake: the request level and the
 // acknowledge level cross through synchronizers, while address, data and read
 // data are held stable for as long as the level that qualifies them is high.
-// Registers and counters live in the core domain.
+// Registers and counters live in the core domain. A core reset, which the port
+// side sees at once through its own synchronizer, holds back an acknowledge
+// not yet given, so the access is done after the reset, and withdraws the
+// request of an acknowledged access, so it is never done again.
 module pru_regs
   import pru_pkg::*;
 (
   // Register port, reg_clk domain
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        core_rst_n_reg,
   input  logic        reg_req,
   output logic        reg_ack,
   input  logic        reg_write,
@@ -110,15 +114,17 @@ module pru_regs
           end
         end
         PORT_WAIT_ACK: begin
-          if (ack_seen) begin
+          if (ack_seen && core_rst_n_reg) begin
             reg_ack <= 1'b1;
             reg_rdata <= core_read_data;
             port_state <= PORT_ACKED;
           end
         end
         PORT_ACKED: begin
-          if (!reg_req) begin
+          if (!reg_req || !core_rst_n_reg) begin
             request_level <= 1'b0;
+          end
+          if (!reg_req) begin
             port_state <= PORT_WAIT_DROP;
           end
         end

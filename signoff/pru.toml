@@ -61,9 +61,9 @@ reason = "registers are 32-bit words; the interface ignores reg_addr[1:0]"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stages"]
+to = ["u_core_reset.stages", "u_core_reset_reg.stages"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the core reset synchronizer"
+reason = "asserted asynchronously, released through the core reset synchronizer and, for the register port, through its own synchronizer on reg_clk"
 
 [[crossing]]
 scheme = "reset"

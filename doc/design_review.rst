@@ -71,8 +71,8 @@ by a case that fails, and R2-1 to R2-6 come from a second review of the revised 
      - After a core reset alone the link still delivers headers for handles issued before it. The first new packet gets
        handle 0 and the stale header for handle 0 is joined to it.
      - serious
-     - After a core reset the block discards arriving headers and keeps ``ing_ready`` low for a quarantine of 4,096
-       cycles, longer than the round trip. Credits restart through ``hnd_restart`` (R2-4).
+     - After a core reset the block discards arriving headers and keeps ``ing_ready`` low for a quarantine that ends 4,096
+       cycles after ``hnd_restart`` falls, longer than the round trip. Credits restart through ``hnd_restart`` (R2-4).
      - ``test=resets``, a core reset alone in mid-traffic with headers in flight
    * - DR-8
      - Packet P with handle h leaves and h is freed. A second header for h then waits for an EOP that has gone, which
@@ -137,8 +137,8 @@ by a case that fails, and R2-1 to R2-6 come from a second review of the revised 
        the stale header for handle 0 meets the reissued handle 0.
      - serious
      - ``hnd_restart``, a new output. While it is high, during a core reset and for at least 256 cycles after it, the
-       partner drops every header waiting for a credit, and on its fall it reloads 64 credits. The quarantine counts
-       from the fall.
+       partner drops every header waiting for a credit, and on its fall it reloads 64 credits. The quarantine ends
+       4,096 cycles after the fall.
      - ``test=resets``, a core reset during a MAC hold-off with the partner holding headers
    * - R2-5
      - Cluster 2 is reset, and the clear of the FIFOs reaches cluster 0 a few cycles before cluster 2. A word framed in

@@ -357,8 +357,9 @@ Clocks
      - 250 MHz, asynchronous to the rest
 
 Every clock carries 28 ps of setup and 8 ps of hold uncertainty in both modes. ``rx_fclk0`` to ``rx_fclk3`` run at the
-``core_clk`` frequency with any phase against it, and the phase may drift. They meet ``core_clk`` only through the
-block's crossing FIFOs. ``reg_clk`` meets it only through the register port's four-phase handshake.
+``core_clk`` frequency with any phase against it, and the phase may drift by up to 400 ps either way from its value when
+``hnd_restart`` last fell. They meet ``core_clk`` only through the block's crossing FIFOs. ``reg_clk`` meets it only
+through the register port's four-phase handshake.
 
 Each clock has its own tree inside the block. ``core_clk`` is distributed by the flow's own script (plan, section
 core_clk) to every core flop and all 24 SRAM clock pins, and the specification asks for skew within 80 ps and insertion
@@ -738,8 +739,9 @@ Resets and link restart
 -----------------------
 
 Each reset is asserted asynchronously and released in step with its own clock by one of the six reset synchronizers at
-the top of the block, each of three flops. Its clock must run while it is low. ``test_mode`` holds the six synchronized
-resets inactive, which ``make reset-test-mode`` shows on the RTL (interface specification, section Test mode).
+the top of the block, each of three flops. Its clock must run for at least the minimum low time before the release
+(``rx_fclkN`` may stop while ``rx_rst_nN`` is low). ``test_mode`` holds the six synchronized resets inactive, which
+``make reset-test-mode`` shows on the RTL (interface specification, section Test mode).
 
 .. list-table::
    :header-rows: 1
@@ -762,8 +764,9 @@ resets inactive, which ``make reset-test-mode`` shows on the RTL (interface spec
      - 16 ``reg_clk`` cycles
 
 The resets may come in any order, alone or together. What a reset of one domain alone does is in the interface
-specification, section Resets. After a core reset ``hnd_restart`` stays high for at least 256 cycles, and once it falls
-``ing_ready`` stays low through a quarantine of 4,096 cycles, which the splitter must tolerate.
+specification, section Resets. After a core reset ``hnd_restart`` stays high for at least 256 cycles, and ``ing_ready``
+stays low from the reset until 4,096 cycles after ``hnd_restart`` falls (the quarantine), which the splitter must
+tolerate.
 
 The reset and crossing tests of the interface specification (section Reset and crossing tests) have two listed misses
 that the top must allow for until they are resolved.

@@ -172,16 +172,17 @@ reset the first handle is 0.
 
 ``ing_ready`` is low while the core is in reset, during the quarantine after a core reset, and whenever the block cannot
 take a beat. Outside a payload it is high only while two handles and at least 144 cells are free, so that every
-payload that starts can finish without waiting for a cell. The splitter must not rely on any upper bound for how long it
-stays low.
+payload that starts can finish without waiting for a cell. Inside a payload it can also stay low while egress is held or
+no handle is free. The splitter must not rely on any upper bound for how long it stays low.
 
 Ingress errors set ``ERRORS.ingress`` and count in ``ING_ERRORS``, once for each case below:
 
 - A beat without ``ing_sop`` outside a payload is discarded.
-- An SOP beat inside a payload ends the open payload as errored and starts a new one. If the cells that the closed payload
-  left unused do not make up a new 144-cell reserve, the new payload keeps only its SOP beat and is errored too, and its
-  later beats are discarded as beats outside a payload.
-- A payload longer than 144 beats keeps its first 144 beats, and the rest up to its EOP is discarded. It is errored.
+- An SOP beat inside a payload ends the open payload as errored and starts a new one. If fewer than 144 cells are free
+  once the open payload has been closed, the new payload keeps only its SOP beat and is errored too, and its later beats
+  are discarded without a further count.
+- A payload longer than 144 beats is closed as errored at its 144th beat. The rest up to its EOP is discarded without a
+  further count, with ``ing_ready`` as outside a payload, and an SOP in that rest starts a new payload.
 
 An errored payload keeps its handle. When its header arrives the packet is dropped as if the header carried the drop flag,
 or the aging scrub reclaims it.
@@ -211,8 +212,9 @@ is the four slices that the partner sends in one cycle, cluster N carrying bits 
      - reserved, sent as zero and ignored
 
 The partner frames header words at least two ``rx_fclkN`` cycles apart on every cluster. The forwarded clocks run at the
-``core_clk`` frequency with any phase, and the phase may drift. A frame bit may only mark a header word in all four clusters
-in the same partner cycle. The four slices of one word reach the block's pins within one ``core_clk`` cycle of each other.
+``core_clk`` frequency with any phase, and the phase may drift by up to 400 ps either way from its value when
+``hnd_restart`` last fell. A frame bit may only mark a header word in all four clusters in the same partner cycle. The
+four slices of one word reach the block's pins within one ``core_clk`` cycle of each other.
 
 Credits
 ~~~~~~~
@@ -235,21 +237,24 @@ Link restart
 While ``hnd_restart`` is high the partner stops framing words, discards every rewritten header still waiting for a credit,
 and on the falling edge of ``hnd_restart`` sets its credits to 64. The block holds ``hnd_restart`` high for at least 256
 cycles, which is twice the loop, so every word framed before the partner saw the request has arrived before it ends. Words
-that arrive while ``hnd_restart`` is high are discarded and counted in ``HDR_LOST``, no credit is returned for them, and
-credits still owed are dropped. Their handles go to the aging scrub.
+that arrive while ``hnd_restart`` is high are discarded, and those that reach the aligner are counted in ``HDR_LOST``.
+Slices that a FIFO clear discards are not counted. No credit is returned for these words, and credits still owed are
+dropped. Their handles go to the aging scrub.
 
 The block raises ``hnd_restart``:
 
-- during a core reset and for at least 256 cycles after it, before the quarantine starts (below),
+- during a core reset and for at least 256 cycles after it,
 - for a realignment of the clusters.
 
 A realignment starts on a reset of any cluster, on a slice written into a full crossing FIFO, or when one cluster holds
 slices while another has received none for 16 cycles (a stopped forwarded clock). The block raises ``hnd_restart``,
 discards arriving slices, clears each crossing FIFO on both sides, and then waits until all four FIFOs have stayed empty
 together for 16 cycles and the header buffer has drained. Only then does ``hnd_restart`` fall. Each realignment counts in
-``REALIGNS`` and sets ``ERRORS.realign``. A cluster whose forwarded clock has stopped keeps the link in restart until its
-clock runs again. A forwarded clock that stops for fewer than 16 cycles cannot be told from a quiet
-link, so the PHY must hold ``rx_rst_nN`` low for as long as ``rx_fclkN`` is interrupted.
+``REALIGNS`` and sets ``ERRORS.realign``. The restart after a core reset does not count. A further cause while the FIFOs
+are being cleared joins that realignment, and one after the clear starts another, which counts. A cluster whose
+forwarded clock has stopped keeps the link in restart until its clock runs again. A forwarded clock that stops for fewer
+than 16 cycles cannot be told from a quiet link, so the PHY must hold ``rx_rst_nN`` low for as long as ``rx_fclkN`` is
+interrupted.
 
 Three rules hold through every reset and realignment: slices of different words are never joined into one word, every word
 that the partner frames returns exactly one credit unless a restart intervenes, and no header is joined to a packet of a
@@ -275,7 +280,7 @@ Each joined word is checked in this order, and the first failure discards it:
      - discarded, handle left to the aging scrub
      - ``HDR_BAD``
      - returned
-   * - handle not waiting for a header (free, or its header already taken)
+   * - handle not waiting for a header (free, taken for reclaim, or its header already taken)
      - discarded
      - ``HDR_BAD``
      - returned
@@ -288,10 +293,10 @@ Each joined word is checked in this order, and the first failure discards it:
      -
      - returned when it leaves the buffer
 
-A handle waits for its header from its SOP until its header is accepted or it is reclaimed. A duplicate header that
-arrives after its handle has been reissued cannot be told from the real one and is joined to the new packet. The new
-packet's own header then finds its handle taken and is discarded, or, if it comes after a further reissue, behaves as
-a duplicate itself.
+A handle waits for its header from its SOP until its header is accepted or the scrub takes it for reclaim. A duplicate
+header that arrives after its handle has been reissued cannot be told from the real one and is joined to the new packet.
+The new packet's own header then finds its handle taken and is discarded, or, if it comes after a further reissue,
+behaves as a duplicate itself.
 
 Egress
 ------
@@ -324,13 +329,14 @@ The partner may hold many rewritten headers while it is out of credits, for exam
 headers are late but not lost. The block therefore clears every mark, and starts the period again, in each cycle in which
 the partner may be out of credits, that is when the credits owed plus those returned in the last 128 cycles reach 64.
 A handle is reclaimed only after a whole period without such a cycle. ``AGING_PERIOD`` must exceed the longest round trip
-plus the 1,024 cycles that a backlog of 512 headers takes to arrive. Its reset value is 32,768 and a smaller value than
-4,096 is taken as 4,096.
+plus the 1,024 cycles that a backlog of 512 headers takes to arrive. Its reset value is 32,768.
 
 Writing handles (SOP accepted, EOP not yet written) are not aged.
 
-A reclaim waits for the scheduler, which takes reclaims between packets or while it waits for an EOP. A pass therefore
-takes longer than 1,536 cycles under an egress hold-off and frees nothing until egress moves again.
+A pass stops at each handle that it takes for reclaim until the scheduler takes the reclaim. The scheduler takes reclaims
+between packets, while it waits for an EOP, and up to two ahead of the packet whose cells it reads, and it frees their
+cells and handles in turn. ``DROPS``, ``RECLAIMS``, ``ERRORS.reclaim`` and ``DROP_STATUS`` count a drop or reclaim when
+the scheduler takes it. A reclaim already taken completes even if ``CONTROL[0]`` is cleared.
 
 Register port
 -------------
@@ -367,12 +373,13 @@ does nothing. Either is still acknowledged. ``reg_rdata`` is zero while ``reg_ac
      - ``AGING_PERIOD``
      - RW
      - 32768
-     - aging period in core cycles, at least 4,096
+     - aging period in core cycles, a write below 4,096 stores 4,096
    * - 0x000C
      - ``STATUS``
      - RO
      -
-     - [0] ``hnd_restart``, [1] quarantine, [2] ingress ready
+     - [0] ``hnd_restart``, [1] quarantine (from a core reset until 4,096 cycles after ``hnd_restart`` falls), [2] ingress
+       ready
    * - 0x0010
      - ``ERRORS``
      - W1C
@@ -397,7 +404,8 @@ does nothing. Either is still acknowledged. ``reg_rdata`` is zero while ``reg_ac
      - ``DROP_STATUS``
      - RO
      - 0
-     - last packet dropped or reclaimed: [8:0] handle, [10:9] reason (1 drop flag, 2 errored payload, 3 reclaim), [31] valid
+     - last packet dropped or reclaimed: [8:0] handle, [10:9] reason (1 drop flag, also on an errored payload, 2 errored
+       payload, 3 reclaim), [31] valid
    * - 0x0040
      - ``ING_PACKETS``
      - RO
@@ -449,14 +457,15 @@ does nothing. Either is still acknowledged. ``reg_rdata`` is zero while ``reg_ac
      - 0
      - realignments of the clusters
 
-Counters are 32 bits, wrap, and are cleared only by a core reset. Registers and counters belong to the core domain and keep
-their values through a register reset.
+Bits not listed read as zero. Counters are 32 bits, wrap, and are cleared only by a core reset. Registers and counters
+belong to the core domain and keep their values through a register reset.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released in step with its own clock, whose clock must run while the reset is
-low. Every input port behind a reset is ignored, and every ready and valid output is low, while that logic is in reset.
+Each reset is asserted asynchronously and released in step with its own clock, whose clock must run for at least the
+minimum low time before the release (``rx_fclkN`` may stop while ``rx_rst_nN`` is low). Every input port behind a reset
+is ignored, and every ready and valid output is low, while that logic is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +477,10 @@ low. Every input port behind a reset is ignored, and every ready and valid outpu
      - 16 ``core_clk`` cycles
      - Clears every packet, cell, handle, header, counter and register. ``ing_ready``, ``egr_valid`` and ``hnd_valid``
        are low and ``hnd_restart`` is high. After release the block keeps ``hnd_restart`` high for at least 256 cycles
-       while it realigns the clusters, and from its fall keeps ``ing_ready`` low for a quarantine of 4,096 cycles, longer than
-       the longest round trip. Headers for handles issued before the reset arrive in that time, find their handles free
-       and are discarded. A register access in flight completes after the reset.
+       while it realigns the clusters. It keeps ``ing_ready`` low from the reset until 4,096 cycles after ``hnd_restart``
+       falls, longer than the longest round trip, and this is the quarantine. Headers for handles issued before the
+       reset arrive in that time, find their handles free and are discarded. A register access in flight completes
+       after the reset.
    * - ``rx_rst_nN``
      - 16 ``rx_fclkN`` cycles
      - Cluster N ignores its inputs. The block realigns the clusters, so words in flight are lost and their handles go to

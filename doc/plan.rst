@@ -184,8 +184,9 @@ The scheduler takes descriptors in order, reads the packet table, walks the cell
 data-bank read per cycle in packet order and frees each cell after its read. The walk runs ahead of the data reads through
 a short address queue and looks up the next packet while the current one is read, so back-to-back packets leave without a
 bubble. A descriptor whose packet is still being written waits at the head of the line until its EOP is written. While it
-waits, and between packets, the scheduler serves reclaims from the scrub, which free a chain without data reads. Drops and
-errored payloads free their chain the same way and send one skip entry to the merge.
+waits, between packets and up to two ahead of the packet being read, the scheduler serves reclaims from the scrub, which
+free a chain without data reads. Drops and errored payloads free their chain the same way and send one skip entry to the
+merge.
 
 Ingress takes a reserve of 144 cells at each SOP and gives back the unused part when the payload closes, so an accepted
 payload never waits for a cell. Without it a packet whose header waits at the head of the line for its EOP could wait for

@@ -106,8 +106,8 @@ set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 set_max_delay -ignore_clock_latency $reg_period -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# Reset to ready and valid outputs. A reset input gates the ready and valid
-# outputs behind it, so they fall with it and do not wait for the clock edge
+# Reset to ready and valid outputs, and to reg_rdata. A reset input gates
+# these outputs, so they fall with it and do not wait for the clock edge
 # at which the synchronized reset clears their flops. The block keeps the
 # path from the reset pin to the output pin within 300 ps, and the port's
 # output budget comes on top.
@@ -116,7 +116,7 @@ set_max_delay [expr {$reset_to_output + 0.40 * $core_period}] -from [get_ports c
 set_max_delay [expr {$reset_to_output + 0.45 * $core_period}] -from [get_ports core_rst_n] \
   -to [get_ports {hnd_valid hnd_credit}]
 set_max_delay [expr {$reset_to_output + 0.50 * $core_period}] -from [get_ports core_rst_n] -to [get_ports egr_valid]
-set_max_delay [expr {$reset_to_output + 2000}] -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+set_max_delay [expr {$reset_to_output + 2000}] -from [get_ports reg_rst_n] -to [get_ports {reg_ack reg_rdata[*]}]
 
 # Receive crossings. Johnson-coded write pointers and FIFO words go into
 # core_clk, read pointers and the FIFO clear handshake come back. The pointers pass

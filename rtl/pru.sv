@@ -122,14 +122,16 @@ module pru
     .rst_n_out (core_rst_n_reg)
   );
 
-  // Ready and valid outputs. The synchronized resets clear their flops only at
-  // the next clock edge, so each output is also gated by its reset input and
-  // falls as soon as that reset is asserted.
+  // Ready and valid outputs, and the read data that is zero without reg_ack.
+  // The synchronized resets clear their flops only at the next clock edge, so
+  // each output is also gated by its reset input and falls as soon as that
+  // reset is asserted.
   logic ing_ready_internal;
   logic hnd_valid_internal;
   logic hnd_credit_internal;
   logic egr_valid_internal;
   logic reg_ack_internal;
+  logic [31:0] reg_rdata_internal;
   logic core_ports_enable;
   logic reg_port_enable;
 
@@ -140,6 +142,7 @@ module pru
   assign hnd_credit = hnd_credit_internal & core_ports_enable;
   assign egr_valid = egr_valid_internal & core_ports_enable;
   assign reg_ack = reg_ack_internal & reg_port_enable;
+  assign reg_rdata = reg_rdata_internal & {32{reg_port_enable}};
 
   // Link to cell core
   logic                   desc_valid;
@@ -305,7 +308,7 @@ module pru
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),
-    .reg_rdata       (reg_rdata),
+    .reg_rdata       (reg_rdata_internal),
     .clk             (core_clk),
     .rst_n           (core_rst_n_sync),
     .ev_ing_packet   (ev_ing_packet),

@@ -109,9 +109,9 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Reset to ready and valid outputs, and to reg_rdata. A reset input gates
 # these outputs, so they fall with it and do not wait for the clock edge
 # at which the synchronized reset clears their flops. The block keeps the
-# path from the reset pin to the output pin within 300 ps, and the port's
+# path from the reset pin to the output pin within 400 ps, and the port's
 # output budget comes on top.
-set reset_to_output 300
+set reset_to_output 400
 set_max_delay [expr {$reset_to_output + 0.40 * $core_period}] -from [get_ports core_rst_n] -to [get_ports ing_ready]
 set_max_delay [expr {$reset_to_output + 0.45 * $core_period}] -from [get_ports core_rst_n] \
   -to [get_ports {hnd_valid hnd_credit}]

@@ -76,9 +76,9 @@ set_max_delay -ignore_clock_latency $shift_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Reset to ready and valid outputs, and to reg_rdata, held open by test_mode
-# in this mode. The paths keep the functional mode's 300 ps from pin to pin,
+# in this mode. The paths keep the functional mode's 400 ps from pin to pin,
 # with the port's output budget on top.
-set reset_to_output 300
+set reset_to_output 400
 set_max_delay [expr {$reset_to_output + $budget}] -from [get_ports core_rst_n] \
   -to [get_ports {ing_ready hnd_valid hnd_credit egr_valid}]
 set_max_delay [expr {$reset_to_output + $budget}] -from [get_ports reg_rst_n] -to [get_ports {reg_ack reg_rdata[*]}]

@@ -6,9 +6,12 @@ source $::env(PRU_SCAN_SWAP)
 # Constraints on register pins went with the plain flops, so the SDC is read
 # again. The flow then leaves scan_en and test_mode free, unlike the
 # functional mode of sign-off, so that repair buffers their nets and times the
-# shift paths too.
+# shift paths too. test_mode is held in both modes of sign-off, so its setup
+# is never timed there. Here its 50% input budget would meet the output gates'
+# 40 to 50% output budgets on a path that no mode has.
 read_sdc $::env(PRU_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -setup -from [get_ports test_mode]
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

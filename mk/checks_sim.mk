@@ -58,7 +58,7 @@ reset-x-case:
 	cat $(CHECKS_SIM)/reset_case/reset_x.log
 	grep -q "^RESET X FAIL" $(CHECKS_SIM)/reset_case/reset_x.log
 
-# Every reset input asserted with test_mode high, judged at the six synchronizers (Icarus)
+# Every reset input asserted with test_mode high, judged at the seven synchronizers (Icarus)
 RESET_TEST_MODE_BENCH = $(wildcard tb/models/fakeram*.v) tb/models/ICGx1_ASAP7_75t_R.v tb/reset/reset_test_mode_tb.sv
 RESET_TEST_MODE_ICARUS = iverilog -g2012 -gsupported-assertions -s reset_test_mode_tb
 
@@ -111,13 +111,18 @@ reset-cross-%: $(RESET_CROSS_OUT)/obj/reset_cross
 
 reset-cross: $(addprefix reset-cross-,$(RESET_CROSS_TESTS))
 
-# The ingress buffer without the reset of ing_ready must fail the port check of the alone run
+# ing_ready without the reset of its flop in the ingress buffer and without its core reset gate at the port
+# must fail the port check of the alone run. The gate alone would hide the missing flop reset until release.
+RESET_CROSS_CASE_SOURCES = $(subst rtl/pru.sv,$(RESET_CROSS_OUT)/case/pru.sv, \
+  $(subst rtl/pru_ingress.sv,$(RESET_CROSS_OUT)/case/pru_ingress.sv,$(RESET_CROSS_SOURCES)))
+
 reset-cross-case:
 	mkdir -p $(RESET_CROSS_OUT)/case
 	sed -f tests/cases/reset_ingress_ready.sed rtl/pru_ingress.sv > $(RESET_CROSS_OUT)/case/pru_ingress.sv
+	sed -f tests/cases/reset_ingress_ready.sed rtl/pru.sv > $(RESET_CROSS_OUT)/case/pru.sv
 	! cmp -s rtl/pru_ingress.sv $(RESET_CROSS_OUT)/case/pru_ingress.sv
-	$(RESET_CROSS_VERILATOR) --Mdir $(RESET_CROSS_OUT)/case/obj -o reset_cross \
-	  $(subst rtl/pru_ingress.sv,$(RESET_CROSS_OUT)/case/pru_ingress.sv,$(RESET_CROSS_SOURCES)) \
+	! cmp -s rtl/pru.sv $(RESET_CROSS_OUT)/case/pru.sv
+	$(RESET_CROSS_VERILATOR) --Mdir $(RESET_CROSS_OUT)/case/obj -o reset_cross $(RESET_CROSS_CASE_SOURCES) \
 	  > $(RESET_CROSS_OUT)/case/build.log 2>&1 || { tail -20 $(RESET_CROSS_OUT)/case/build.log; exit 1; }
 	$(RESET_CROSS_OUT)/case/obj/reset_cross +test=external +reset_test=alone +verilator+seed+1 +period_ns=0.941 \
 	  > $(RESET_CROSS_OUT)/case/alone.log 2>&1; true

@@ -12,6 +12,7 @@ module reset_cross_tb;
   localparam int LEAD = 3;
   localparam int LINE = 256;
   localparam logic [15:0] A_ID = 16'h0000;
+  localparam logic [15:0] A_CONTROL = 16'h0004;
   localparam logic [15:0] A_AGING_PERIOD = 16'h0008;
   localparam logic [15:0] A_ERRORS = 16'h0010;
   localparam logic [15:0] A_FREE_CELLS = 16'h0014;
@@ -21,6 +22,7 @@ module reset_cross_tb;
   localparam logic [15:0] A_REALIGNS = 16'h0064;
   localparam logic [31:0] ID_VALUE = 32'h70727531;
   localparam logic [31:0] AGING_DEFAULT = 32'd32768;
+  localparam logic [31:0] CONTROL_DEFAULT = 32'd1;
 
   // Check results, printed at the end of every run
   string check_names [$];
@@ -116,7 +118,13 @@ module reset_cross_tb;
     core_low_at_reg_edge = bench.core_rst_n === 1'b0;
   end
 
-  always @(posedge bench.reg_ack) reg_ack_rise_ps = bench.now_ps();
+  // Every rise of reg_ack in every run is judged against the core reset input
+  always @(posedge bench.reg_ack) begin
+    reg_ack_rise_ps = bench.now_ps();
+    if (bench.started) begin
+      tally("ack_in_core_reset", bench.core_rst_n !== 1'b0, "reg_ack rose while core_rst_n was low");
+    end
+  end
 
   always @(negedge bench.reg_clk) begin
     if (bench.reg_ack === 1'b1 && !reg_ack_last) begin
@@ -266,6 +274,63 @@ module reset_cross_tb;
     if (write && address == A_AGING_PERIOD) begin
       bench.aging_value = data;
     end
+  endtask
+
+  // An acknowledged write whose request the host holds high over a core reset
+  task automatic held_write(input logic [15:0] address, input logic [31:0] data, input int hold_cycles,
+                            input int start_cycles, input int edges);
+    int waited;
+    longint reset_end_ps;
+    longint hold_end_ps;
+    while (bench.reg_busy) begin
+      @(negedge bench.reg_clk);
+    end
+    bench.reg_busy = 1'b1;
+    @(negedge bench.reg_clk);
+    bench.reg_write = 1'b1;
+    bench.reg_addr = address;
+    bench.reg_wdata = data;
+    bench.reg_req = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge bench.reg_clk);
+      if (bench.reg_ack === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > 1000) begin
+        bench.fail_now($sformatf("held write to %04x not acknowledged", address));
+      end
+    end
+
+    fork
+      begin
+        repeat (hold_cycles) @(negedge bench.reg_clk);
+        hold_end_ps = bench.now_ps();
+      end
+      begin
+        #(real'(start_cycles * bench.period_ps + 200) / 1000.0);
+        bench.core_reset_pulse(edges);
+        reset_end_ps = bench.now_ps();
+      end
+    join
+    if (reset_end_ps >= hold_end_ps) begin
+      bench.fail_now($sformatf("core reset %0d cycles into a held write outlasted the hold", start_cycles));
+    end
+
+    bench.reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(negedge bench.reg_clk);
+      if (bench.reg_ack !== 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > 1000) begin
+        bench.fail_now("reg_ack stuck high after a held write");
+      end
+    end
+    bench.reg_busy = 1'b0;
   endtask
 
   // Rising edge of slot n on cluster c, with drift and jitter off
@@ -851,6 +916,32 @@ module reset_cross_tb;
       bench.note($sformatf("SWEEP core reset cycle %0d: %0s %0s", j, write ? "write" : "read",
                            in_flight ? "in flight" : "completed before"));
       bench.aging_value = after;
+      bench.wait_cycles(30);
+    end
+
+    // Core reset while reg_req stays high after an acknowledged write. The write was done before the
+    // reset, so it must not be done again after it.
+    for (int k = 0; k < 24; k++) begin
+      bit aging;
+      logic [15:0] address;
+      logic [31:0] expected;
+      aging = k % 2 == 0;
+      address = aging ? A_AGING_PERIOD : A_CONTROL;
+      expected = aging ? AGING_DEFAULT : CONTROL_DEFAULT;
+      held_write(address, aging ? 32'd5000 + k : 32'd0, 40, 5 * k, reset_cycles + k % 5);
+      bench.reg_read(address, after);
+      tally("register_acknowledged_over_core_reset", after === expected,
+            $sformatf("%0s reads %0d after a core reset %0d cycles into the hold of an acknowledged write",
+                      aging ? "AGING_PERIOD" : "CONTROL", after, 5 * k));
+      bench.note($sformatf("SWEEP held write %0s, core reset %0d cycles into the hold, %0d long",
+                           aging ? "AGING_PERIOD" : "CONTROL", 5 * k, reset_cycles + k % 5));
+
+      // Back to the reset values after a miss
+      if (aging) begin
+        bench.aging_value = after;
+      end else if (after !== CONTROL_DEFAULT) begin
+        bench.reg_write_word(A_CONTROL, CONTROL_DEFAULT);
+      end
       bench.wait_cycles(30);
     end
     bench.set_aging(32'd4096);

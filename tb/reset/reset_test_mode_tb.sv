@@ -116,28 +116,35 @@ module reset_test_mode_tb;
     end
   end
 
-  // Synchronizers, index 0 core, 1 to 4 clusters 0 to 3, 5 register
-  wire [5:0] sync_clock = {dut.u_reg_reset.clk, dut.u_rx_reset3.clk, dut.u_rx_reset2.clk, dut.u_rx_reset1.clk,
-                           dut.u_rx_reset0.clk, dut.u_core_reset.clk};
-  wire [5:0] sync_in = {dut.u_reg_reset.rst_n_in, dut.u_rx_reset3.rst_n_in, dut.u_rx_reset2.rst_n_in,
-                        dut.u_rx_reset1.rst_n_in, dut.u_rx_reset0.rst_n_in, dut.u_core_reset.rst_n_in};
-  wire [5:0] sync_out = {dut.u_reg_reset.rst_n_out, dut.u_rx_reset3.rst_n_out, dut.u_rx_reset2.rst_n_out,
-                         dut.u_rx_reset1.rst_n_out, dut.u_rx_reset0.rst_n_out, dut.u_core_reset.rst_n_out};
-  wire [17:0] sync_stages = {dut.u_reg_reset.stages, dut.u_rx_reset3.stages, dut.u_rx_reset2.stages,
-                             dut.u_rx_reset1.stages, dut.u_rx_reset0.stages, dut.u_core_reset.stages};
+  // Synchronizers, index 0 core, 1 to 4 clusters 0 to 3, 5 register, 6 the core reset on reg_clk
+  wire [6:0] sync_clock = {dut.u_core_reset_reg.clk, dut.u_reg_reset.clk, dut.u_rx_reset3.clk, dut.u_rx_reset2.clk,
+                           dut.u_rx_reset1.clk, dut.u_rx_reset0.clk, dut.u_core_reset.clk};
+  wire [6:0] sync_in = {dut.u_core_reset_reg.rst_n_in, dut.u_reg_reset.rst_n_in, dut.u_rx_reset3.rst_n_in,
+                        dut.u_rx_reset2.rst_n_in, dut.u_rx_reset1.rst_n_in, dut.u_rx_reset0.rst_n_in,
+                        dut.u_core_reset.rst_n_in};
+  wire [6:0] sync_out = {dut.u_core_reset_reg.rst_n_out, dut.u_reg_reset.rst_n_out, dut.u_rx_reset3.rst_n_out,
+                         dut.u_rx_reset2.rst_n_out, dut.u_rx_reset1.rst_n_out, dut.u_rx_reset0.rst_n_out,
+                         dut.u_core_reset.rst_n_out};
+  wire [20:0] sync_stages = {dut.u_core_reset_reg.stages, dut.u_reg_reset.stages, dut.u_rx_reset3.stages,
+                             dut.u_rx_reset2.stages, dut.u_rx_reset1.stages, dut.u_rx_reset0.stages,
+                             dut.u_core_reset.stages};
 
-  string sync_name [6] = '{"core_rst_n_sync", "rx_rst_n_sync0", "rx_rst_n_sync1", "rx_rst_n_sync2",
-                           "rx_rst_n_sync3", "reg_rst_n_sync"};
+  string sync_name [7] = '{"core_rst_n_sync", "rx_rst_n_sync0", "rx_rst_n_sync1", "rx_rst_n_sync2",
+                           "rx_rst_n_sync3", "reg_rst_n_sync", "core_rst_n_reg"};
 
-  // Checks 0 to 5 are the held checks of the six synchronizers
-  localparam int REACHED = 6;
-  localparam int REFERENCE = 7;
-  localparam int CORE_PORTS = 8;
-  localparam int CLUSTER_PORTS = 9;
-  localparam int REGISTER_PORTS = 10;
-  localparam int STATUS = 11;
-  localparam int LEAVE = 12;
-  localparam int CHECKS = 13;
+  // Reset input of each synchronizer, numbered as the synchronizers of their own clock
+  int sync_input [7] = '{0, 1, 2, 3, 4, 5, 0};
+
+  // Checks 0 to 6 are the held checks of the seven synchronizers
+  localparam int SYNCS = 7;
+  localparam int REACHED = 7;
+  localparam int REFERENCE = 8;
+  localparam int CORE_PORTS = 9;
+  localparam int CLUSTER_PORTS = 10;
+  localparam int REGISTER_PORTS = 11;
+  localparam int STATUS = 12;
+  localparam int LEAVE = 13;
+  localparam int CHECKS = 14;
 
   string check_name [CHECKS];
   int check_trials [CHECKS];
@@ -145,7 +152,7 @@ module reset_test_mode_tb;
   string check_note [CHECKS];
 
   initial begin
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < SYNCS; n++) begin
       check_name[n] = {"held.", sync_name[n]};
     end
     check_name[REACHED] = "reached";
@@ -181,7 +188,7 @@ module reset_test_mode_tb;
 
   // Held: judged at every rising edge of the synchronizer's clock with its input low in test_mode, and
   // at any change of its output in test_mode, so that a fall between edges is not missed
-  for (genvar n = 0; n < 6; n++) begin : g_held
+  for (genvar n = 0; n < SYNCS; n++) begin : g_held
     always @(posedge sync_clock[n]) begin
       if (test_mode === 1'b1 && sync_in[n] === 1'b0) begin
         tally(n, sync_out[n] === 1'b1, $sformatf("%0s is %b at an edge with its reset input low", sync_name[n],
@@ -200,6 +207,7 @@ module reset_test_mode_tb;
   int beats_in_reset = 0;
   int handles_in_reset = 0;
   int acks_in_reset = 0;
+  int acks_in_core_reset = 0;
   int restart_cycles = 0;
   int packets_sent = 0;
   bit leaving = 1'b0;
@@ -214,10 +222,11 @@ module reset_test_mode_tb;
 
   always @(posedge reg_clk) begin
     if (test_mode === 1'b1 && reg_rst_n === 1'b0 && reg_ack === 1'b1) acks_in_reset++;
+    if (test_mode === 1'b1 && core_rst_n === 1'b0 && reg_ack === 1'b1) acks_in_core_reset++;
   end
 
   always @(sync_out) begin
-    if (leaving && sync_out !== 6'h3f) begin
+    if (leaving && sync_out !== 7'h7f) begin
       miss(LEAVE, $sformatf("synchronized resets %b after test_mode fell", sync_out));
     end
   end
@@ -242,22 +251,33 @@ module reset_test_mode_tb;
     endcase
   endtask
 
-  // With test_mode low only the pulsed synchronizer asserts, with test_mode high none does, and its
-  // three stages must still be cleared by the input
+  // With test_mode low only the synchronizers of the pulsed input assert, with test_mode high none
+  // does, and their three stages must still be cleared by the input
   task automatic pulse(input int n);
-    logic [5:0] expected;
-    expected = 6'h3f & ~(6'h1 << n);
+    logic [6:0] expected;
+    expected = 7'h7f;
+    for (int s = 0; s < SYNCS; s++) begin
+      if (sync_input[s] == n) expected[s] = 1'b0;
+    end
     wait_fall(n);
     set_input(n, 1'b0);
     #(0.01);
     if (!test_mode) begin
-      tally(REFERENCE, sync_out[n] === 1'b0, $sformatf("%0s is %b just after its reset input fell",
-                                                       sync_name[n], sync_out[n]));
+      for (int s = 0; s < SYNCS; s++) begin
+        if (sync_input[s] == n) begin
+          tally(REFERENCE, sync_out[s] === 1'b0, $sformatf("%0s is %b just after its reset input fell",
+                                                           sync_name[s], sync_out[s]));
+        end
+      end
     end
     repeat (RESET_CYCLES) wait_fall(n);
     if (test_mode) begin
-      tally(REACHED, sync_stages[3 * n +: 3] === 3'b000, $sformatf("%0s stages %b at the end of a pulse",
-                                                                  sync_name[n], sync_stages[3 * n +: 3]));
+      for (int s = 0; s < SYNCS; s++) begin
+        if (sync_input[s] == n) begin
+          tally(REACHED, sync_stages[3 * s +: 3] === 3'b000, $sformatf("%0s stages %b at the end of a pulse",
+                                                                      sync_name[s], sync_stages[3 * s +: 3]));
+        end
+      end
     end else begin
       tally(REFERENCE, sync_out === expected, $sformatf("synchronized resets %b at the end of a pulse of %0s",
                                                         sync_out, sync_name[n]));
@@ -374,18 +394,30 @@ module reset_test_mode_tb;
     test_mode = 1'b1;
     repeat (10) @(negedge core_clk);
 
+    // The core reset starts once the core has answered a register read, so that the port's
+    // acknowledge falls inside the pulse
     beats_before = beats_in_reset;
     handles_before = handles_in_reset;
+    acks_before = acks_in_core_reset;
     fork
-      pulse(0);
+      register_read(A_ID, value);
       begin
-        repeat (3) @(negedge core_clk);
-        offer_beat();
+        wait (dut.u_regs.ack_level === 1'b1);
+        fork
+          pulse(0);
+          begin
+            repeat (3) @(negedge core_clk);
+            offer_beat();
+          end
+        join
       end
     join
     tally(CORE_PORTS, beats_in_reset == beats_before + 1 && handles_in_reset == handles_before + 1,
           $sformatf("%0d beats taken and %0d handles returned in a core reset in test_mode",
                     beats_in_reset - beats_before, handles_in_reset - handles_before));
+    tally(REGISTER_PORTS, acks_in_core_reset > acks_before && value === ID_VALUE,
+          $sformatf("an access in a core reset in test_mode reads %08x, %0d edges with reg_ack high in reset",
+                    value, acks_in_core_reset - acks_before));
     after_pulse("a core reset");
 
     for (int c = 0; c < 4; c++) begin
@@ -407,7 +439,7 @@ module reset_test_mode_tb;
                     value, acks_in_reset - acks_before));
     after_pulse("a register reset");
 
-    // All six together in test_mode
+    // Every reset input together in test_mode
     beats_before = beats_in_reset;
     handles_before = handles_in_reset;
     acks_before = acks_in_reset;
@@ -442,7 +474,7 @@ module reset_test_mode_tb;
     leaving = 1'b1;
     test_mode = 1'b0;
     repeat (100) @(negedge core_clk);
-    tally(LEAVE, sync_out === 6'h3f, $sformatf("synchronized resets %b after test_mode fell", sync_out));
+    tally(LEAVE, sync_out === 7'h7f, $sformatf("synchronized resets %b after test_mode fell", sync_out));
     register_read(A_STATUS, value);
     tally(LEAVE, value === STATUS_READY, $sformatf("STATUS reads %08x after test_mode fell", value));
     register_read(A_ING_PACKETS, value);

@@ -270,7 +270,10 @@ class Rebuild:
             short = name == "AGING_PERIOD" and value < AGING_MIN and data == AGING_MIN
             if not ambiguous and data != value and not short:
                 self.fail(f"{name} reads {data}, expected {value}")
-            if ambiguous:
+
+            # Only a write in flight over a core reset leaves the value open. A read acknowledged just
+            # before the reset may return the value that the reset then clears.
+            if name in self.unknown:
                 self.registers[name] = data
                 self.unknown.discard(name)
         if not self.idle:

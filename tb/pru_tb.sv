@@ -311,6 +311,8 @@ module pru_tb;
   int partner_delay = 40;
   bit partner_enable = 1'b1;
   int spacing_extra = 0;
+  int frame_gap = 2;
+  int gap_stretch = 0;
   bit ignore_credits = 1'b0;
   int risk_mode = RISK_NONE;
   int drop_permille = 0;
@@ -356,6 +358,7 @@ module pru_tb;
   longint handle_framed [HANDLES];
   bit passed_free [HANDLES];
   longint returned_at [2];
+  int withheld_q [$];
   int last_handle = HANDLES - 1;
   bit probe_armed = 1'b0;
   packet_t probe_q [$];
@@ -710,6 +713,7 @@ module pru_tb;
       probe_q.push_back(packet);
     end else if (withhold_count > 0) begin
       withhold_count--;
+      withheld_q.push_back(handle);
       handle_state[handle] = HANDLE_UNSURE;
       stall_limit = 4 * int'(AGING_DEFAULT);
     end else if (park_mode == PARK_ALL || (park_mode == PARK_STRIPE && packet.length > 64)) begin
@@ -1259,7 +1263,8 @@ module pru_tb;
     frames_total++;
     frame_history[frames_total % 64] = cycle;
     last_frame_cycle = cycle;
-    next_frame_slot = target + 2 + (spacing_extra > 0 ? $urandom_range(spacing_extra, 0) : 0);
+    next_frame_slot = target + frame_gap + (gap_stretch > 0 && frames_total % gap_stretch == 0 ? 1 : 0) +
+                      (spacing_extra > 0 ? $urandom_range(spacing_extra, 0) : 0);
     $display("@%0d HDR h=%0d hlen=%0d drop=%0d seed=%08x risk=%0d", cycle, packet.handle, packet.header_length,
              packet.drop, packet.header_seed, packet.risk);
   endfunction
@@ -2696,6 +2701,481 @@ module pru_tb;
     mixed_traffic();
   endtask
 
+  // Parked handles come back within two passes and two periods while header words arrive. A header word
+  // keeps the scrub from a visit in one cycle, so a pass takes up to 4 cycles a handle.
+  task automatic scenario_scrub_traffic();
+    localparam int PARKED = 5;
+    localparam int PERIOD = 4096;
+    localparam int PASS = 2048;
+    localparam int SPREAD = 4;
+
+    // Two periods and two passes, and one register read
+    localparam int LIMIT = 2 * (PERIOD + PASS) + 64;
+    logic [31:0] reclaims_before;
+    logic [31:0] value;
+    longint parked_at;
+    longint framed_before;
+    longint enabled_at;
+    longint asked;
+    longint last_asked;
+    longint reclaimed_at [SPREAD];
+    int handles [$];
+    int count;
+    int pass;
+
+    // The period must have been in force for a whole pass
+    quiesce();
+    if (aging_value != PERIOD) begin
+      set_aging(32'(PERIOD));
+    end
+    while (cycle - aging_written < longint'(AGING_DEFAULT) + 2 * PASS) begin
+      wait_cycles(500);
+    end
+    wait_reclaimed(2 * (PERIOD + PASS));
+    reg_read(A_RECLAIMS, reclaims_before);
+
+    // Five one-cell payloads whose headers never come
+    egress_mode = 0;
+    valid_percent = 100;
+    long_percent = 0;
+    length_min = 1;
+    length_max = 64;
+    rtt_min = 20;
+    rtt_max = 60;
+    withheld_q.delete();
+    withhold_count = PARKED;
+    send_count = PARKED;
+    wait_sent();
+    parked_at = cycle;
+
+    // One header word every 4 cycles, one-beat payloads
+    frame_gap = 4;
+    valid_percent = 30;
+    framed_before = frames_total;
+    traffic_on = 1'b1;
+    value = reclaims_before;
+    while (value - reclaims_before < PARKED && cycle - parked_at <= LIMIT) begin
+      reg_read(A_RECLAIMS, value);
+    end
+    note($sformatf("SCRUB %0d of %0d parked handles reclaimed after %0d cycles, a header word every %0.2f cycles",
+                   value - reclaims_before, PARKED, cycle - parked_at,
+                   real'(cycle - parked_at) / real'(frames_total - framed_before)));
+    if (value - reclaims_before != PARKED) begin
+      fail($sformatf("RECLAIMS went from %0d to %0d in %0d cycles after %0d handles were parked, limit %0d", reclaims_before,
+                     value, cycle - parked_at, PARKED, LIMIT));
+    end else begin
+      reg_read(A_DROP_STATUS, value);
+      if (!value[31] || value[10:9] != 2'd3 || !(int'(value[8:0]) inside {withheld_q})) begin
+        fail($sformatf("DROP_STATUS reads %08x after the reclaim of parked handles", value));
+      end
+    end
+    frame_gap = 2;
+
+    // Pass length with 128-byte packets and a header word every 2 or 3 cycles. At one word every 2
+    // cycles the credits returned in 128 cycles reach 64, which holds the scrub. The scrub is off while
+    // handles a quarter of the table apart are parked, so that one pass marks them all and the next
+    // reclaims them in handle order.
+    quiesce();
+    wait_reclaimed(2 * (PERIOD + PASS));
+    reg_read(A_RECLAIMS, reclaims_before);
+    reg_write_word(A_CONTROL, 32'h0);
+    length_min = 72;
+    length_max = 72;
+    header_min = 0;
+    header_max = 56;
+    valid_percent = 100;
+    gap_stretch = 2;
+    withheld_q.delete();
+    traffic_on = 1'b1;
+    for (int i = 0; i < SPREAD; i++) begin
+      withhold_count = 1;
+      while (withheld_q.size() <= i) begin
+        @(negedge core_clk);
+      end
+      while ((last_handle - withheld_q[i] + HANDLES) % HANDLES < HANDLES / SPREAD - 8) begin
+        @(negedge core_clk);
+      end
+    end
+    reg_write_word(A_CONTROL, 32'h1);
+    enabled_at = cycle;
+    framed_before = frames_total;
+    handles = withheld_q;
+    handles.sort();
+    count = 0;
+    asked = cycle;
+    while (count < SPREAD && cycle - enabled_at <= LIMIT) begin
+      last_asked = asked;
+      asked = cycle;
+      reg_read(A_RECLAIMS, value);
+      while (count < int'(value - reclaims_before) && count < SPREAD) begin
+        reclaimed_at[count] = (last_asked + cycle) / 2;
+        count++;
+      end
+    end
+    if (count < SPREAD) begin
+      fail($sformatf("%0d of %0d parked handles reclaimed %0d cycles after the scrub was enabled", count, SPREAD,
+                     cycle - enabled_at));
+    end else begin
+      pass = int'((reclaimed_at[SPREAD - 1] - reclaimed_at[0]) * HANDLES / (handles[SPREAD - 1] - handles[0]));
+      note($sformatf("SCRUB pass of %0d cycles, handles %0d to %0d reclaimed %0d cycles apart, a header word every %0.2f cycles",
+                     pass, handles[0], handles[SPREAD - 1], reclaimed_at[SPREAD - 1] - reclaimed_at[0],
+                     real'(cycle - enabled_at) / real'(frames_total - framed_before)));
+    end
+    traffic_on = 1'b0;
+    gap_stretch = 0;
+    mixed_traffic();
+  endtask
+
+  // Next rising edges
+  function automatic longint next_core_edge_ps();
+    return START_PS + ((now_ps() - START_PS) / period_ps + 1) * period_ps;
+  endfunction
+
+  function automatic longint next_reg_edge_ps();
+    return START_PS + reg_offset_ps + ((now_ps() - START_PS - reg_offset_ps) / REG_PERIOD_PS + 1) * REG_PERIOD_PS;
+  endfunction
+
+  // Core and register resets that fall just before an edge at which the port would move a transfer
+  task automatic scenario_reset_outputs();
+    localparam int TRIALS = 4;
+    string names [4] = '{"ing_ready", "egr_valid", "hnd_valid", "hnd_credit"};
+    logic outputs_before [4];
+    logic outputs_after [4];
+    logic outputs_edge [4];
+    int high_before [4] = '{default: 0};
+    int high_after [4] = '{default: 0};
+    int moved;
+    int waited;
+    string faults;
+    longint edge_ps;
+    longint fall;
+    longint requested;
+    logic [31:0] data;
+    logic ack_before;
+    logic ack_after;
+    logic ack_edge;
+    int acks_after;
+
+    // Core reset 120 ps before an edge with an ingress and an egress beat, a handle and a credit
+    moved = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      wait_ready();
+      length_min = 1;
+      length_max = 128;
+      long_percent = 0;
+      valid_percent = 100;
+      rtt_min = 20;
+      rtt_max = 80;
+      egress_mode = 0;
+      traffic_on = 1'b1;
+
+      // Judged 10 ps after the falling edge, once the bench has driven its inputs
+      waited = 0;
+      do begin
+        @(negedge core_clk);
+        #(0.01);
+        waited++;
+        if (waited > 5000) begin
+          fail_now("no cycle with ingress and egress moving, hnd_valid and hnd_credit high");
+        end
+      end while (!(ing_valid && ing_ready && egr_valid && egr_ready && hnd_valid && hnd_credit));
+
+      // Outputs just after the fall and at the edge
+      outputs_before = '{ing_ready, egr_valid, hnd_valid, hnd_credit};
+      edge_ps = next_core_edge_ps();
+      wait_until_ps(edge_ps - 120);
+      fall = now_ps();
+      core_rst_n = 1'b0;
+      #(0.02);
+      outputs_after = '{ing_ready, egr_valid, hnd_valid, hnd_credit};
+      wait_until_ps(edge_ps - 1);
+      outputs_edge = '{ing_ready, egr_valid, hnd_valid, hnd_credit};
+      faults = "";
+      for (int i = 0; i < 4; i++) begin
+        if (outputs_before[i] === 1'b1) begin
+          high_before[i]++;
+        end
+        if (outputs_after[i] !== 1'b0 || outputs_edge[i] !== 1'b0) begin
+          high_after[i]++;
+          faults = {faults, $sformatf(" %s=%b,%b", names[i], outputs_after[i], outputs_edge[i])};
+        end
+      end
+      if (ing_valid && ing_ready) begin
+        moved++;
+        faults = {faults, " ingress beat moved"};
+      end
+      if (egr_valid && egr_ready) begin
+        moved++;
+        faults = {faults, " egress beat moved"};
+      end
+      if (faults != "") begin
+        fail({"core reset 120 ps before an edge, outputs just after the fall and at the edge:", faults});
+      end
+
+      // The rest of a 16-cycle reset
+      repeat (16) @(posedge core_clk);
+      wait_until_ps(fall + 16 * period_ps);
+      #(0.05);
+      core_rst_n = 1'b1;
+    end
+    note($sformatf("PORTS core resets %0d: high before the fall ing_ready %0d egr_valid %0d hnd_valid %0d hnd_credit %0d, after it %0d %0d %0d %0d, beats moved %0d",
+                   TRIALS, high_before[0], high_before[1], high_before[2], high_before[3], high_after[0],
+                   high_after[1], high_after[2], high_after[3], moved));
+
+    // Register reset 200 ps before an edge while reg_ack is high and reg_req is held
+    acks_after = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      while (reg_busy) begin
+        @(negedge reg_clk);
+      end
+      reg_busy = 1'b1;
+      @(negedge reg_clk);
+      reg_write = trial % 2 == 1;
+      reg_addr = reg_write ? A_CONTROL : A_ID;
+      reg_wdata = reg_write ? 32'h1 : $urandom;
+      reg_req = 1'b1;
+      requested = cycle;
+      waited = 0;
+      while (reg_ack !== 1'b1) begin
+        @(negedge reg_clk);
+        waited++;
+        if (waited > 1000) begin
+          fail_now("register access not acknowledged");
+        end
+      end
+      data = reg_rdata;
+
+      // Held for 0 to 3 more cycles
+      repeat (trial) @(negedge reg_clk);
+      edge_ps = next_reg_edge_ps();
+      wait_until_ps(edge_ps - 200);
+      ack_before = reg_ack;
+      fall = now_ps();
+      reg_rst_n = 1'b0;
+      note("RESET reg 0");
+      #(0.02);
+      ack_after = reg_ack;
+      wait_until_ps(edge_ps - 1);
+      ack_edge = reg_ack;
+      if (ack_before !== 1'b1) begin
+        fail("reg_ack fell while reg_req was held");
+      end
+      if (ack_after !== 1'b0 || ack_edge !== 1'b0) begin
+        acks_after++;
+        fail($sformatf("reg_ack is %b 20 ps after reg_rst_n fell and %b at the next edge", ack_after, ack_edge));
+      end
+
+      // The host is reset too
+      @(posedge reg_clk);
+      #(0.1);
+      reg_req = 1'b0;
+      wait_until_ps(fall + 16 * REG_PERIOD_PS);
+      #(0.05);
+      reg_rst_n = 1'b1;
+      note("RESET reg 1");
+      if (reg_write) begin
+        $display("@%0d REG W a=%04x d=%08x q=%0d", cycle, A_CONTROL, 32'h1, requested);
+      end else begin
+        $display("@%0d REG R a=%04x d=%08x q=%0d", cycle, A_ID, data, requested);
+      end
+      reg_busy = 1'b0;
+    end
+    note($sformatf("PORTS register resets %0d: reg_ack high after the fall %0d", TRIALS, acks_after));
+    wait_ready();
+    mixed_traffic();
+  endtask
+
+  // Acknowledges that rise while the core is in reset
+  bit ack_watch = 1'b0;
+  int acks_in_core_reset = 0;
+  longint ack_rise_ps = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_ps = now_ps();
+    if (ack_watch && core_rst_n !== 1'b1) begin
+      acks_in_core_reset++;
+    end
+  end
+
+  task automatic start_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              output longint requested);
+    while (reg_busy) begin
+      @(negedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : $urandom;
+    reg_req = 1'b1;
+    requested = cycle;
+  endtask
+
+  task automatic wait_ack(input logic level);
+    int waited;
+    waited = 0;
+    while (reg_ack !== level) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 1000) begin
+        fail_now($sformatf("reg_ack stayed at %b", !level));
+      end
+    end
+  endtask
+
+  // Register accesses over a core reset. One that is not yet acknowledged when the reset falls is done
+  // after it, and one already acknowledged is not done again.
+  task automatic scenario_register_reset();
+    localparam int FLIGHT_TRIALS = 60;
+    localparam int HELD_TRIALS = 24;
+    logic [31:0] saved_period;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [15:0] address;
+    longint requested;
+    longint fall_ps;
+    longint acked_ps;
+    bit write;
+    bit in_flight;
+    bit control;
+    int delay;
+    int acks_before;
+    int acks_in_reset;
+    string access;
+    string moment;
+    string target;
+    int in_flight_count;
+    int wrong_flight;
+    int wrong_held;
+    int dropped;
+
+    quiesce();
+    saved_period = aging_value;
+    ack_watch = 1'b1;
+
+    // An access in flight when the core reset falls 0 to 29 cycles after the request
+    acks_in_reset = 0;
+    in_flight_count = 0;
+    wrong_flight = 0;
+    for (int trial = 0; trial < FLIGHT_TRIALS; trial++) begin
+      write = trial % 2 == 1;
+      delay = trial / 2;
+      old_value = 32'd5000 + 32'(trial);
+      new_value = 32'd7000 + 32'(trial);
+      set_aging(old_value);
+      acks_before = acks_in_core_reset;
+      fall_ps = longint'(1) << 62;
+      start_access(write, A_AGING_PERIOD, new_value, requested);
+      fork
+        begin
+          repeat (delay) @(posedge core_clk);
+          #(0.1);
+          fall_ps = now_ps();
+          core_reset_pulse(16);
+        end
+        begin
+          wait_ack(1'b1);
+          rdata = reg_rdata;
+          acked_ps = ack_rise_ps;
+          reg_req = 1'b0;
+          wait_ack(1'b0);
+        end
+      join
+      reg_busy = 1'b0;
+      if (write) begin
+        $display("@%0d REG W a=%04x d=%08x q=%0d", cycle, A_AGING_PERIOD, new_value, requested);
+      end else begin
+        $display("@%0d REG R a=%04x d=%08x q=%0d", cycle, A_AGING_PERIOD, rdata, requested);
+      end
+      access = write ? $sformatf("write of %0d", new_value) : $sformatf("read returning %0d", rdata);
+      if (acks_in_core_reset != acks_before) begin
+        acks_in_reset++;
+        note($sformatf("ACCESS reg_ack rose in a core reset %0d cycles after the request, %s", delay, access));
+      end
+
+      // Done after the reset if still in flight, else done before it and cleared
+      in_flight = acked_ps > fall_ps;
+      in_flight_count += in_flight;
+      reg_read(A_AGING_PERIOD, value);
+      aging_value = value;
+      expected = in_flight && write ? new_value : AGING_DEFAULT;
+      if (value !== expected || (!write && rdata !== (in_flight ? AGING_DEFAULT : old_value))) begin
+        wrong_flight++;
+        moment = in_flight ? "in flight over" : "acknowledged before";
+        note($sformatf("ACCESS %s %s a core reset %0d cycles after the request, then AGING_PERIOD reads %0d",
+                       access, moment, delay, value));
+      end
+    end
+    if (acks_in_reset > 0) begin
+      fail($sformatf("reg_ack rose while core_rst_n was low in %0d of %0d accesses", acks_in_reset, FLIGHT_TRIALS));
+    end
+    if (wrong_flight > 0) begin
+      fail($sformatf("%0d of %0d accesses over a core reset done wrong, %0d of them in flight", wrong_flight,
+                     FLIGHT_TRIALS, in_flight_count));
+    end
+
+    // A write acknowledged, with reg_req held for 40 cycles over a core reset of 16 to 20 cycles
+    wrong_held = 0;
+    dropped = 0;
+    for (int trial = 0; trial < HELD_TRIALS; trial++) begin
+      control = trial % 2 == 1;
+      address = control ? A_CONTROL : A_AGING_PERIOD;
+      new_value = control ? 32'h0 : 32'd5000 + 32'(trial);
+      start_access(1'b1, address, new_value, requested);
+      wait_ack(1'b1);
+      fork
+        begin
+          repeat (trial * 5) @(posedge core_clk);
+          #(0.1);
+          core_reset_pulse(16 + trial % 5);
+        end
+        begin
+          repeat (40) begin
+            @(negedge reg_clk);
+            if (reg_ack !== 1'b1) begin
+              dropped++;
+            end
+          end
+        end
+      join
+      reg_req = 1'b0;
+      wait_ack(1'b0);
+      reg_busy = 1'b0;
+      $display("@%0d REG W a=%04x d=%08x q=%0d", cycle, address, new_value, requested);
+      reg_read(address, value);
+      expected = control ? 32'h1 : AGING_DEFAULT;
+      if (value !== expected) begin
+        wrong_held++;
+        target = control ? "CONTROL" : "AGING_PERIOD";
+        note($sformatf("ACCESS %s reads %0d after a core reset %0d cycles into the hold of its acknowledged write of %0d",
+                       target, value, trial * 5, new_value));
+        if (control) begin
+          reg_write_word(A_CONTROL, 32'h1);
+        end
+      end
+      if (!control) begin
+        aging_value = value;
+      end
+    end
+    if (wrong_held > 0) begin
+      fail($sformatf("%0d of %0d acknowledged writes done again after a core reset", wrong_held, HELD_TRIALS));
+    end
+    if (dropped > 0) begin
+      fail($sformatf("reg_ack low at %0d edges while reg_req was held", dropped));
+    end
+    ack_watch = 1'b0;
+    note($sformatf("ACCESSES over a core reset %0d, %0d in flight, %0d acknowledged in reset, %0d wrong, held over a core reset %0d, %0d wrong",
+                   FLIGHT_TRIALS, in_flight_count, acks_in_reset, wrong_flight, HELD_TRIALS, wrong_held));
+    if (saved_period != AGING_DEFAULT) begin
+      set_aging(saved_period);
+    end
+    wait_ready();
+    mixed_traffic();
+  endtask
+
   // Workload for throughput and power
   task automatic test_workload();
     longint beats;
@@ -2792,6 +3272,9 @@ module pru_tb;
     join
     reg_expect(A_ID, ID_VALUE, "ID in the first access after a register reset");
     traffic_for(1500);
+    scenario_reset_outputs();
+    scenario_register_reset();
+    traffic_for(500);
     finish_run();
   endtask
 
@@ -2860,6 +3343,7 @@ module pru_tb;
     scenario_lone_slices();
     scenario_handle_bursts();
     scenario_reclaim_time();
+    scenario_scrub_traffic();
     scenario_pass_spacing();
     finish_run();
   endtask
@@ -2921,6 +3405,37 @@ module pru_tb;
     finish_run();
   endtask
 
+  // Aging scrub under header traffic
+  task automatic test_scrub_traffic();
+    set_phases(4);
+    start_run();
+    wait_ready();
+    set_aging(32'd4096);
+    mixed_traffic();
+    scenario_scrub_traffic();
+    finish_run();
+  endtask
+
+  // Outputs at the first edge of a reset
+  task automatic test_reset_outputs();
+    set_phases(6);
+    start_run();
+    wait_ready();
+    mixed_traffic();
+    scenario_reset_outputs();
+    traffic_for(500);
+    finish_run();
+  endtask
+
+  // Register accesses over a core reset
+  task automatic test_register_reset();
+    set_phases(7);
+    start_run();
+    wait_ready();
+    scenario_register_reset();
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2929,6 +3444,9 @@ module pru_tb;
       "errors": test_errors();
       "corners": test_corners();
       "latency": test_latency();
+      "scrub_traffic": test_scrub_traffic();
+      "reset_outputs": test_reset_outputs();
+      "register_reset": test_register_reset();
       "external": forever wait_cycles(1000);
       default: fail_now({"unknown test ", test_name});
     endcase
@@ -2968,6 +3486,7 @@ module pru_tb;
     case (test_name)
       "workload": limit_ns = 60000;
       "phase": limit_ns = 50000;
+      "resets", "corners": limit_ns = 200000;
       default: limit_ns = 130000;
     endcase
     fork

@@ -12,6 +12,10 @@ SS, TT and FF, and every one of the project's own checks passed on the same data
 corner in both modes, no pin exceeds a Liberty limit, every clock pin is within 60 ps of slew at TT, every port register
 is within its budget, and all four header link clusters hold the capture insertion window.
 
+The reset behaviour and the reset-to-output bound described here are release 1.1's RTL and constraints, whose layout is
+not signed off yet (README, Release 1.1). Release 1.0's outputs are flops with a synchronous reset, so a port of that
+layout can still take a transfer at the first edge after its reset input falls.
+
 Hand-off views
 --------------
 
@@ -491,7 +495,9 @@ edge. The reference is the arrival of the port's clock at its reference pin, exc
    * - resets
      - ``core_rst_n``, ``rx_rst_nN``, ``reg_rst_n`` in
      - none
-     - release within one period of the reset's own clock
+     - release within one period of the reset's own clock, and 400 ps plus the output's budget from ``core_rst_n``
+       to ``ing_ready``, ``hnd_valid``, ``hnd_credit`` and ``egr_valid`` and from ``reg_rst_n`` to ``reg_ack`` and
+       ``reg_rdata``
 
 In ``shift`` every budget is 40% of 5 ns (2.0 ns) against the reference pin of the port's clock, the header link
 included, and each reset release is bounded by one shift period. The block's SDC drives every input from a
@@ -738,10 +744,11 @@ its FF floor, so a new layout of the block must be checked again.
 Resets and link restart
 -----------------------
 
-Each reset is asserted asynchronously and released in step with its own clock by one of the six reset synchronizers at
+Each reset is asserted asynchronously and released in step with its own clock by one of the reset synchronizers at
 the top of the block, each of three flops. Its clock must run for at least the minimum low time before the release
-(``rx_fclkN`` may stop while ``rx_rst_nN`` is low). ``test_mode`` holds the six synchronized resets inactive, which
-``make reset-test-mode`` shows on the RTL (interface specification, section Test mode).
+(``rx_fclkN`` may stop while ``rx_rst_nN`` is low). The core reset has a second synchronizer on ``reg_clk``, through which
+the register port sees it. ``test_mode`` holds all seven synchronized resets inactive, which ``make reset-test-mode``
+shows on the RTL (interface specification, section Test mode).
 
 .. list-table::
    :header-rows: 1
@@ -751,8 +758,8 @@ the top of the block, each of three flops. Its clock must run for at least the m
      - synchronizer
      - minimum low time
    * - ``core_rst_n``
-     - ``core_clk``
-     - ``u_core_reset``
+     - ``core_clk``, and ``reg_clk`` for the register port
+     - ``u_core_reset``, ``u_core_reset_reg``
      - 16 ``core_clk`` cycles
    * - ``rx_rst_nN``
      - ``rx_fclkN``
@@ -768,18 +775,13 @@ specification, section Resets. After a core reset ``hnd_restart`` stays high for
 stays low from the reset until 4,096 cycles after ``hnd_restart`` falls (the quarantine), which the splitter must
 tolerate.
 
-The reset and crossing tests of the interface specification (section Reset and crossing tests) have two listed misses
-that the top must allow for until they are resolved.
-
-- A port takes a transfer at the first edge of a reset. The ready and valid outputs are flops reset through the
-  synchronizer, so at the first rising edge after a reset input falls they still show their value from before it. An
-  ingress beat, an egress beat or ``reg_ack`` taken at that edge is lost, because the logic behind the port is already
-  in reset. The splitter, the MAC and the register host should therefore take nothing at that edge as delivered, or the
-  top should assert a reset only while the ports it affects are idle.
-- A register access can be acknowledged across a core reset. When ``core_rst_n`` falls 6 to 14 ``core_clk`` cycles after
-  ``reg_req`` rises, the core has already taken the access, and ``reg_ack`` can rise while the core is still in reset. A
-  write acknowledged this way has been undone by the reset, and a read returns the value from before it. The register
-  host should not count on an access that overlaps a core reset, and should repeat it after the reset.
+The ready and valid outputs (``ing_ready``, ``hnd_valid``, ``hnd_credit``, ``egr_valid``, ``reg_ack``) and
+``reg_rdata`` are gated by their reset input, so they fall as the reset falls rather than at the next edge. The
+constraints bound that path at 400 ps from the reset pin to the output pin, and the port's own output budget comes on
+top. A reset that reaches the block pins that much ahead of an edge of the splitter, the MAC or the register host
+therefore takes effect at that edge, and a transfer at an earlier edge is complete. A register access that meets a
+core reset is done after the reset if ``reg_ack`` had not yet risen, and is not done again if it had, so the reset
+clears its write (interface specification, section Where requests meet). The register host needs no retry.
 
 The block raises ``hnd_restart`` during a core reset and after it, and for every realignment of the clusters. A
 realignment starts on a reset of any cluster, on a slice written into a full crossing FIFO, or when one cluster holds
@@ -858,9 +860,9 @@ chains, and the 110 flops of the synchronizers stay out.
 Every scan flop passes its inverted output (QN) to the next, so the data inverts once per flop, and the test patterns
 must take each chain's polarity from the netlist they are written for.
 
-Shift runs at 200 MHz on every clock pin, with ``scan_en`` and ``test_mode`` both high. ``test_mode`` holds the six
-synchronized resets inactive and ``scan_en`` enables every clock gate through its test enable. Both are low in
-operation. The longest chain needs 2,369 cycles, 11.8 us per load. Chains 12 to 15 capture on the falling edge, and
+Shift runs at 200 MHz on every clock pin, with ``scan_en`` and ``test_mode`` both high. ``test_mode`` holds the seven
+synchronized resets inactive and the output gates open, and ``scan_en`` enables every clock gate through its test
+enable. Both are low in operation. The longest chain needs 2,369 cycles, 11.8 us per load. Chains 12 to 15 capture on the falling edge, and
 their scan ports are timed against it.
 
 What the top keeps of the block's constraints
@@ -915,6 +917,12 @@ the following, each of which the block's figures assume.
      - ``set_max_delay -ignore_clock_latency`` of one period of the reset's clock from each reset port, no hold
      - one shift period, no hold
      - the synchronizers absorb removal, and release must settle within a period
+   * - reset to output
+     - ``set_max_delay`` of 400 ps plus the output's budget from ``core_rst_n`` to the core's ready and valid outputs
+       and from ``reg_rst_n`` to ``reg_ack`` and ``reg_rdata``
+     - 400 ps plus the 2.0 ns budget, the gates held open by ``test_mode``
+     - these outputs fall with the reset input, and the top counts on that bound for the edge at which a reset takes
+       effect
    * - receive crossings
      - ``rx_fclkN`` to ``core_clk`` and back, one destination period, no hold
      - one shift period, no hold

@@ -320,7 +320,8 @@ Aging scrub
 -----------
 
 A handle whose header is lost would hold its cells for ever. The scrub makes one pass over all handles, which takes
-about 1,536 cycles, then waits ``AGING_PERIOD`` core cycles before the next pass. A write to ``AGING_PERIOD`` takes effect
+1,536 cycles without header traffic and up to 2,048 while header words arrive, then waits ``AGING_PERIOD`` core cycles
+before the next pass. A write to ``AGING_PERIOD`` takes effect
 after the pass that follows it. A pass marks each parked handle (EOP written, header not yet accepted) and
 reclaims each handle that was already marked: its cells and handle are freed exactly as for a dropped packet, and it is
 counted in ``RECLAIMS``. A handle loses its mark when its header is accepted.
@@ -328,7 +329,8 @@ counted in ``RECLAIMS``. A handle loses its mark when its header is accepted.
 The partner may hold many rewritten headers while it is out of credits, for example through a long MAC hold-off. Such
 headers are late but not lost. The block therefore clears every mark, and starts the period again, in each cycle in which
 the partner may be out of credits, that is when the credits owed plus those returned in the last 128 cycles reach 64.
-A handle is reclaimed only after a whole period without such a cycle. ``AGING_PERIOD`` must exceed the longest round trip
+A handle is reclaimed only after a whole period without such a cycle. Header words at the full rate of one every two
+cycles keep the credits near that sum, so a sustained full rate can hold the scrub in this way. ``AGING_PERIOD`` must exceed the longest round trip
 plus the 1,024 cycles that a backlog of 512 headers takes to arrive. Its reset value is 32,768.
 
 Writing handles (SOP accepted, EOP not yet written) are not aged.
@@ -465,7 +467,9 @@ Resets
 
 Each reset is asserted asynchronously and released in step with its own clock, whose clock must run for at least the
 minimum low time before the release (``rx_fclkN`` may stop while ``rx_rst_nN`` is low). Every input port behind a reset
-is ignored, and every ready and valid output is low, while that logic is in reset.
+is ignored while that logic is in reset. Every ready and valid output, and ``reg_rdata``, is low from the fall of its
+reset input until its logic leaves reset. These outputs are gated by the reset input itself, so they fall without waiting
+for a clock edge, within 400 ps of the reset at the pins (the ``func`` mode's constraints).
 
 .. list-table::
    :header-rows: 1
@@ -475,20 +479,20 @@ is ignored, and every ready and valid output is low, while that logic is in rese
      - what a reset of this domain alone does
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
-     - Clears every packet, cell, handle, header, counter and register. ``ing_ready``, ``egr_valid`` and ``hnd_valid``
-       are low and ``hnd_restart`` is high. After release the block keeps ``hnd_restart`` high for at least 256 cycles
+     - Clears every packet, cell, handle, header, counter and register. ``ing_ready``, ``egr_valid``, ``hnd_valid``
+       and ``hnd_credit`` are low and ``hnd_restart`` is high. After release the block keeps ``hnd_restart`` high for at least 256 cycles
        while it realigns the clusters. It keeps ``ing_ready`` low from the reset until 4,096 cycles after ``hnd_restart``
        falls, longer than the longest round trip, and this is the quarantine. Headers for handles issued before the
-       reset arrive in that time, find their handles free and are discarded. A register access in flight completes
-       after the reset.
+       reset arrive in that time, find their handles free and are discarded. A register access meets a core reset as
+       the Where requests meet table says.
    * - ``rx_rst_nN``
      - 16 ``rx_fclkN`` cycles
      - Cluster N ignores its inputs. The block realigns the clusters, so words in flight are lost and their handles go to
        the aging scrub. Ingress, egress and the register port go on.
    * - ``reg_rst_n``
      - 16 ``reg_clk`` cycles
-     - ``reg_ack`` goes low. An access in flight either completes in the core domain or does not, and no side waits for
-       ever. A new access may start in the first ``reg_clk`` cycle after the release. Register contents are kept.
+     - ``reg_ack`` and ``reg_rdata`` go low. An access in flight either completes in the core domain or does not, and
+       no side waits for ever. A new access may start in the first ``reg_clk`` cycle after the release. Register contents are kept.
 
 Resets may also be applied together and in any order. ``test_mode`` high holds every synchronized reset inactive for
 scan. The synchronizers still take their reset inputs in test mode, so a reset input that is low when ``test_mode`` falls,
@@ -500,7 +504,10 @@ also have settled on the far side before the domain leaves reset. The slowest su
 access that a register reset abandons. The request level falls at the first ``reg_clk`` edge, the core sees the fall
 through two ``core_clk`` stages and drops its acknowledge, and the port sees that through two ``reg_clk`` stages, about
 four ``reg_clk`` cycles in all. Sixteen cycles is four times that, so the first access after a register reset never waits
-for an old acknowledge. The same figure serves the core and cluster resets, whose synchronizers need three edges.
+for an old acknowledge. The same figure serves the core and cluster resets, whose synchronizers need three edges. A core
+reset also reaches the register port at once through a synchronizer on ``reg_clk``. The port withdraws the request of an
+acknowledged access at its next ``reg_clk`` edge, within 4 ns, and the core sees that after two ``core_clk`` edges, so the
+core still holds its reset when the request is gone.
 
 Where requests meet
 -------------------
@@ -520,8 +527,12 @@ Where requests meet
      - the read returns the value before or after the increment, either may occur
    * - a header for a packet whose EOP beat is written in the same cycle
      - the packet is sent, with the payload complete
-   * - a register access and a core reset
-     - the access completes after the reset, and a read returns the reset value
+   * - a register access and a core reset, the fall of ``core_rst_n`` before ``reg_ack`` rises
+     - the access completes after the reset, so a write stays and a read returns the reset value. ``reg_ack`` does not
+       rise while ``core_rst_n`` is low, nor in the first three ``reg_clk`` edges after it rises
+   * - a register access and a core reset, the fall of ``core_rst_n`` after ``reg_ack`` rises
+     - the access is complete and is not done again, so the reset clears a write. ``reg_ack`` stays high until
+       ``reg_req`` falls
 
 Reset and crossing tests
 ------------------------
@@ -532,13 +543,14 @@ and runs it once for each name below. The runs drive the block through the testb
 register host, and its scoreboard checks every egress byte, handle, credit and counter, so a word joined from two headers
 or a stale header joined to a new packet fails any run. Each run also prints one ``RESET CHECK`` line for each of its own
 checks, with trials and misses, and passes on ``BENCH PASS`` with no failing check. Every reset that a run applies after
-power-up is low for exactly its minimum of 16 cycles. Phase drift and jitter are off, so that a reset can be placed in a
-chosen quarter cycle of a transfer.
+power-up is low for exactly its minimum of 16 cycles, except the core resets over an acknowledged write in ``register``,
+which last 16 to 20. Phase drift and jitter are off, so that a reset can be placed in a chosen quarter cycle of a
+transfer.
 
 A port is judged at each clock edge at which its reset input is low. A transfer there is a beat with valid and ready high,
 a cycle of ``hnd_valid`` or ``hnd_credit``, ``reg_ack`` high, or a framed slice sampled on the falling edge of its
-forwarded clock. A word with a slice sampled in reset is followed to egress when its header has at least 16 bytes,
-enough to recognize it there.
+forwarded clock. Every run also checks each rise of ``reg_ack`` against ``core_rst_n`` (``ack_in_core_reset``). A word
+with a slice sampled in reset is followed to egress when its header has at least 16 bytes, enough to recognize it there.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -578,16 +590,18 @@ enough to recognize it there.
      - 1.0 s
    * - ``register``
      - a register reset in each half ``reg_clk`` cycle, and a core reset in each ``core_clk`` cycle, from the rise of
-       ``reg_req`` to past the fall of ``reg_ack``, reads and writes in turn
-     - 84
-     - 1.5 s
+       ``reg_req`` to past the fall of ``reg_ack``, reads and writes in turn, then 24 writes of ``AGING_PERIOD`` or
+       ``CONTROL`` held acknowledged for 40 ``reg_clk`` cycles with a core reset 0 to 115 core cycles into the hold
+     - 108
+     - 2.4 s
    * - ``minimum.1`` to ``minimum.3``
      - from a random state (Verilator's random reset, seeds 1 to 3) with every reset input high, each reset alone in a
        random order, then all six together twice within 3 ns, each followed by traffic
      - 18 each
      - 1.1 to 1.2 s
 
-The build takes 69 s on two threads, and the ten runs take 19 s one after another or 8 s two at a time.
+The build takes about 2 to 3 minutes on two threads, and the ten runs take about 2 minutes three at a time on a loaded
+machine.
 ``make reset-cross-NAME`` runs one of them.
 
 .. list-table:: Rules and the runs that show them
@@ -598,10 +612,10 @@ The build takes 69 s on two threads, and the ten runs take 19 s one after anothe
      - result
    * - resets assert asynchronously, so no port takes a transfer from the fall of its reset input
      - ``ports``, check ``ports_first_edge``
-     - miss, a transfer at the first edge in each of the 8 directed cases (below)
+     - pass, none at 167 edges
    * - no ready or valid output is high at any later edge of a reset
      - ``ports_in_reset`` in every run, and the testbench's own check from the third cycle
-     - pass, none at 3,963 edges
+     - pass, none at 4,400 edges
    * - a slice sampled while its cluster's reset input is low is ignored
      - ``slice_in_reset_ignored`` in ``fifo_rx`` and ``ports``, ``slice_in_reset_not_sent`` in every run
      - pass, 16 directed slices, and 38 of the 43 slices sampled in reset over all runs followed to egress
@@ -636,10 +650,11 @@ The build takes 69 s on two threads, and the ten runs take 19 s one after anothe
      - pass
    * - a reset in each cycle of a register request and acknowledge
      - ``register``
-     - pass for the register reset, miss for the core reset (below)
+     - pass
    * - a register access and a core reset (Where requests meet)
-     - ``register`` (``ack_after_core_reset``, ``register_outcome_over_core_reset``)
-     - miss, 9 and 5 of 56
+     - ``register`` (``ack_after_core_reset``, ``register_outcome_over_core_reset``,
+       ``register_acknowledged_over_core_reset``), ``ack_in_core_reset`` in every run
+     - pass, 56, 56 and 24 trials
    * - the three link rules hold through every reset and realignment
      - the scoreboard in every run, and ``make model``
      - pass
@@ -648,7 +663,7 @@ The build takes 69 s on two threads, and the ten runs take 19 s one after anothe
      - pass
    * - ``test_mode`` holds every synchronized reset inactive
      - ``make reset-test-mode`` (below)
-     - pass, each of the six synchronized resets high at all 32 edges of its clock with its reset input low
+     - pass, each of the seven synchronized resets high at every edge of its clock with its reset input low
 
 The sweeps reached every step of each transfer. In each of ``fifo_rx`` and ``fifo_core`` a reset fell 8 times before
 the slice was sampled, 8 times between sampling and the FIFO write, 10 times before the first ``core_clk`` stage took the
@@ -662,10 +677,10 @@ Test mode
 
 Each synchronizer drives its last stage ORed with ``test_mode``, so in test mode its output stays high while its three
 stages still take the reset. ``make reset-test-mode`` shows this on the RTL, four-state under Icarus with
-``tb/reset/reset_test_mode_tb.sv`` as its top, in about 11 s. After power-up it pulses each reset input alone with
+``tb/reset/reset_test_mode_tb.sv`` as its top, in about 18 s. After power-up it pulses each reset input alone with
 ``test_mode`` low, the core last. It then raises ``test_mode`` with ``scan_en`` low, pulses each input alone and then all
-six together, and lowers ``test_mode`` again. Every pulse is 16 cycles of its own clock. The six synchronizer outputs are
-read by hierarchy and judged at each rising edge of their own clock and at any change, so a fall between edges is seen.
+six together, and lowers ``test_mode`` again. Every pulse is 16 cycles of its own clock. The seven synchronizer outputs,
+the core reset's second one on ``reg_clk`` among them, are read by hierarchy and judged at each rising edge of their own clock and at any change, so a fall between edges is seen.
 The checks at the ports show that the logic behind each synchronizer never saw the reset.
 
 .. list-table:: Checks of the test mode run
@@ -679,13 +694,17 @@ The checks at the ports show that the logic behind each synchronizer never saw t
      - in test mode the synchronized reset is high at each edge of its clock with its input low, and at every change
      - 33 each
      - pass
+   * - ``held.core_rst_n_reg``
+     - the same for the core reset's synchronizer on ``reg_clk``, at its edges during the core pulses
+     - 8
+     - pass
    * - ``reached``
      - the three stages of the pulsed synchronizer are cleared at the end of each pulse in test mode
-     - 12
+     - 14
      - pass
    * - ``reference``
-     - with ``test_mode`` low a pulse asserts its own synchronized reset at once and no other
-     - 12
+     - with ``test_mode`` low a pulse asserts its own synchronized resets at once and no other
+     - 13
      - pass
    * - ``core_ports``
      - a beat offered in a core pulse moves and its handle returns before the pulse ends, and ``ING_PACKETS`` counts
@@ -697,8 +716,8 @@ The checks at the ports show that the logic behind each synchronizer never saw t
      - 8
      - pass
    * - ``register_ports``
-     - a read of ``ID`` started in a register pulse is acknowledged before the pulse ends
-     - 2
+     - a read of ``ID`` started in a register pulse, or in a core pulse, is acknowledged before the pulse ends
+     - 3
      - pass
    * - ``status``
      - ``STATUS`` reads 0x4 (ingress ready, no restart, no quarantine) after the quarantine and after each pulse
@@ -710,29 +729,11 @@ The checks at the ports show that the logic behind each synchronizer never saw t
      - 3
      - pass
 
-Misses
-~~~~~~
-
-``ports_first_edge``. The ready and valid outputs are flops with a synchronous reset from the synchronizer, so at the
-first rising edge after a reset input falls they still hold their value from before it. In ``ports`` an ingress beat, an
-egress beat and ``reg_ack`` were each taken at that edge 4 times out of 4, and the logic behind the port, already in
-reset, dropped them. Later edges are clean. Either this document states that a reset takes effect at the first rising
-edge of its clock, and that a transfer at that edge is lost, or the outputs are gated with the synchronized reset in the
-RTL.
-
-``ack_after_core_reset`` and ``register_outcome_over_core_reset``. When the core reset falls 6 to 14 ``core_clk`` cycles
-after ``reg_req`` rises, the core has already taken the access and its acknowledge is crossing to the port. The core reset
-clears the acknowledge level, but the port has seen it and raises ``reg_ack``, 9 times while ``core_rst_n`` was still low.
-A write acknowledged in that way has been undone by the reset (4 of 7 writes in flight read back 32768), and a read
-returns the value from before the reset (1 of 8 reads in flight). The other 10 accesses in flight completed after the
-reset as the Where requests meet table says. Either the table allows an access that the core took before the reset to
-complete with its old outcome, or the core reset must hold back an acknowledge already in flight.
-
 Bad inputs
 ~~~~~~~~~~
 
-``make reset-cross-case`` removes the reset of ``ing_ready`` and expects ``ports_in_reset`` of ``alone`` to fail (10
-beats taken at later edges of a core reset). ``make reset-test-mode-case`` ties the ``test_mode`` input of cluster 3's
+``make reset-cross-case`` removes the reset of ``ing_ready`` and its gate by ``core_rst_n`` and expects
+``ports_in_reset`` of ``alone`` to fail (10 of 114, beats taken at later edges of a core reset). ``make reset-test-mode-case`` ties the ``test_mode`` input of cluster 3's
 synchronizer low and expects ``held.rx_rst_n_sync3`` to fail and every other held check to pass. It fails 34 of 37, and
 ``cluster_ports`` and ``status`` fail after it because the cluster reset starts a realignment. Every other check was
 seen to fail once on a changed copy of the RTL or with a fault plusarg of the testbench.
@@ -770,6 +771,16 @@ seen to fail once on a changed copy of the RTL or with a fault plusarg of the te
    * - ``reached``
      - cluster 3's synchronizer fed with ``rx_rst_n3`` ORed with ``test_mode``
      - 2 of 12
+   * - ``held.core_rst_n_reg``
+     - the ``test_mode`` input of ``u_core_reset_reg`` tied low
+     - 9 of 12
+   * - ``ports_first_edge``
+     - release 1.0's RTL, whose outputs are flops without the gate
+     - 12 of 167 in ``ports``
+   * - ``ack_in_core_reset``, ``ack_after_core_reset``, ``register_outcome_over_core_reset``,
+       ``register_acknowledged_over_core_reset``
+     - release 1.0's RTL, whose register port does not see the core reset
+     - 9 of 348, 9 of 56, 5 of 56 and 24 of 24 in ``register``
    * - ``reference``
      - the reset inputs of clusters 2 and 3 swapped at their synchronizers
      - 4 of 12

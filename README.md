@@ -36,8 +36,8 @@ release commit's RTL.
 | gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | rel-1 sign-off (`gatesim`) |
 | final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, 19,125 and 19,401 registers | rel-1 sign-off (`equiv`, `rtl`) |
 | control outputs after each reset, four-state | none unknown | none | `make reset-x`, rel-1 |
-| synchronized resets held inactive by `test_mode` | every reset input, alone and together | 6 of 6 synchronizers | `make reset-test-mode`, rel-1 |
-| reset and crossing tests | each rule shown by a run | 8 of 10 runs pass, 2 listed misses (below) | `make reset-cross` (interface, Reset and crossing tests) |
+| synchronized resets held inactive by `test_mode` | every reset input, alone and together | 6 of 6 synchronizers in rel-1; 7 of 7 on release 1.1's RTL | `make reset-test-mode`, rel-1, and by hand on `3cb0c56` |
+| reset and crossing tests | each rule shown by a run | 8 of 10 runs pass on release 1.0's RTL; 10 of 10 on release 1.1's | `make reset-cross` by hand (interface, Reset and crossing tests) |
 | scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of rel-1 |
 | synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | rel-1 sign-off (`size`); by unit in the plan, Size |
 | die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | rel-1 sign-off (`goals`) |
@@ -158,7 +158,7 @@ sign-off's clocks level judges port registers by, so that a clock-tree trial can
 ## RTL freeze
 
 The RTL is frozen at commit `0306ff4`. A later RTL change needs a reason from a report, a review or a failing test, named
-in its commit message.
+in its commit message. Release 1.1 changes it in `5761c34` and `6f0588c`, each for failing runs named there.
 
 ## Layout of the repository
 
@@ -174,6 +174,13 @@ in its commit message.
 | `runs/` | run table, records, pictures and report excerpts |
 
 ## Status
+
+Release 1.1 is not signed off. Its RTL mends four faults of release 1.0 (below) and passes the bench, with a new test
+for each fault that fails on release 1.0's RTL, and every run of `make reset-cross`. Its first layout, rel-1.1, routed
+with no violation but stopped in the ECO stage (`runs/rel1_1.rst`): one pin over its slew limit sent the stage into its
+routed repair, where OpenROAD stopped with EST-0104 (inconsistent parasitics state). That branch had not run since the
+machine and its OpenROAD changed, so it is open, with the slew pin. The target table above is release 1.0's, from rel-1,
+except where a row names release 1.1.
 
 Release 1.0 is cut (below). The flow takes the frozen RTL to the routed GDS, and `make signoff` from an empty build
 folder ends in SIGNOFF PASS with every own check passing. Since clean-14, the run of record before it, the ECO stage
@@ -215,14 +222,18 @@ Listed misses: three mutants of the default draw survive, and each is equivalent
   register loads that data in the first cycle after release. No write can meet the read (ingress is in reset, then in
   quarantine), and the first real read reloads the register before any cell goes to the merge.
 
-Two runs of `make reset-cross` fail and stay as listed misses in release 1.0 (interface, Reset and crossing tests).
-In `ports`, an ingress beat, an egress beat and `reg_ack` are taken at the first clock edge after a reset input falls,
-since the ready and valid outputs are flops with a synchronous reset (`ports_first_edge`, 12 of 167). In `register`,
-a register access that meets a core reset 6 to 14 cycles in can be acknowledged while the core is still in reset
-(`ack_after_core_reset`, 9 of 56), and its outcome can be lost (`register_outcome_over_core_reset`, 5 of 56: writes
-undone by the reset, and a read that returns the value from before it). The RTL
-is frozen, so neither is changed here. Both break the specification's rule that no port accepts a transfer while the
-logic behind it is in reset, and they are to be fixed by a functional ECO on release 1.0's routed database.
+## Release 1.1
+
+| item | release 1.1 |
+|---|---|
+| RTL | `5761c34` and `6f0588c`: ready and valid outputs and `reg_rdata` gated by their reset input, so they fall as it falls; a seventh reset synchronizer gives the register port the core reset, so an access not yet acknowledged is done after the reset and an acknowledged one is not done again; the scrub waits only for a take or check of the handle at its pointer, so a pass takes up to 2,048 cycles under header traffic and no longer stops |
+| flow | `5761c34`: `flow/cts_sram.tcl` reads `PRU_SRAM_LEAD` (it aimed macro pins 45 ps early, only with `PRU_CTS_CORE=0`); `cf27996`: setup from `test_mode` false from the floorplan on, the reset-to-output paths bounded at 400 ps pin to pin plus the output budget in both modes |
+| tests | `test=resets` runs `reset_outputs` and `register_reset`, `test=corners` runs `scrub_traffic`; each fails on release 1.0's RTL (`9d848ac`). `make reset-cross` adds held acknowledged writes over a core reset and checks every rise of `reg_ack` (`3cb0c56`) |
+| layout | rel-1.1, a new run rather than a functional ECO on rel-1's database, whose build folder went with the previous machine: routed clean, stopped in the ECO stage (`runs/rel1_1.rst`) |
+| open | the ECO stage's routed repair on this OpenROAD (EST-0104), and with it the final stage, sign-off, own checks on the layout and hand-off views of release 1.1 |
+
+No functional-ECO or metal-change script was written for release 1.1. The figures in the integration notes are still
+rel-1's, for release 1.0's layout.
 
 ## Release 1.0
 

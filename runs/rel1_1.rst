@@ -73,6 +73,13 @@ command of that repair::
     Error: fillcell.tcl, 16 EST-0104
 
 Rel-1 never entered that branch (no slew violator), so the branch had last run on the machine before this one, with
-another OpenROAD build (clean-14's eco-6). The pin over its limit was not identified before the session ended, and the
-branch's failure on this OpenROAD is open. Not run: the final stage, the GDS, the sign-off, the own checks on the
+another OpenROAD build (clean-14's eco-6). The stage's swaps were read again by hand on ``5_2_route.odb`` with the same
+extraction, and ``report_check_types -max_slew -violators`` then lists 20 clock-gate test enables (``SE``) of the cell
+queue, fed by ``scan_en``, at 323 to 343 ps against their limit of 320 ps::
+
+    u_merge.u_cell_queue.g_entry[0].u_gate.u_icg_leaf63/SE  320.00  343.41  -23.41 (VIOLATED)
+    u_merge.u_cell_queue.g_entry[6].u_gate.u_icg_leaf62/SE  320.00  343.40  -23.40 (VIOLATED)
+
+These are the nets that the stage's slew split was written for (a buffer driving many test enables). Its failure on
+this OpenROAD, at ``global_route -start_incremental`` after extracted parasitics were read, is open. Not run: the final stage, the GDS, the sign-off, the own checks on the
 layout and the hand-off views.

@@ -178,8 +178,9 @@ in its commit message. Release 1.1 changes it in `5761c34` and `6f0588c`, each f
 Release 1.1 is not signed off. Its RTL mends four faults of release 1.0 (below) and passes the bench, with a new test
 for each fault that fails on release 1.0's RTL, and every run of `make reset-cross`. Its first layout, rel-1.1, routed
 with no violation but stopped in the ECO stage (`runs/rel1_1.rst`): one pin over its slew limit sent the stage into its
-routed repair, where OpenROAD stopped with EST-0104 (inconsistent parasitics state). That branch had not run since the
-machine and its OpenROAD changed, so it is open, with the slew pin. The target table above is release 1.0's, from rel-1,
+routed repair, where OpenROAD stopped with EST-0104 (inconsistent parasitics state). The pins are 20 clock-gate test enables
+of the cell queue on `scan_en`, 323 to 343 ps against 320. That branch had not run since the machine and its OpenROAD
+changed, and it is open. The target table above is release 1.0's, from rel-1,
 except where a row names release 1.1.
 
 Release 1.0 is cut (below). The flow takes the frozen RTL to the routed GDS, and `make signoff` from an empty build

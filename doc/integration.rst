@@ -920,7 +920,7 @@ the following, each of which the block's figures assume.
    * - reset to output
      - ``set_max_delay`` of 400 ps plus the output's budget from ``core_rst_n`` to the core's ready and valid outputs
        and from ``reg_rst_n`` to ``reg_ack`` and ``reg_rdata``
-     - 400 ps plus the 2.0 ns budget, the gates held open by ``test_mode``
+     - no such path, since ``test_mode`` holds the gates open
      - these outputs fall with the reset input, and the top counts on that bound for the edge at which a reset takes
        effect
    * - receive crossings

@@ -32,7 +32,7 @@ release commit's RTL.
 | phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass on the RTL and on the synthesized and final netlists | rel-1 sign-off (`bench`, `gatesim`) |
 | bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts`, CI |
 | line and branch coverage | 90% each | 99.56%, 99.37% | rel-1 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | rel-1 sign-off, default draw (3 survivors below) |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% on release 1.0's RTL; 93.3%, 85% on release 1.1's | rel-1 sign-off; CI's verify on `cf7f793`, default draw (survivors below) |
 | gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | rel-1 sign-off (`gatesim`) |
 | final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, 19,125 and 19,401 registers | rel-1 sign-off (`equiv`, `rtl`) |
 | control outputs after each reset, four-state | none unknown | none | `make reset-x`, rel-1 |
@@ -211,7 +211,9 @@ Known weaknesses, each with its figure:
 - The DR-4 test leans on the allocator's bank order to leave free cells in one bank, which the ports cannot confirm.
   The hand-off timing models cover the `func` mode only, so shift is timed on the netlist and SPEF.
 
-Listed misses: three mutants of the default draw survive, and each is equivalent at the ports.
+Listed misses: on release 1.1's RTL five mutants of the default draw survive (two of 30, three of 20 in control; the
+draw follows the RTL). The first three below are equivalent at the ports, as on release 1.0's RTL. The last two are new
+and are not equivalent, so each needs a better test, which is not written yet.
 
 - The test enable of the data array's slice-1 cell-register clock gate inverted (`pru_clock_gate.sv`): the register also
   loads in cycles without a bank read, but a cell reaches the merge only in the cycle right after a read's load
@@ -222,6 +224,12 @@ Listed misses: three mutants of the default draw survive, and each is equivalent
 - `read_valid` reset value stuck at 1 (`pru_scheduler.sv`): during a core reset one data bank is read, and the cell
   register loads that data in the first cycle after release. No write can meet the read (ingress is in reset, then in
   quarantine), and the first real read reloads the register before any cell goes to the merge.
+- `group_lines[6]` stuck at 0 in the handle table's event decoder (`pru_decoder.sv`): takes, marks and reclaims of
+  the handles whose decoder group is 6 are lost. A second header for such a handle would then be accepted, and a parked
+  one would never be reclaimed. No test sends a duplicate header to, or parks, a handle of that group.
+- `second_handle == scrub_pointer` stuck at 1 in the scrub's `writing` term (`pru_handle_table.sv`): the scrub skips a
+  parked handle whenever a second SOP is held, whatever its handle, so marks and reclaims come a pass later under
+  ingress traffic. No test bounds the reclaim time while SOP beats arrive.
 
 ## Release 1.1
 

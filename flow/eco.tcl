@@ -157,6 +157,11 @@ set need_slew [expr {[llength [pru_eco_slew_violators]] > 0}]
 puts "ECO routed repair needed: setup $need_setup hold $need_hold slew $need_slew"
 
 if {$need_setup || $need_hold || $need_slew} {
+  # swapMaster leaves the swapped cells' nets marked for a new estimate, and
+  # incremental routing refuses to start on such a state (EST-0104). The
+  # swaps change no wire, so the same estimates and extracted parasitics
+  # are read again.
+  pru_eco_read_parasitics $spef
   set before [pru_eco_signatures]
   global_route -start_incremental
   # No rebuffering on setup paths: it builds its trees from the global
@@ -167,12 +172,13 @@ if {$need_setup || $need_hold || $need_slew} {
   }
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 \
     -max_iterations 5000 -skip_buffer_removal -sequence "vt_swap,sizeup,swap" -verbose
-  # Hold buffers load the nets they hang on, so slew is read again and any
-  # pin over its limit gets a second slew and hold repair.
+  # Hold buffers load the nets they hang on, so slew is read again and each
+  # net still over its limit is split, then hold is repaired again. A second
+  # repair_design would rebuild the hold buffers' nets from global routes
+  # that no longer match them and stop (RSZ-0074).
   set late_slew [pru_eco_slew_violators]
   puts "ECO: [llength $late_slew] pins over their slew limit after the timing repair"
   if {[llength $late_slew] && (![info exists ::env(PRU_ECO_SLEW)] || $::env(PRU_ECO_SLEW))} {
-    repair_design -verbose
     pru_eco_split_slew
     repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
     puts "ECO: [llength [pru_eco_slew_violators]] pins over their slew limit after the repair"

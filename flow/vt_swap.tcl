@@ -23,8 +23,13 @@ proc pru_eco_extract {odb spef} {
   if {![file exists $spef]} {
     error "ECO: extraction of $odb wrote no $spef"
   }
-  # Placement estimates first, so that nets changed later in the session are
-  # estimated from placement rather than from stale global routes (RSZ-0074)
+  pru_eco_read_parasitics $spef
+}
+
+# Placement estimates first, so that nets changed later in the session are
+# estimated from placement rather than from stale global routes (RSZ-0074),
+# then the extracted parasitics at both corners
+proc pru_eco_read_parasitics {spef} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef

@@ -118,10 +118,11 @@ export PRU_ECO_HOLD_MARGIN          = 5
 # Threshold-voltage swaps come first and aim at the margins above. Only a
 # slack still under this floor (ps) goes on to buffers, sizing and routing.
 export PRU_ECO_ROUTE_FLOOR          = 0
-# 1 takes the tree's double-spacing rule off the routed nets that the ECO
-# stage does not route again, for its detailed routing only (flow/eco.tcl,
-# design review CL-10). Not yet run in a routed ECO.
-export PRU_ECO_FREE_NDR            ?= 0
+# The tree's double-spacing rule comes off the routed nets that the ECO
+# stage does not route again, for its detailed routing only. With the rule
+# kept, the router counts rail spacings of the untouched clock nets as
+# markers (design review CL-10).
+export PRU_ECO_FREE_NDR            ?= 1
 # A second threshold-voltage pass in the final stage (flow/eco_vt.tcl), left
 # out by PRU_ECO_VT=0
 export PRU_ECO_VT                  ?= 1

@@ -290,6 +290,7 @@ module pru_tb;
   int inject_nosop = 0;
   int inject_cut = 0;
   int inject_long = 0;
+  int cut_percent = 0;
   bit offer_in_reset = 1'b0;
   int park_mode = PARK_OFF;
   int stripe_prefix = 0;
@@ -306,6 +307,7 @@ module pru_tb;
   int late_min = 2500;
   int late_max = 3500;
   int withhold_count = 0;
+  int withhold_group = -1;
   int egress_mode = 0;
   int ready_percent = 80;
   int partner_delay = 40;
@@ -318,6 +320,7 @@ module pru_tb;
   int drop_permille = 0;
   int bad_permille = 0;
   int duplicate_permille = 0;
+  int duplicate_delay = 0;
   bit reserved_random = 1'b0;
   longint force_slot = -1;
   int drop_header = 0;
@@ -711,8 +714,10 @@ module pru_tb;
       probe_armed = 1'b0;
       packet.probe = 1'b1;
       probe_q.push_back(packet);
-    end else if (withhold_count > 0) begin
-      withhold_count--;
+    end else if (withhold_count > 0 || (withhold_group >= 0 && handle % 8 == withhold_group)) begin
+      if (withhold_count > 0) begin
+        withhold_count--;
+      end
       withheld_q.push_back(handle);
       handle_state[handle] = HANDLE_UNSURE;
       stall_limit = 4 * int'(AGING_DEFAULT);
@@ -753,6 +758,10 @@ module pru_tb;
       inject_cut--;
       pay_error = ERROR_CUT;
       pay_length = $urandom_range(12, 3) * 64;
+    end else if (cut_percent > 0 && traffic_on && roll(cut_percent)) begin
+      // Cut after its SOP beat
+      pay_error = ERROR_CUT;
+      pay_length = 128;
     end else begin
       pay_length = pick_length();
     end
@@ -1136,6 +1145,7 @@ module pru_tb;
       copy = packet;
       copy.kind = WORD_DUPLICATE;
       copy.header_seed = $urandom;
+      copy.ready = cycle + duplicate_delay;
       inject_q.push_back(copy);
     end
   endfunction
@@ -1223,6 +1233,9 @@ module pru_tb;
     end
     need_plain = risk_mode != RISK_NONE || partner_credits <= 0;
     index = pick_word(need_plain, inject_q);
+    if (index >= 0 && inject_q[index].ready > cycle) begin
+      index = -1;
+    end
     if (index >= 0) begin
       packet = inject_q[index];
       if (packet.kind == WORD_FREE_HANDLE) begin
@@ -2826,6 +2839,177 @@ module pru_tb;
     mixed_traffic();
   endtask
 
+  // Parked handles come back within two periods and two passes while SOP beats wait at ingress. An SOP
+  // beat that arrives inside a payload costs the writer a cycle to close the old payload, so the next SOP
+  // beat is held behind it. Runs of payloads cut after their SOP beat keep that happening, with a header
+  // word every 3 cycles to free their handles, which is too slow to hold the scrub.
+  task automatic scenario_scrub_ingress();
+    localparam int PARKED = 24;
+    localparam int PERIOD = 4096;
+    localparam int PASS = 2048;
+
+    // Two periods and two passes, and one register read
+    localparam int LIMIT = 2 * (PERIOD + PASS) + 64;
+    logic [31:0] reclaims_before;
+    logic [31:0] value;
+    longint enabled_at;
+    longint framed_before;
+    int cuts_before;
+
+    // The period must have been in force for a whole pass
+    quiesce();
+    if (aging_value != PERIOD) begin
+      set_aging(32'(PERIOD));
+    end
+    while (cycle - aging_written < longint'(AGING_DEFAULT) + 2 * PASS) begin
+      wait_cycles(500);
+    end
+    wait_reclaimed(2 * (PERIOD + PASS));
+    reg_read(A_RECLAIMS, reclaims_before);
+
+    // One-cell payloads whose headers never come, parked with the scrub off
+    reg_write_word(A_CONTROL, 32'h0);
+    egress_mode = 0;
+    valid_percent = 100;
+    long_percent = 0;
+    length_min = 1;
+    length_max = 64;
+    rtt_min = 20;
+    rtt_max = 60;
+    withheld_q.delete();
+    withhold_count = PARKED;
+    send_count = PARKED;
+    wait_sent();
+
+    // Runs of SOP beats from the scrub's start
+    frame_gap = 3;
+    valid_percent = 15;
+    cut_percent = 75;
+    cuts_before = n_ingress_errors;
+    traffic_on = 1'b1;
+    reg_write_word(A_CONTROL, 32'h1);
+    enabled_at = cycle;
+    framed_before = frames_total;
+    value = reclaims_before;
+    while (value - reclaims_before < PARKED && cycle - enabled_at <= LIMIT) begin
+      reg_read(A_RECLAIMS, value);
+    end
+    note($sformatf("SCRUB %0d of %0d parked handles reclaimed %0d cycles after the scrub was enabled, %0d cut payloads, a header word every %0.2f cycles",
+                   value - reclaims_before, PARKED, cycle - enabled_at, n_ingress_errors - cuts_before,
+                   real'(cycle - enabled_at) / real'(frames_total - framed_before)));
+    if (value - reclaims_before != PARKED) begin
+      fail($sformatf("RECLAIMS went from %0d to %0d in %0d cycles after the scrub was enabled with %0d handles parked, limit %0d",
+                     reclaims_before, value, cycle - enabled_at, PARKED, LIMIT));
+    end
+    traffic_on = 1'b0;
+    cut_percent = 0;
+    frame_gap = 2;
+    mixed_traffic();
+  endtask
+
+  // Every handle whose low three bits are 6 gets a duplicate header, and then all of them are parked at
+  // once. These handles share one predecode line in the handle table.
+  task automatic scenario_handle_group();
+    localparam int GROUP = 6;
+    localparam int MEMBERS = HANDLES / 8;
+    localparam int PERIOD = 4096;
+    localparam int PASS = 2048;
+    localparam int LIMIT = 2 * (PERIOD + PASS) + 64;
+    logic [31:0] bad_before;
+    logic [31:0] reclaims_before;
+    logic [31:0] value;
+    bit seen [HANDLES];
+    int covered;
+    int waited;
+    int bad_start;
+    longint parked_at;
+
+    quiesce();
+    if (aging_value != PERIOD) begin
+      set_aging(32'(PERIOD));
+    end
+    while (cycle - aging_written < longint'(AGING_DEFAULT) + 2 * PASS) begin
+      wait_cycles(500);
+    end
+    wait_reclaimed(2 * (PERIOD + PASS));
+
+    // A duplicate after every header for a lap of the handles. Egress is held until the partner has used
+    // its credits, and then ready one cycle in five. A handle counts only once it is issued after that,
+    // so its header waits behind a full buffer and is still there when its duplicate is checked. The
+    // first words are read ahead and may free their handles before their duplicates arrive. A duplicate
+    // right behind its original would be refused while the original's take is still on its way, so each
+    // one follows 16 cycles later.
+    reg_read(A_HDR_BAD, bad_before);
+    bad_start = expect_bad;
+    length_min = 1;
+    length_max = 64;
+    long_percent = 0;
+    valid_percent = 100;
+    rtt_min = 20;
+    rtt_max = 60;
+    egress_mode = 2;
+    ready_percent = 20;
+    duplicate_permille = 1000;
+    duplicate_delay = 16;
+    traffic_on = 1'b1;
+    covered = 0;
+    waited = 0;
+    while (covered < MEMBERS) begin
+      @(negedge core_clk);
+      if (egress_mode == 2 && partner_credits == 0) begin
+        egress_mode = 1;
+      end
+      if (egress_mode == 1 && hnd_valid && hnd_handle % 8 == GROUP && !seen[hnd_handle]) begin
+        seen[hnd_handle] = 1'b1;
+        covered++;
+      end
+      waited++;
+      if (waited > 16 * HANDLES) begin
+        fail_now($sformatf("%0d of %0d handles of the group issued in %0d cycles", covered, MEMBERS, waited));
+      end
+    end
+    quiesce();
+    duplicate_permille = 0;
+    duplicate_delay = 0;
+    reg_read(A_HDR_BAD, value);
+    note($sformatf("DUPLICATES %0d refused after %0d cycles", value - bad_before, waited));
+    if (value - bad_before != expect_bad - bad_start) begin
+      fail($sformatf("HDR_BAD rose by %0d over %0d duplicate headers", value - bad_before, expect_bad - bad_start));
+    end
+
+    // Every handle of the group parked
+    reg_read(A_RECLAIMS, reclaims_before);
+    egress_mode = 0;
+    withheld_q.delete();
+    withhold_group = GROUP;
+    traffic_on = 1'b1;
+    waited = 0;
+    while (withheld_q.size() < MEMBERS) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 16 * HANDLES) begin
+        fail_now($sformatf("%0d of %0d handles of the group parked in %0d cycles", withheld_q.size(), MEMBERS, waited));
+      end
+    end
+    withhold_group = -1;
+    traffic_on = 1'b0;
+    parked_at = cycle;
+    if (withheld_q.unique().size() != MEMBERS) begin
+      fail($sformatf("%0d handles of the group parked, %0d of them distinct", MEMBERS, withheld_q.unique().size()));
+    end
+    value = reclaims_before;
+    while (value - reclaims_before < MEMBERS && cycle - parked_at <= LIMIT) begin
+      reg_read(A_RECLAIMS, value);
+    end
+    note($sformatf("GROUP %0d of %0d parked handles reclaimed after %0d cycles", value - reclaims_before, MEMBERS,
+                   cycle - parked_at));
+    if (value - reclaims_before != MEMBERS) begin
+      fail($sformatf("RECLAIMS went from %0d to %0d in %0d cycles after the %0d handles of the group were parked, limit %0d",
+                     reclaims_before, value, cycle - parked_at, MEMBERS, LIMIT));
+    end
+    mixed_traffic();
+  endtask
+
   // Next rising edges
   function automatic longint next_core_edge_ps();
     return START_PS + ((now_ps() - START_PS) / period_ps + 1) * period_ps;
@@ -3326,6 +3510,7 @@ module pru_tb;
     scenario_long_holdoff();
     scenario_overflow();
     scenario_full_memory();
+    scenario_handle_group();
     finish_run();
   endtask
 
@@ -3345,6 +3530,7 @@ module pru_tb;
     scenario_reclaim_time();
     scenario_scrub_traffic();
     scenario_pass_spacing();
+    scenario_scrub_ingress();
     finish_run();
   endtask
 
@@ -3416,6 +3602,28 @@ module pru_tb;
     finish_run();
   endtask
 
+  // Aging scrub while SOP beats wait at ingress
+  task automatic test_scrub_ingress();
+    set_phases(1);
+    start_run();
+    wait_ready();
+    set_aging(32'd4096);
+    mixed_traffic();
+    scenario_scrub_ingress();
+    finish_run();
+  endtask
+
+  // Duplicate headers and parked payloads on one group of handles
+  task automatic test_handle_group();
+    set_phases(2);
+    start_run();
+    wait_ready();
+    set_aging(32'd4096);
+    mixed_traffic();
+    scenario_handle_group();
+    finish_run();
+  endtask
+
   // Outputs at the first edge of a reset
   task automatic test_reset_outputs();
     set_phases(6);
@@ -3445,6 +3653,8 @@ module pru_tb;
       "corners": test_corners();
       "latency": test_latency();
       "scrub_traffic": test_scrub_traffic();
+      "scrub_ingress": test_scrub_ingress();
+      "handle_group": test_handle_group();
       "reset_outputs": test_reset_outputs();
       "register_reset": test_register_reset();
       "external": forever wait_cycles(1000);
@@ -3486,7 +3696,8 @@ module pru_tb;
     case (test_name)
       "workload": limit_ns = 60000;
       "phase": limit_ns = 50000;
-      "resets", "corners": limit_ns = 200000;
+      "resets": limit_ns = 200000;
+      "corners": limit_ns = 300000;
       default: limit_ns = 130000;
     endcase
     fork

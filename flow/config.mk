@@ -127,6 +127,11 @@ export PRU_ECO_FREE_NDR            ?= 1
 # out by PRU_ECO_VT=0
 export PRU_ECO_VT                  ?= 1
 export PRE_FINAL_REPORT_TCL         = $(PRU_ROOT)/flow/eco_vt.tcl
+# Clusters whose two trunk buffers take the RVT flavor in the final stage.
+# Routed, cluster 3's capture flops came 17 ps earlier than the clock-tree
+# stage's estimate, 117.6 ps at FF against the 120 ps floor. RVT trunks add
+# about 7 ps at FF and 19 ps at SS (runs/rel1_1.rst).
+export PRU_RX_SLOW_TRUNK           ?= 3
 
 # Skip the repair with global-route parasitics, because timing is repaired
 # after the clock trees and this repair is too slow on a design of this size.

@@ -1,5 +1,21 @@
 # Final threshold-voltage pass on the filled database
 
+# Forwarded-clock trunks of the clusters in PRU_RX_SLOW_TRUNK take the RVT
+# flavor, which moves their capture flops later without a new wire
+set block [ord::get_db_block]
+foreach cluster $::env(PRU_RX_SLOW_TRUNK) {
+  foreach name [list rx_trunk${cluster}_pin rx_trunk${cluster}_far] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: no trunk buffer $name in the database"
+    }
+    set master [[$inst getMaster] getName]
+    set target [regsub {_[A-Z]+$} $master _R]
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    puts "ECO trunk: $name $master -> $target"
+  }
+}
+
 if {[info exists ::env(PRU_ECO_VT)] && !$::env(PRU_ECO_VT)} {
   return
 }

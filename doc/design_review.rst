@@ -386,6 +386,14 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - trial grt-8: the setup derate routed on rel-1's global-route database landed at setup +25.02 ps and hold
        +1.01 ps after routing (runs/route_loss.rst); the hold fix is not routed
 
+Run rel-1.1, release 1.1's run of record (a new layout in a clean clone, ``make signoff`` at ``b152593``,
+runs/rel1_1.rst), gives SIGNOFF PASS with every own check passing, setup +13.9 ps at SS and hold +4.7 ps at FF. Its ECO
+stage went into the routed repair for the first time on this OpenROAD, for 20 ``scan_en`` test enables over their slew
+limit, and with ``PRU_ECO_FREE_NDR`` now on it routed to zero, so CL-10's markers do not arise. CL-3 came back in
+cluster 3, whose routed tree landed 17 ps earlier than its estimate (117.6 ps at FF), as CL-3 describes a cluster
+moving from run to run. RVT trunk buffers set in the final stage brought it to 125.0 ps, and the routed offsets stay
+release 1.0's. ``core_clk`` skew is 72.8 ps at SS, inside the 80 ps limit (CL-1, CL-14), and its cause was not read.
+
 Run rel-1, release 1.0's run of record (``make signoff`` from an empty build folder in a clean clone of ``c02b4ee``,
 runs/rel1.rst), gives SIGNOFF PASS with every own check passing, setup +7.3 ps at SS and hold +2.3 ps at FF. Its ECO
 stage made 37 swaps and routed nothing, so the router's count after its last routing is zero and CL-10 no longer

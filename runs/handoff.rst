@@ -2,11 +2,51 @@ Hand-off views and their read-back
 ==================================
 
 ``make handoff`` writes the views that chip integration takes from the routed block, then reads each one back in the
-tool that the top would use (``make handoff-check``). The views of record are release 1.0's: ``make handoff`` on the
-final database of run rel-1, after its sign-off, in a clone of ``0f36891`` whose build folder was rel-1's. That commit
-adds the stand-alone SDC files and their read-back to the hand-off scripts and changes nothing that ``make signoff``
-reads. Their read-back follows in the section Rel-1. The sections after it keep the figures of clean-14, clean-8 and
-earlier runs, each named where it is given.
+tool that the top would use (``make handoff-check``). The views of record are release 1.1's: ``make handoff`` on the
+final database of run rel-1.1, after its sign-off, in the rel-1.1 clone at ``b152593``. Their read-back follows in the
+section Rel-1.1. The sections after it keep the figures of rel-1, clean-14, clean-8 and earlier runs, each named where
+it is given.
+
+Rel-1.1
+-------
+
+``make handoff`` took 20 min at two threads beside the ``--release`` run, from 20:12 to 20:32 UTC, and every read-back
+passed. The abstract: 393.120 x 198.720 um, 1,701 signal pins (1,118 input, 583 output), all of the routed block's at
+the same layer and position, the 12 M7 stripes open from V6 to V7 with only the M8 and M9 supply straps over them, the
+header pin order as in ``pru.lef`` (``header_pins.csv`` equal to rel-1's): **LEF PASS**. The timing models, read as the
+two corners of one session around ``pru.v``'s ports::
+
+    cluster 0 slow: 129 inputs read, setup slack 117.1 ps, hold slack 396.9 ps
+    cluster 0 fast: 129 inputs read, setup slack 93.6 ps, hold slack 443.0 ps
+    cluster 1 slow: 129 inputs read, setup slack 111.6 ps, hold slack 394.2 ps
+    cluster 1 fast: 129 inputs read, setup slack 81.9 ps, hold slack 451.7 ps
+    cluster 2 slow: 129 inputs read, setup slack 97.9 ps, hold slack 393.3 ps
+    cluster 2 fast: 129 inputs read, setup slack 72.1 ps, hold slack 452.2 ps
+    cluster 3 slow: 81 inputs read, setup slack 112.6 ps, hold slack 400.8 ps
+    cluster 3 fast: 81 inputs read, setup slack 81.2 ps, hold slack 457.0 ps
+    ingress inputs slow: 522 checked, setup slack 797.9 ps, hold slack -222.1 ps at the clock edge
+    ingress inputs fast: 522 checked, setup slack 837.2 ps, hold slack -166.8 ps at the clock edge
+    register inputs slow: 48 checked, setup slack 3670.6 ps, hold slack 2.0 ps at the clock edge
+    register inputs fast: 48 checked, setup slack 3814.9 ps, hold slack -13.1 ps at the clock edge
+    core outputs slow: 534 timed, clock to output 383.9 to 573.5 ps
+    core outputs fast: 534 timed, clock to output 247.8 to 354.6 ps
+    register outputs slow: 33 timed, clock to output 180.4 to 195.1 ps
+    register outputs fast: 33 timed, clock to output 99.0 to 107.7 ps
+    LIBERTY PASS
+
+The GDS: top cell ``pru`` 393.120 x 198.720 um, 24 SRAM instances of three empty cells, outline as in the LEF: **GDS
+PASS**. Each stand-alone SDC, timed flat on ``pru.v`` and ``pru.spef`` in OpenSTA::
+
+    func SS: 3378 port delays as sign-off's, setup +13.936 ps (sign-off +13.936), hold +7.246 ps (sign-off +7.246)
+    func FF: 3378 port delays as sign-off's, setup +66.009 ps (sign-off +66.009), hold +4.733 ps (sign-off +4.733)
+    shift SS: 3378 port delays as sign-off's, setup +385.880 ps (sign-off +385.880), hold +7.246 ps (sign-off +7.246)
+    shift FF: 3378 port delays as sign-off's, setup +433.572 ps (sign-off +433.572), hold +4.733 ps (sign-off +4.733)
+
+**SDC PASS** in all four sessions. The two bad inputs (``make handoff-sdc-case``) failed as they must:
+``pru_func_fast.sdc`` without the ingress inputs' hold budget with ``miss: 1042 of sign-off's 3378 port delays
+missing, 1042 others``, and ``pru_func_slow.sdc`` without its derates with ``miss: worst slack more than 0.5 ps from
+sign-off's``. The cut LEF of ``make handoff-check-case`` was not run on rel-1.1's views. The four stand-alone files and
+``header_pins.csv`` of rel-1.1 are kept in ``runs/rel1_1/handoff/``.
 
 Rel-1
 -----

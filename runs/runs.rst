@@ -42,7 +42,10 @@ the ECO stage of ``6a057ed`` on clean-14's route-stage database at four threads,
 stage of ``ed0ba9a`` with ``PRU_ECO_FREE_NDR=1`` on the same database at eight threads (:doc:`eco_order`). Rel-1,
 release 1.0's run of record, is ``make signoff`` from an empty build folder in a clean clone of ``c02b4ee`` beside the
 locked targets at the same thread counts as clean-7 (:doc:`rel1`). Grt-8 ran the route stage of ``c02b4ee`` with a
-data net derate in the repair on rel-1's global-route database (:doc:`route_loss`). The flow
+data net derate in the repair on rel-1's global-route database (:doc:`route_loss`). Rel-1.1, release 1.1's run of
+record, is ``make final`` from an empty build folder in a clean clone of ``cf27996`` up to detailed routing, the ECO
+and final stages again in the same clone at ``35df49c`` and ``b152593``, and ``make signoff`` there at ``b152593``
+beside the locked targets, at the same thread counts as clean-7 (:doc:`rel1_1`). The flow
 settings that these runs chose, and the figures behind each, are gathered by stage in :doc:`flow_notes`.
 
 .. list-table::
@@ -501,3 +504,15 @@ settings that these runs chose, and the figures behind each, are gathered by sta
      - 0 (router, route stage)
      - 
      - :doc:`route_loss`
+   * - rel-1.1
+     - ``6f0588c``
+     - new layout of release 1.1: ``make final`` of ``cf27996`` to detailed routing, ECO and final stages of
+       ``35df49c`` and ``b152593`` on its route-stage database, ``make signoff`` at ``b152593`` beside the locked
+       targets: release 1.1's run of record; SIGNOFF PASS, every own check passing
+     - +13.9 (extracted)
+     - 0
+     - +4.7 (FF, extracted)
+     - 0
+     - 0 (router, ECO stage's routed repair); sign-off ``routing``, ``drc`` and ``lvs`` pass
+     - 13,575
+     - :doc:`rel1_1`

@@ -7,79 +7,78 @@ ASAP7 block at 1.0625 GHz (SS) with 24 SRAMs.
 
 ![routed block](runs/route/final_small.png)
 
-The picture is the routed block of release 1.0's run of record, rel-1 (`runs/route/final.png` at full size): cluster
+The picture is the routed block of release 1.1's run of record, rel-1.1 (`runs/route/final.png` at full size): cluster
 receivers and aligner in the west band, the header-buffer, link-memory and packet-table macros in the centre, north
 and south of a channel that runs straight across the core, the 16 data macros in four slice groups with their
 channels, and the merge toward the east edge.
 
 ## Targets and results
 
-Release 1.0 is signed off. Its run of record, rel-1, is `make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8` from
-an empty build folder in a clean clone of `c02b4ee` beside the locked targets, with no stage carried over or run again
-by hand. It gave **SIGNOFF PASS** (28 checks pass, none open, none failed) in both modes at SS, TT and FF, every own
-check passed and each failed on its bad input, and `runs/signoff.csv` holds its recorded figures (`runs/rel1.rst`,
-`runs/rel1/`). `signoff run signoff/pru.toml --release` on the same database, with nothing open, gave **SIGNOFF PASS** (29 checks,
-`record` among them with the 19 recorded figures compared; `runs/rel1/release.txt`). Every row below comes
-from rel-1 except where the last column names another source: the transcripts and the latency check are not part of
-`make signoff` and come from CI on `0f36891` (same RTL and bench), and `make reset-cross` was run by hand on the
-release commit's RTL.
+Release 1.1 is signed off. Its run of record, rel-1.1, took release 1.1's RTL through a new layout in one clean clone
+and build folder: `make final` from an empty build folder at `cf27996` up to detailed routing, the ECO and final
+stages again on the same route-stage database at `35df49c` and `b152593` once their scripts were mended, and
+`make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8` at `b152593` beside the locked targets (`runs/rel1_1.rst`).
+It gave **SIGNOFF PASS** (28 checks pass, none open, none failed) in both modes at SS, TT and FF, every own check passed
+and each failed on its bad input, and `runs/signoff.csv` holds its recorded figures (`runs/rel1_1/`). Every row below
+comes from rel-1.1 except where the last column names another source.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, rel-1 sign-off |
-| header-buffer read to first egress beat, no contention | at most 7 cycles | 7 | `make latency-check`, CI |
-| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, rel-1 sign-off |
-| phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass on the RTL and on the synthesized and final netlists | rel-1 sign-off (`bench`, `gatesim`) |
-| bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts`, CI |
-| line and branch coverage | 90% each | 99.56%, 99.37% | rel-1 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% on release 1.0's RTL; 93.3%, 85% on release 1.1's | rel-1 sign-off; CI's verify on `cf7f793`, default draw (survivors below) |
-| gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | rel-1 sign-off (`gatesim`) |
-| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, 19,125 and 19,401 registers | rel-1 sign-off (`equiv`, `rtl`) |
-| control outputs after each reset, four-state | none unknown | none | `make reset-x`, rel-1 |
-| synchronized resets held inactive by `test_mode` | every reset input, alone and together | 6 of 6 synchronizers in rel-1; 7 of 7 on release 1.1's RTL | `make reset-test-mode`, rel-1, and by hand on `3cb0c56` |
-| reset and crossing tests | each rule shown by a run | 8 of 10 runs pass on release 1.0's RTL; 10 of 10 on release 1.1's | `make reset-cross` by hand (interface, Reset and crossing tests) |
-| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of rel-1 |
-| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,945 (65,429 without buffers and ties) | rel-1 sign-off (`size`); by unit in the plan, Size |
-| die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | rel-1 sign-off (`goals`) |
-| standard-cell area, final | 52% utilization at the start | 13,644 um2 | rel-1 sign-off |
-| SLVT share | at most 32% of cells | 8.2% (7,225 of 88,294) | `make layout-check`, rel-1 |
-| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, rel-1 |
-| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, rel-1 |
-| core_clk skew, SS / FF | at most 80 ps | 46.6 / 46.4 ps | `make clock-report`, rel-1 |
-| core_clk insertion, SS / FF | at most 350 ps | 256.6 to 303.2 / 169.6 to 216.0 ps | `make clock-report`, rel-1 |
-| capture flops per cluster, spread | within 25 ps | 4.4 to 10.6 ps (SS), 4.6 to 8.5 ps (FF) | `make capture-report`, rel-1 |
-| capture insertion, SS / FF | 120 to 200 ps | 178.3 to 191.0 / 121.2 to 136.9 ps | `make capture-report`, rel-1 |
-| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 64.5 ps, hold 379.5 ps worst | `make capture-report`, rel-1 |
-| setup, func / shift, SS | no negative slack | +7.3 / +385.6 ps | rel-1 sign-off (`slack`) |
-| hold, func and shift, TT / FF | no negative slack | +14.9 / +2.3 ps | rel-1 sign-off (`slack`) |
-| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock, 36.4 ps at most | rel-1 sign-off (`clocks`) |
-| clock-pin slew at TT | at most 60 ps | 45.8 ps worst | rel-1 sign-off (`clocks`) |
-| slew, capacitance, Liberty limits | none over | none over (worst slew 310 ps at FF against 320) | rel-1 sign-off (`electrical`) |
-| global routing overflow | none | 0 | rel-1 |
-| detailed routing violations | none | 0 in the router's count after its last routing (the route stage; the ECO stage routed nothing) | rel-1 (`5_route_drc.rpt`), sign-off `routing` |
-| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | rel-1 sign-off (`drc`) |
-| LVS: pins, ports, opens, shorts, wells | none broken | pass | rel-1 sign-off (`lvs`) |
-| static IR drop | at most 3% | 1.17% VDD, 2.34% VSS (16.4 mV) | rel-1 sign-off (`ir`) |
-| power on the workload | none set | 149.8 mW | rel-1 sign-off (`power`) |
+| egress rate, packets of 128 B and longer | 1000 beats per 1000 cycles | 1000 | `test=workload`, rel-1.1 sign-off |
+| header-buffer read to first egress beat, no contention | at most 7 cycles | 7 | `make latency-check` on release 1.1's RTL |
+| header arrival to first egress beat, idle block | at most 24 core cycles (interface) | 15 | `bench_link_latency_cycles`, rel-1.1 sign-off |
+| phase offsets of each forwarded clock | 8, no header lost, duplicated or reordered | 8 runs pass on the RTL and on the synthesized and final netlists | rel-1.1 sign-off (`bench`, `gatesim`) |
+| bench transcripts against the Python reference model | all agree | 12 of 12 | `make transcripts` on the bench of `3aa2127` |
+| line and branch coverage | 90% each | 99.56%, 99.58% | rel-1.1 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% (survivors below) | rel-1.1 sign-off, default draw |
+| gate-level bench on the synthesized and final netlists | every run passes | 24 of 24 | rel-1.1 sign-off (`gatesim`) |
+| final netlist against the synthesized netlist and the RTL | equal, scan held off | pass, 19,128 and 19,435 registers | rel-1.1 sign-off (`equiv`, `rtl`) |
+| control outputs after each reset, four-state | none unknown | none | `make reset-x`, rel-1.1 |
+| synchronized resets held inactive by `test_mode` | every reset input, alone and together | 7 of 7 synchronizers | `make reset-test-mode`, rel-1.1 |
+| reset and crossing tests | each rule shown by a run | 10 of 10 runs pass | `make reset-cross` by hand on `3cb0c56` (interface, Reset and crossing tests) |
+| scan shift through all 16 chains | every chain | 16 of 16 | `make scan-shift`, final netlist of rel-1.1 |
+| synthesized cells | about 50,000 (estimate), at most 150,000 | 70,975 (65,750 without buffers and ties) | rel-1.1 sign-off (`size`); by unit in the plan, Size |
+| die area | 78,000 to 78,250 um2 | 78,121 um2 (393.12 x 198.72 um) | rel-1.1 sign-off (`goals`) |
+| standard-cell area, final | 52% utilization at the start | 13,575 um2 | rel-1.1 sign-off |
+| SLVT share | at most 32% of cells | 7.2% (6,370 of 88,088) | `make layout-check`, rel-1.1 |
+| M7 reservation, routing layers | a third of the tracks; signals M2 to M7 | 2,025 of 6,075; signals M2 to M7, supply M1, M2, M5, M8, M9 | `make layout-check`, rel-1.1 |
+| pin sides and header link pin order | west, north, east, south as specified | pass | `make layout-check`, rel-1.1 |
+| core_clk skew, SS / FF | at most 80 ps | 72.8 / 53.0 ps | `make clock-report`, rel-1.1 |
+| core_clk insertion, SS / FF | at most 350 ps | 244.2 to 317.1 / 165.6 to 218.5 ps | `make clock-report`, rel-1.1 |
+| capture flops per cluster, spread | within 25 ps | 2.9 to 9.6 ps (SS), 2.9 to 8.9 ps (FF) | `make capture-report`, rel-1.1 |
+| capture insertion, SS / FF | 120 to 200 ps | 182.8 to 194.9 / 122.0 to 141.4 ps | `make capture-report`, rel-1.1 |
+| capture setup and hold slack against the 120 to 450 ps window | no negative slack | setup 66.0 ps, hold 377.1 ps worst | `make capture-report`, rel-1.1 |
+| setup, func / shift, SS | no negative slack | +13.9 / +385.9 ps | rel-1.1 sign-off (`slack`) |
+| hold, func and shift, TT / FF | no negative slack | +7.0 / +4.7 ps | rel-1.1 sign-off (`slack`) |
+| port registers against their clock's mean arrival | within 5% of the period (47.1 ps) | pass, every clock, 27.2 ps at most | rel-1.1 sign-off (`clocks`) |
+| clock-pin slew at TT | at most 60 ps | 44.0 ps worst | rel-1.1 sign-off (`clocks`) |
+| slew, capacitance, Liberty limits | none over | none over (worst slew 312.9 ps at FF against 320) | rel-1.1 sign-off (`electrical`) |
+| global routing overflow | none | 0 | rel-1.1 |
+| detailed routing violations | none | 0 in the router's count after its last routing (the ECO stage's routed repair) | rel-1.1 (`5_eco_drc.rpt`), sign-off `routing` |
+| DRC, the flow's KLayout deck | no new marker | none judged, 160 of 800 windows | rel-1.1 sign-off (`drc`) |
+| LVS: pins, ports, opens, shorts, wells | none broken | pass | rel-1.1 sign-off (`lvs`) |
+| static IR drop | at most 3% | 1.25% VDD, 2.09% VSS (14.6 mV) | rel-1.1 sign-off (`ir`) |
+| power on the workload | none set | 147.8 mW | rel-1.1 sign-off (`power`) |
 
-Capture at the header link, rel-1 (`make capture-report`), against the 120 to 450 ps window of the interface. The
+Capture at the header link, rel-1.1 (`make capture-report`), against the 120 to 450 ps window of the interface. The
 margin is the distance of the cluster's insertion from the nearer end of the 120 to 200 ps window at either corner.
 
 | cluster | corner | insertion (ps) | spread (ps) | setup slack (ps) | hold slack (ps) | margin in the window (ps) |
 |---|---|---|---|---|---|---|
-| 0 | SS | 178.3 to 182.8 | 4.4 | 102.0 | 389.5 | 17.2 |
-| 1 | SS | 182.7 to 191.0 | 8.3 | 99.1 | 383.1 | 9.0 |
-| 2 | SS | 179.3 to 189.9 | 10.6 | 87.1 | 379.5 | 10.1 |
-| 3 | SS | 182.0 to 187.7 | 5.8 | 91.3 | 385.1 | 12.3 |
-| 0 | FF | 129.8 to 134.4 | 4.6 | 81.9 | 440.0 | 9.8 |
-| 1 | FF | 124.0 to 130.2 | 6.3 | 72.7 | 446.4 | 4.0 |
-| 2 | FF | 121.2 to 129.6 | 8.5 | 64.5 | 443.4 | 1.2 |
-| 3 | FF | 132.1 to 136.9 | 4.8 | 77.3 | 438.1 | 12.1 |
+| 0 | SS | 186.6 to 190.8 | 4.2 | 110.4 | 380.9 | 9.2 |
+| 1 | SS | 185.3 to 194.9 | 9.5 | 97.9 | 378.2 | 5.1 |
+| 2 | SS | 182.8 to 192.4 | 9.6 | 88.1 | 377.1 | 7.6 |
+| 3 | SS | 184.7 to 187.5 | 2.9 | 105.9 | 384.1 | 12.5 |
+| 0 | FF | 137.1 to 141.4 | 4.3 | 88.4 | 432.5 | 17.1 |
+| 1 | FF | 127.1 to 133.9 | 6.7 | 75.5 | 441.7 | 7.1 |
+| 2 | FF | 122.0 to 131.0 | 8.9 | 66.0 | 442.1 | 2.0 |
+| 3 | FF | 125.0 to 127.9 | 2.9 | 76.6 | 446.7 | 5.0 |
 
-Every cluster is inside the window at both corners. Cluster 2 holds 1.2 ps at FF, cluster 1 4.0 ps, cluster 0 9.8 ps
-and cluster 3 12.1 ps. The plan (Forwarded-clock trees) shows why no aim does much better for clusters 1 and 2: their
-FF insertion is 0.68 of their SS insertion, so even a tree with no spread could stand only 9.5 ps from each end, and
-their spreads bring that to 6.0 and 4.8 ps.
+Every cluster is inside the window at both corners. Cluster 2 holds 2.0 ps at FF, cluster 3 5.0 ps at FF and cluster 1
+5.1 ps at SS. Cluster 3's trunk buffers are RVT, set by the final stage (`PRU_RX_SLOW_TRUNK`), because its routed tree
+came 17 ps earlier than the clock-tree stage's estimate and its LVT trunk missed the floor at FF by 2.4 ps. The plan
+(Forwarded-clock trees) shows why no aim does much better for clusters 1 and 2: their FF insertion is 0.68 of their SS
+insertion, so even a tree with no spread could stand only 9.5 ps from each end.
 
 ## Running it
 
@@ -111,10 +110,13 @@ the sign-off compares them. From an empty build folder (run rel-1, FLOW_THREADS 
 clock trees, 5 for global routing, 51 for the repair ahead of detailed routing and detailed routing (37.0 GB at its
 peak), 2 for the ECO stage, 8 for the final stage and the GDS, 45 for the sign-off run at eight jobs and 15 for
 the own checks and their bad cases. The ECO stage runs ahead of the filler cells on extracted parasitics. It mends
-setup and hold first by threshold-voltage swaps, which keep every footprint and change no wire, and only what they
-leave under 0 ps goes on to sizing, hold buffers and detailed routing of the changed nets (`PRU_ECO_ROUTE_FLOOR`;
-`FLOW_ARGS=PRU_ECO=0` leaves the stage out). The final stage runs the same swap pass once more on the filled database
-(`flow/eco_vt.tcl`; `FLOW_ARGS=PRU_ECO_VT=0` leaves it out).
+setup and hold first by threshold-voltage swaps, which keep every footprint and change no wire. Only a slack they leave
+under 0 ps (`PRU_ECO_ROUTE_FLOOR`) or a pin over its slew limit goes on to a routed repair: sizing, hold buffers, a split
+of each net still over its slew limit, and detailed routing of the changed nets with the clock tree's double-spacing
+rule taken off the untouched nets (`PRU_ECO_FREE_NDR`). In rel-1.1 that repair ran, and the stage took 37 minutes and
+38.2 GB. `FLOW_ARGS=PRU_ECO=0` leaves the stage out. The final stage sets the trunk buffers of the forwarded-clock
+trees listed in `PRU_RX_SLOW_TRUNK` to RVT (cluster 3), then runs the same swap pass once more on the filled database
+(`flow/eco_vt.tcl`; `FLOW_ARGS=PRU_ECO_VT=0` leaves the pass out).
 `make handoff` writes the hand-off views to `build/handoff/` (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF,
 the stand-alone SDC of each mode at SS and FF, the flow's two SDC files and the header link pin order) and reads each
 one back (`make handoff-check`, `runs/handoff.rst`). It needs the sign-off's output in `build/signoff/pru`, which
@@ -175,45 +177,38 @@ in its commit message. Release 1.1 changes it in `5761c34` and `6f0588c`, each f
 
 ## Status
 
-Release 1.1 is not signed off. Its RTL mends four faults of release 1.0 (below) and passes the bench, with a new test
-for each fault that fails on release 1.0's RTL, and every run of `make reset-cross`. Its first layout, rel-1.1, routed
-with no violation but stopped in the ECO stage (`runs/rel1_1.rst`): one pin over its slew limit sent the stage into its
-routed repair, where OpenROAD stopped with EST-0104 (inconsistent parasitics state). The pins are 20 clock-gate test enables
-of the cell queue on `scan_en`, 323 to 343 ps against 320. That branch had not run since the machine and its OpenROAD
-changed, and it is open. The target table above is release 1.0's, from rel-1,
-except where a row names release 1.1.
-
-Release 1.0 is cut (below). The flow takes the frozen RTL to the routed GDS, and `make signoff` from an empty build
-folder ends in SIGNOFF PASS with every own check passing. Since clean-14, the run of record before it, the ECO stage
-swaps threshold voltages before it adds a buffer (`runs/eco_order.rst`), so in rel-1 it routed nothing and the
-router's count after its last routing is zero. The hand-off views now include SDC files that stand alone
-(`runs/handoff.rst`), and `make reset-test-mode` shows that `test_mode` holds every synchronized reset inactive.
+Release 1.1 is signed off (above and below). Its RTL mends four faults of release 1.0 and passes the bench, with a new
+test for each fault that fails on release 1.0's RTL, and every run of `make reset-cross`. Its layout is a new run,
+rel-1.1, in which `make signoff` ends in SIGNOFF PASS with every own check passing. The ECO stage's routed repair, which
+had not run on this machine's OpenROAD before, now runs to a clean route (`runs/rel1_1.rst`).
 
 Known weaknesses, each with its figure:
 
-- The capture window is met with little room in clusters 1 and 2. Cluster 2's earliest capture flop at FF stands
-  1.2 ps over the 120 ps floor and cluster 1's 4.0 ps, while clusters 0 and 3 hold 9.8 and 12.1 ps (table above).
-  With FF insertion 0.68 of SS insertion, these two trees can hold at most 6.0 and 4.8 ps from both ends (plan,
-  Forwarded-clock trees), so a top that adds skew between a cluster's data and its clock has almost none to spend.
-- Hold at FF is +2.3 ps at worst, on ingress input paths (`ing_data[390]`, `ing_data[283]`) against their port
+- The capture window is met with little room. Cluster 2's earliest capture flop at FF stands 2.0 ps over the 120 ps
+  floor, cluster 3's 5.0 ps and cluster 1's latest at SS 5.1 ps under the 200 ps ceiling (table above). With FF
+  insertion 0.68 of SS insertion, clusters 1 and 2 can hold at most 9.5 ps from both ends (plan, Forwarded-clock trees),
+  so a top that adds skew between a cluster's data and its clock has almost none to spend. Cluster 3 meets the floor only
+  with its RVT trunk, set after routing, because its routed tree came 17 ps earlier than the clock-tree stage's
+  estimate, where release 1.0's moved by 0.3 ps; the routed offsets that aim the trees (`PRU_RX_ROUTED_OFFSET`) were
+  measured on release 1.0's layout.
+- `core_clk` skew is 72.8 ps at SS against the limit of 80 (46.6 ps in release 1.0's layout), 244.2 to 317.1 ps. Its
+  cause was not read in this run.
+- Hold at FF is +4.7 ps at worst, on ingress input paths (`ing_data[397]`, `ing_data[418]`) against their port
   budget. The sign-off tool's notes on closing report a block's hold reading 4 to 6 ps worse timed flat inside a top
   than alone, so the integration notes ask the top to keep that margin at the ingress inputs or to time the block flat
   and repair hold there.
-- Routing takes about 33 ps of setup and 15 ps of hold off the repair's global-route estimate, so the route stage
-  lands at -3.17 ps of setup and -0.37 ps of hold and the ECO stage's swaps close the rest (37 swaps). The causes are
-  known (`runs/route_loss.rst`, design review CL-18). For setup, a data net derate of 1.15 in the repair's estimate
-  took the routed result to +25.02 ps in trial grt-8, which is not in release 1.0's flow; for hold the fix is not
-  routed yet.
-- Should the ECO stage need its routed repair, the router keeps the clock nets' double-spacing rule on nets it does not
-  route again. In clean-14 that left 148 markers and lost one pin's access (DRT-1231); with `PRU_ECO_FREE_NDR=1` the
-  same repair routed to zero (eco-6), but that setting stays off in release 1.0's flow (CL-10).
-- The synthesized size of 70,945 cells stays well above the estimate of about 50,000 (plan, Size).
+- Routing takes setup and hold off the repair's global-route estimate (rel-1.1: +30.20 to +4.31 ps of setup at SS,
+  +13.29 to -2.40 ps of hold at FF), and the ECO stage closes the rest. The causes are known (`runs/route_loss.rst`,
+  design review CL-18). For setup, a data net derate of 1.15 in the repair's estimate took release 1.0's routed result
+  to +25.02 ps in trial grt-8, which is not in the flow; for hold the fix is not routed yet.
+- The worst slew is 312.9 ps at FF against 320, on a cell-queue clock gate's test enable fed by `scan_en`, the nets
+  that sent the ECO stage into its routed repair.
+- The synthesized size of 70,975 cells stays well above the estimate of about 50,000 (plan, Size).
 - The DR-4 test leans on the allocator's bank order to leave free cells in one bank, which the ports cannot confirm.
   The hand-off timing models cover the `func` mode only, so shift is timed on the netlist and SPEF.
 
-Listed misses: on release 1.1's RTL five mutants of the default draw survive (two of 30, three of 20 in control; the
-draw follows the RTL). The first three below are equivalent at the ports, as on release 1.0's RTL. The last two are new
-and are not equivalent, so each needs a better test, which is not written yet.
+Listed misses: on release 1.1's RTL three mutants of the default draw survive (two of 30, one of 20 in control; the
+draw follows the RTL). All three are equivalent at the ports, as on release 1.0's RTL.
 
 - The test enable of the data array's slice-1 cell-register clock gate inverted (`pru_clock_gate.sv`): the register also
   loads in cycles without a bank read, but a cell reaches the merge only in the cycle right after a read's load
@@ -224,25 +219,22 @@ and are not equivalent, so each needs a better test, which is not written yet.
 - `read_valid` reset value stuck at 1 (`pru_scheduler.sv`): during a core reset one data bank is read, and the cell
   register loads that data in the first cycle after release. No write can meet the read (ingress is in reset, then in
   quarantine), and the first real read reloads the register before any cell goes to the merge.
-- `group_lines[6]` stuck at 0 in the handle table's event decoder (`pru_decoder.sv`): takes, marks and reclaims of
-  the handles whose decoder group is 6 are lost. A second header for such a handle would then be accepted, and a parked
-  one would never be reclaimed. No test sends a duplicate header to, or parks, a handle of that group.
-- `second_handle == scrub_pointer` stuck at 1 in the scrub's `writing` term (`pru_handle_table.sv`): the scrub skips a
-  parked handle whenever a second SOP is held, whatever its handle, so marks and reclaims come a pass later under
-  ingress traffic. No test bounds the reclaim time while SOP beats arrive.
 
 ## Release 1.1
 
 | item | release 1.1 |
 |---|---|
+| release commit | `b152593` (RTL, flow, constraints, benches and own checks) |
 | RTL | `5761c34` and `6f0588c`: ready and valid outputs and `reg_rdata` gated by their reset input, so they fall as it falls; a seventh reset synchronizer gives the register port the core reset, so an access not yet acknowledged is done after the reset and an acknowledged one is not done again; the scrub waits only for a take or check of the handle at its pointer, so a pass takes up to 2,048 cycles under header traffic and no longer stops |
-| flow | `5761c34`: `flow/cts_sram.tcl` reads `PRU_SRAM_LEAD` (it aimed macro pins 45 ps early, only with `PRU_CTS_CORE=0`); `cf27996`: setup from `test_mode` false from the floorplan on, the reset-to-output paths bounded at 400 ps pin to pin plus the output budget in both modes |
-| tests | `test=resets` runs `reset_outputs` and `register_reset`, `test=corners` runs `scrub_traffic`; each fails on release 1.0's RTL (`9d848ac`). `make reset-cross` adds held acknowledged writes over a core reset and checks every rise of `reg_ack` (`3cb0c56`) |
-| layout | rel-1.1, a new run rather than a functional ECO on rel-1's database, whose build folder went with the previous machine: routed clean, stopped in the ECO stage (`runs/rel1_1.rst`) |
-| open | the ECO stage's routed repair on this OpenROAD (EST-0104), and with it the final stage, sign-off, own checks on the layout and hand-off views of release 1.1 |
+| flow | `5761c34`: `flow/cts_sram.tcl` reads `PRU_SRAM_LEAD` (it aimed macro pins 45 ps early, only with `PRU_CTS_CORE=0`); `cf27996`: setup from `test_mode` false from the floorplan on, the reset-to-output paths bounded at 400 ps pin to pin plus the output budget in the `func` mode (in `shift`, `test_mode` holds the output gates open, so no such path exists); `19af5da` and `35df49c`: the ECO stage's routed repair runs on this OpenROAD and routes clean; `b152593`: RVT trunk buffers for cluster 3's forwarded clock |
+| tests | `test=resets` runs `reset_outputs` and `register_reset`, `test=corners` runs `scrub_traffic`; each fails on release 1.0's RTL (`9d848ac`). `make reset-cross` adds held acknowledged writes over a core reset and checks every rise of `reg_ack` (`3cb0c56`). `test=errors` runs `handle_group` and `test=corners` runs `scrub_ingress`, which catch the two mutants that release 1.1's RTL first let survive (`3aa2127`) |
+| run of record | rel-1.1, a new layout rather than a functional ECO on rel-1's database: `make final` at `cf27996`, the ECO and final stages again at `35df49c` and `b152593`, `make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8` at `b152593` beside the locked targets (`runs/rel1_1.rst`) |
+| verdict | SIGNOFF PASS, 28 checks; every own check passes and fails on its bad input (`runs/rel1_1/`) |
+| hand-off views | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC of `func` and `shift` at SS and FF, the flow's SDC, header link pin order, written by `make handoff` in the rel-1.1 clone after the sign-off; every read-back passes, and each stand-alone SDC times the netlist and SPEF flat in OpenSTA to the sign-off's port delays and worst slacks (`runs/handoff.rst`; the SDC files and pin order in `runs/rel1_1/handoff/`) |
+| open | the known weaknesses and listed misses above; nothing in `signoff/pending` |
 
-No functional-ECO or metal-change script was written for release 1.1. The figures in the integration notes are still
-rel-1's, for release 1.0's layout.
+Release 1.1 is a new layout, so no functional-ECO or metal-change script of release 1.0 is left over. The ECO and
+final-stage scripts that rel-1.1 ran are part of the flow.
 
 ## Release 1.0
 
@@ -253,9 +245,8 @@ rel-1's, for release 1.0's layout.
 | verdict | SIGNOFF PASS, 28 checks; every own check passes and fails on its bad input (`runs/rel1/`) |
 | release bars | `signoff run signoff/pru.toml --release` on rel-1's database: SIGNOFF PASS, 29 checks, `record` comparing the 19 figures of `runs/signoff.csv` (`runs/rel1/release.txt`) |
 | hand-off views | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC of `func` and `shift` at SS and FF, the flow's SDC, header link pin order; every read-back passes, and each stand-alone SDC times the netlist and SPEF flat in OpenSTA to the sign-off's port delays and worst slacks (`runs/handoff.rst`; the SDC files and pin order in `runs/rel1/handoff/`) |
-| open | the known weaknesses and listed misses above; nothing in `signoff/pending` |
+| open | the four faults that release 1.1 mends |
 
 The hand-off views were written by `make handoff` at `0f36891`, which adds the stand-alone SDC files and
 their read-back and changes nothing that `make signoff` reads, on rel-1's routed database in its own build folder.
-`make route-image` drew `runs/route/final.png` from the same database. The integration notes (doc/integration.rst)
-describe the released block.
+The picture at the top and the integration notes describe release 1.1's block.

@@ -212,6 +212,9 @@ After the run
 
 On the same database, after ``make signoff``:
 
+- ``signoff run signoff/pru.toml --release -j 6 --out build/signoff/release`` in the same clone, with the pending list
+  of ``b152593`` and the ``runs/signoff.csv`` that the run had just recorded: **SIGNOFF PASS**, 29 checks, ``record``
+  comparing 19 figures, 74 min beside the hand-off and CI (``runs/rel1_1/release.txt``).
 - ``make handoff`` in the same clone: every view written and read back, LEF, LIBERTY, GDS and SDC PASS, the stand-alone
   SDC files equal to the sign-off's port delays and worst slacks, and both SDC bad inputs failing as they must
   (:doc:`handoff`).

@@ -230,6 +230,7 @@ draw follows the RTL). All three are equivalent at the ports, as on release 1.0'
 | tests | `test=resets` runs `reset_outputs` and `register_reset`, `test=corners` runs `scrub_traffic`; each fails on release 1.0's RTL (`9d848ac`). `make reset-cross` adds held acknowledged writes over a core reset and checks every rise of `reg_ack` (`3cb0c56`). `test=errors` runs `handle_group` and `test=corners` runs `scrub_ingress`, which catch the two mutants that release 1.1's RTL first let survive (`3aa2127`) |
 | run of record | rel-1.1, a new layout rather than a functional ECO on rel-1's database: `make final` at `cf27996`, the ECO and final stages again at `35df49c` and `b152593`, `make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8` at `b152593` beside the locked targets (`runs/rel1_1.rst`) |
 | verdict | SIGNOFF PASS, 28 checks; every own check passes and fails on its bad input (`runs/rel1_1/`) |
+| release bars | `signoff run signoff/pru.toml --release` on rel-1.1's database: SIGNOFF PASS, 29 checks, `record` comparing the 19 figures of `runs/signoff.csv` (`runs/rel1_1/release.txt`) |
 | hand-off views | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC of `func` and `shift` at SS and FF, the flow's SDC, header link pin order, written by `make handoff` in the rel-1.1 clone after the sign-off; every read-back passes, and each stand-alone SDC times the netlist and SPEF flat in OpenSTA to the sign-off's port delays and worst slacks (`runs/handoff.rst`; the SDC files and pin order in `runs/rel1_1/handoff/`) |
 | open | the known weaknesses and listed misses above; nothing in `signoff/pending` |
 

@@ -2,10 +2,14 @@
 // core side through a four-phase handshake: the request level and the
 // acknowledge level cross through synchronizers, while address, data and read
 // data are held stable for as long as the level that qualifies them is high.
-// Registers and counters live in the core domain. A core reset, which the port
-// side sees at once through its own synchronizer, holds back an acknowledge
-// not yet given, so the access is done after the reset, and withdraws the
-// request of an acknowledged access, so it is never done again.
+// Registers and counters live in the core domain. The port side reads the
+// core reset only at reg_clk edges, through two stages behind the core reset's
+// synchronizer on reg_clk, and both sides of the handshake then agree on each
+// access that a core reset meets: if the port sees the reset before it
+// acknowledges, it withdraws the request and makes it again once the core is
+// out of reset, so the access is done after the reset; an acknowledged access
+// is complete and is never done again, since the core side has no reset and
+// its acknowledge follows the request level alone.
 module pru_regs
   import pru_pkg::*;
 (
@@ -91,11 +95,20 @@ module pru_regs
   logic        ack_seen;
   logic        ack_level;
   logic [31:0] core_read_data;
+  logic        core_live;
 
   pru_sync u_ack_sync (
     .clk (reg_clk),
     .d   (ack_level),
     .q   (ack_seen)
+  );
+
+  // core_rst_n_reg falls between reg_clk edges, at once with core_rst_n, so
+  // the port reads it only behind two more stages, which change at edges
+  pru_sync u_core_reset_sync (
+    .clk (reg_clk),
+    .d   (core_rst_n_reg),
+    .q   (core_live)
   );
 
   always_ff @(posedge reg_clk) begin
@@ -107,24 +120,26 @@ module pru_regs
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          // A new access waits until the core has dropped the last acknowledge
-          if (reg_req && !ack_seen) begin
+          // A new access, or one withdrawn over a core reset, waits until the
+          // core has dropped the last acknowledge and is out of reset
+          if (reg_req && !ack_seen && core_live) begin
             request_level <= 1'b1;
             port_state <= PORT_WAIT_ACK;
           end
         end
         PORT_WAIT_ACK: begin
-          if (ack_seen && core_rst_n_reg) begin
+          if (!core_live) begin
+            request_level <= 1'b0;
+            port_state <= PORT_IDLE;
+          end else if (ack_seen) begin
             reg_ack <= 1'b1;
             reg_rdata <= core_read_data;
             port_state <= PORT_ACKED;
           end
         end
         PORT_ACKED: begin
-          if (!reg_req || !core_rst_n_reg) begin
-            request_level <= 1'b0;
-          end
           if (!reg_req) begin
+            request_level <= 1'b0;
             port_state <= PORT_WAIT_DROP;
           end
         end
@@ -141,7 +156,7 @@ module pru_regs
 
   // Request fields, held while request_level is high
   always_ff @(posedge reg_clk) begin
-    if (port_state == PORT_IDLE && reg_req && !ack_seen) begin
+    if (port_state == PORT_IDLE && reg_req && !ack_seen && core_live) begin
       request_write <= reg_write;
       request_word <= reg_addr[15:2];
       request_data <= reg_wdata;
@@ -162,10 +177,11 @@ module pru_regs
   assign access = request_seen && !ack_level;
   assign write_access = access && request_write;
 
+  // No reset: a core reset neither repeats an acknowledged access nor, by
+  // clearing the acknowledge, lets a new access change core_read_data while
+  // the port may still take it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_level <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       ack_level <= 1'b1;
     end else if (!request_seen) begin
       ack_level <= 1'b0;
@@ -271,8 +287,7 @@ module pru_regs
     endcase
   end
 
-  // No reset here: a core reset can clear ack_level while the port side still
-  // samples the acknowledge that it raised, so the data must outlive it.
+  // Loaded with the acknowledge and held while it is high
   always_ff @(posedge clk) begin
     if (access) begin
       core_read_data <= request_write ? 32'b0 : read_value;

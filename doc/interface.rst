@@ -338,7 +338,8 @@ Writing handles (SOP accepted, EOP not yet written) are not aged.
 A pass stops at each handle that it takes for reclaim until the scheduler takes the reclaim. The scheduler takes reclaims
 between packets, while it waits for an EOP, and up to two ahead of the packet whose cells it reads, and it frees their
 cells and handles in turn. ``DROPS``, ``RECLAIMS``, ``ERRORS.reclaim`` and ``DROP_STATUS`` count a drop or reclaim when
-the scheduler takes it. A reclaim already taken completes even if ``CONTROL[0]`` is cleared.
+the scheduler takes it. A handle that the scrub has taken for reclaim is reclaimed even if ``CONTROL[0]`` is cleared
+before the scheduler takes it.
 
 Register port
 -------------

@@ -5,6 +5,7 @@
 include mk/bench.mk
 include mk/model.mk
 include mk/checks_sim.mk
+include mk/regs_timing.mk
 include mk/checks_phys.mk
 
 # Physical flow (OpenROAD-flow-scripts, ASAP7)

@@ -51,8 +51,8 @@ ci:
 	$(MAKE) -k -j 2 ci-function ci-flow
 
 ci-function:
-	$(MAKE) -k -j 1 SIGNOFF_THREADS=3 verify transcripts latency-check latency-check-case reset-x reset-x-case \
-	  reset-test-mode reset-test-mode-case
+	$(MAKE) -k -j 1 SIGNOFF_THREADS=3 REGS_TIMING_THREADS=3 verify transcripts latency-check latency-check-case \
+	  reset-x reset-x-case reset-test-mode reset-test-mode-case reset-loads reset-loads-case regs-timing regs-timing-case
 
 ci-flow:
 	$(MAKE) -k -j 4 -O FLOW_THREADS=4 flow-ci

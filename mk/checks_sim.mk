@@ -5,7 +5,7 @@ NETLIST ?= build/flow/results/asap7/pru/base/6_final.v
 SCAN_SIMULATOR ?= verilator
 SCAN_THREADS ?= 2
 
-.PHONY: scan-shift scan-shift-case reset-x reset-x-case reset-test-mode reset-test-mode-case reset-cross \
+.PHONY: scan-shift scan-shift-case reset-x reset-x-case reset-test-mode reset-test-mode-case reset-loads reset-loads-case reset-cross \
   reset-cross-case
 
 # Cell models from the kit's Liberty, one flavor set at the slow corner. The
@@ -129,3 +129,24 @@ reset-cross-case:
 	grep "^RESET CHECK\|^BENCH" $(RESET_CROSS_OUT)/case/alone.log
 	grep -q "^RESET CHECK alone.ports_in_reset FAIL" $(RESET_CROSS_OUT)/case/alone.log
 	grep -q "^BENCH FAIL" $(RESET_CROSS_OUT)/case/alone.log
+
+# Flops that a synchronized reset reaches without resetting them, on the flattened RTL (Yosys)
+RESET_LOADS_OUT := $(CHECKS_SIM)/reset_loads
+RESET_LOADS_MODELS = $(wildcard tb/models/fakeram*.v) tb/models/ICGx1_ASAP7_75t_R.v
+RESET_LOADS_YOSYS = proc; flatten; opt_clean; memory_collect; memory_map; opt_dff; opt_clean
+
+reset-loads:
+	mkdir -p $(RESET_LOADS_OUT)
+	yosys -q -l $(RESET_LOADS_OUT)/yosys.log -p "read_slang --top pru $(RESET_LOADS_MODELS) $(RESET_RTL); \
+	  hierarchy -top pru; $(RESET_LOADS_YOSYS); write_json $(RESET_LOADS_OUT)/pru.json"
+	python3 scripts/reset_loads.py $(RESET_LOADS_OUT)/pru.json
+
+# Release 1.1's register block, whose port reads the core reset between edges, must fail
+reset-loads-case:
+	mkdir -p $(RESET_LOADS_OUT)/case
+	yosys -q -l $(RESET_LOADS_OUT)/case/yosys.log -p "read_slang --top pru $(RESET_LOADS_MODELS) \
+	  $(subst rtl/pru_regs.sv,tests/cases/regs_timing_pru_regs_rel1_1.sv,$(RESET_RTL)); \
+	  hierarchy -top pru; $(RESET_LOADS_YOSYS); write_json $(RESET_LOADS_OUT)/case/pru.json"
+	! python3 scripts/reset_loads.py $(RESET_LOADS_OUT)/case/pru.json > $(RESET_LOADS_OUT)/case/reset_loads.log
+	grep "NOT RESET\|^RESET LOADS FAIL" $(RESET_LOADS_OUT)/case/reset_loads.log
+	grep -q "NOT RESET BY IT .*u_regs.port_state" $(RESET_LOADS_OUT)/case/reset_loads.log

@@ -27,8 +27,8 @@ signoff-run: $(FINAL_ODB) $(FLOW_BUILD)/synth.v
 # (vars.sh), which only make place wrote before: clean-2, built from a clean
 # clone by make signoff alone, ended both with no verdict for want of it
 signoff-own: $(FINAL_ODB) $(FLOW_VARS)
-	$(MAKE) -k scan-shift NETLIST=$(FINAL_NETLIST) reset-x reset-test-mode clock-report capture-report layout-check \
-	  signoff-floorplan
+	$(MAKE) -k scan-shift NETLIST=$(FINAL_NETLIST) reset-x reset-test-mode reset-loads regs-timing clock-report \
+	  capture-report layout-check signoff-floorplan
 
 # The floorplan and scan targets on the run's own placement (CI checks the
 # globally placed database)
@@ -37,8 +37,8 @@ signoff-floorplan: $(FINAL_ODB) $(FLOW_VARS)
 	  $(CURDIR)/$(FLOW_RESULTS)/3_place.odb $(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb
 
 signoff-cases: $(FLOW_VARS)
-	$(MAKE) -k scan-shift-case reset-x-case reset-test-mode-case clock-report-case capture-report-case \
-	  layout-check-case
+	$(MAKE) -k scan-shift-case reset-x-case reset-test-mode-case reset-loads-case regs-timing-case clock-report-case \
+	  capture-report-case layout-check-case
 
 signoff:
 	$(MAKE) -k signoff-run signoff-own signoff-cases

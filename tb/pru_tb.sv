@@ -3169,17 +3169,50 @@ module pru_tb;
     mixed_traffic();
   endtask
 
-  // Acknowledges that rise while the core is in reset
+  // Acknowledges that rise in a core reset as the port sees it: at a reg_clk edge with core_rst_n low at the rising
+  // edge two before, or in the first five edges after core_rst_n rises
   bit ack_watch = 1'b0;
   int acks_in_core_reset = 0;
   longint ack_rise_ps = 0;
+  bit ack_rose = 1'b0;
+  longint core_fall_ps = 0;
+  longint core_rise_ps = 0;
+  longint reg_edge_ps = 0;
+  bit [2:0] core_low_edges = '0;
+  int edges_after_core_reset = 1000;
+
+  always @(negedge core_rst_n) core_fall_ps = now_ps();
+  always @(posedge core_rst_n) core_rise_ps = now_ps();
+  always @(posedge reg_clk) reg_edge_ps = now_ps();
 
   always @(posedge reg_ack) begin
     ack_rise_ps = now_ps();
-    if (ack_watch && core_rst_n !== 1'b1) begin
+    ack_rose = ack_watch;
+  end
+
+  // The level at each rising edge is read at the falling edge after it, once every change at the rising edge is in.
+  // A fall exactly at the edge counts as after it, as the port takes it.
+  always @(negedge reg_clk) begin
+    bit low;
+    low = core_rst_n !== 1'b1 ? core_fall_ps < reg_edge_ps : core_rise_ps > reg_edge_ps;
+    core_low_edges = {core_low_edges[1:0], low};
+    if (low) begin
+      edges_after_core_reset = 0;
+    end else if (edges_after_core_reset < 1000) begin
+      edges_after_core_reset++;
+    end
+    if (ack_rose && (core_low_edges[2] || edges_after_core_reset inside {[1:5]})) begin
       acks_in_core_reset++;
     end
+    ack_rose = 1'b0;
   end
+
+  // Rising edges of reg_clk after from_ps, up to and including to_ps
+  function automatic longint reg_edges(input longint from_ps, input longint to_ps);
+    longint first;
+    first = START_PS + reg_offset_ps;
+    return (to_ps - first + REG_PERIOD_PS) / REG_PERIOD_PS - (from_ps - first + REG_PERIOD_PS) / REG_PERIOD_PS;
+  endfunction
 
   task automatic start_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                               output longint requested);
@@ -3207,8 +3240,9 @@ module pru_tb;
     end
   endtask
 
-  // Register accesses over a core reset. One that is not yet acknowledged when the reset falls is done
-  // after it, and one already acknowledged is not done again.
+  // Register accesses over a core reset. The port takes the reset two reg_clk edges after it falls, so an access
+  // whose reset falls before the rising edge two before that of reg_ack is done after the reset. One acknowledged
+  // by then is complete and is not done again.
   task automatic scenario_register_reset();
     localparam int FLIGHT_TRIALS = 60;
     localparam int HELD_TRIALS = 24;
@@ -3220,18 +3254,23 @@ module pru_tb;
     logic [31:0] value;
     logic [15:0] address;
     longint requested;
+    longint request_ps;
     longint fall_ps;
     longint acked_ps;
+    longint edges_to_ack;
     bit write;
     bit in_flight;
     bit control;
     int delay;
     int acks_before;
     int acks_in_reset;
+    int acks_held;
     string access;
     string moment;
     string target;
     int in_flight_count;
+    int late_falls [2];
+    int after_ack;
     int wrong_flight;
     int wrong_held;
     int dropped;
@@ -3240,19 +3279,22 @@ module pru_tb;
     saved_period = aging_value;
     ack_watch = 1'b1;
 
-    // An access in flight when the core reset falls 0 to 29 cycles after the request
+    // A core reset 0 to 29 cycles after the request, from before the request reaches the core to after reg_ack
     acks_in_reset = 0;
     in_flight_count = 0;
+    late_falls = '{0, 0};
+    after_ack = 0;
     wrong_flight = 0;
     for (int trial = 0; trial < FLIGHT_TRIALS; trial++) begin
       write = trial % 2 == 1;
       delay = trial / 2;
       old_value = 32'd5000 + 32'(trial);
       new_value = 32'd7000 + 32'(trial);
-      set_aging(old_value);
       acks_before = acks_in_core_reset;
+      set_aging(old_value);
       fall_ps = longint'(1) << 62;
       start_access(write, A_AGING_PERIOD, new_value, requested);
+      request_ps = now_ps();
       fork
         begin
           repeat (delay) @(posedge core_clk);
@@ -3275,26 +3317,40 @@ module pru_tb;
         $display("@%0d REG R a=%04x d=%08x q=%0d", cycle, A_AGING_PERIOD, rdata, requested);
       end
       access = write ? $sformatf("write of %0d", new_value) : $sformatf("read returning %0d", rdata);
-      if (acks_in_core_reset != acks_before) begin
-        acks_in_reset++;
-        note($sformatf("ACCESS reg_ack rose in a core reset %0d cycles after the request, %s", delay, access));
-      end
 
       // Done after the reset if still in flight, else done before it and cleared
-      in_flight = acked_ps > fall_ps;
-      in_flight_count += in_flight;
+      edges_to_ack = reg_edges(fall_ps, acked_ps);
+      in_flight = edges_to_ack > 2;
+      if (in_flight) begin
+        in_flight_count++;
+        moment = "in flight";
+      end else if (edges_to_ack > 0) begin
+        late_falls[edges_to_ack - 1]++;
+        moment = $sformatf("acknowledged at the %0s reg_clk edge after the fall", edges_to_ack == 1 ? "first" : "second");
+      end else begin
+        after_ack++;
+        moment = "acknowledged before the fall";
+      end
+      note($sformatf("SWEEP core reset %0d cycles after the request, after reg_clk edge %0d of the %0s, reg_ack at edge %0d: %0s",
+                     delay, reg_edges(request_ps, fall_ps), write ? "write" : "read", reg_edges(request_ps, acked_ps),
+                     moment));
       reg_read(A_AGING_PERIOD, value);
       aging_value = value;
+      if (acks_in_core_reset != acks_before) begin
+        acks_in_reset++;
+        note($sformatf("ACCESS reg_ack rose in a core reset as the port sees it, %0d cycles after the request, %s",
+                       delay, access));
+      end
       expected = in_flight && write ? new_value : AGING_DEFAULT;
       if (value !== expected || (!write && rdata !== (in_flight ? AGING_DEFAULT : old_value))) begin
         wrong_flight++;
-        moment = in_flight ? "in flight over" : "acknowledged before";
-        note($sformatf("ACCESS %s %s a core reset %0d cycles after the request, then AGING_PERIOD reads %0d",
-                       access, moment, delay, value));
+        note($sformatf("ACCESS %s %s, core reset %0d cycles after the request, then AGING_PERIOD reads %0d", access,
+                       moment, delay, value));
       end
     end
     if (acks_in_reset > 0) begin
-      fail($sformatf("reg_ack rose while core_rst_n was low in %0d of %0d accesses", acks_in_reset, FLIGHT_TRIALS));
+      fail($sformatf("reg_ack rose in a core reset as the port sees it in %0d of %0d accesses", acks_in_reset,
+                     FLIGHT_TRIALS));
     end
     if (wrong_flight > 0) begin
       fail($sformatf("%0d of %0d accesses over a core reset done wrong, %0d of them in flight", wrong_flight,
@@ -3304,6 +3360,7 @@ module pru_tb;
     // A write acknowledged, with reg_req held for 40 cycles over a core reset of 16 to 20 cycles
     wrong_held = 0;
     dropped = 0;
+    acks_before = acks_in_core_reset;
     for (int trial = 0; trial < HELD_TRIALS; trial++) begin
       control = trial % 2 == 1;
       address = control ? A_CONTROL : A_AGING_PERIOD;
@@ -3350,9 +3407,14 @@ module pru_tb;
     if (dropped > 0) begin
       fail($sformatf("reg_ack low at %0d edges while reg_req was held", dropped));
     end
+    acks_held = acks_in_core_reset - acks_before;
+    if (acks_held > 0) begin
+      fail($sformatf("reg_ack rose in a core reset as the port sees it %0d times over the held writes", acks_held));
+    end
     ack_watch = 1'b0;
-    note($sformatf("ACCESSES over a core reset %0d, %0d in flight, %0d acknowledged in reset, %0d wrong, held over a core reset %0d, %0d wrong",
-                   FLIGHT_TRIALS, in_flight_count, acks_in_reset, wrong_flight, HELD_TRIALS, wrong_held));
+    note($sformatf("ACCESSES over a core reset %0d, %0d in flight, %0d acknowledged at the first reg_clk edge after the fall, %0d at the second, %0d before the fall, %0d acknowledged in a core reset as the port sees it, %0d wrong, held over a core reset %0d, %0d wrong, %0d acknowledged in a core reset as the port sees it",
+                   FLIGHT_TRIALS, in_flight_count, late_falls[0], late_falls[1], after_ack, acks_in_reset,
+                   wrong_flight, HELD_TRIALS, wrong_held, acks_held));
     if (saved_period != AGING_DEFAULT) begin
       set_aging(saved_period);
     end

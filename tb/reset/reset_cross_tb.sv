@@ -100,9 +100,8 @@ module reset_cross_tb;
     end
   end
 
-  // Register port in a register reset, and acknowledges that rise in a core reset
-  bit reg_ack_last = 1'b0;
-  bit core_low_at_reg_edge = 1'b0;
+  // Register port in a register reset
+  longint reg_edge_ps = 0;
 
   always @(posedge bench.reg_clk) begin
     if (bench.started && bench.reg_rst_n === 1'b0) begin
@@ -115,24 +114,49 @@ module reset_cross_tb;
     end else begin
       reg_edges_low = 0;
     end
-    core_low_at_reg_edge = bench.core_rst_n === 1'b0;
+    reg_edge_ps = bench.now_ps();
   end
 
-  // Every rise of reg_ack in every run is judged against the core reset input
+  // Every rise of reg_ack in every run is judged against the core reset input as the port sees it. The port takes
+  // core_rst_n two reg_clk edges late, so reg_ack must not rise at an edge with core_rst_n low at the rising edge two
+  // before, nor in the first five edges after core_rst_n rises.
+  longint core_fall_ps = 0;
+  longint core_rise_ps = 0;
+  bit [2:0] core_low_edges = '0;
+
+  // Edges are counted from the last one with core_rst_n low, so a start from a random state with core_rst_n
+  // already high opens no window
+  int edges_after_core_reset = 1000;
+  bit ack_rose = 1'b0;
+
+  always @(negedge bench.core_rst_n) core_fall_ps = bench.now_ps();
+  always @(posedge bench.core_rst_n) core_rise_ps = bench.now_ps();
+
   always @(posedge bench.reg_ack) begin
     reg_ack_rise_ps = bench.now_ps();
-    if (bench.started) begin
-      tally("ack_in_core_reset", bench.core_rst_n !== 1'b0, "reg_ack rose while core_rst_n was low");
-    end
+    ack_rose = bench.started;
   end
 
+  // The level at each rising edge is read at the falling edge after it, once every change at the rising edge is in.
+  // A fall exactly at the edge counts as after it, as the port takes it.
   always @(negedge bench.reg_clk) begin
-    if (bench.reg_ack === 1'b1 && !reg_ack_last) begin
-      if (core_low_at_reg_edge) begin
-        ack_in_core_reset++;
-      end
+    bit low;
+    bit early;
+    low = bench.core_rst_n !== 1'b1 ? core_fall_ps < reg_edge_ps : core_rise_ps > reg_edge_ps;
+    core_low_edges = {core_low_edges[1:0], low};
+    if (low) begin
+      edges_after_core_reset = 0;
+    end else if (edges_after_core_reset < 1000) begin
+      edges_after_core_reset++;
     end
-    reg_ack_last = bench.reg_ack === 1'b1;
+    if (ack_rose) begin
+      early = core_low_edges[2] || edges_after_core_reset inside {[1:5]};
+      ack_in_core_reset += early;
+      tally("ack_in_core_reset", !early, core_low_edges[2] ?
+            "reg_ack rose with core_rst_n low at the reg_clk rising edge two before" :
+            $sformatf("reg_ack rose at reg_clk edge %0d after core_rst_n rose", edges_after_core_reset));
+    end
+    ack_rose = 1'b0;
   end
 
   // Framed slices sampled while their cluster's reset input is low. A word whose header has at least
@@ -851,8 +875,14 @@ module reset_cross_tb;
     bit done;
     bit write;
     int in_reset_before;
+    longint requested;
     longint fell;
+    longint edges_to_ack;
     bit in_flight;
+    string side;
+    int in_flight_count;
+    int late_falls [2];
+    int after_ack;
     begin_run(7);
     bench.valid_percent = 100;
     bench.traffic_for(500);
@@ -884,6 +914,9 @@ module reset_cross_tb;
 
     // Core reset, each core cycle from the request to past the fall of the acknowledge
     bench.quiesce();
+    in_flight_count = 0;
+    late_falls = '{0, 0};
+    after_ack = 0;
     for (int j = 0; j < 56; j++) begin
       old_value = 32'd30000 + j;
       new_value = 32'd40000 + j;
@@ -894,30 +927,44 @@ module reset_cross_tb;
         bench.reg_access(write, A_AGING_PERIOD, new_value, value, done);
         begin
           wait (bench.reg_req === 1'b1);
+          requested = bench.now_ps();
           #(real'(j * bench.period_ps + 200) / 1000.0);
           fell = bench.now_ps();
           bench.core_reset_pulse(reset_cycles);
         end
       join
-      in_flight = reg_ack_rise_ps > fell;
       tally("ack_after_core_reset", ack_in_core_reset == in_reset_before,
-            $sformatf("reg_ack rose while core_rst_n was low, core reset %0d cycles into the access", j));
+            $sformatf("reg_ack rose in a core reset as the port sees it, core reset %0d cycles into the access", j));
+
+      // In flight when the core reset falls before the reg_clk rising edge two before that of reg_ack
+      edges_to_ack = bench.reg_edges(fell, reg_ack_rise_ps);
+      in_flight = edges_to_ack > 2;
+      if (in_flight) begin
+        in_flight_count++;
+        side = "in flight";
+      end else if (edges_to_ack > 0) begin
+        late_falls[edges_to_ack - 1]++;
+        side = $sformatf("acknowledged at the %0s reg_clk edge after the fall", edges_to_ack == 1 ? "first" : "second");
+      end else begin
+        after_ack++;
+        side = "acknowledged before the fall";
+      end
+      bench.note($sformatf("SWEEP core reset cycle %0d: %0s, fall after reg_clk edge %0d of the access, reg_ack at edge %0d, %0s",
+                           j, write ? "write" : "read", bench.reg_edges(requested, fell),
+                           bench.reg_edges(requested, reg_ack_rise_ps), side));
       bench.reg_read(A_AGING_PERIOD, after);
-      // The access is in flight when the core reset falls before reg_ack rises
       if (write) begin
         tally("register_outcome_over_core_reset", in_flight ? after === new_value : after === AGING_DEFAULT,
-              $sformatf("write %0s the core reset (%0d cycles in) leaves %0d", in_flight ? "over" : "before", j,
-                        after));
+              $sformatf("write %0s, core reset %0d cycles in, leaves %0d", side, j, after));
       end else begin
         tally("register_outcome_over_core_reset", in_flight ? value === AGING_DEFAULT : value === old_value,
-              $sformatf("read %0s the core reset (%0d cycles in) returns %0d", in_flight ? "over" : "before", j,
-                        value));
+              $sformatf("read %0s, core reset %0d cycles in, returns %0d", side, j, value));
       end
-      bench.note($sformatf("SWEEP core reset cycle %0d: %0s %0s", j, write ? "write" : "read",
-                           in_flight ? "in flight" : "completed before"));
       bench.aging_value = after;
       bench.wait_cycles(30);
     end
+    bench.note($sformatf("SWEEP core reset: %0d in flight, %0d acknowledged at the first reg_clk edge after the fall, %0d at the second, %0d before the fall",
+                         in_flight_count, late_falls[0], late_falls[1], after_ack));
 
     // Core reset while reg_req stays high after an acknowledged write. The write was done before the
     // reset, so it must not be done again after it.
@@ -1077,7 +1124,7 @@ module reset_cross_tb;
     end
     $write("RESET PORTS %0s first-edge transfers %0d%0s%0s, ", reset_test, first_edge_transfers, kinds,
            first_edge_note == "" ? "" : {" (first: ", first_edge_note, ")"});
-    $display("later-edge transfers %0d%0s, reg_ack rises in core reset %0d, slices sampled in reset %0d",
+    $display("later-edge transfers %0d%0s, reg_ack rises in a core reset as the port sees it %0d, slices sampled in reset %0d",
              later_edge_transfers, later_edge_note == "" ? "" : {" (", later_edge_note, ")"}, ack_in_core_reset,
              tainted_slices);
   endtask

@@ -749,9 +749,9 @@ Resets and link restart
 
 Each reset is asserted asynchronously and released in step with its own clock by one of the reset synchronizers at
 the top of the block, each of three flops. Its clock must run for at least the minimum low time before the release
-(``rx_fclkN`` may stop while ``rx_rst_nN`` is low). The core reset has a second synchronizer on ``reg_clk``, through which
-the register port sees it. ``test_mode`` holds all seven synchronized resets inactive, which ``make reset-test-mode``
-shows on the RTL (interface specification, section Test mode).
+(``rx_fclkN`` may stop while ``rx_rst_nN`` is low). The core reset has a second synchronizer on ``reg_clk``, which the
+register port reads through two further ``reg_clk`` stages. ``test_mode`` holds all seven synchronized resets
+inactive, which ``make reset-test-mode`` shows on the RTL (interface specification, section Test mode).
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +762,7 @@ shows on the RTL (interface specification, section Test mode).
      - minimum low time
    * - ``core_rst_n``
      - ``core_clk``, and ``reg_clk`` for the register port
-     - ``u_core_reset``, ``u_core_reset_reg``
+     - ``u_core_reset``, and ``u_core_reset_reg`` with ``u_regs.u_core_reset_sync`` behind it
      - 16 ``core_clk`` cycles
    * - ``rx_rst_nN``
      - ``rx_fclkN``
@@ -782,9 +782,14 @@ The ready and valid outputs (``ing_ready``, ``hnd_valid``, ``hnd_credit``, ``egr
 ``reg_rdata`` are gated by their reset input, so they fall as the reset falls rather than at the next edge. The
 constraints bound that path at 400 ps from the reset pin to the output pin, and the port's own output budget comes on
 top. A reset that reaches the block pins that much ahead of an edge of the splitter, the MAC or the register host
-therefore takes effect at that edge, and a transfer at an earlier edge is complete. A register access that meets a
-core reset is done after the reset if ``reg_ack`` had not yet risen, and is not done again if it had, so the reset
-clears its write (interface specification, section Where requests meet). The register host needs no retry.
+therefore takes effect at that edge, and a transfer at an earlier edge is complete. The register port is the
+exception. It samples the core reset at the ``reg_clk`` edge two before the one at which ``reg_ack`` would rise, so
+``reg_ack`` can still rise up to two ``reg_clk`` periods after ``core_rst_n`` falls. Such an access is complete and is
+not done again, and the reset clears its write. An access whose sample shows the reset is done after it, so a write
+stays and a read returns the reset value (interface specification, section Where requests meet). In either case every
+access ends in one handshake, and the register host needs no retry. The deciding edge, and the delay from
+``core_rst_n`` to the stage that samples it there, are given in the interface specification, section Where requests
+meet.
 
 The block raises ``hnd_restart`` during a core reset and after it, and for every realignment of the clusters. A
 realignment starts on a reset of any cluster, on a slice written into a full crossing FIFO, or when one cluster holds

@@ -505,10 +505,13 @@ also have settled on the far side before the domain leaves reset. The slowest su
 access that a register reset abandons. The request level falls at the first ``reg_clk`` edge, the core sees the fall
 through two ``core_clk`` stages and drops its acknowledge, and the port sees that through two ``reg_clk`` stages, about
 four ``reg_clk`` cycles in all. Sixteen cycles is four times that, so the first access after a register reset never waits
-for an old acknowledge. The same figure serves the core and cluster resets, whose synchronizers need three edges. A core
-reset also reaches the register port at once through a synchronizer on ``reg_clk``. The port withdraws the request of an
-acknowledged access at its next ``reg_clk`` edge, within 4 ns, and the core sees that after two ``core_clk`` edges, so the
-core still holds its reset when the request is gone.
+for an old acknowledge. The same figure serves the core and cluster resets, whose synchronizers need three edges.
+
+The register port sees the core reset through the core reset's second synchronizer, on ``reg_clk``, and two further
+``reg_clk`` stages. That synchronizer asserts at once, so its output falls between edges, and the two stages make the
+port read it only at rising edges, all of its flops from the same sample. The core's side of the handshake has no reset.
+Its acknowledge follows the request level, so a core reset of any length neither repeats an acknowledged access nor
+leaves the port without an acknowledge.
 
 Where requests meet
 -------------------
@@ -528,12 +531,33 @@ Where requests meet
      - the read returns the value before or after the increment, either may occur
    * - a header for a packet whose EOP beat is written in the same cycle
      - the packet is sent, with the payload complete
-   * - a register access and a core reset, the fall of ``core_rst_n`` before ``reg_ack`` rises
-     - the access completes after the reset, so a write stays and a read returns the reset value. ``reg_ack`` does not
-       rise while ``core_rst_n`` is low, nor in the first three ``reg_clk`` edges after it rises
-   * - a register access and a core reset, the fall of ``core_rst_n`` after ``reg_ack`` rises
-     - the access is complete and is not done again, so the reset clears a write. ``reg_ack`` stays high until
-       ``reg_req`` falls
+   * - a register access and a core reset, ``core_rst_n`` low at the ``reg_clk`` edge two before the one at which
+       ``reg_ack`` would rise
+     - the access completes after the reset, so a write stays and a read returns the reset value. The port withdraws
+       the request and makes it again once it sees the core out of reset, so ``reg_ack`` does not rise in the first
+       five ``reg_clk`` edges after ``core_rst_n`` rises
+   * - a register access and a core reset, ``core_rst_n`` still high at that edge
+     - ``reg_ack`` rises as it would without the reset, up to two ``reg_clk`` periods after the fall. The access is
+       complete and is not done again, so a read returns the value from before the reset and the reset clears a
+       write. ``reg_ack`` stays high until ``reg_req`` falls
+
+The edge that decides between the last two rows is the rising edge of ``reg_clk`` two before the acknowledge, at which
+the first of the port's two stages samples the core reset. A fall that reaches that stage before the edge gives the
+first row, and one that reaches it after the edge gives the second. The outcome is decided two ``reg_clk`` edges
+before ``reg_ack`` would rise, so ``reg_ack`` can rise with ``core_rst_n`` already low, up to two ``reg_clk`` periods and
+the delay to the stage after the fall. The window in which either outcome can occur is the setup and hold window of
+that stage around the deciding edge. A fall in it may leave the stage metastable, and the second stage gives it a
+full ``reg_clk`` period to settle. Every flop of the port reads the second stage's output, so all of them take the
+same outcome, and the port goes on to the next access in both.
+
+``make regs-timing`` measures the boundary in a timing simulation of the register block, ``pru_regs`` with its three
+reset synchronizers, on ASAP7 RVT cells at TT with cell delays from OpenSTA and no wires. It sweeps the fall of
+``core_rst_n`` in 2 ps steps from 40 ps after to 400 ps before the acknowledge edge E and from 7,600 to 8,600 ps
+before E, across the edge E-2, and in 50 ps steps from 1,000 ps after to 13,000 ps before E, for a write and a read. In run rel-1.2, a fall up to 8,070 ps before E gave the second row and one from 8,072 ps before E
+the first, for the write and the read alike, with no trial of neither outcome and no hang. The boundary, 8,071 ps
+before E, is the deciding edge E-2 plus 71 ps for the fall to reach the first stage. Icarus models no setup, hold or
+metastability, so the run shows where the boundary lies, not the width of the window around it. Its delays are at
+TT without wires, and at the layout's corners the delay to the stage differs.
 
 Reset and crossing tests
 ------------------------
@@ -550,7 +574,9 @@ transfer.
 
 A port is judged at each clock edge at which its reset input is low. A transfer there is a beat with valid and ready high,
 a cycle of ``hnd_valid`` or ``hnd_credit``, ``reg_ack`` high, or a framed slice sampled on the falling edge of its
-forwarded clock. Every run also checks each rise of ``reg_ack`` against ``core_rst_n`` (``ack_in_core_reset``). A word
+forwarded clock. Every run also checks each rise of ``reg_ack`` against ``core_rst_n`` as the port sees it
+(``ack_in_core_reset``). ``reg_ack`` must not rise at a ``reg_clk`` edge if ``core_rst_n`` was low at the rising edge two
+before, nor in the first five edges after ``core_rst_n`` rises. A word
 with a slice sampled in reset is followed to egress when its header has at least 16 bytes, enough to recognize it there.
 
 .. list-table:: Runs
@@ -656,6 +682,12 @@ machine.
      - ``register`` (``ack_after_core_reset``, ``register_outcome_over_core_reset``,
        ``register_acknowledged_over_core_reset``), ``ack_in_core_reset`` in every run
      - pass, 56, 56 and 24 trials
+   * - a core reset near the acknowledge edge gives one outcome, and the port goes on
+     - ``make regs-timing`` (Where requests meet)
+     - pass, 1,946 trials
+   * - no synchronized reset reaches a flop that it does not reset
+     - ``make reset-loads`` (below)
+     - pass, 28 reset nets followed
    * - the three link rules hold through every reset and realignment
      - the scoreboard in every run, and ``make model``
      - pass
@@ -670,8 +702,9 @@ The sweeps reached every step of each transfer. In each of ``fifo_rx`` and ``fif
 the slice was sampled, 8 times between sampling and the FIFO write, 10 times before the first ``core_clk`` stage took the
 new pointer, 16 times in each of the two stages and 38 times after the aligner could see it. The clear sweeps hit the
 request before, during and after its acknowledges, the four-cycle pointer hold, the release with its acknowledges still
-high, falling and low, and the drain. In ``register``, 15 of the 56 core resets fell while the access was still in
-flight, that is before ``reg_ack`` rose.
+high, falling and low, and the drain. In ``register``, 7 of the 56 core resets fell while the access was still in
+flight, that is before the ``reg_clk`` edge two before that of ``reg_ack``. In 4 the acknowledge came at the first edge
+after the fall, in 4 at the second, and in 41 before the fall.
 
 Test mode
 ~~~~~~~~~
@@ -730,6 +763,18 @@ The checks at the ports show that the logic behind each synchronizer never saw t
      - 3
      - pass
 
+Reset loads
+~~~~~~~~~~~
+
+A synchronized reset falls between clock edges, so a flop that reads one as data, rather than being cleared by it, can
+take the fall at a different edge from its neighbours. ``make reset-loads`` reads the RTL into Yosys, flattens it and
+maps its memories, and follows the output of each reset synchronizer and each reset input through the logic to every
+flop that it reaches (``scripts/reset_loads.py``). A flop passes if the reset drives its reset pin, or if the reset held
+low alone enables it and makes its next state a constant, as in a flop that the reset gates to a fixed value. A reset
+may also reach the first stage of a two-stage synchronizer, which is then followed in turn and may reach only its second
+stage. A flop reached in any other way fails, and so does a memory or a cell that the check cannot read. The check takes
+about 2 minutes and passes with 28 reset nets followed and no flop failing.
+
 Bad inputs
 ~~~~~~~~~~
 
@@ -781,7 +826,19 @@ seen to fail once on a changed copy of the RTL or with a fault plusarg of the te
    * - ``ack_in_core_reset``, ``ack_after_core_reset``, ``register_outcome_over_core_reset``,
        ``register_acknowledged_over_core_reset``
      - release 1.0's RTL, whose register port does not see the core reset
-     - 9 of 348, 9 of 56, 5 of 56 and 24 of 24 in ``register``
+     - 9 of 348, 9 of 56, 5 of 56 and 24 of 24 in ``register``, with release 1.1's form of the checks
+   * - ``ack_in_core_reset``, ``ack_after_core_reset``
+     - release 1.1's RTL, whose register port reads the core reset between edges and resumes as soon as it is released
+     - 56 of 336 and 15 of 56 in ``register``
+   * - ``make regs-timing``
+     - release 1.1's register block (``make regs-timing-case``)
+     - ``outcome``, ``hang``, ``edge`` and both ``switch`` checks fail. The port hangs for a fall 118 to 134 ps before
+       E. From 136 to 296 ps before E ``reg_ack`` still rises at E, yet a write is done again after the reset, and a
+       read at 296 ps returns 0
+   * - ``make reset-loads``
+     - release 1.1's register block (``make reset-loads-case``)
+     - ``port_state``, ``reg_ack``, ``reg_rdata`` and the request level of ``u_regs`` reached by ``core_rst_n_reg``
+       without being reset by it
    * - ``reference``
      - the reset inputs of clusters 2 and 3 swapped at their synchronizers
      - 4 of 12

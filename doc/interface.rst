@@ -557,7 +557,10 @@ before E, across the edge E-2, and in 50 ps steps from 1,000 ps after to 13,000 
 the first, for the write and the read alike, with no trial of neither outcome and no hang. The boundary, 8,071 ps
 before E, is the deciding edge E-2 plus 71 ps for the fall to reach the first stage. Icarus models no setup, hold or
 metastability, so the run shows where the boundary lies, not the width of the window around it. Its delays are at
-TT without wires, and at the layout's corners the delay to the stage differs.
+TT without wires. In the layout of run rel-1.2 (``make core-reset-path``, with the sign-off's extracted parasitics)
+the fall reaches the stage 181.8 ps after ``core_rst_n`` at SS and 96.0 ps at FF, through ``u_core_reset_reg``'s last
+stage, and ``reg_clk`` reaches the stage's clock pin 62.3 and 38.7 ps after ``reg_clk``. At the block's pins the
+boundary therefore lies about 8,120 ps before E at SS and 8,057 ps at FF.
 
 Reset and crossing tests
 ------------------------

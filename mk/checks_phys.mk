@@ -35,7 +35,7 @@ define phys_both
 	test $$slow = 0 -a $$fast = 0
 endef
 
-.PHONY: clock-report capture-report layout-check rx-arrival-report clock-report-case capture-report-case layout-check-case checks-phys
+.PHONY: clock-report capture-report layout-check rx-arrival-report core-reset-path clock-report-case capture-report-case layout-check-case checks-phys
 
 # Insertion and skew of every tree at SS and FF
 clock-report:
@@ -59,6 +59,17 @@ rx-arrival-report:
 	@$(call phys_corner,report_rx_arrival.tcl,$(ODB),$(PHYS_SDC),SS,$(SPEF_SS)) > $(PHYS_OUT)/rx_arrival_ss.log 2>&1
 	@$(call phys_corner,report_rx_arrival.tcl,$(ODB),$(PHYS_SDC),FF,$(SPEF_FF)) > $(PHYS_OUT)/rx_arrival_ff.log 2>&1
 	@grep -h -E '^rx_fclk' $(PHYS_OUT)/rx_arrival_ss.log $(PHYS_OUT)/rx_arrival_ff.log
+
+# Fall of core_rst_n to the register port's first core reset stage, and reg_clk at that stage, at SS and FF (a report)
+core-reset-path:
+	@mkdir -p $(PHYS_OUT)
+	@$(call phys_corner,report_core_reset_path.tcl,$(ODB),$(PHYS_SDC),SS,$(SPEF_SS)) > $(PHYS_OUT)/core_reset_path_ss.log 2>&1 & \
+	  slow=$$!; $(call phys_corner,report_core_reset_path.tcl,$(ODB),$(PHYS_SDC),FF,$(SPEF_FF)) \
+	  > $(PHYS_OUT)/core_reset_path_ff.log 2>&1; fast=$$?; wait $$slow; slow=$$?; \
+	  for corner in ss ff; do grep -h -E '(data arrival time|stage1.*/CLK|^Path Type|  miss)' \
+	    $(PHYS_OUT)/core_reset_path_$$corner.log | sed "s/^/$$corner /"; done; \
+	  grep -q "^CORE_RESET_PATH DONE" $(PHYS_OUT)/core_reset_path_ss.log && \
+	  grep -q "^CORE_RESET_PATH DONE" $(PHYS_OUT)/core_reset_path_ff.log && test $$slow = 0 -a $$fast = 0
 
 checks-phys: clock-report capture-report layout-check
 

@@ -132,6 +132,15 @@ export PRE_FINAL_REPORT_TCL         = $(PRU_ROOT)/flow/eco_vt.tcl
 # stage's estimate, 117.6 ps at FF against the 120 ps floor. RVT trunks add
 # about 7 ps at FF and 19 ps at SS (runs/rel1_1.rst).
 export PRU_RX_SLOW_TRUNK           ?= 3
+# Single forwarded-clock buffers and their flavor in the final stage, as
+# name:flavor. In rel-1.2 cluster 1's capture flops came at 112.8 ps at FF.
+# RVT on its far trunk buffer and column buffer and SLVT on leaf 5, which
+# holds the latest flops at SS, gave 122.3 to 126.5 ps at FF and 190.1 to
+# 196.4 ps at SS on the routed database. Cluster 2's earliest, on leaves 1
+# to 3, stood 0.2 ps over the floor at FF and 9 ps under the ceiling at SS,
+# so those leaves take RVT (runs/rel1_2.rst).
+export PRU_RX_CLOCK_VT             ?= rx_trunk1_far:R rx_trunk1_column:R rx_leaf1_5:SL rx_leaf2_1:R rx_leaf2_2:R \
+  rx_leaf2_3:R
 
 # Skip the repair with global-route parasitics, because timing is repaired
 # after the clock trees and this repair is too slow on a design of this size.

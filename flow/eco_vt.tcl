@@ -16,6 +16,23 @@ foreach cluster $::env(PRU_RX_SLOW_TRUNK) {
   }
 }
 
+# Single forwarded-clock buffers, each given as name:flavor (R, L or SL)
+foreach entry $::env(PRU_RX_CLOCK_VT) {
+  lassign [split $entry :] name flavor
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $flavor ni {R L SL}} {
+    error "ECO: cannot set $entry"
+  }
+  set master [[$inst getMaster] getName]
+  set target [regsub {_[A-Z]+$} $master _$flavor]
+  set replacement [[ord::get_db] findMaster $target]
+  if {$replacement eq "NULL"} {
+    error "ECO: no master $target for $name"
+  }
+  $inst swapMaster $replacement
+  puts "ECO clock buffer: $name $master -> $target"
+}
+
 if {[info exists ::env(PRU_ECO_VT)] && !$::env(PRU_ECO_VT)} {
   return
 }

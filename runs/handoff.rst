@@ -2,10 +2,51 @@ Hand-off views and their read-back
 ==================================
 
 ``make handoff`` writes the views that chip integration takes from the routed block, then reads each one back in the
-tool that the top would use (``make handoff-check``). The views of record are release 1.1's: ``make handoff`` on the
-final database of run rel-1.1, after its sign-off, in the rel-1.1 clone at ``b152593``. Their read-back follows in the
-section Rel-1.1. The sections after it keep the figures of rel-1, clean-14, clean-8 and earlier runs, each named where
-it is given.
+tool that the top would use (``make handoff-check``). The views of record are release 1.2's: ``make handoff`` on the
+final database of run rel-1.2, after its sign-off, in the rel-1.2 clone at ``e47581e``. Their read-back follows in the
+section Rel-1.2. The sections after it keep the figures of rel-1.1, rel-1, clean-14, clean-8 and earlier runs, each
+named where it is given.
+
+Rel-1.2
+-------
+
+``make handoff`` took 19 min at two threads beside a sign-off run, from 15:04 to 15:23 UTC, and every read-back passed.
+The abstract: 393.120 x 198.720 um, 1,701 signal pins (1,118 input, 583 output), all of the routed block's at the same
+layer and position, the 12 M7 stripes open from V6 to V7 with only the M8 and M9 supply straps over them, the header
+pin order as in ``pru.lef`` (``header_pins.csv`` byte for byte equal to rel-1.1's): **LEF PASS**. The timing models,
+read as the two corners of one session around ``pru.v``'s ports::
+
+    cluster 0 slow: 129 inputs read, setup slack 102.1 ps, hold slack 411.0 ps
+    cluster 0 fast: 129 inputs read, setup slack 80.3 ps, hold slack 456.0 ps
+    cluster 1 slow: 129 inputs read, setup slack 104.8 ps, hold slack 391.6 ps
+    cluster 1 fast: 129 inputs read, setup slack 66.0 ps, hold slack 458.1 ps
+    cluster 2 slow: 129 inputs read, setup slack 96.4 ps, hold slack 395.6 ps
+    cluster 2 fast: 129 inputs read, setup slack 73.1 ps, hold slack 455.3 ps
+    cluster 3 slow: 81 inputs read, setup slack 120.7 ps, hold slack 395.2 ps
+    cluster 3 fast: 81 inputs read, setup slack 86.9 ps, hold slack 451.1 ps
+    ingress inputs slow: 522 checked, setup slack 781.5 ps, hold slack -198.1 ps at the clock edge
+    ingress inputs fast: 522 checked, setup slack 845.9 ps, hold slack -157.6 ps at the clock edge
+    register inputs slow: 48 checked, setup slack 3678.6 ps, hold slack -2.9 ps at the clock edge
+    register inputs fast: 48 checked, setup slack 3830.6 ps, hold slack -14.4 ps at the clock edge
+    core outputs slow: 534 timed, clock to output 375.5 to 566.0 ps
+    core outputs fast: 534 timed, clock to output 240.9 to 349.1 ps
+    register outputs slow: 33 timed, clock to output 175.5 to 194.8 ps
+    register outputs fast: 33 timed, clock to output 96.1 to 107.7 ps
+    LIBERTY PASS
+
+The GDS: top cell ``pru`` 393.120 x 198.720 um, 24 SRAM instances of three empty cells, outline as in the LEF: **GDS
+PASS**. Each stand-alone SDC, timed flat on ``pru.v`` and ``pru.spef`` in OpenSTA::
+
+    func SS: 3378 port delays as sign-off's, setup +6.257 ps (sign-off +6.257), hold +11.829 ps (sign-off +11.829)
+    func FF: 3378 port delays as sign-off's, setup +55.922 ps (sign-off +55.922), hold +4.991 ps (sign-off +4.991)
+    shift SS: 3378 port delays as sign-off's, setup +362.174 ps (sign-off +362.174), hold +11.829 ps (sign-off +11.829)
+    shift FF: 3378 port delays as sign-off's, setup +410.912 ps (sign-off +410.912), hold +4.991 ps (sign-off +4.991)
+
+**SDC PASS** in all four sessions. The two bad inputs (``make handoff-sdc-case``) failed as they must:
+``pru_func_fast.sdc`` without the ingress inputs' hold budget with ``miss: 1042 of sign-off's 3378 port delays
+missing, 1042 others``, and ``pru_func_slow.sdc`` without its derates with setup +62.227 ps against +6.257 and
+``miss: worst slack more than 0.5 ps from sign-off's``. The cut LEF of ``make handoff-check-case`` was not run on
+rel-1.2's views. The four stand-alone files and ``header_pins.csv`` of rel-1.2 are kept in ``runs/rel1_2/handoff/``.
 
 Rel-1.1
 -------

@@ -45,7 +45,10 @@ locked targets at the same thread counts as clean-7 (:doc:`rel1`). Grt-8 ran the
 data net derate in the repair on rel-1's global-route database (:doc:`route_loss`). Rel-1.1, release 1.1's run of
 record, is ``make final`` from an empty build folder in a clean clone of ``cf27996`` up to detailed routing, the ECO
 and final stages again in the same clone at ``35df49c`` and ``b152593``, and ``make signoff`` there at ``b152593``
-beside the locked targets, at the same thread counts as clean-7 (:doc:`rel1_1`). The flow
+beside the locked targets, at the same thread counts as clean-7 (:doc:`rel1_1`). Rel-1.2, release 1.2's run of
+record, is ``make final`` from an empty build folder in a clean clone of ``e5876cb``, the final stage again in the same
+clone at ``e47581e``, and ``make signoff`` there at ``e47581e`` beside the locked targets, at the same thread counts
+(:doc:`rel1_2`). The flow
 settings that these runs chose, and the figures behind each, are gathered by stage in :doc:`flow_notes`.
 
 .. list-table::
@@ -516,3 +519,15 @@ settings that these runs chose, and the figures behind each, are gathered by sta
      - 0 (router, ECO stage's routed repair); sign-off ``routing``, ``drc`` and ``lvs`` pass
      - 13,575
      - :doc:`rel1_1`
+   * - rel-1.2
+     - ``e5876cb``
+     - new layout of release 1.2: ``make final`` of ``e5876cb`` to the final database, final stage of ``e47581e`` again
+       in the same clone, ``make signoff`` at ``e47581e`` beside the locked targets: release 1.2's run of record;
+       SIGNOFF PASS, every own check passing
+     - +6.3 (extracted)
+     - 0
+     - +5.0 (FF, extracted)
+     - 0
+     - 0 (router, ECO stage's routed repair); sign-off ``routing``, ``drc`` and ``lvs`` pass
+     - 13,633
+     - :doc:`rel1_2`

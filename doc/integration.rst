@@ -6,19 +6,20 @@ the I/O die. The splitter sits to its north, the die-to-die PHY's receive slices
 the register host to its south. What the block does at its ports is in the interface specification. This note gives what
 the top needs to place, power, clock, constrain and test it.
 
-Every figure here comes from run rel-1.1 unless another run is named. Rel-1.1 is the run of record of release 1.1,
-whose layout was built in one clean clone and signed off there at ``b152593`` with ``make signoff``. It gave SIGNOFF PASS (28 checks pass, none fail) in both
-modes at SS, TT and FF, and every one of the project's own checks passed on the same database. Setup and hold pass at
-every corner in both modes, no pin exceeds a Liberty limit, every clock pin is within 60 ps of slew at TT, every port
-register is within its budget, and all four header link clusters hold the capture insertion window.
+Every figure here comes from run rel-1.2 unless another run is named. Rel-1.2 is the run of record of release 1.2,
+whose layout was built in one clean clone and signed off there at ``e47581e`` with ``make signoff``. It gave SIGNOFF
+PASS (28 checks pass, none fail) in both modes at SS, TT and FF, and every one of the project's own checks passed on
+the same database. Setup and hold pass at every corner in both modes, no pin exceeds a Liberty limit, every clock
+pin is within 60 ps of slew at TT, every port register is within its budget, and all four header link clusters hold
+the capture insertion window.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final database of the flow into ``build/handoff/``, reads each one back
 (``make handoff-check``) and shows the SDC read-back failing on its two bad inputs (``make handoff-sdc-case``).
-Rel-1.1's views were built this way at ``b152593`` on rel-1.1's final database. Every read-back passed, and both bad
-inputs failed as they must.
+Rel-1.2's views were built this way at ``e47581e`` on rel-1.2's final database, after its sign-off. Every read-back
+passed, and both bad inputs failed as they must.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +48,8 @@ inputs failed as they must.
      - header link pin order with layer and position
 
 The LEF carries the block's own wires and shapes as obstructions, layer by layer, rather than covering each layer whole.
-It leaves the twelve reserved M7 stripes (below) open. Over them it has only the M8 and M9 supply straps, and rel-1.1's
-LEF has 3,377 M7 obstructions, none of them in a stripe.
+It leaves the twelve reserved M7 stripes (below) open. Over them it has only the M8 and M9 supply straps, and rel-1.2's
+LEF has 3,401 M7 obstructions, none of them in a stripe.
 
 The kit has one set of extraction rules, which sign-off also uses at SS, TT and FF, so one SPEF serves both corners. The
 kit has no layout for its SRAMs, so the GDS holds them as empty cells (``fakeram_256x128``, ``fakeram7_256x32``,
@@ -77,9 +78,9 @@ block with such copies of the sequential libraries.
 ``scripts/handoff_sdc.tcl`` runs those procedures on the routed block in one session per corner, as the sign-off does,
 and writes the register clock pin that they choose into the file by name. The chosen pin is the one nearest the clock's
 mean arrival at the block's registers, so it differs between SS and FF. Each file lists its pins at its head with their
-early and late clock latency. Both modes pick the same pins at a corner. In rel-1.1 they are:
+early and late clock latency. Both modes pick the same pins at a corner. In rel-1.2 they are:
 
-.. list-table:: Reference pins of the port budgets in rel-1.1
+.. list-table:: Reference pins of the port budgets in rel-1.2
    :header-rows: 1
 
    * - clock
@@ -88,35 +89,35 @@ early and late clock latency. Both modes pick the same pins at a corner. In rel-
      - FF pin
      - FF latency (ps)
    * - ``core_clk``
-     - ``u_merge.u_cell_queue.g_entry[2].entry_data[488]$_DFF_P_/CLK``
-     - 267.7 to 309.9
-     - ``u_merge.u_cell_queue.g_entry[3].entry_data[89]$_DFF_P_/CLK``
-     - 184.4 to 211.2
+     - ``u_link.u_aligner.u_descriptor_queue.g_entry[13].u_entry.q[3]$_DFF_P_/CLK``
+     - 259.8 to 301.5
+     - ``u_merge.u_cell_queue.held_data[467]$_DFF_P_/CLK``
+     - 176.7 to 205.9
    * - ``rx_fclk0``
-     - ``u_link.g_cluster[0].u_cluster_rx.u_write.capture_data[77]$_DFF_N_/CLK``
-     - 156.5 to 184.5
-     - ``u_link.g_cluster[0].u_cluster_rx.u_write.write_pointer[3]$_SDFFE_PP0P_/CLK``
-     - 101.8 to 117.9
+     - ``u_link.g_cluster[0].u_cluster_rx.u_write.g_entry[0].u_entry.q[26]$_DFF_P_/CLK``
+     - 151.5 to 181.3
+     - ``u_rx_reset0.stages[0]$_DFF_PN0_/CLK``
+     - 98.0 to 114.2
    * - ``rx_fclk1``
-     - ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[1].u_entry.q[80]$_DFF_P_/CLK``
-     - 160.0 to 190.1
-     - ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[3].u_entry.q[8]$_DFF_P_/CLK``
-     - 101.8 to 118.9
+     - ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[2].u_entry.q[70]$_DFF_P_/CLK``
+     - 167.8 to 199.3
+     - ``u_link.g_cluster[1].u_cluster_rx.u_write.g_entry[0].u_entry.q[125]$_DFF_P_/CLK``
+     - 106.5 to 124.5
    * - ``rx_fclk2``
-     - ``u_link.g_cluster[2].u_cluster_rx.u_write.g_entry[1].u_entry.q[17]$_DFF_P_/CLK``
-     - 151.5 to 181.7
-     - ``u_link.g_cluster[2].u_cluster_rx.u_write.g_entry[0].u_entry.q[19]$_DFF_P_/CLK``
-     - 94.9 to 111.9
+     - ``u_link.g_cluster[2].u_cluster_rx.u_write.g_entry[2].u_entry.q[103]$_DFF_P_/CLK``
+     - 159.0 to 189.0
+     - ``u_link.g_cluster[2].u_cluster_rx.u_write.g_entry[2].u_entry.q[37]$_DFF_P_/CLK``
+     - 100.6 to 117.5
    * - ``rx_fclk3``
-     - ``u_rx_reset3.stages[0]$_DFF_PN0_/CLK``
-     - 151.3 to 176.3
-     - ``u_link.g_cluster[3].u_cluster_rx.u_write.g_entry[0].u_entry.q[66]$_DFF_P_/CLK``
-     - 91.1 to 107.1
+     - ``u_link.g_cluster[3].u_cluster_rx.u_write.g_entry[1].u_entry.q[76]$_DFF_P_/CLK``
+     - 151.9 to 181.5
+     - ``u_link.g_cluster[3].u_cluster_rx.u_write.g_entry[1].u_entry.q[76]$_DFF_P_/CLK``
+     - 93.5 to 110.0
    * - ``reg_clk``
-     - ``u_regs.request_data[26]$_DFFE_PP_/CLK``
-     - 56.5 to 66.0
-     - ``u_regs.request_data[20]$_DFFE_PP_/CLK``
-     - 35.4 to 40.9
+     - ``u_core_reset_reg.stages[1]$_DFF_PN0_/CLK``
+     - 55.8 to 65.5
+     - ``u_regs.port_state[2]$_DFF_P_/CLK``
+     - 35.1 to 40.8
 
 ``make handoff-check`` reads each stand-alone file back in OpenSTA. It times ``pru.v`` and ``pru.spef`` flat with the
 file alone, the kit's libraries of the corner (the sign-off's own copies where it has them, in which the clock gates'
@@ -124,7 +125,7 @@ clock arcs carry no when condition), the SRAM views, on-chip variation, and reco
 Every port delay it then reads must equal the sign-off's, and its worst setup and hold must lie within 0.5 ps of the
 sign-off's.
 
-.. list-table:: Read-back of the stand-alone constraints, rel-1.1
+.. list-table:: Read-back of the stand-alone constraints, rel-1.2
    :header-rows: 1
 
    * - file
@@ -133,20 +134,20 @@ sign-off's.
      - worst hold, read back / sign-off (ps)
    * - ``pru_func_slow.sdc``
      - 3,378 of 3,378
-     - +13.9 / +13.9
-     - +7.2 / +7.2
+     - +6.3 / +6.3
+     - +11.8 / +11.8
    * - ``pru_func_fast.sdc``
      - 3,378 of 3,378
-     - +66.0 / +66.0
-     - +4.7 / +4.7
+     - +55.9 / +55.9
+     - +5.0 / +5.0
    * - ``pru_shift_slow.sdc``
      - 3,378 of 3,378
-     - +385.9 / +385.9
-     - +7.2 / +7.2
+     - +362.2 / +362.2
+     - +11.8 / +11.8
    * - ``pru_shift_fast.sdc``
      - 3,378 of 3,378
-     - +433.6 / +433.6
-     - +4.7 / +4.7
+     - +410.9 / +410.9
+     - +5.0 / +5.0
 
 In every session the read-back equals the sign-off to 0.001 ps.
 
@@ -158,34 +159,34 @@ loaded the fast model would carry the slow clock-to-output times. The session re
 applies the ``func`` constraints without the SDC's driving cell, so the top's own drivers set the input transitions. The
 models therefore contain the block's clock insertion and describe the ``func`` mode only. They carry no OCV, because the
 model writer sets the SDC's derates aside. A top that times the block from the models must derate their arcs itself, or
-time the block flat from the netlist and SPEF with the stand-alone SDC. On rel-1.1's header link the models give 6.7 to
-13.7 ps more setup slack at SS and 10.0 to 10.5 ps more hold slack at FF than the flat capture report with its 5%
-derate. Arcs through an SRAM rest on the SRAM's typical-only view and are estimates.
+time the block flat from the netlist and SPEF with the stand-alone SDC. On rel-1.2's header link the models give 6.3 to
+22.9 ps more setup slack at SS (the most on cluster 1) and 9.6 to 10.3 ps more hold slack at FF than the flat capture
+report with its 5% derate. Arcs through an SRAM rest on the SRAM's typical-only view and are estimates.
 
 ``make handoff-check`` fails on a view that is missing or empty and on a SPEF of another design. OpenSTA reads both
 models around a top of one instance and times every port at the block's pins. OpenROAD reads the LEF beside the kit's
 LEFs and compares it with the routed database: size, every signal pin's layer and position, the open M7 stripes and the
-header pin order. KLayout compares the GDS outline with the LEF and lists the empty cells. All three passed on rel-1.1's
+header pin order. KLayout compares the GDS outline with the LEF and lists the empty cells. All three passed on rel-1.2's
 views.
 
-.. list-table:: Timing models of rel-1.1, read back at the block's pins
+.. list-table:: Timing models of rel-1.2, read back at the block's pins
    :header-rows: 1
 
    * - ports
      - SS (ps)
      - FF (ps)
    * - core outputs, clock to output
-     - 383.9 to 573.5
-     - 247.8 to 354.6
+     - 375.5 to 566.0
+     - 240.9 to 349.1
    * - register outputs, clock to output
-     - 180.4 to 195.1
-     - 99.0 to 107.7
+     - 175.5 to 194.8
+     - 96.1 to 107.7
    * - ingress inputs, hold slack at the ``core_clk`` pin edge
-     - -222.1
-     - -166.8
+     - -198.1
+     - -157.6
    * - register inputs, hold slack at the ``reg_clk`` pin edge
-     - +2.0
-     - -13.1
+     - -2.9
+     - -14.4
 
 A negative hold slack at the pin edge, taken as positive, is the least input delay that the top must give there. It
 comes from the block's own clock insertion, which the top covers when it balances its tree as described under Clocks.
@@ -198,7 +199,7 @@ is 388.8 by 194.4 um, 720 rows of 0.27 um by 7,200 sites of 0.054 um, inside a 2
 fixed figures in the floorplan script, the core that 52% starting utilization gave the frozen netlist, so a change of
 cells or synthesis settings does not move the outline.
 
-Pins lie on the die edge. Positions are pin centres in die coordinates, read from rel-1.1's LEF.
+Pins lie on the die edge. Positions are pin centres in die coordinates, read from rel-1.2's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +241,7 @@ pins north to south (columns ``order``, ``port``, ``layer``, ``x_um``, ``y_um``)
 in the cluster. The PHY's receive slices should keep the same order, so that each cluster's data stays matched to its
 clock.
 
-.. list-table:: Header link clusters in rel-1.1
+.. list-table:: Header link clusters in rel-1.2
    :header-rows: 1
 
    * - cluster
@@ -266,7 +267,7 @@ The block has one supply, VDD, and its ground, VSS, and no ring. Its supply pins
 connects VDD and VSS to them from above. The M9 straps run the height of the core (y 2.151 to 196.569 um) and the M8
 straps its width (x 2.16 to 390.96 um).
 
-.. list-table:: Supply pins in rel-1.1's LEF
+.. list-table:: Supply pins in rel-1.2's LEF
    :header-rows: 1
 
    * - net
@@ -309,11 +310,11 @@ Below the straps the block has its own via stacks down to M1 and M2 rails on eve
 M9 strap, M5 straps over the SRAMs that pick up the macros' M4 supply pins, and 13 M5 pairs at row ends that a macro's
 halo cuts off from the regular pairs. The M9 pair over each reserved M7 stripe has no stack and feeds only M8.
 
-The specification limits static IR drop to 3% on each rail. In rel-1.1 the sign-off measured the block with ideal
-supplies at its 36 M9 pin shapes of each net and the power of the workload run at TT, 147.8 mW. The drop was 1.25%
-(8.72 mV) on VDD and 2.09% (14.6 mV) on VSS. The SRAMs' power is their Liberty figure plus the specification's, so both
+The specification limits static IR drop to 3% on each rail. In rel-1.2 the sign-off measured the block with ideal
+supplies at its 36 M9 pin shapes of each net and the power of the workload run at TT, 149.1 mW. The drop was 1.25%
+(8.74 mV) on VDD and 1.74% (12.2 mV) on VSS. The SRAMs' power is their Liberty figure plus the specification's, so both
 drops are estimates. The drop of the top's grid down to these pins adds to the block's, and the levels share the limit.
-Rel-1.1's block leaves the top 1.75% (12.3 mV) on VDD and 0.91% (6.4 mV) on VSS.
+Rel-1.2's block leaves the top 1.75% (12.3 mV) on VDD and 1.26% (8.8 mV) on VSS.
 
 M7 reservation
 --------------
@@ -322,7 +323,7 @@ M7 runs north to south, and a third of its tracks over the block are kept free f
 feedthroughs over the slice row. The block carries twelve evenly spaced stripes of M7 routing blockage over the full
 height of the die, each a third of its 32.4 um period (about 10.8 um) wide. Stripe k (0 to 11) is centred at
 x = 18.36 + 32.4k um in die coordinates, and every free gap between stripes is about 21.6 um wide. The stripes hold
-2,025 M7 tracks, a third of the 6,075 across the core and 32.96% of the 6,143 across the die (layout check, rel-1.1).
+2,025 M7 tracks, a third of the 6,075 across the core and 32.96% of the 6,143 across the die (layout check, rel-1.2).
 
 Inside a stripe the block puts no wire or via on M7, and the layout check finds no signal shape there on the routed
 block. The grid's stacks between M5 and M8 are taken out there, so feedthroughs in a stripe see only the M8 straps above
@@ -366,11 +367,11 @@ core_clk) to every core flop and all 24 SRAM clock pins, and the specification a
 of at most 350 ps at SS and FF. Each forwarded-clock tree must bring the capture flops of its cluster within 25 ps of
 each other, 120 to 200 ps after the ``rx_fclkN`` pin, at both corners.
 
-The table gives rel-1.1's insertion over all sinks from the clock report, with the SDC's derates taken out, the mean
+The table gives rel-1.2's insertion over all sinks from the clock report, with the SDC's derates taken out, the mean
 arrival that the sign-off takes as the reference of the port budgets, and how far the farthest port register lies from
 that mean.
 
-.. list-table:: Clock insertion in rel-1.1
+.. list-table:: Clock insertion in rel-1.2
    :header-rows: 1
 
    * - clock
@@ -381,64 +382,67 @@ that mean.
      - port registers off the mean, SS / TT / FF (ps)
    * - ``core_clk``
      - 16,659 (24 SRAM)
-     - 244.2 to 317.1
-     - 165.6 to 218.5
-     - 288.8 / 228.7 / 197.8
-     - 25.6 / 19.7 / 16.1
+     - 246.5 to 318.6
+     - 165.7 to 219.1
+     - 280.6 / 221.7 / 191.3
+     - 21.3 / 20.2 / 19.5
    * - ``rx_fclk0``
      - 660
-     - 155.3 to 190.8
-     - 102.2 to 141.4
-     - 170.5 / 131.9 / 110.0
-     - 14.7 / 23.2 / 27.2
+     - 144.7 to 176.4
+     - 102.0 to 128.0
+     - 166.4 / 127.8 / 106.2
+     - 4.6 / 13.6 / 18.0
    * - ``rx_fclk1``
      - 660
-     - 132.0 to 194.9
-     - 91.7 to 133.9
-     - 175.1 / 134.1 / 111.1
-     - 15.4 / 18.3 / 19.6
+     - 125.7 to 196.4
+     - 82.7 to 126.5
+     - 183.5 / 139.8 / 115.5
+     - 7.4 / 8.2 / 7.4
    * - ``rx_fclk2``
      - 660
-     - 143.9 to 192.4
-     - 99.1 to 131.0
-     - 166.7 / 126.5 / 104.2
-     - 25.2 / 23.5 / 23.9
+     - 129.4 to 191.9
+     - 90.2 to 129.3
+     - 174.0 / 132.1 / 109.0
+     - 46.5 / 29.5 / 20.3
    * - ``rx_fclk3``
      - 420
-     - 164.0 to 187.5
-     - 97.0 to 127.9
-     - 164.9 / 124.8 / 102.0
-     - 17.7 / 21.7 / 22.5
+     - 165.1 to 192.9
+     - 98.6 to 133.3
+     - 168.1 / 127.8 / 104.8
+     - 19.7 / 23.8 / 24.9
    * - ``reg_clk``
-     - 93
-     - 61.6 to 63.7
-     - 37.6 to 39.8
-     - 61.3 / 46.2 / 38.1
-     - 1.0 / 1.1 / 1.2
+     - 95
+     - 60.7 to 64.2
+     - 37.3 to 40.5
+     - 60.7 / 45.9 / 37.9
+     - 1.7 / 1.6 / 1.6
 
-``core_clk`` meets its limits at both corners, with a skew of 72.8 ps at SS and 53.0 ps at FF. Its SRAM clock pins
-arrive at 244.2 to 313.4 ps at SS and 165.6 to 211.7 ps at FF. The 1,669 ``core_clk`` port registers lie within 25.6 ps
-of the mean, inside the 47.1 ps (5% of the period) that the sign-off allows, and so do the forwarded clocks' port
-registers (27.2 ps at most). The header link is timed from the ``rx_fclkN`` pin, so these offsets do not change its
-window. In ``func`` only the scan ports of chains 8 to 15 have their budgets counted from the forwarded clocks'
-reference pins. The worst clock-pin slew at TT is 44.0 ps (limit 60).
+``core_clk`` meets its limits at both corners, with a skew of 72.1 ps at SS and 53.4 ps at FF. Its SRAM clock pins
+arrive at 246.5 to 307.4 ps at SS and 165.7 to 210.7 ps at FF. The 1,669 ``core_clk`` port registers lie within 21.3 ps
+of the mean, inside the 47.05 ps (5% of the period) that the sign-off allows. The forwarded clocks' port registers are
+inside it too, but one has almost no room. At SS ``rx_fclk2`` reaches the clock pin of
+``u_link.g_cluster[2].u_cluster_rx.u_write.write_pointer[3]`` at 127.4 ps, 46.5 ps ahead of its tree's mean of 174.0 ps.
+The RVT leaves that the final stage sets in cluster 2 (Header link, below) delay the capture flops, and with them the
+mean. The header link is timed from the ``rx_fclkN`` pin, so these offsets do not change its window. In ``func`` only
+the scan ports of chains 8 to 15 have their budgets counted from the forwarded clocks' reference pins. The worst
+clock-pin slew at TT is 40.8 ps (limit 60).
 
 Balancing the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets count from the reference pin of each clock, a register clock pin inside the block at the clock's mean
 arrival, not from the block's clock pin. For the top, the block's ``core_clk`` pin is therefore a sink whose registers
-see the edge 288.8 ps later at SS, 228.7 ps at TT and 197.8 ps at FF. The top's tree must reach that pin earlier than
+see the edge 280.6 ps later at SS, 221.7 ps at TT and 191.3 ps at FF. The top's tree must reach that pin earlier than
 its own registers by these figures, as it would for a macro with that much clock tree inside. The timing models carry
 this insertion inside their arcs, so a top timed from them sees its effect without any latency set on the pin. With
-``reg_clk`` the same holds for 61.3 ps at SS and 38.1 ps at FF, which its 2.0 ns budgets absorb easily.
+``reg_clk`` the same holds for 60.7 ps at SS and 37.9 ps at FF, which its 2.0 ns budgets absorb easily.
 
-The block's insertion scales by 0.69 from SS to FF. Where the top's own tree scales differently, one balance point
+The block's insertion scales by 0.68 from SS to FF. Where the top's own tree scales differently, one balance point
 cannot serve both corners, and the difference comes off the port margins below. For example, a top whose own tree scales
-by 0.60 and that is balanced at SS brings its registers' edge 24.6 ps ahead of the block's reference at FF. Its launches
+by 0.60 and that is balanced at SS brings its registers' edge 23.0 ps ahead of the block's reference at FF. Its launches
 into the block then arrive that much earlier, which comes off the hold margin of the block's inputs, where hold is
-thinnest. Balanced at FF instead, its edge comes 40.9 ps late at SS, which comes off the setup margin of the same inputs
-(+75.5 ps on the ingress inputs and +40.1 ps on ``egr_ready``). The top's tree to the pin should therefore scale like
+thinnest. Balanced at FF instead, its edge comes 38.3 ps late at SS, which comes off the setup margin of the same inputs
+(+58.5 ps on the ingress inputs and +61.5 ps on ``egr_ready``). The top's tree to the pin should therefore scale like
 the block's, and the top should check both corners flat.
 
 The forwarded clocks come with their data from the PHY, and the block times the header link from the ``rx_fclkN`` pin
@@ -511,7 +515,7 @@ paths from a reset input to an output have a row of their own. The worst setup a
 sign-off's (table above). A positive figure is time that the top may spend beyond its budget, and a negative one
 would be a violation inside the block.
 
-.. list-table:: Margin inside the budgets, rel-1.1, ``func`` unless named
+.. list-table:: Margin inside the budgets, rel-1.2, ``func`` unless named
    :header-rows: 1
 
    * - interface
@@ -520,74 +524,74 @@ would be a violation inside the block.
      - hold at FF (ps)
    * - ingress from the splitter
      - ``ing_valid``, ``ing_data``, ``ing_sop``, ``ing_eop``, ``ing_empty``
-     - +75.5
-     - +4.7
+     - +58.5
+     - +5.1
    * - ingress ready
      - ``ing_ready``
-     - +310.9
-     - +87.2
+     - +285.2
+     - +108.9
    * - handle return and credits
      - ``hnd_valid``, ``hnd_handle``, ``hnd_credit``, ``hnd_restart``
-     - +184.2
-     - +95.3
+     - +183.5
+     - +92.0
    * - egress ready from the MAC
      - ``egr_ready``
-     - +40.1
-     - +14.9
+     - +61.5
+     - +16.9
    * - egress to the MAC
      - ``egr_valid``, ``egr_data``, ``egr_sop``, ``egr_eop``, ``egr_empty``
-     - +288.5
-     - +36.9
+     - +272.7
+     - +38.0
    * - register port inputs
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - +1582.2
-     - +16.4
+     - +1591.1
+     - +15.6
    * - register port outputs
      - ``reg_ack``, ``reg_rdata``
-     - +1820.8
-     - +49.4
+     - +1821.3
+     - +47.1
    * - header link, cluster 0
      - ``hdr0_data``, ``hdr0_frame``
-     - +110.4
-     - +432.5
+     - +95.8
+     - +446.1
    * - header link, cluster 1
      - ``hdr1_data``, ``hdr1_frame``
-     - +97.9
-     - +441.7
+     - +81.9
+     - +448.5
    * - header link, cluster 2
      - ``hdr2_data``, ``hdr2_frame``
-     - +88.1
-     - +442.1
+     - +84.3
+     - +445.7
    * - header link, cluster 3
      - ``hdr3_data``, ``hdr3_frame``
-     - +105.9
-     - +446.7
+     - +114.0
+     - +440.8
    * - scan inputs
      - ``scan_in``
-     - +167.5
-     - +7.2
+     - +201.4
+     - +8.1
    * - scan outputs
      - ``scan_out``
-     - +168.2
-     - +34.0
+     - +203.0
+     - +31.8
    * - scan inputs, ``shift``
      - ``scan_in``
-     - +2697.0
-     - +7.2
+     - +2730.9
+     - +8.1
    * - scan outputs, ``shift``
      - ``scan_out``
-     - +2697.7
-     - +34.0
+     - +2732.5
+     - +31.8
    * - reset release (recovery)
      - ``core_rst_n``, ``rx_rst_nN``, ``reg_rst_n``
      - +867.5
      - not timed
    * - reset to output
      - ``core_rst_n``, ``reg_rst_n``
-     - +50.7
+     - +56.9
      - not timed
 
-.. list-table:: Margin by capture clock, rel-1.1, ``func``, internal paths and ports together
+.. list-table:: Margin by capture clock, rel-1.2, ``func``, internal paths and ports together
    :header-rows: 1
 
    * - clock
@@ -596,45 +600,46 @@ would be a violation inside the block.
      - hold at FF (ps)
      - worst hold path
    * - ``core_clk``
-     - +13.9
+     - +6.3
      - internal, from the held copy in ``u_merge.u_cell_queue`` to a data input in ``u_merge``
-     - +4.7
-     - from ``ing_data[397]``, a data input in ``u_cell_core.u_ingress``
+     - +5.0
+     - internal, from a link-memory register to a data pin of bank 3's link-memory SRAM
    * - ``rx_fclk0``
-     - +47.6
+     - +67.7
      - internal, a clock gate's enable in ``u_link.g_cluster[0]``
-     - +9.9
+     - +12.3
      - internal, a scan input in ``u_link.g_cluster[0]``
    * - ``rx_fclk1``
-     - +52.7
+     - +42.8
      - internal, a clock gate's enable in ``u_link.g_cluster[1]``
-     - +14.0
-     - internal, a scan input in ``u_link.g_cluster[1]``
+     - +9.3
+     - from ``scan_in[13]``, the scan input of a capture flop in ``u_link.g_cluster[1]``
    * - ``rx_fclk2``
-     - +59.8
+     - +57.9
      - internal, a clock gate's enable in ``u_link.g_cluster[2]``
-     - +13.2
+     - +13.0
      - internal, a scan input in ``u_link.g_cluster[2]``
    * - ``rx_fclk3``
-     - +51.8
+     - +45.7
      - internal, a clock gate's enable in ``u_link.g_cluster[3]``
-     - +11.5
+     - +13.8
      - internal, a scan input in ``u_link.g_cluster[3]``
    * - ``reg_clk``
-     - +130.3
-     - from ``reg_rst_n`` to ``reg_rdata[0]``, the reset-to-output bound
-     - +15.0
-     - internal, the acknowledge synchronizer in ``u_regs``
+     - +146.5
+     - from ``reg_rst_n`` to ``reg_rdata[4]``, the reset-to-output bound
+     - +14.6
+     - internal, a scan input in ``u_regs``
 
 The figures hold with the SDC's ``BUFx4_ASAP7_75t_R`` on every input and 4 fF on every output. Setup has room on every
-interface. The least is on ``egr_ready``, +40.1 ps at SS, and the reset-to-output bound has +50.7 ps (``core_rst_n`` to
-``egr_valid``). The block's own worst setup, +13.9 ps on ``core_clk``, lies inside the block between the cell queue and
-the merge's first stage, where the top does not reach.
+interface. The least is on the reset-to-output bound, +56.9 ps at SS (``core_rst_n`` to ``egr_valid``), then on the
+ingress inputs, +58.5 ps (``ing_sop``), and on ``egr_ready``, +61.5 ps. The block's own worst setup, +6.3 ps on
+``core_clk``, lies inside the block between the cell queue and the merge's first stage, where the top does not reach.
 
-Hold at FF is thin on the ingress inputs. The worst is +4.7 ps, from ``ing_data[397]`` into the ingress flop
-``u_cell_core.u_ingress.g_slice[3].second_slice[13]``, which is also the block's worst hold. At FF 56 endpoints have
-less than 6 ps of hold, 35 of them behind an ``ing_data`` port and 21 inside the block. Of the other inputs, the scan
-inputs have +7.2 ps, ``egr_ready`` +14.9 ps and the register inputs +16.4 ps.
+Hold at FF is thin on the ingress inputs. The worst is +5.1 ps, from ``ing_data[26]`` into the ingress flop
+``u_cell_core.u_ingress.g_slice[0].second_slice[26]``. The block's own worst hold, +5.0 ps, lies inside it, at the data
+pin ``wd_in[3]`` of bank 3's link-memory SRAM, and rests on the SRAM's typical-only view. At FF 48 endpoints have less
+than 6 ps of hold, 24 of them behind an ``ing_data`` port and 24 inside the block. Of the other inputs, the scan inputs
+have +8.1 ps, the register inputs +15.6 ps and ``egr_ready`` +16.9 ps.
 
 The sign-off tool's notes on closing (section asap7, at 20,000 cells and more) report a block's hold reading 4 to 6 ps
 worse in a flat timing inside a top than alone, where the top's own tree, drivers and loads replace the block's
@@ -656,7 +661,7 @@ The capture report times every cluster's capture flops from the ``rx_fclkN`` pin
 spread are measured without the SDC's derates. Setup and hold slack are taken against the 120 to 450 ps window with the
 derates, the uncertainties and the flops' own setup and hold times.
 
-.. list-table:: Capture at the header link, rel-1.1
+.. list-table:: Capture at the header link, rel-1.2
    :header-rows: 1
 
    * - cluster
@@ -670,79 +675,84 @@ derates, the uncertainties and the flops' own setup and hold times.
    * - 0
      - SS
      - 129
-     - 186.6 to 190.8
-     - 4.2
-     - 110.4
-     - 380.9
+     - 171.7 to 176.4
+     - 4.6
+     - 95.8
+     - 395.6
      - yes
    * - 1
      - SS
      - 129
-     - 185.3 to 194.9
-     - 9.5
-     - 97.9
-     - 378.2
+     - 190.1 to 196.4
+     - 6.3
+     - 81.9
+     - 375.6
      - yes
    * - 2
      - SS
      - 129
-     - 182.8 to 192.4
-     - 9.6
-     - 88.1
-     - 377.1
+     - 180.5 to 191.9
+     - 11.5
+     - 84.3
+     - 380.7
      - yes
    * - 3
      - SS
      - 81
-     - 184.7 to 187.5
-     - 2.9
-     - 105.9
-     - 384.1
+     - 189.1 to 192.9
+     - 3.8
+     - 114.0
+     - 378.8
      - yes
    * - 0
      - FF
      - 129
-     - 137.1 to 141.4
-     - 4.3
-     - 88.4
-     - 432.5
+     - 123.4 to 128.0
+     - 4.6
+     - 75.7
+     - 446.1
      - yes
    * - 1
      - FF
      - 129
-     - 127.1 to 133.9
-     - 6.7
-     - 75.5
-     - 441.7
+     - 122.3 to 126.5
+     - 4.2
+     - 55.9
+     - 448.5
      - yes
    * - 2
      - FF
      - 129
-     - 122.0 to 131.0
-     - 8.9
-     - 66.0
-     - 442.1
+     - 122.4 to 129.3
+     - 7.0
+     - 63.6
+     - 445.7
      - yes
    * - 3
      - FF
      - 81
-     - 125.0 to 127.9
-     - 2.9
-     - 76.6
-     - 446.7
+     - 129.1 to 133.3
+     - 4.2
+     - 82.1
+     - 440.8
      - yes
 
 Cluster 3 has 81 capture flops, because synthesis removes the 48 that would hold the reserved bits [511:464], which no
 logic reads. Every cluster meets the 25 ps spread, has positive slack against the window at both corners, and lies
 inside the specification's insertion window of 120 to 200 ps at both corners, so the block captures any data that keeps
-to the 120 to 450 ps window. The margins are small. Cluster 1 ends 5.1 ps under the ceiling at SS and cluster 2 starts
-2.0 ps over the floor at FF.
+to the 120 to 450 ps window. The margins are small. Cluster 1 ends 3.6 ps under the ceiling at SS, and at FF cluster 1
+starts 2.3 ps and cluster 2 2.4 ps over the floor.
 
 The trunks are calibrated at the clock-tree stage against an estimate, with an offset per cluster for routing's change,
 measured on the routed trees of run clean-13 (plan, section Forwarded-clock trees). A cluster's routed figure has moved
 10 to 20 ps against that estimate when its tree changed, about as much as the window leaves between its SS ceiling and
-its FF floor. Cluster 3's routed tree came early in rel-1.1, so the final stage puts its two trunk buffers on RVT
-(``PRU_RX_SLOW_TRUNK``), which gives the figures above. A new layout of the block must be checked again.
+its FF floor. The final stage therefore sets single buffers of the routed trees to another threshold voltage, which
+changes no wire. Cluster 3's routed tree came early in rel-1.1, so its two trunk buffers are RVT
+(``PRU_RX_SLOW_TRUNK``). In rel-1.2 cluster 1's routed tree came 14 ps earlier than in rel-1.1, with its capture flops
+at 112.8 to 119.1 ps at FF as routed, and cluster 2's earliest stood at 120.2 ps. Cluster 1's far trunk and column buffers are
+therefore RVT and its leaf 5, which holds its latest flops at SS, is SLVT, and cluster 2's leaves 1 to 3, which hold
+its earliest flops at FF, are RVT (``PRU_RX_CLOCK_VT``). These settings give the figures above. A new layout of the
+block must be checked again.
 
 Resets and link restart
 -----------------------
@@ -811,15 +821,15 @@ of 128-byte packets at one beat per cycle. The interface gives the block's part,
 at most 16 cycles, and the partner's part, from ``hnd_credit`` to the first word that the credit lets through at the
 ``hdrN`` pins, at most 112 cycles. The top's wires and the splitter's registers on that path count in the partner's
 part. The bench's workload run sets the partner's part to 111 cycles and measures 1000 egress beats per 1000 cycles
-(rel-1.1's sign-off).
+(rel-1.2's sign-off).
 
 Scan and test controls
 ----------------------
 
 The block has 16 scan chains, one set per clock domain and edge, so no chain crosses a clock or an edge and none needs a
 lockup latch. ``scan_in[i]`` and ``scan_out[i]`` are on the south edge on M5, below the flops of chain i. The lengths
-and inversions below are those of the scan shift check on rel-1.1's final netlist. Of the 19,128 flops, 19,015 are on
-the chains, and the 113 flops of the synchronizers stay out.
+and inversions below are those of the scan shift check on rel-1.2's final netlist. Of the 19,130 flops, 19,015 are on
+the chains, and the 115 flops of the synchronizers stay out.
 
 .. list-table::
    :header-rows: 1
@@ -958,9 +968,10 @@ What was not run
   (above). They do not cover ``shift``.
 - No IR analysis includes a top's grid. The block's figures assume ideal supplies at its M9 pins.
 - The clock report gives insertion at SS and FF only. At TT only the sign-off's mean arrival of each clock is known.
-- The ECO stage of rel-1.1 made 39 threshold-voltage swaps and a routed repair, which added 69 hold buffers and one
-  BUFx12f and rerouted 138 nets, with the double-spacing rule taken off the 38 clock nets that it did not touch. Its
-  detailed routing ended with no violation. The final stage's swaps change no wire, and the sign-off's routing, DRC and
-  LVS checks passed on the result.
+- The ECO stage of rel-1.2 made 26 threshold-voltage swaps and a routed repair, which added 161 hold buffers and 3
+  buffers on the two nets over their slew limit and rerouted 325 nets, with the double-spacing rule taken off the 38
+  clock nets that it did not touch. Its detailed routing ended with no violation. The final stage's 4 timing swaps and
+  8 forwarded-clock buffer settings change no wire, and the sign-off's routing, DRC and LVS checks passed on the
+  result.
 - The sign-off's DRC deck ran on 160 of the die's 800 windows, and LVS traced metal and vias to the cells' pins without
   extracting devices, since the kit has no LVS deck.

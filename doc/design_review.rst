@@ -386,6 +386,14 @@ and the M7 stripes through it. The findings and what was done about them follow.
      - trial grt-8: the setup derate routed on rel-1's global-route database landed at setup +25.02 ps and hold
        +1.01 ps after routing (runs/route_loss.rst); the hold fix is not routed
 
+Run rel-1.2, release 1.2's run of record (a new layout in a clean clone, ``make signoff`` at ``e47581e``,
+runs/rel1_2.rst), gives SIGNOFF PASS with every own check passing, setup +6.3 ps at SS and hold +5.0 ps at FF. Its ECO
+stage went into the routed repair for one hold miss and one net over its slew limit, and routed to zero. CL-3 came back
+in cluster 1, whose routed tree landed 14 ps earlier than in rel-1.1 (112.8 ps at FF), and cluster 2 stood 0.2 ps over
+the floor. Buffer flavors set in the final stage on both trees (``PRU_RX_CLOCK_VT``) brought the earliest flops at FF to
+122.3 and 122.4 ps with the latest at SS at 196.4 and 191.9 ps. The raised mean of ``rx_fclk2`` leaves one of its port
+registers 46.5 ps off it at SS, 0.5 ps inside the sign-off's limit. ``core_clk`` skew is 72.1 ps at SS (CL-1, CL-14).
+
 Run rel-1.1, release 1.1's run of record (a new layout in a clean clone, ``make signoff`` at ``b152593``,
 runs/rel1_1.rst), gives SIGNOFF PASS with every own check passing, setup +13.9 ps at SS and hold +4.7 ps at FF. Its ECO
 stage went into the routed repair for the first time on this OpenROAD, for 20 ``scan_en`` test enables over their slew

@@ -257,6 +257,9 @@ After the run
 
 On the same database, after ``make signoff``:
 
+- ``signoff run signoff/pru.toml --release -j 6 --out build/signoff/release`` in the same clone, with the pending list
+  of ``e47581e`` and the ``runs/signoff.csv`` of the second recording run: **SIGNOFF PASS**, 29 checks, ``record``
+  comparing 19 figures, 59 min beside CI (``runs/rel1_2/release.txt``).
 - ``make handoff`` in the same clone, beside the recording run: every view written and read back, LEF, LIBERTY, GDS and
   SDC PASS, the stand-alone SDC files equal to the sign-off's port delays and worst slacks, and both SDC bad inputs
   failing as they must (:doc:`handoff`).

@@ -100,7 +100,7 @@ timing repair of `make place`. The placed block is then held to the flow's check
 that match nothing, illegal macros or cells, unconnected supplies, `signoff run --early` on the placed database, the
 floorplan check with its bad database, and a scan shift through all 16 chains of the placed netlist with a broken chain
 that must fail. CI keeps within seven threads and takes 15 to 22 minutes from a clean clone on the present machine
-(1,051 s for `ae13be4`, 1,203 s for CI's own run of the previous landing, 1,902 s for `6f24b3e` at low priority
+(1,051 s for `ae13be4`, 1,203 s for CI's own run of the previous landing, 1,370 s for `0e14a28` at low priority
 beside a sign-off run), where the full placement and its checks in sequence took about 30.
 
     make signoff
@@ -253,7 +253,7 @@ draw follows the RTL). All three are equivalent at the ports, as on release 1.0'
 | tests | `52c6461`: `make regs-timing`, the timing simulation of the register block over a core reset swept across the acknowledge edge and the deciding edge in 2 ps steps, and `make reset-loads`, the structural check that no flop reads a reset it is not reset by; both in CI and in `make signoff`, and both fail on release 1.1's register block. `533bb4e`: `test=resets` and `make reset-cross` judge `reg_ack` and an access's outcome by the `reg_clk` edge at which the port takes the reset, and fail on release 1.1's register block |
 | run of record | rel-1.2, a new layout rather than a functional ECO on rel-1.1's database: `make final` at `e5876cb`, the final stage again at `e47581e`, `make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=8` at `e47581e` beside the locked targets (`runs/rel1_2.rst`) |
 | verdict | SIGNOFF PASS, 28 checks; every own check passes and fails on its bad input (`runs/rel1_2/`) |
-| release bars | `signoff run signoff/pru.toml --release` on rel-1.2's database: running at this commit |
+| release bars | `signoff run signoff/pru.toml --release` on rel-1.2's database: SIGNOFF PASS, 29 checks, `record` comparing the 19 figures of `runs/signoff.csv` (`runs/rel1_2/release.txt`) |
 | hand-off views | GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC of `func` and `shift` at SS and FF, the flow's SDC, header link pin order, written by `make handoff` in the rel-1.2 clone after the sign-off; every read-back passes, and each stand-alone SDC times the netlist and SPEF flat in OpenSTA to the sign-off's port delays and worst slacks (`runs/handoff.rst`; the SDC files and pin order in `runs/rel1_2/handoff/`) |
 | open | the known weaknesses and listed misses above; nothing in `signoff/pending` |
 
